@@ -1,0 +1,106 @@
+=========================================
+SWANSEA-ACL lookup engine: design review
+=========================================
+
+The architecture plan was reviewed against the requirements before design
+work began, by reviewers who had no part in it and who worked concrete cases
+through it. Every fault below was shown with its failing case, and the plan
+was fixed as stated. A second review of the fixed plan followed. Bench runs are named by their plusargs
+(``test=NAME``), and sections are those of the SWANSEA-ACL datasheet unless
+another document is named.
+
+1. First review
+===============
+
+The nine faults of the first review, their fixes and the runs that cover
+them are listed below.
+
+====  ==================================  ========  ==================================  ========================
+Case  Failing case                        Severity  Fix                                 Covered by
+====  ==================================  ========  ==================================  ========================
+R1    Field A's first code is sparse      serious   Each code is merged as one rule     ``test=latency``,
+      {40, 100}, B a literal of group 3             range, and sparse indices are       ``test=review``
+      with rule 100, C and D fills. With            tested for membership in the other
+      one segment per group the hit                 codes in S2, so a lookup decided
+      comes in step 2, 17 cycles against            by its first codes ends in one
+      16, and four sparse fields of four            step (sections 2.3, 3.1).
+      groups take 25 cycles.
+R2    A = sparse {10, 40, 70, 100} then   serious   Codes are merged by rule range,     ``test=review``,
+      sparse {101}, B a literal of group            and every rule of a code lies       ``test=random``
+      3 with rule 101, C and D fills.               above every rule of the code        (``seed=1``, ``seed=2``)
+      Both advance at group 3, B runs               before it. Only A advances, and
+      out and rule 101 is missed.                   step 2 finds 101 (section 2.3).
+R3    A frame taken by block 5 is taken   serious   A taken bit is set by the block     ``test=ring``
+      again by blocks 6 to 31, and a                that takes the frame, and every
+      status read returns block 31's                other header is forwarded with its
+      counters.                                     hop count reduced (section 4.1).
+R4    At ``CONTEXTS`` = 4 and S = 6 a     serious   A four-entry request queue per      ``test=workload``,
+      freed context waits for its next              partition and ``CONTEXTS`` + 4      ``test=review`` (one
+      key, 4S + 4 cycles a lookup, 0.57             credits per partition (sections     issue per cycle at S =
+      keys per cycle against the 0.67               3.2, 6.1).                          1)
+      claimed.
+R5    Every eighth key takes 33 steps. A  serious   A 64-entry reorder buffer, checked  ``test=reorder``,
+      long key holds its slot 136 cycles            against the sustained workload's    ``test=workload``
+      or more, and 32 slots admit 0.24              steps (sections 6.2, 7.3).
+      keys per cycle.
+R6    Key 0 takes 40 steps, keys 1 to 31  serious   Dispatch also needs a free reorder  ``test=reorder``
+      finish, and key 32 wraps the slot             slot, and the ingress FIFO and the
+      pointer onto slot 0, which key 0              credits absorb the stall.
+      still owns.
+R7    A write accepted at its header is   serious   An accepted write stays pending     ``test=core_reset``
+      discarded by a core reset three               through a core reset and completes
+      ring cycles later, and the master             after it (sections 4.2, 5).
+      holds a success mark.
+R8    A status read is torn: the low      serious   The shadow is held from a read      ``test=ring``
+      half of 0x0000FFFF is sent, the               header to the end of its frame
+      shadow refreshes to 0x0001002C,               (section 4.3).
+      and 0x0001FFFF is read.
+R9    The parser leaves reset a cycle     serious   The parser starts with no credits,  ``test=core_reset``
+      before the block, sends a key that            and the block returns 16 credits
+      the block ignores, and loses a                from four cycles after its own
+      credit, until the port deadlocks.             core reset ends (section 5).
+====  ==================================  ========  ==================================  ========================
+
+2. Second review
+================
+
+The second review of the fixed plan found five further cases. Their
+dispositions are listed below.
+
+====  ==================================  ========  ==================================  ========================
+Case  Failing case                        Severity  Disposition                         Covered by
+====  ==================================  ========  ==================================  ========================
+1     A literal taken as its whole group  serious   Fixed. A literal's range runs from  ``test=review``
+      ends at the group's end. Field A =            its lowest to its highest set bit
+      literal of group 5 with rule 160,             (section 2.3), so A advances alone
+      then sparse {175}, and B, C, D                and rule 175 hits in step 2.
+      each a literal of group 5 with
+      rule 175. All advance, B runs out,
+      and 175 is missed.
+2     Reset assertion reaches flops with  serious   Fixed. Two plain flops follow each  structure of the reset
+      a synchronous reset                           reset synchronizer, so assertion    synchronizer,
+      asynchronously, on different                  is synchronous too (section 5).     ``test=core_reset``,
+      edges.                                                                            ``test=ring_reset``
+3     A ring reset in mid-frame leaves    serious   Fixed. After a ring reset the       ``test=ring_reset``
+      the block counting words, so the              block ignores its input until it
+      tail of a frame is taken as a                 has seen the frame flag low, and a
+      header, or a partial write is                 write commits only when its last
+      committed.                                    word arrives (sections 4.2, 5).
+4     The top's IR-drop analysis has no   moderate  The top's sign-off run adds each    first top-level IR run,
+      load for the four partitions, so              hardened partition's own measured   not built yet
+      the top's drop is understated.                power to its instances, and the
+                                                    top's IR analysis includes it
+                                                    (section 12). To be confirmed in
+                                                    the first top-level IR run.
+5     A core reset loses a write that     serious   Fixed. The core acknowledges only   ``test=core_reset``
+      the core has acknowledged but not             after the destination memories,
+      yet stored.                                   all four partitions for a code
+                                                    write, have captured the write
+                                                    (section 4.2).
+====  ==================================  ========  ==================================  ========================
+
+The hazard of case 2 is a race between flops that the reset reaches on
+different edges. A testbench without delays cannot show it, so
+``test=core_reset`` and ``test=ring_reset`` show only that each reset acts
+and ends as the interface description (section 4) states, and the fix rests
+on the structure of the synchronizer.
