@@ -64,7 +64,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 12,
     "plusargs": [
       "+test=workload",
       "+test=latency",

@@ -5,7 +5,7 @@
 module acl_part
     import acl_part_pkg::*;
 #(
-    parameter int CONTEXTS = 4
+    parameter int CONTEXTS = 6
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -16,7 +16,7 @@ package acl_pkg;
 
     // Must equal the default of CONTEXTS in acl_part. Each partition takes
     // its contexts plus its four-entry request queue in credits.
-    localparam int CONTEXTS      = 4;
+    localparam int CONTEXTS      = 6;
     localparam int CREDITS       = CONTEXTS + 4;
     localparam int CREDIT_WIDTH  = $clog2(CREDITS + 1);
 
