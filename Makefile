@@ -1,0 +1,158 @@
+# ----------------------------------------------------------------------------
+# Makefile    Implementation flow of both levels
+# ----------------------------------------------------------------------------
+# Each stage runs through flow/common/stage.py, which redoes it only when the
+# content of its inputs, its command or an upstream stage has changed. All
+# results go under build/LEVEL/.
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 8
+PYTHON    := python3
+STAGE      = $(PYTHON) flow/common/stage.py
+
+DONT_USE_COMMON := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+# Synthesis maps no scan flops and no SLVT cells. Scan comes from the swap
+# after the floorplan, and SLVT only from repair on critical paths.
+SYNTH_DONT_USE  := $(DONT_USE_COMMON) SDF* *_ASAP7_75t_SL
+PLACE_DONT_USE  := $(DONT_USE_COMMON)
+
+PART_RTL ?= $(shell $(PYTHON) flow/common/design_files.py designs/acl_part.json)
+TOP_RTL  ?= $(shell $(PYTHON) flow/common/design_files.py designs/acl_top.json)
+
+.PHONY: all ci function-top function-part synth-part floorplan-part gpl-part place-part abstract-part \
+        synth-top floorplan-top gpl-top place-top early early-part early-top ci-flow
+all: place-part place-top
+FORCE:
+
+# ============================================================================
+# ORFS commands of each level
+# ============================================================================
+
+# $(1) level, $(2) RTL files
+define orfs
+$(1)_WORK    := $(CURDIR)/build/$(1)
+$(1)_RESULTS := $(CURDIR)/build/$(1)/results/asap7/$(1)/base
+$(1)_REPORTS := $(CURDIR)/build/$(1)/reports/asap7/$(1)/base
+$(1)_SCRIPTS := flow/$(1)/config.mk flow/$(1)/$(1).sdc flow/common/stages.mk
+$(1)_MAKE     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
+                NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(2))"
+$(1)_SYNTH    = $$($(1)_MAKE) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+$(1)_ORFS     = $$($(1)_MAKE) DONT_USE_CELLS="$(PLACE_DONT_USE)"
+$(1)_RUN      = $$($(1)_ORFS) RUN_SCRIPT=$(CURDIR)/flow/common
+endef
+$(eval $(call orfs,acl_part,$(PART_RTL)))
+$(eval $(call orfs,acl_top,$(TOP_RTL)))
+
+# ============================================================================
+# Stages after the floorplan, alike at both levels
+# ============================================================================
+
+# $(1) level
+define placement
+build/$(1)/stamps/gpl.sha: build/$(1)/stamps/floorplan.sha FORCE
+	$$(STAGE) $$@ --outputs $$($(1)_RESULTS)/3_3_place_gp.odb \
+	  --inputs $$< $$($(1)_SCRIPTS) flow/common/connect_supplies.tcl \
+	  -- $$($(1)_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# The CI gate fails on a constraint that matches nothing, an unconstrained
+# endpoint, an illegal macro or an unconnected supply
+build/$(1)/stamps/check.sha: build/$(1)/stamps/gpl.sha FORCE
+	$$(STAGE) $$@ --inputs $$< $$($(1)_SCRIPTS) flow/common/check_placed.tcl flow/common/check_reports.py \
+	  -- sh -c '$$($(1)_RUN)/check_placed.tcl RUN_LOG_NAME_STEM=3_3_check run && \
+	            $(PYTHON) flow/common/check_reports.py $$($(1)_REPORTS)/checks'
+
+build/$(1)/stamps/place.sha: build/$(1)/stamps/gpl.sha FORCE
+	$$(STAGE) $$@ --outputs $$($(1)_RESULTS)/3_place.odb \
+	  --inputs $$< $$($(1)_SCRIPTS) flow/common/repair_setup.tcl flow/common/report_placed.tcl \
+	  -- sh -c '$$($(1)_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+	            $$($(1)_RUN)/report_placed.tcl RUN_LOG_NAME_STEM=3_6_report run'
+endef
+$(eval $(call placement,acl_part))
+$(eval $(call placement,acl_top))
+
+# ============================================================================
+# Partition
+# ============================================================================
+
+build/acl_part/stamps/synth.sha: FORCE
+	$(STAGE) $@ --outputs $(acl_part_RESULTS)/1_synth.odb build/acl_part/outline.mk \
+	  --inputs $(PART_RTL) designs/acl_part.json $(acl_part_SCRIPTS) flow/common/canonicalize.tcl \
+	  flow/common/clock_gate_map.v flow/common/design_files.py flow/common/outline.tcl \
+	  -- sh -c '$(acl_part_SYNTH) do-yosys-canonicalize do-yosys do-1_synth && \
+	            rm -f build/acl_part/outline.mk && \
+	            $(acl_part_RUN)/outline.tcl RUN_LOG_NAME_STEM=1_3_outline run'
+
+build/acl_part/stamps/floorplan.sha: build/acl_part/stamps/synth.sha FORCE
+	$(STAGE) $@ --outputs $(acl_part_RESULTS)/2_floorplan.odb \
+	  --inputs $< build/acl_part/outline.mk $(acl_part_SCRIPTS) $(wildcard flow/acl_part/*.tcl) \
+	  flow/common/scan_swap.tcl flow/common/pin_rows.tcl \
+	  -- $(acl_part_ORFS) do-floorplan
+
+# Views for the top, in one session a corner
+build/acl_part/stamps/abstract.sha: build/acl_part/stamps/place.sha FORCE
+	$(STAGE) $@ --outputs $(addprefix build/acl_part/views/acl_part,.lef _slow.lib _typical.lib _fast.lib) \
+	  --inputs $< flow/common/abstract.tcl \
+	  -- sh -c '$(acl_part_RUN)/abstract.tcl CORNERS=slow RUN_LOG_NAME_STEM=4_abstract_slow run && \
+	            $(acl_part_RUN)/abstract.tcl CORNERS=typical RUN_LOG_NAME_STEM=4_abstract_typical run && \
+	            $(acl_part_RUN)/abstract.tcl CORNERS=fast RUN_LOG_NAME_STEM=4_abstract_fast run'
+
+synth-part:     build/acl_part/stamps/synth.sha
+floorplan-part: build/acl_part/stamps/floorplan.sha
+gpl-part:       build/acl_part/stamps/check.sha
+place-part:     build/acl_part/stamps/place.sha
+abstract-part:  build/acl_part/stamps/abstract.sha
+
+# ============================================================================
+# Top
+# ============================================================================
+
+# Yosys alone, since the partition is a black box until its views exist
+build/acl_top/stamps/synth.sha: FORCE
+	$(STAGE) $@ --outputs $(acl_top_RESULTS)/1_2_yosys.v \
+	  --inputs $(TOP_RTL) designs/acl_top.json $(acl_top_SCRIPTS) flow/common/canonicalize.tcl \
+	  flow/common/clock_gate_map.v flow/common/design_files.py \
+	  -- $(acl_top_SYNTH) do-yosys-canonicalize do-yosys
+
+build/acl_top/stamps/floorplan.sha: build/acl_top/stamps/synth.sha build/acl_part/stamps/abstract.sha FORCE
+	$(STAGE) $@ --outputs $(acl_top_RESULTS)/2_floorplan.odb \
+	  --inputs $(filter %.sha,$^) $(acl_top_SCRIPTS) $(wildcard flow/acl_top/*.tcl) flow/acl_top/outline.py \
+	  flow/common/scan_swap.tcl flow/common/pin_rows.tcl \
+	  -- sh -c '$(PYTHON) flow/acl_top/outline.py build/acl_part/views/acl_part.lef build/acl_top/outline.mk && \
+	            $(acl_top_ORFS) do-1_synth do-floorplan'
+
+synth-top:     build/acl_top/stamps/synth.sha
+floorplan-top: build/acl_top/stamps/floorplan.sha
+gpl-top:       build/acl_top/stamps/check.sha
+place-top:     build/acl_top/stamps/place.sha
+
+# ============================================================================
+# Continuous integration and sign-off before routing
+# ============================================================================
+
+# The test command of the README. Function checks and the flow run side by
+# side: sign-off on 4 and 3 cores beside the flow's 8.
+CI_FUNCTION := function-top function-part
+CI_FLOW     := gpl-part place-part early-part early-top check-floorplan-part check-slvt-part check-fourstate
+
+ci:
+	$(PYTHON) scripts/ci_steps.py --group "$(CI_FUNCTION)" --group "$(CI_FLOW)"
+
+function-top:
+	signoff run signoff/acl_top.toml -j 4 --only lock,design,bench,mutants --out build/signoff/acl_top.function
+
+function-part:
+	signoff run signoff/acl_part.toml -j 3 --only lock,design,bench,mutants --out build/signoff/acl_part.function
+
+early: early-part early-top
+
+early-part: place-part
+	signoff run signoff/acl_part.toml -j $(NUM_CORES) --out build/signoff/acl_part.early \
+	  --early $(acl_part_RESULTS)/3_place.odb
+
+early-top: synth-top
+	signoff run signoff/acl_top.toml -j $(NUM_CORES) --out build/signoff/acl_top.early \
+	  --early $(acl_top_RESULTS)/1_2_yosys.v
+
+# The project's own checks beside sign-off
+include checks.mk

@@ -1,0 +1,129 @@
+# ----------------------------------------------------------------------------
+# acl_top.sdc    Top-level constraints for the func and shift modes
+# ----------------------------------------------------------------------------
+# Units are ps and fF (ASAP7 Liberty).
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+if {$mode eq "func"} {
+    set core_period 941
+} else {
+    set core_period 10000
+}
+create_clock -name clk      -period $core_period [get_ports clk]
+create_clock -name ring_clk -period 10000        [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold  8  [get_clocks {clk ring_clk}]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The descriptor and action memories have one typical view for every
+# corner, so they are derated by 10% each way in its place.
+set memories [get_lib_cells {*/fakeram7_256x32 */fakeram7_2048x39}]
+set_timing_derate -cell_delay -early 0.90 $memories
+set_timing_derate -cell_delay -late  1.10 $memories
+
+# ============================================================================
+# Test control
+# ============================================================================
+
+# The flow leaves scan_en and test_mode free, so that shift paths are timed
+# and get hold repair. Sign-off holds them in each mode.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    # Scan enable and test mode are static within each mode
+    set test_level [expr {$mode eq "func" ? 0 : 1}]
+    set_case_analysis $test_level [get_ports scan_en]
+    set_case_analysis $test_level [get_ports test_mode]
+} else {
+    # The flow alone cuts their setup paths. Both change only between modes,
+    # so setup is judged in the shift mode at 10 ns, and at 941 ps it would
+    # only draw repair.
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# ============================================================================
+# Core clock ports
+# ============================================================================
+
+# Budgets                        max (func)  max (shift)
+set budget [dict create \
+    key_in      [list  470  5000] \
+    key_credit  [list  470  4500] \
+    res_out     [list  420  4500] \
+    test_in     [list  471  5000] \
+    scan_in     [list  471  4000] \
+    scan_out    [list  424  4000]]
+set column [expr {$mode eq "func" ? 0 : 1}]
+proc budget {name} {
+    global budget column
+    return [lindex [dict get $budget $name] $column]
+}
+
+# West: keys in, credits out
+set_input_delay  {*}$core -max [budget key_in]     [get_ports {key_valid key_data*}]
+set_input_delay  {*}$core -min 0                   [get_ports {key_valid key_data*}]
+set_output_delay {*}$core -max [budget key_credit] [get_ports key_credit]
+set_output_delay {*}$core -min 0                   [get_ports key_credit]
+
+# East: results out
+set_output_delay {*}$core -max [budget res_out]    [get_ports {res_valid res_data*}]
+set_output_delay {*}$core -min 0                   [get_ports {res_valid res_data*}]
+
+# South: test control and scan chains
+set_input_delay  {*}$core -max [budget test_in]    [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core -min 0                   [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core -max [budget scan_in]    [get_ports scan_in*]
+set_input_delay  {*}$core -min 0                   [get_ports scan_in*]
+set_output_delay {*}$core -max [budget scan_out]   [get_ports scan_out*]
+set_output_delay {*}$core -min 0                   [get_ports scan_out*]
+
+# ============================================================================
+# Ring clock ports
+# ============================================================================
+
+# North: register ring, 4 ns of its 10 ns in both modes
+set_input_delay  {*}$ring -max 4000 [get_ports {ring_in_data* ring_in_frame}]
+set_input_delay  {*}$ring -min 0    [get_ports {ring_in_data* ring_in_frame}]
+set_output_delay {*}$ring -max 4000 [get_ports {ring_out_data* ring_out_frame}]
+set_output_delay {*}$ring -min 0    [get_ports {ring_out_data* ring_out_frame}]
+
+# ============================================================================
+# Asynchronous inputs and crossings
+# ============================================================================
+
+# Resets are asynchronous at the pins and enter through acl_reset_sync, so
+# they get a bound of one core period instead of a clocked budget.
+set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# Reset synchronizers have no hold relation with the pins
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Ring and core clocks are asynchronous. Requests and acknowledgements pass
+# through two-flop synchronizers and the held data is qualified by them, so
+# every crossing path is bounded by one core period.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Same bound from the core to the ring side (acknowledgements, snapshot)
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Crossings have no hold relation between the asynchronous clocks
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Same for the paths from the core to the ring side
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

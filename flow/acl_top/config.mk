@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------------
+# config.mk    ORFS settings of the top level
+# ----------------------------------------------------------------------------
+
+export PROJECT_ROOT   := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_DIR        = $(PROJECT_ROOT)/flow
+export DESIGN_NAME     = acl_top
+export DESIGN_NICKNAME = acl_top
+export PLATFORM        = asap7
+
+# ============================================================================
+# Sources and libraries
+# ============================================================================
+
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/, \
+    $(shell python3 $(FLOW_DIR)/common/design_files.py $(PROJECT_ROOT)/designs/acl_top.json))
+export SDC_FILE       = $(FLOW_DIR)/acl_top/acl_top.sdc
+export PROJECT_SDC    = $(SDC_FILE)
+
+# The partition is synthesized as a black box and placed from its views
+export SYNTH_BLACKBOXES = acl_part
+export PART_VIEWS       = $(PROJECT_ROOT)/build/acl_part/views
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+
+export MEMORY_NAMES    = fakeram7_256x32 fakeram7_2048x39
+export ADDITIONAL_LEFS = $(foreach name,$(MEMORY_NAMES),$(PLATFORM_DIR)/lef/$(name).lef) \
+                         $(PART_VIEWS)/acl_part.lef
+export MEMORY_LIBS     = $(foreach name,$(MEMORY_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# Synthesis reads the partition's code memory too, only so that the
+# frontend knows the cell inside the black box's RTL
+export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PART_VIEWS)/acl_part_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PART_VIEWS)/acl_part_fast.lib
+
+include $(FLOW_DIR)/common/stages.mk
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Outline from the partition's size (build/acl_top/outline.mk)
+export OUTLINE_FILE       = $(WORK_HOME)/outline.mk
+-include $(OUTLINE_FILE)
+
+export FOOTPRINT_TCL       = $(FLOW_DIR)/acl_top/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/acl_top/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/acl_top/macros.tcl
+export PDN_TCL             = $(FLOW_DIR)/acl_top/pdn.tcl
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

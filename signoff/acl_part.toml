@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------------------
+# acl_part.toml    Sign-off configuration of the hardened partition
+# ----------------------------------------------------------------------------
+
+include = "signoff/acl_part.limits.toml"
+design  = "designs/acl_part.json"
+
+# ============================================================================
+# Implementation
+# ============================================================================
+
+[files]
+synth = "build/acl_part/results/asap7/acl_part/base/1_2_yosys.v"
+odb   = "build/acl_part/results/asap7/acl_part/base/6_final.odb"
+gds   = "build/acl_part/results/asap7/acl_part/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["flow/acl_part/acl_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/acl_part/acl_part.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+# The top's memories, which the bench builds around this level
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+# Partition budgets, derived from the top floorplan: 400 ps of the core
+# period at the pins, 30 ps at least before a change, scan ports 4 ns of
+# 10 ns in shift.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.03, 4.0]
+output_ns = [0.03, 4.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.03, 0.400]
+output_ns = [0.03, 0.400]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.03, 5.0]
+output_ns = [0.03, 4.5]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after placement"
