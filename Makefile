@@ -103,6 +103,50 @@ gpl-part:       build/acl_part/stamps/check.sha
 place-part:     build/acl_part/stamps/place.sha
 abstract-part:  build/acl_part/stamps/abstract.sha
 
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finish of the partition
+# ----------------------------------------------------------------------------
+
+# These stages run on fewer cores than placement, so that sign-off of the
+# other level can run beside them.
+ROUTE_CORES := 6
+acl_part_LATE = $(acl_part_ORFS) NUM_CORES=$(ROUTE_CORES)
+
+build/acl_part/stamps/cts.sha: build/acl_part/stamps/place.sha FORCE
+	$(STAGE) $@ --outputs $(acl_part_RESULTS)/4_cts.odb $(acl_part_RESULTS)/4_cts.sdc \
+	  --inputs $< $(acl_part_SCRIPTS) flow/common/cts_prepare.tcl flow/common/cts_repair.tcl \
+	  -- $(acl_part_LATE) do-4_1_cts do-4_cts
+
+# Global route stops on any overflow, so a congested layout never reaches
+# the detailed router
+build/acl_part/stamps/grt.sha: build/acl_part/stamps/cts.sha FORCE
+	$(STAGE) $@ --outputs $(acl_part_RESULTS)/5_1_grt.odb \
+	  --inputs $< $(acl_part_SCRIPTS) flow/common/grt_prepare.tcl \
+	  -- $(acl_part_LATE) do-5_1_grt
+
+build/acl_part/stamps/route.sha: build/acl_part/stamps/grt.sha FORCE
+	$(STAGE) $@ --outputs $(acl_part_RESULTS)/5_route.odb $(acl_part_RESULTS)/5_route.sdc \
+	  --inputs $< $(acl_part_SCRIPTS) \
+	  -- $(acl_part_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+build/acl_part/stamps/final.sha: build/acl_part/stamps/route.sha FORCE
+	$(STAGE) $@ --outputs $(acl_part_RESULTS)/6_final.odb $(acl_part_RESULTS)/6_final.gds \
+	  --inputs $< $(acl_part_SCRIPTS) flow/common/report_final.tcl \
+	  -- sh -c '$(acl_part_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	            $(acl_part_RUN)/report_final.tcl NUM_CORES=$(ROUTE_CORES) RUN_LOG_NAME_STEM=6_timing run && \
+	            $(acl_part_LATE) do-gds'
+
+cts-part:     build/acl_part/stamps/cts.sha
+grt-part:     build/acl_part/stamps/grt.sha
+route-part:   build/acl_part/stamps/route.sha
+final-part:   build/acl_part/stamps/final.sha
+gds-part:     final-part
+
+signoff-part: final-part
+	signoff run signoff/acl_part.toml -j $(ROUTE_CORES) --out build/signoff/acl_part
+
+.PHONY: cts-part grt-part route-part final-part gds-part signoff-part
+
 # ============================================================================
 # Top
 # ============================================================================
@@ -132,11 +176,12 @@ place-top:     build/acl_top/stamps/place.sha
 
 # The test command of the README. Function checks and the flow run side by
 # side: sign-off on 4 and 3 cores beside the flow's 8.
-CI_FUNCTION := function-top function-part
+CI_TOP      := function-top
+CI_PART     := function-part
 CI_FLOW     := gpl-part place-part early-part early-top check-floorplan-part check-slvt-part check-fourstate
 
 ci:
-	$(PYTHON) scripts/ci_steps.py --group "$(CI_FUNCTION)" --group "$(CI_FLOW)"
+	$(PYTHON) scripts/ci_steps.py --group "$(CI_TOP)" --group "$(CI_PART)" --group "$(CI_FLOW)"
 
 function-top:
 	signoff run signoff/acl_top.toml -j 4 --only lock,design,bench,mutants --out build/signoff/acl_top.function

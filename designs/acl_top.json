@@ -84,7 +84,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x32",
-    "fakeram7_2048x39"
+    "fakeram7_2048x39",
+    "acl_part"
   ],
   "platform": "asap7",
   "flow": {
