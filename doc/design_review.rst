@@ -5,9 +5,10 @@ SWANSEA-ACL lookup engine: design review
 The architecture plan was reviewed against the requirements before design
 work began, by reviewers who had no part in it and who worked concrete cases
 through it. Every fault below was shown with its failing case, and the plan
-was fixed as stated. A second review of the fixed plan followed. Bench runs are named by their plusargs
-(``test=NAME``), and sections are those of the SWANSEA-ACL datasheet unless
-another document is named.
+was fixed as stated. A second review of the fixed plan followed, and the
+weaknesses found while the design was built are listed last. Bench runs are
+named by their plusargs (``test=NAME``), and sections are those of the
+SWANSEA-ACL datasheet unless another document is named.
 
 1. First review
 ===============
@@ -86,12 +87,12 @@ Case  Failing case                        Severity  Disposition                 
       tail of a frame is taken as a                 has seen the frame flag low, and a
       header, or a partial write is                 write commits only when its last
       committed.                                    word arrives (sections 4.2, 5).
-4     The top's IR-drop analysis has no   moderate  The top's sign-off run adds each    first top-level IR run,
-      load for the four partitions, so              hardened partition's own measured   not built yet
-      the top's drop is understated.                power to its instances, and the
-                                                    top's IR analysis includes it
-                                                    (section 12). To be confirmed in
-                                                    the first top-level IR run.
+4     The top's IR-drop analysis has no   moderate  Open, not built yet. The top's IR   first top-level IR run,
+      load for the four partitions, so              analysis must add each hardened     not built yet
+      the top's drop is understated.                partition's own measured power to
+                                                    its instances (section 12). The
+                                                    partition has no power figure of
+                                                    its own until it is routed.
 5     A core reset loses a write that     serious   Fixed. The core acknowledges only   ``test=core_reset``
       the core has acknowledged but not             after the destination memories,
       yet stored.                                   all four partitions for a code
@@ -104,3 +105,35 @@ different edges. A testbench without delays cannot show it, so
 ``test=core_reset`` and ``test=ring_reset`` show only that each reset acts
 and ends as the interface description (section 4) states, and the fix rests
 on the structure of the synchronizer.
+
+3. Weaknesses found in building
+===============================
+
+Building the RTL and placing both levels showed the three weaknesses below.
+Case 4 of the second review also remains open.
+
+====  ==================================  ========  ==================================  ========================
+Case  Failing case                        Severity  Disposition                         Covered by
+====  ==================================  ========  ==================================  ========================
+B1    A core reset asserts within about   moderate  Open. Status only. A write is       none yet
+      two ring cycles of a status                   safe, because the ring side holds
+      acknowledge. The ring side still              it stable until its acknowledge,
+      loads the shadow while the core,              and the core, on a much faster
+      out of reset, takes a new copy,               clock, performs it again long
+      so one copy mixes counters from               before a new write can reach the
+      before and after the reset.                   word registers (sections 4.2,
+                                                    4.3).
+B2    After a core reset ``res_data``     minor     By design. Only ``res_valid`` is    four-state simulation
+      still shows the last result, and              reset, and ``res_data`` is          after reset
+      after power-up it is unknown.                 meaningful only with ``res_valid``
+                                                    high (section 5).
+B3    Signals cross the die in one        moderate  To be judged at routing. Placed     first routed top run,
+      cycle: the response valid flags               setup slack is +126.3 ps (section   not built yet
+      from the reorder buffer to the                9.3). A further register on either
+      credit counters in dispatch, and              path only returns a credit or a
+      the retire flag from beside the               slot one cycle later. Synthesis
+      action memory to the occupancy                also merges the four partition
+      count, up to about 240 um apart.              reset registers into one flop,
+                                                    which drives all four ``rst_n``
+                                                    pins.
+====  ==================================  ========  ==================================  ========================

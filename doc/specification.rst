@@ -15,8 +15,8 @@ the highest priority.
 The top level reads each label's descriptor, dispatches the key to one of four
 identical partitions, and returns results in arrival order through a reorder
 buffer. Each partition holds a full copy of the code tables and works on up to
-``CONTEXTS`` lookups at a time. Tables are written, and status is read, over a
-daisy-chained register ring on its own clock.
+``CONTEXTS`` lookups at a time (6 as built). Tables are written, and status is
+read, over a daisy-chained register ring on its own clock.
 
 2. Data formats
 ===============
@@ -53,8 +53,9 @@ Bits       Contents
 [31:19]    reserved, written as 0 and ignored
 =========  ===========================================================
 
-A count of 0 is an empty bitmap, and the lookup ends as a miss in its first
-step without reading a code. A count above 512 is treated as 512. Code
+A count of 0 in any field is an empty bitmap, and the lookup ends as a miss in
+its first step without reading a code. Such a lookup still takes a context and
+an S0 slot (section 3.3). A count above 512 is treated as 512. Code
 addresses wrap modulo 512, so a start plus count past 511 continues at
 address 0.
 
@@ -136,38 +137,55 @@ with a later code.
 
 A lookup occupies one of ``CONTEXTS`` contexts. Each step passes through four
 stages, and a context that issues in cycle t can issue again in cycle t + 4.
+The stages are as follows.
 
 =======  =========  ============================================================
 Stage    Name       Work
 =======  =========  ============================================================
-S0       issue      select the oldest ready context, or a new request, and drive
+S0       issue      choose the context that issues, or a new request, and drive
                     the address of each field's current code to its memories
-S1       read       memory access, four codes registered
-S2       decode     rule ranges, masks and index lists; membership of each
-                    sparse index in the other three codes
+S1       read       memory access, four codes registered, together with the
+                    lowest-numbered field whose code is sparse and that code's
+                    four indices
+S2       decode     rule ranges, masks and index lists, and the membership of
+                    each registered sparse index in the other three codes
 S3       merge      window, AND, first-set detect, hit or advance
 =======  =========  ============================================================
 
 Every step reads the current code of each field again, so a context holds
-only each field's code address and remaining count. A four-entry request
-queue stands in front of the contexts and is bypassed when a context is free.
-A configuration write takes the S0 slot of the cycle after it reaches the
-partition pins: no context issues in that cycle.
+only each field's code address and remaining count.
+
+Requests reach the contexts through a four-entry request queue, which is
+bypassed while it is empty. The request at the head of the queue is given the
+lowest-numbered free context in every cycle in which a context is free.
+Contexts are ranked by the order in which they were given their requests, and
+in each cycle the ready context that was given its request first issues. A
+context is ready again in the cycle after its S3, unless its lookup ended
+there. A new request issues in the cycle in which it is given a context when
+no other context is ready. Otherwise it is ready at once and, as the latest,
+ranks below every other ready context.
+
+A configuration write takes the S0 slot of the cycle after it is registered
+at the partition pins, and no context issues in that cycle. A request can
+still be given a context in that cycle. A request registered at the pins
+together with a configuration write therefore issues one cycle later and
+reads the new word.
 
 3.3 Latency
 -----------
 
 Latency counts from the clock edge that samples ``key_valid`` to the edge that
 launches ``res_valid``. A lookup of one step without contention takes 13
-cycles:
+cycles, as follows.
 
 ====  ==========  ===========================================================
 Edge  Unit        Event
 ====  ==========  ===========================================================
 0     ingress     key registered at the port
-1     descriptor  descriptor memories capture the four labels
+1     dispatch    key leaves the ingress FIFO with its partition and reorder
+                  slot reserved, descriptor memories capture the four labels
 2     descriptor  descriptors registered
-3     dispatch    partition and reorder slot chosen, request registered
+3     dispatch    request registered for the reserved partition
 4     partition   request registered at the partition pins
 5     partition   S0 ends, memories capture the code addresses
 6     partition   S1 ends, codes registered
@@ -180,7 +198,9 @@ Edge  Unit        Event
 13    result      ``res_valid`` and ``res_data`` launched
 ====  ==========  ===========================================================
 
-Each further step adds 4 cycles.
+Each further step adds 4 cycles. A lookup with a count of 0 takes a context
+and an S0 slot like any other and passes through S1 to S3 without reading a
+code. Its response is registered at edge 9, so it also takes 13 cycles.
 
 4. Register ring
 ================
@@ -245,24 +265,41 @@ The interface description (section 5.3) gives the wait.
 4.3 Status
 ----------
 
-Status is a set of 32-bit core counters. The ring side keeps a shadow copy,
-refreshed by the same kind of handshake whenever no status read is in
-progress. The shadow is held from a read header to the end of that frame, so
-the two halves of a counter always come from one copy.
+Status is a set of 32-bit core counters, listed below. Each event is
+registered once before it is counted, so every counter counts its event one
+core cycle after it.
 
-=======  ==================  =============================================
+=======  ==================  ====================================================
 Counter  Name                Counts
-=======  ==================  =============================================
+=======  ==================  ====================================================
 0        keys                keys accepted at the key port
-1        hits                results returned with hit set
-2        misses              results returned with hit clear
-3        writes              ring writes completed by the core
-4        dispatch_stalls     cycles in which a key waited to be dispatched
+1        hits                results launched with hit set
+2        misses              results launched with hit clear
+3        writes              ring writes completed by the core, a write repeated
+                             across a core reset counting twice
+4        dispatch_stalls     cycles in which the key at the head of the ingress
+                             FIFO waited because no partition credit or no
+                             reorder slot was free
 5        cycles              core clock cycles out of reset
 6, 7     reserved            read as 0
-=======  ==================  =============================================
+=======  ==================  ====================================================
 
-Counters wrap at 2^32 and clear on core reset.
+A cycle in which a descriptor write holds the head key back is not counted
+by ``dispatch_stalls``. Counters wrap at 2^32 and clear on core reset.
+
+The ring side keeps a shadow copy of all six counters, taken at one core
+cycle and refreshed by the same kind of handshake as a write. The shadow is
+held from a read header that this block takes to the end of that frame, so
+the two halves of a counter, and all counters of one frame, come from one
+copy. Frames taken by other blocks do not hold it. The copy that a read
+returns was taken no more than 24 ``ring_clk`` cycles before the read's
+header, as the interface description (section 5.4) states. That bound
+assumes that the block's previous read frame carried no words beyond those
+of its command, because a longer frame holds the shadow for longer.
+
+The shadow has no reset. After a ring reset, a read that arrives before the
+first refresh returns the copy taken before the reset, and after power-up
+that copy is unknown.
 
 5. Resets
 =========
@@ -276,12 +313,22 @@ A core reset ignores keys, returns no credit and discards lookups in flight.
 Memory contents are kept. The block returns 16 credits as one pulse a cycle,
 starting four cycles after its core reset ends. A ring write that was
 accepted before a core reset stays pending and completes after the reset.
+``res_valid`` is reset, but ``res_data`` is not and holds the last result,
+which is meaningful only with ``res_valid`` high. A core reset within about
+two ring cycles of a status acknowledge can leave one shadow copy that mixes
+counter values from before and after the reset (design review, section 3).
 
 A ring reset holds the ring outputs idle (frame low, data zero), loses frames
 that arrive, and withdraws a pending write. After a ring reset ends, the
 block ignores its input, and forwards nothing, until it has seen the frame
 flag low, so that it never takes part of a frame as a header. Software must
-repeat its writes after a ring reset.
+repeat its writes after a ring reset. A ring reset leaves the status shadow
+as it was (section 4.3).
+
+The memories have no reset. After power-up the descriptor, code and action
+tables are unknown, and every word that a key can read must be written
+before the key is sent. A lookup that reads an unwritten word gives an
+unspecified result, but it still ends and returns its result in order.
 
 6. Throughput
 =============
@@ -479,6 +526,8 @@ contexts on the reorder buffer is the limit, because at one key per cycle a
 lookup of L steps fills 4L + 13 slots, and every lookup of more than 12
 steps in the stream stops dispatch for a while. The estimate does not model
 configuration writes, which take no S0 slot during the measured window.
+The bench's measurement at the chosen value of ``CONTEXTS`` is given in
+section 8.1.
 
 8. Sizes
 ========
@@ -486,113 +535,226 @@ configuration writes, which take no S0 slot during the measured window.
 8.1 Partition
 -------------
 
-The partition holds the eight code memories and about 22,000 cells, the
-hand-off estimate. Of these cells about 1,600 are flops at ``CONTEXTS`` = 4,
-counted from the registers of section 3.2 (pin registers 178 bits, request
-queue 328, contexts 344, codes in S1 256, decoded codes in S2 about 440,
-control and result about 50). Each further context adds about 86 flops. The
-mean cell area of 0.13 um² is an estimate for a synthesized mix of this
-library and is replaced by the figure of the first synthesis. The outline
-follows from the areas below at 52% utilization.
+The first synthesis of the partition at ``CONTEXTS`` = 6 gave 10,512 cells,
+of which 1,692 are flops, 43 are clock gates and 8 are the code memories.
+The hand-off estimate was about 22,000 cells. Trial syntheses with generic
+mapping gave about 8,000, 8,800 and 9,600 cells at ``CONTEXTS`` = 2, 4 and
+6, about 400 cells for each further context, so 6, the largest value
+accepted, is the one nearest the estimate. The bench's workload run measures
+0.7722 keys per cycle at this value, against the 0.6 required and the
+model's 0.794 (section 7.3).
 
-===========================  ======  ==============  ===========
-Item                         Count   Unit area, um²  Area, um²
-===========================  ======  ==============  ===========
-code memory, 16.72 x 42.00   8       702.2           5,618
-standard cells               22,000  0.13            2,860
-total                                                8,478
-===========================  ======  ==============  ===========
+The flop count is close to the one expected from the registers of section
+3.2, which was about 1,600 at ``CONTEXTS`` = 4 and 86 for each further
+context, or about 1,770 at 6. The estimate was high in its combinational
+logic, and no logic was added to approach it.
 
-An area of 8,478 um² at 52% needs 16,304 um², and the outline is set at
-112 x 146 um (16,352 um², aspect 1:1.30). The four columns of memories with
-a 6 um channel on the pin side of each take 4 x (16.72 + 6) = 90.9 um of the
-112 um width, and the two rows take 84 um of the 146 um height. The outline
-is sized again from the first synthesis and fixed at RTL freeze.
+The outline follows from the synthesized areas at 52% utilization. The
+areas are as follows.
+
+==================================  ======  ===========
+Item                                Count   Area, um²
+==================================  ======  ===========
+code memory, 16.72 x 42.00          8       5,617.9
+standard cells, synthesized         10,504  1,392.0
+scan flops in place of plain flops  1,692   123.3
+total                                       7,133.2
+==================================  ======  ===========
+
+At 52% the core needs 13,717.7 um². At an aspect of 1.3 (height over width)
+that is 102.72 um wide, rounded up to whole sites and rows, 102.762 x
+133.650 um (13,734.1 um²). The synthesized cells and memories fill 51.9% of
+it, and 52.6% once the tap cells are inserted at the floorplan. The die adds
+a margin of 1.08 um all round, 104.922 x 135.810 um (aspect 1.294). The mean
+area of a synthesized cell is 0.133 um², against the 0.13 um² assumed before
+synthesis.
+
+The four memory columns and the three channels between them take
+4 x 16.72 + 3 x 6 = 84.9 um of the 102.8 um core width, and the two rows take
+84 um of the 133.7 um height, which leaves 49.6 um below the array for the
+logic. The flow derives the outline in this way from every synthesis, until
+it is fixed at RTL freeze.
 
 8.2 Top
 -------
 
-The top holds the four partitions, five memories and about 12,000 cells of
-its own. About 4,200 of these are flops, of which 1,860 are in the reorder
-buffer (64 entries of hit, rule, tag and valid) and 768 in the ingress FIFO.
-Its areas are as follows.
+The top's synthesized netlist holds 12,781 cells, counting the four
+partition instances and its five memories. Of these, 4,070 are flops, 4 are
+reset-synchronizer flops with an asynchronous clear and 154 are clock gates.
+The reorder buffer holds 2,025 of the flops, and the ingress FIFO with the
+key port 860. The hand-off estimate was about 12,000 cells of the top's own,
+which its 12,772 standard cells match closely.
 
-===============================  ======  ==============  ===========
-Item                             Count   Unit area, um²  Area, um²
-===============================  ======  ==============  ===========
-partition, 112 x 146             4       16,352          65,408
-descriptor memory, 8.36 x 42.00  4       351.1           1,404
-action memory, 20.33 x 166.60    1       3,387           3,387
-standard cells                   12,000  0.13            1,560
-===============================  ======  ==============  ===========
+The four partitions and the top hold about 55,000 cells in all
+(4 x 10,512 + 12,781, less the four partition instances), against the
+hand-off estimate of about 100,000. The estimate was high, and nothing was
+padded to approach it.
 
-The outline is 325 x 325 um. Across, it holds the west column (44 um), two
-partitions (112 um each) with the 12 um channel between them, and the east
-column (45 um). Upward, it holds two partitions and the 30 um spine, 322 um,
-which leaves 1.5 um between each row of partitions and the die edge. The
-top's own memories and cells take 6,351 um² of the 40,217 um² outside the
-partitions (16%), so the outline is set by the partitions and channels.
+The top's areas are as follows.
+
+=================================  ======  ==============  ===========
+Item                               Count   Unit area, um²  Area, um²
+=================================  ======  ==============  ===========
+partition, 104.922 x 135.810       4       14,249.5        56,997.8
+descriptor memory, 8.36 x 42.00    4       351.1           1,404.5
+action memory, 20.33 x 166.60      1       3,387.0         3,387.0
+standard cells, with scan flops    12,772                  2,370.4
+total                                                      64,159.7
+=================================  ======  ==============  ===========
+
+Across, the outline holds the west column (28 um), two partitions with the
+12 um channel between them and the east column (46 um), 295.844 um, which is
+rounded up to whole sites, 295.866 um. Upward it holds two partitions and the
+30 um spine, 301.620 um, which is rounded up to whole rows, 301.860 um. The
+die adds 1.08 um all round, 298.026 x 304.020 um. The top's own memories and
+cells take 7,161.9 um² of the 32,312.3 um² outside the partitions (22%), so
+the outline is set by the partitions, the columns and the spine.
+
+The west column holds the four descriptor memories stacked in one column
+(8.36 um wide), a 6 um channel on their pin side toward the partitions, and
+13.7 um beside the west edge for the key port. Stacked, the memories are
+168.5 um tall, which fits beside the spine within the height of the
+partitions, and the column is 16 um narrower than a group of two by two
+would need. The east column holds a 6 um channel beside the partitions, the
+action memory (20.33 um wide) and 19.7 um for the result registers and pins.
 
 9. Floorplan
 ============
+
+The outlines, placements and pins below are those that the flow's scripts
+set. The figures of section 9.3, and the regions in which the logic lies,
+were measured in the placement run of 2026-12-22 (runs/).
 
 9.1 Partition
 -------------
 
 Coordinates are in um from the partition's south-west corner, in its own R0
-orientation. The eight memories stand in two rows of four against the north
-edge, one column per field, with field f in column f counted from the west.
-Each column holds the field's memory for addresses 0 to 255 in the upper row
-and 256 to 511 in the lower row. The memories are placed R0, so their pins
-face west onto the 6 um channel beside each column.
+orientation. The core spans 1.08 to 103.842 across and 1.08 to 134.730
+upward. The eight code memories stand in two rows of four, flush with the
+north and east edges of the core, one column per field with field 0 at the
+west. Each field's first memory (addresses 0 to 255) is in the lower row,
+next to the logic below it, and its second (256 to 511) is in the upper row.
+The memories are placed R0, so their pins face west, onto the 6 um channel
+between two columns or, for field 0, onto the core west of the array.
+Positions are rounded down onto the site grid across and onto the M4 track
+pitch upward. The memories stand as follows.
 
-============================  ==================  ==================
-Object                        x                   y
-============================  ==================  ==================
-memory column f               6 + 22.72 f         62 to 146
-stream decoder of field f     below column f      about 40 to 62
-context table, merge          middle              about 12 to 40
-request pins                  4 to 40             south edge
-configuration pins            42 to 70            south edge
-clock pin                     56                  south edge
-response pins                 72 to 100           south edge
-============================  ==================  ==================
+=======  ===================  ===================  ===================
+Field    x                    y, addresses 0-255   y, addresses 256-511
+=======  ===================  ===================  ===================
+0        18.954 to 35.674     50.688 to 92.688     92.688 to 134.688
+1        41.634 to 58.354     50.688 to 92.688     92.688 to 134.688
+2        64.368 to 81.088     50.688 to 92.688     92.688 to 134.688
+3        87.102 to 103.822    50.688 to 92.688     92.688 to 134.688
+=======  ===================  ===================  ===================
 
-Reset and scan pins stand beside the clock pin. Pins are on M5.
+The pins stand on M5 along the south edge, on tracks clear of the supply
+straps, and the logic lies below the array. The pins and the regions that
+hold the middle 90% of each group's registers in the placement run are
+listed below.
+
+=========================================  =====================  ==========
+Object                                     x                      y
+=========================================  =====================  ==========
+request pins                               2.1 to 33.6            south edge
+configuration pins                         33.6 to 49.3 and       south edge
+                                           55.6 to 71.3
+``rst_n``, ``scan_en``, ``test_mode``,     49.3 to 51.9           south edge
+``scan_in``
+``clk``                                    52.5                   south edge
+``scan_out``                               53.0 to 55.1           south edge
+response pins                              73.4 to 99.7           south edge
+request queue                              11 to 33               4 to 17
+context table                              17 to 39               10 to 43
+code registers and sparse selection        41 to 75               38 to 58
+decode                                     48 to 72               8 to 33
+merge and response registers               50 to 71               2 to 13
+=========================================  =====================  ==========
 
 9.2 Top
 -------
 
-Coordinates are in um from the die's south-west corner. The partitions
-``u_part0`` (north-west) and ``u_part1`` (north-east) are placed R0 with
-their pins facing south onto the spine, and ``u_part2`` and ``u_part3``
-below them are mirrored (MX) with their pins facing north onto the spine.
+Coordinates are in um from the die's south-west corner. The core spans 1.08
+to 296.946 across and 1.08 to 302.940 upward. The partitions ``u_part0``
+(north-west) and ``u_part1`` (north-east) are placed R0 with their pins
+facing south onto the spine, and ``u_part2`` and ``u_part3`` below them are
+mirrored (MX) with their pins facing north onto the spine. The east
+partitions start a whole number of M5 track pitches (0.048 um) after the
+west ones, rounded down, so the channel between them is 11.958 um and never
+wider than 12 um. The north row is rounded down onto the row grid, so the
+spine is 29.970 um tall. The descriptor memories are mirrored (MY) with
+their pins facing east, field 0 at the top, and the four are centred on the
+spine. The action memory is placed R0 with its pins facing west and is
+centred on the spine. The partitions, memories and channels stand as
+follows.
 
-=====================  ============  ==============  ===========
-Object                 x             y               Orientation
-=====================  ============  ==============  ===========
-``u_part2``            44 to 156     1.5 to 147.5    MX
-``u_part3``            168 to 280    1.5 to 147.5    MX
-spine                  44 to 280     147.5 to 177.5
-``u_part0``            44 to 156     177.5 to 323.5  R0
-``u_part1``            168 to 280    177.5 to 323.5  R0
-north channel          156 to 168    177.5 to 325
-south channel          156 to 168    0 to 147.5
-descriptor memories    2 x 2 group   120.5 to 204.5  MY
-                       in 4 to 40
-action memory          about 300     79.2 to 245.8   R0
-                       to 320.3
-=====================  ============  ==============  ===========
+====================  ====================  ====================  ===========
+Object                x                     y                     Orientation
+====================  ====================  ====================  ===========
+``u_part2``           29.088 to 134.010     1.080 to 136.890      MX
+``u_part3``           145.968 to 250.890    1.080 to 136.890      MX
+spine                 29.088 to 250.890     136.890 to 166.860
+``u_part0``           29.088 to 134.010     166.860 to 302.670    R0
+``u_part1``           145.968 to 250.890    166.860 to 302.670    R0
+north channel         134.010 to 145.968    166.860 to 302.940
+south channel         134.010 to 145.968    1.080 to 136.890
+``u_desc0``           14.736 to 23.096      193.860 to 235.860    MY
+``u_desc1``           14.736 to 23.096      151.740 to 193.740    MY
+``u_desc2``           14.736 to 23.096      109.620 to 151.620    MY
+``u_desc3``           14.736 to 23.096      67.500 to 109.500     MY
+``u_action``          256.896 to 277.226    68.580 to 235.180     R0
+====================  ====================  ====================  ===========
+
+The pins on the west and east edges are on M4, and those on the north and
+south edges on M5. They stand as follows.
+
+=======================================  ======  ==================
+Pins                                     Edge    Span
+=======================================  ======  ==================
+``key_valid``, ``key_data``,             west    y 131.9 to 171.9
+``key_credit``
+``res_valid``, ``res_data``              east    y 126.9 to 176.9
+``ring_in_frame``, ``ring_in_data``      north   x 135.0 to 139.8
+``ring_out_frame``, ``ring_out_data``    north   x 140.2 to 145.0
+``scan_in``                              south   x 134.5 to 138.4
+``rst_n``, ``scan_en``, ``ring_clk``     south   x 138.5 to 139.7
+``clk``                                  south   x 140.0
+``ring_rst_n``, ``test_mode``            south   x 140.3 to 141.5
+``scan_out``                             south   x 141.6 to 145.5
+=======================================  ======  ==================
 
 The spine carries dispatch, the request and response registers of the four
-partitions and the ring interface. The west column holds the key pins at
-spine height, the ingress FIFO and the four descriptor memories, whose pins
-face east toward dispatch. The east column holds the reorder buffer, the
-action memory centred on the spine with its pins facing west, and the result
-pins. The ring pins stand on the north edge above the north channel, through
-which the ring reaches the spine. Clock, reset and scan pins stand on the
-south edge below the south channel. Top signals cross the partitions on M6
-and M7, and the channels between the partitions are plain.
+partitions and the reorder buffer. In the placement run the ingress FIFO
+lies at the west end of the spine beside the key pins, dispatch along the
+west half of the spine, the reorder buffer in its east half (x 167 to 243),
+and the result registers between the action memory and the result pins. The
+ring interface and the status counters lie in the north channel, between the
+ring pins and the spine, and the reset synchronizers stand beside their pins
+on the south edge. Top signals cross the partitions on M6 and M7.
+
+9.3 Placement run
+-----------------
+
+The placement run of 2026-12-22 (runs/) measured the figures below at the
+slow corner, with 5% derates, 28 ps of setup uncertainty and ideal clocks.
+
+=====================  ============================  ============================
+Figure                 Partition                     Top
+=====================  ============================  ============================
+die, um                104.922 x 135.810             298.026 x 304.020
+core, um               102.762 x 133.650             295.866 x 301.860
+utilization            52.6% at the floorplan, tap   72.2%, the partitions
+                       cells included                counted as macros
+setup slack            +110.6 ps                     +126.3 ps
+worst setup path       request queue head to code    reorder response slot to
+                       memory enable (S0)            the done flags
+total negative slack   0                             0
+SLVT share of cells    0% (limit 25%)                0% (limit 25%)
+=====================  ============================  ============================
+
+Hold is repaired after clock tree synthesis. At placement, with ideal
+clocks, the worst hold slack at the fast corner is -2.6 ps in the partition
+(code memory write data) and +1.3 ps at the top.
 
 10. Clocking
 ============
@@ -604,6 +766,8 @@ with the flops, not on a tree of their own. Each partition clock pin is
 driven early by that partition's own insertion delay, so that the sinks of
 both levels arrive together. The targets below are the requirement's limits
 and the planned arrivals, which are estimates until clock tree synthesis.
+The placement run of section 9.3 ends before clock tree synthesis and times
+ideal clocks.
 
 ============================================================================  ======================
 Item                                                                          Value
@@ -616,47 +780,64 @@ planned arrival at partition clock pins                                       ab
 ============================================================================  ======================
 
 The ring clock has its own tree, from the south-centre ``ring_clk`` pin up
-the south channel to the ring interface in the spine and on up the north
-channel to the ring port registers. It is not balanced with the core clock.
+the south channel and across the spine to the ring interface and the ring
+port registers in the north channel. It is not balanced with the core clock.
 In ``shift`` both clocks run at 10 ns on the same trees, and every clock
 gate is enabled by ``scan_en``.
 
 11. Partition port budgets
 ==========================
 
-Every partition port is budgeted against the partition's clock pin with the
-partition's own tree propagated. The budgets below hold for every pin except
-the clock, and must be met in all four placed instances.
+Every partition pin except ``clk`` is budgeted against the partition clock,
+counted from the mean clock arrival at the partition's registers, which is
+the clock edge itself while clocks are ideal. The budgets must be met in all
+four placed instances. ``rst_n`` is budgeted like the other inputs, because
+it comes from a register at the top, and so are ``scan_en`` and
+``test_mode``, which are static within a mode. The budgets are as follows.
 
-=========  ===========  ===========
-Ports      Maximum      Minimum
-=========  ===========  ===========
-inputs     400 ps       30 ps
-outputs    400 ps       30 ps
-=========  ===========  ===========
+===================================================  =====  =========  =========
+Ports                                                Mode   Maximum    Minimum
+===================================================  =====  =========  =========
+every pin but ``clk``                                func   400 ps     30 ps
+``req_*``, ``cfg_*``, ``rst_n``, ``scan_en``,        shift  5.0 ns     30 ps
+``test_mode``
+``rsp_*``                                            shift  4.5 ns     30 ps
+``scan_in``, ``scan_out``                            shift  4.0 ns     30 ps
+===================================================  =====  =========  =========
 
-Both sides of every crossing are registered, at the partition pins (edges 4
-and 9 of section 3.3) and in the spine. The input budget is derived as
-follows.
+In ``shift`` the partition clock runs at 10 ns. The scan ports take 4 ns of
+the period, like the top's scan ports, and the other inputs and outputs take 50%
+and 45% of it, like the top's key and result ports.
 
-=============================================================  ==========
-Part of the input path                                         Delay
-=============================================================  ==========
-top sink arrival after the partition clock pin (section 10)    200 ps
-spine register clock to output, slow corner                    50 ps
-up to 150 um of buffered wire to the partition pin             100 ps
-margin for skew and derate                                     50 ps
-total, the input budget                                        400 ps
-=============================================================  ==========
+The ``func`` budgets follow from the spine floorplan. Both sides of every
+crossing are registered, at the partition pins (edges 4 and 9 of section
+3.3) and at the top, where the request registers of dispatch, the
+configuration registers and the response registers beside the reorder
+buffer stand in the spine. A spine register lies within about 150 um of
+buffered wire of every partition pin that it serves. The input budget is
+derived as follows.
+
+=================================================================  ==========
+Part of the input path                                             Delay
+=================================================================  ==========
+spine register clocked after the partition's registers, at most    100 ps
+the skew limit of section 10
+spine register clock to output, slow corner                        50 ps
+up to 150 um of buffered wire to the partition pin                 100 ps
+reserve for routed wire, derates and repair                        150 ps
+total, the input budget                                            400 ps
+=================================================================  ==========
 
 The partition's own pin-to-register paths keep 941 - 400 - 28 = 513 ps
-against an ideal clock, over 500 ps. The output budget is the same 400 ps,
-which leaves a partition register, clocked about 200 ps after the pin, about
-300 ps for its clock-to-output and the wire to its pin. The top's share of an
-output crossing is at most 100 ps of wire and the setup of a spine register.
-The minimum of 30 ps covers hold at the fast corner, where a register's
-clock to output and the shortest wire give at least that. The budgets are
-rebalanced from flat timing.
+against an ideal clock, far more than its pin registers need. The output
+budget is the same 400 ps. It leaves the partition 513 ps for the clock to
+output of its response registers and the wire to its pins, and gives the top
+the same skew, wire and reserve, with the setup of a spine register (about
+25 ps at the slow corner) in place of the clock to output. The minimum of
+30 ps covers hold at the fast corner. A spine register's clock to output and
+the shortest wire give at least that when the two clocks arrive together,
+and where skew would take a crossing below it, the top's hold repair must
+add delay. The budgets are rebalanced from flat timing.
 
 12. Power
 =========
@@ -677,18 +858,31 @@ total        3%      18.9 mV
 
 The IR analysis takes 3.5 mW for each code memory, 2.0 mW for each
 descriptor memory and 6.0 mW for the action memory, all estimates. The top's
-analysis adds each hardened partition's own measured power to its
-instances. The block is assumed to be fed from VDD and VSS bumps on M9 in a
-staggered array of 50 um pitch over the whole block, VDD and VSS alternating
-along each row and each row offset by 25 um from the one before, which puts
-seven rows of seven bumps over the 325 um outline.
+analysis must add each hardened partition's own measured power to its
+instances. That is not built yet, because the partition has no power figure
+of its own before it is routed (design review, section 2, case 4).
+
+The block is assumed to be fed from 16 um VDD and VSS bumps on M9, on a
+50 um array from (25, 25) um of the die, with VDD and VSS alternating like a
+checkerboard (VDD where the column number plus the row number is even). On
+the 298.026 x 304.020 um die this gives six rows of six bumps, 18 of each
+net. The M8 and M9 meshes follow the array. Under each bump row and column
+they carry a VDD strap 1 um to its south or west and a VSS strap 1 um to its
+north or east, each 1.6 um wide, and one more pair runs halfway between, so
+the mesh pitch is 25 um. In the top's IR analysis each bump feeds its rail's
+M9 strap at five points 4 um apart, because a single point for each bump
+overstates the drop. ``flow/acl_top/bumps.py`` generates these feed points for
+the top's sign-off configuration.
 
 13. Scan
 ========
 
-Every functional flop is a scan flop with a synchronous reset, and the
-reset synchronizers are bypassed by ``test_mode``. The 20 chains are on
-``scan_in`` and ``scan_out`` [19:0] as follows.
+Every functional flop is a scan flop, and every functional reset is
+synchronous. The flow swaps each flop for its scan twin after the floorplan,
+and the chains are to be stitched after placement. The four flops with an
+asynchronous clear, two in each reset synchronizer, stay plain flops, and
+``test_mode`` bypasses them. The 20 chains are on ``scan_in`` and
+``scan_out`` [19:0] as follows.
 
 ================  ========================================================
 Chains            Contents
@@ -699,6 +893,7 @@ Chains            Contents
                   ``scan_out`` [3:0]
 ================  ========================================================
 
-No chain crosses a clock domain. At the estimates of section 8 a partition
-chain holds about 400 flops and a top core chain about 1,300, which shift
-in 13 us at 10 ns.
+No chain crosses a clock domain. With the synthesized counts of section 8, a
+partition chain holds 423 flops and chain 0 the 323 flops of the top's ring
+domain. Each of chains 1 to 3 holds about 1,250 of the top's 3,747
+core-domain flops, and shifts in about 12.5 us at 10 ns.
