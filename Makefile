@@ -184,7 +184,7 @@ ci:
 	$(PYTHON) scripts/ci_steps.py --group "$(CI_TOP)" --group "$(CI_PART)" --group "$(CI_FLOW)"
 
 function-top:
-	signoff run signoff/acl_top.toml -j 4 --only lock,design,bench,mutants --out build/signoff/acl_top.function
+	signoff run signoff/acl_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/acl_top.function
 
 function-part:
 	signoff run signoff/acl_part.toml -j 3 --only lock,design,bench,mutants --out build/signoff/acl_part.function

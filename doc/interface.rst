@@ -89,14 +89,20 @@ The parser holds credits, and sends a key (``key_valid`` high with
 pulse of ``key_credit`` (high for one cycle) gives back one credit. The
 parser starts with no credits after its own reset. The block returns 16
 credits after its core reset (section 4.1) and then one credit for every key
-that leaves its 16-entry ingress FIFO, at most one pulse per cycle. A key
-can be sent in every cycle while credits last.
+that leaves its 16-entry ingress FIFO. A key leaves the FIFO at the edge at
+which the descriptor memories capture its labels, which is edge 1 of the
+datasheet's latency table (section 3.3) for a key that meets no other
+traffic. Its credit pulse is launched at the next edge, unless an earlier
+credit is still owed then, because credits are returned in order and at most
+one pulse per cycle. A key can be sent in every cycle while credits last.
 
-A key is accepted when it finds room in the ingress FIFO, whether or not the
-parser held a credit for it. A key that finds the FIFO full is dropped. It
-gets no result and no credit, and status counter 0 does not count it. A key
-offered while the core is in reset is ignored in the same way. The block
-never stalls the parser by any other means.
+A key sampled at edge n is accepted when it finds room in the ingress FIFO,
+whether or not the parser held a credit for it. It finds room when fewer
+than 16 keys are waiting in the FIFO at edge n, or when one of them leaves
+at edge n + 1, whose place the new key then takes. A key that finds no room
+is dropped. It gets no result and no credit, and status counter 0 does not
+count it. A key offered while the core is in reset is ignored in the same
+way. The block never stalls the parser by any other means.
 
 3. Result port
 ==============
@@ -274,6 +280,7 @@ Case  Requests                        Outcome
       handshake                       (section 4.1).
 8     ring reset, with a write        The write is withdrawn and may or may not
       pending                         reach the memories (section 4.2).
-9     key, with the ingress FIFO      The key is dropped (section 2).
-      full
+9     key, with the ingress FIFO      The key is dropped, unless a key leaves
+      full                            the FIFO at the next edge, whose place it
+                                      takes (section 2).
 ====  ==============================  ============================================

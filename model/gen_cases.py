@@ -223,6 +223,183 @@ def case_latency():
 
 
 # ----------------------------------------------------------------------------
+# decode: one-step lookups aimed at each part of the decode and merge steps
+# ----------------------------------------------------------------------------
+
+# Each vector is sent as four copies in a row after a drain, which dispatch
+# spreads over the four partitions.
+COPIES = 4
+
+MERGE_GROUP = 9
+WINDOW_GROUP = 40
+ALIAS_GROUP = 60
+SPARSE_WINNERS = [0x2AA, 0x555]
+
+
+def index_positions(word):
+    """The four 11-bit index fields of a code word, whatever its type."""
+    return [(word >> (3 + 11 * position)) & 0x7FF for position in range(4)]
+
+
+def case_decode():
+    case = Case("decode")
+    rng = random.Random(37)
+    every = 0x01
+    low_free = [1] * model.FIELDS
+    high_free = [256] * model.FIELDS
+    next_label = [0x80] * model.FIELDS
+    vectors = []
+
+    def place(field, label, codes, high=False):
+        free = high_free if high else low_free
+        case.label_list(field, label, codes, free[field])
+        free[field] += len(codes)
+
+    def new_label(field, codes, high=False):
+        label = next_label[field]
+        next_label[field] += 1
+        place(field, label, codes, high)
+        return label
+
+    def vector(assignments):
+        labels = [every] * model.FIELDS
+        for field, label in assignments.items():
+            labels[field] = label
+        vectors.append(tuple(labels))
+
+    for field in range(model.FIELDS):
+        case.label_list(field, every, [FILL_ALL], 0)
+
+    # AND of literal masks: every nibble holds the lowest set bit with each
+    # of its 15 values, below it only zeros, and above it every pattern of
+    # bytes present. Field 0 clears the nibbles below n, field 1 repeats v in
+    # every nibble, and field 2 keeps a set of bytes.
+    for nibble in range(8):
+        place(0, 0x10 + nibble, [model.literal_code(MERGE_GROUP, (0xFFFFFFFF << (4 * nibble)) & 0xFFFFFFFF)])
+    for value in range(1, 16):
+        place(1, 0x20 + value, [model.literal_code(MERGE_GROUP, value * 0x11111111)])
+    for kept in range(1, 16):
+        mask = sum(0xFF << (8 * byte) for byte in range(4) if kept >> byte & 1)
+        place(2, 0x30 + kept, [model.literal_code(MERGE_GROUP, mask)])
+    merge_patterns = set()
+    for nibble in range(8):
+        byte = nibble // 2
+        for value in range(1, 16):
+            above = (value + nibble) % (1 << (3 - byte))
+            kept = (1 << byte) | (above << (byte + 1))
+            vector({0: 0x10 + nibble, 1: 0x20 + value, 2: 0x30 + kept})
+            merge_patterns.add((nibble, value, above))
+
+    # Windows of one rule: a literal whose lowest bit is p against one of the
+    # same group whose highest bit is p, for every p and every field
+    for field in range(model.FIELDS):
+        for position in range(32):
+            above = rng.getrandbits(32) & ~((2 << position) - 1) & 0xFFFFFFFF
+            below = rng.getrandbits(32) & ((1 << position) - 1)
+            place(field, 0x40 + position, [model.literal_code(WINDOW_GROUP, (1 << position) | above)])
+            place(field, 0x60 + position, [model.literal_code(WINDOW_GROUP, (1 << position) | below)], high=True)
+    for field in range(model.FIELDS):
+        for position in range(32):
+            vector({field: 0x40 + position, (field + 1) % model.FIELDS: 0x60 + position})
+
+    # Index fields that a code does not hold: a literal or a fill, whose bits
+    # at each index position read as a rule that the sparse code of the next
+    # field offers, and a sparse code with junk past its count. Each such key
+    # misses.
+    aliases = 0
+    for field in range(model.FIELDS):
+        selected = (field + 1) % model.FIELDS
+        while True:
+            mask = rng.getrandbits(32)
+            word = model.literal_code(ALIAS_GROUP, mask)
+            rules = index_positions(word)
+            if len(set(rules)) == 4 and rules[3] != 0 and all(rule >> 5 != ALIAS_GROUP for rule in rules):
+                break
+        literal = new_label(field, [word])
+        for rule in rules:
+            vector({field: literal, selected: new_label(selected, [model.sparse_code([rule])])})
+            aliases += 1
+        first = rng.randint(20, 40)
+        word = model.fill_code(first, rng.randint(first, 63))
+        fill = new_label(field, [word])
+        for rule in sorted(set(index_positions(word))):
+            assert not model.decode_code(word).held >> rule & 1
+            vector({field: fill, selected: new_label(selected, [model.sparse_code([rule])])})
+            aliases += 1
+    for field in range(1, model.FIELDS):
+        junk = rng.sample(range(1, 2048), 4)
+        word = model.sparse_code(junk, 1)
+        sparse = new_label(field, [word])
+        for rule in junk[1:]:
+            vector({field: sparse, 0: new_label(0, [model.sparse_code([rule])])})
+            aliases += 1
+
+    # Every index position of a sparse code decides, in each field and each
+    # half of its memories, with counts 1 to 4 and two complementary winners.
+    # The partner of field f is field f + 1: a sparse code that holds the
+    # winner at each position in turn, or a fill of the winner's group for
+    # field 3, whose partner is field 0 and must not be sparse.
+    partners = {}
+    sparse_deciding = set()
+    for field in range(model.FIELDS):
+        partner = (field + 1) % model.FIELDS
+        for high in (False, True):
+            for winner in SPARSE_WINNERS:
+                group = winner >> 5
+                for count in range(1, 5):
+                    before = sorted(rng.sample(range(100, 32 * group), count - 1))
+                    junk = [rng.randrange(2048) for _ in range(4 - count)]
+                    code = new_label(field, [model.sparse_code(before + [winner] + junk, count)], high)
+                    if partner == 0:
+                        key = (partner, winner, "fill")
+                        words = [model.fill_code(group, group)]
+                    else:
+                        key = (partner, winner, count - 1)
+                        lower = sorted(rng.sample(range(40, 90), count - 1))
+                        upper = sorted(rng.sample(range(1950, 2040), 4 - count))
+                        words = [model.sparse_code(lower + [winner] + upper)]
+                    if key not in partners:
+                        partners[key] = new_label(partner, words)
+                    vector({field: code, partner: partners[key]})
+                    sparse_deciding.add((field, high, winner, count))
+
+    # Malformed codes in every field
+    malformed = [
+        model.sparse_code([5, 6, 7, 8], 0),
+        model.sparse_code([5, 6, 7, 8], 6),
+        model.fill_code(5, 2),
+        model.literal_code(5, 0),
+        model.reserved_code(0x2AAAAAAAAAAAAAAA),
+    ]
+    for field in range(model.FIELDS):
+        for word in malformed:
+            vector({field: new_label(field, [word])})
+
+    assert len(merge_patterns) == 120
+    assert len(sparse_deciding) == 64
+    assert max(low_free) <= 256 and max(high_free) <= 512 and max(next_label) <= 256
+
+    keys = [model.key_word(labels, 0x4000 + COPIES * index + copy)
+            for index, labels in enumerate(vectors) for copy in range(COPIES)]
+    case.actions_for(keys, rng)
+    results = case.phase(keys)
+    assert all(result.steps == 1 for result in results)
+
+    # Purpose of each group of keys
+    hits = [result for result in results[::COPIES]]
+    merge_hits = hits[:120]
+    assert all(result.hit and result.rule >> 5 == MERGE_GROUP for result in merge_hits)
+    assert {result.rule & 31 for result in merge_hits} == set(range(32))
+    window_hits = hits[120:248]
+    assert [result.rule for result in window_hits] == [32 * WINDOW_GROUP + p for _ in range(4) for p in range(32)]
+    assert not any(result.hit for result in hits[248:248 + aliases])
+    sparse_hits = hits[248 + aliases:248 + aliases + 64]
+    assert all(result.hit and result.rule in SPARSE_WINNERS for result in sparse_hits)
+    assert not any(result.hit for result in hits[248 + aliases + 64:])
+    return case
+
+
+# ----------------------------------------------------------------------------
 # random1, random2: small random rule sets
 # ----------------------------------------------------------------------------
 
@@ -667,6 +844,7 @@ def main():
     cases = [
         case_workload(),
         case_latency(),
+        case_decode(),
         case_random("random1", 1),
         case_random("random2", 2),
         case_edges(),

@@ -194,14 +194,16 @@ module acl_ring
 
     // Shadow handshake
     // The shadow is held from a taken read header to the end of its frame,
-    // so both halves of a counter come from one copy.
+    // so both halves of a counter come from one copy. The idle word after a
+    // frame does not hold it, so that reads one idle word apart still see a
+    // fresh copy.
     acl_sync u_status_ack_sync (
         .clk      (ring_clk),
         .async_in (status_ack),
         .sync_out (status_ack_seen)
     );
 
-    assign reading     = frame_read | read_start;
+    assign reading     = (frame_read & in_frame) | read_start;
     assign shadow_load = status_request & status_ack_seen & ~reading;
 
     always_ff @(posedge ring_clk) begin

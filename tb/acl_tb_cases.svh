@@ -126,7 +126,8 @@
                 default:     gap = 0;
             endcase
             queue_key(case_keys[index][47:0], case_expect[index][66:0], int'(case_steps[index][31:0]),
-                      gap, pace == PACE_SINGLE, index);
+                      gap, pace == PACE_SINGLE || (pace == PACE_GROUPS && (index - first) % GROUP_KEYS == 0),
+                      index);
         end
         wait_results();
     endtask

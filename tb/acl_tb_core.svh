@@ -47,6 +47,10 @@
                     take_credit();
                 if (res_valid)
                     take_result();
+                if (overflow_active)
+                    overflow_judge();
+                if (stall_counting)
+                    stall_tally();
             end
             progress_check();
         end
@@ -155,6 +159,14 @@
 
         key_valid = 1'b0;
         key_data  = {next_random(), next_random()};
+        if (overflow_active) begin
+            if (credits <= 0)
+                credit_starved++;
+            if (credit_starved > max_credit_starved)
+                max_credit_starved = credit_starved;
+            overflow_offer();
+            return;
+        end
         if (key_queue.size() == 0) begin
             credit_starved = 0;
             last_key_cycle = cycle;
@@ -185,15 +197,17 @@
             last_key_cycle = cycle;
             return;
         end
-        if (credits == 0) begin
+        // Credits go below zero while keys sent without one are in the FIFO
+        if (credits <= 0) begin
             credit_starved++;
             if (credit_starved > max_credit_starved)
                 max_credit_starved = credit_starved;
-            if (overflow_pending && credit_starved == OVERFLOW_AFTER && credits_arriving == 0 && !key_credit) begin
-                key_valid        = 1'b1;
-                key_data         = {entry.key[47:16], 16'hBAD0};
-                overflow_pending = 1'b0;
-                overflow_sent    = 1'b1;
+            if (overflow_armed && credits == 0 && credit_starved == OVERFLOW_AFTER && credits_arriving == 0
+                && !key_credit) begin
+                overflow_armed  = 1'b0;
+                overflow_active = 1'b1;
+                fifo_waiting    = CREDITS;
+                overflow_offer();
             end
             return;
         end
@@ -211,8 +225,82 @@
         last_key_cycle = cycle;
         expect_queue.push_back('{result: entry.result, sample_cycle: cycle + 1,
                                  steps: entry.steps, index: entry.index});
+        if (stall_counting)
+            stall_samples.push_back(cycle + 1);
         void'(key_queue.pop_front());
         head_wait = 0;
+    endtask
+
+    // The cycle after edge n - 2 is judged at edge n, whose credit pulse
+    // tells whether a key left at the end of that cycle. Only the credits of
+    // keys count, so the count starts after the credits of a reset.
+    static task stall_tally();
+        if (burst_armed)
+            fail("bench: dispatch stalls counted across a core reset");
+        while (stall_samples.size() > 0 && stall_samples[0] <= cycle - 2) begin
+            void'(stall_samples.pop_front());
+            stall_entered++;
+        end
+        if (stall_entered > stall_left && !key_credit)
+            stall_expected++;
+        if (key_credit)
+            stall_left++;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Keys without credits
+    // ------------------------------------------------------------------------
+    // Offers stop once enough keys have taken a leaving key's place; the
+    // window closes when the last offer is judged.
+    static task overflow_offer();
+        logic [15:0] tag;
+
+        last_key_cycle = cycle;
+        if (overflow_replacing >= OVERFLOW_TAKEN || overflow_offers >= OVERFLOW_LIMIT)
+            return;
+        tag = 16'hB000 + 16'(overflow_offers);
+        overflow_offers++;
+        key_valid = 1'b1;
+        key_data  = {overflow_template.key[47:16], tag};
+        overflow_offered.push_back('{result: {overflow_template.result[66:16], tag}, sample_cycle: cycle + 1,
+                                     steps: overflow_template.steps, index: -1});
+    endtask
+
+    // A credit pulse launched at edge n stands for a key that left the FIFO
+    // at edge n - 1, since no earlier credit is owed in this window. The key
+    // sampled at edge n - 2 sat at the FIFO input in that cycle, and finds
+    // room if fewer than 16 keys were waiting or if that key left.
+    static task overflow_judge();
+        expect_entry_t offered;
+        bit            left;
+        bit            accepted;
+
+        left     = key_credit;
+        accepted = 1'b0;
+        if (overflow_offered.size() > 0 && overflow_offered[0].sample_cycle == cycle - 2) begin
+            offered  = overflow_offered.pop_front();
+            accepted = fifo_waiting < CREDITS || left;
+            if (!accepted) begin
+                overflow_dropped++;
+            end else begin
+                if (fifo_waiting < CREDITS)
+                    overflow_roomy++;
+                else
+                    overflow_replacing++;
+                expect_queue.push_back(offered);
+                credits--;
+                keys_sent++;
+                keys_accepted++;
+            end
+        end else if (overflow_offered.size() > 0 && overflow_offered[0].sample_cycle < cycle - 2) begin
+            fail("bench: a key sent without a credit was not judged");
+        end
+        fifo_waiting = fifo_waiting + int'(accepted) - int'(left);
+        if (fifo_waiting < 0)
+            fail("a credit returned with no key in the ingress FIFO");
+        if (overflow_offered.size() == 0
+            && (overflow_replacing >= OVERFLOW_TAKEN || overflow_offers >= OVERFLOW_LIMIT))
+            overflow_active = 1'b0;
     endtask
 
     // ------------------------------------------------------------------------

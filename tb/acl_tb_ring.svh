@@ -347,6 +347,67 @@
         check_status(counter, value, header_edge);
     endtask
 
+    // Reads of the cycle counter sent back to back across the carry of its
+    // low half into the high half, so that every ring edge near the carry
+    // lies in a read frame. Words 2 and 3 of one read are sampled on either
+    // side of the carry, so a copy that changed between them would be read
+    // as 0x0001FFxx or 0x000000xx.
+    static task status_reads_across_carry(input longint carry);
+        localparam int AROUND = 12;                        // reads before and after
+        localparam int PERIOD = 4 + STATUS_GAP;            // header, three words, idle
+        frame_t      frame;
+        int          first_id;
+        longint      edge_now;
+        longint      carry_edge;
+        longint      header_edge;
+        real         carry_time;
+        logic [31:0] value;
+        logic [31:0] previous;
+        bit          below;
+        bit          above;
+
+        ring_flush();
+        while (cycles_out_of_reset < carry - 2 * AROUND * PERIOD * int'(RING_PERIOD_NS / core_period_ns))
+            core_cycles(1);
+
+        // The first word queued now is sampled at edge_now + 1
+        @(posedge ring_clk);
+        #0.1;
+        edge_now   = ring_cycle;
+        carry_time = $realtime + (real'(carry - cycles_out_of_reset) - 0.5) * core_period_ns;
+        carry_edge = edge_now + longint'($floor((carry_time - $realtime + 0.1) / RING_PERIOD_NS));
+        header_edge = carry_edge - 2 - AROUND * PERIOD;
+        if (header_edge <= edge_now)
+            fail("bench: the reads across the carry start too late");
+        ring_idle(int'(header_edge - edge_now - 1));
+        first_id = next_frame_id;
+        for (int read = 0; read < 2 * AROUND + 1; read++) begin
+            frame = status_frame(5, 0, 1'b0, 7'(next_random()));
+            ring_send(frame, 1'b1, 1'b0, 1'b0, STATUS_GAP - 1);
+        end
+        ring_flush();
+
+        if (frame_sent_edge[first_id + AROUND] != carry_edge - 2)
+            fail($sformatf("bench: the read across the carry has its header at edge %0d, not %0d",
+                           frame_sent_edge[first_id + AROUND], carry_edge - 2));
+        below    = 1'b0;
+        above    = 1'b0;
+        previous = '0;
+        for (int id = first_id; id < next_frame_id; id++) begin
+            value = status_value[id];
+            check_status(5, value, frame_sent_edge[id]);
+            if (value < previous)
+                fail($sformatf("status counter 5 read %0d after %0d", value, previous));
+            previous = value;
+            if (value < 32'(carry))
+                below = 1'b1;
+            else
+                above = 1'b1;
+        end
+        if (!below || !above)
+            fail("the cycle counter was not read on both sides of its carry");
+    endtask
+
     // All counters, once the block is idle
     static task status_check_all();
         ring_cycles(STATUS_AGE_LIMIT + 2);

@@ -33,7 +33,7 @@
 
     // Oldest shadow copy that a status read may return, in ring cycles
     localparam int STATUS_AGE_LIMIT     = 24;
-    localparam int STATUS_GAP           = 2;      // idle words between reads
+    localparam int STATUS_GAP           = 1;      // idle words between reads
 
     localparam int PROGRESS_LIMIT       = 20000;    // core cycles
     localparam real RUN_LIMIT_NS        = 4.0e6;
@@ -113,10 +113,29 @@
 
     longint result_cycle_of[int];
 
-    // A key sent without a credit into a full ingress FIFO, which drops it
-    localparam int OVERFLOW_AFTER       = 64;   // cycles of a full FIFO before it
-    bit     overflow_pending   = 1'b0;
-    bit     overflow_sent      = 1'b0;
+    // Dispatch stalls as seen at the pins: cycles in which a key waits and
+    // none leaves the FIFO. A key leaves at the edge before its credit pulse.
+    bit     stall_counting     = 1'b0;
+    longint stall_expected     = 0;
+    longint stall_entered      = 0;
+    longint stall_left         = 0;
+    longint stall_samples[$];
+
+    // Keys sent without credits into a full ingress FIFO, one every cycle.
+    // Each is judged two edges after it is sampled, when the credit pulse
+    // shows whether a key left the FIFO in its cycle and so made room.
+    localparam int OVERFLOW_AFTER       = 64;     // cycles without credits before the first
+    localparam int OVERFLOW_TAKEN       = 4;      // keys to see take a leaving key's place
+    localparam int OVERFLOW_LIMIT       = 8000;   // cycles of offers at most
+    bit            overflow_armed     = 1'b0;
+    bit            overflow_active    = 1'b0;
+    int            overflow_offers    = 0;
+    int            overflow_dropped   = 0;
+    int            overflow_replacing = 0;    // accepted as a key left the full FIFO
+    int            overflow_roomy     = 0;    // accepted with the FIFO not full
+    int            fifo_waiting       = 0;    // keys in the FIFO two edges ago
+    key_entry_t    overflow_template;
+    expect_entry_t overflow_offered[$];
 
     // ------------------------------------------------------------------------
     // Frames
@@ -226,3 +245,8 @@
     localparam int PACE_RANDOM = 1;
     localparam int PACE_SINGLE = 2;
     localparam int PACE_SPREAD = 3;
+    localparam int PACE_GROUPS = 4;
+
+    // Keys of a group are sent back to back after a drain, so that dispatch
+    // gives one to each partition.
+    localparam int GROUP_KEYS  = 4;

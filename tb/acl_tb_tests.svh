@@ -130,11 +130,14 @@
     endtask
 
     // ------------------------------------------------------------------------
-    // latency: one key at a time
+    // latency: one key at a time, then the decode case in groups
     // ------------------------------------------------------------------------
+    // The decode case sends each of its one-step lookups to every partition,
+    // which meet no other traffic and so keep the one-step latency.
     static task test_latency();
         check_latency = 1'b1;
         run_case("latency", PACE_SINGLE);
+        run_case("decode", PACE_GROUPS);
         check_latency = 1'b0;
         $display("FIGURE uncontended_latency_cycles %0d", max_latency);
         status_check_all();
@@ -179,6 +182,16 @@
                     case_write_phase(phase + 1);
             join
         end
+
+        // The keys of the last two phases again, back to back, so that every
+        // context of every partition holds a lookup of several steps while
+        // the others advance. The last phase's writes touch none of them.
+        for (int round = 0; round < 2; round++)
+            for (int index = phase_key_first[case_phases - 2]; index < case_key_total; index++)
+                queue_key(case_keys[index][47:0], case_expect[index][66:0], int'(case_steps[index][31:0]), 0, 1'b0,
+                          -1);
+        wait_results();
+        $display("BENCH config: peak %0d keys in flight", peak_in_flight);
         status_check_all();
     endtask
 
@@ -208,10 +221,14 @@
             fail($sformatf("edges: the last phase's longest key takes %0d steps, too few to hold the FIFO full",
                            case_steps[longest][31:0]));
 
-        // While the FIFO is full, one key more without a credit, which gets
-        // no result and no credit
+        // While the FIFO is full, a key without a credit in every cycle. One
+        // that arrives as a key leaves takes its place, and the others get no
+        // result and no credit.
         max_credit_starved = 0;
-        overflow_pending   = 1'b1;
+        overflow_template  = '{key: retagged_key(shortest, 16'h0000), result: retagged_result(shortest, 16'h0000),
+                               steps: int'(case_steps[shortest][31:0]), gap: 0, drain: 1'b0, no_credit: 1'b0,
+                               index: -1};
+        overflow_armed     = 1'b1;
         for (int count = 0; count < REORDER_SLOTS - CREDITS; count++) begin
             next_tag++;
             queue_key(retagged_key(longest, next_tag), retagged_result(longest, next_tag),
@@ -225,10 +242,13 @@
         wait_results();
         if (max_credit_starved < CREDITS)
             fail($sformatf("edges: the ingress FIFO was full for %0d cycles at most", max_credit_starved));
-        if (!overflow_sent)
-            fail("edges: no key was sent into the full ingress FIFO");
+        if (overflow_replacing < OVERFLOW_TAKEN || overflow_dropped == 0)
+            fail($sformatf("edges: %0d keys without credits, %0d dropped, %0d in a leaving key's place",
+                           overflow_offers, overflow_dropped, overflow_replacing));
         $display("BENCH edges: ingress FIFO full for %0d cycles, peak %0d keys in flight", max_credit_starved,
                  peak_in_flight);
+        $display("BENCH edges: %0d keys without credits, %0d dropped, %0d in a leaving key's place, %0d with room",
+                 overflow_offers, overflow_dropped, overflow_replacing, overflow_roomy);
         status_check_all();
     endtask
 
@@ -239,14 +259,18 @@
         logic [31:0] stalls;
         longint      header_edge;
 
+        // No key is sent before this case's keys, so status counter 4 holds
+        // exactly the stalls that the bench sees.
         max_credit_starved = 0;
+        stall_counting     = 1'b1;
         run_case("reorder", PACE_FULL);
         if (max_credit_starved < CREDITS)
             fail($sformatf("reorder: the ingress FIFO was full for %0d cycles at most", max_credit_starved));
         status_check_all();
         read_status(4, stalls, header_edge);
-        if (stalls == 0)
-            fail("reorder: no dispatch stall counted");
+        if (stalls == 0 || stalls != stall_expected)
+            fail($sformatf("reorder: %0d dispatch stall cycles counted, %0d seen at the pins", stalls,
+                           stall_expected));
         $display("BENCH reorder: peak %0d keys in flight, %0d dispatch stall cycles", peak_in_flight, stalls);
     endtask
 
@@ -319,10 +343,6 @@
         frame_t      frame;
         logic [63:0] code;
         logic [38:0] action;
-        logic [31:0] value;
-        longint      header_edge;
-        bit          below_wrap;
-        bit          above_wrap;
         int          needed;
 
         // Writes of each kind taken by this block
@@ -409,22 +429,8 @@
         wait_results();
         status_check_all();
 
-        // The cycle counter's low half wraps during a run of reads
-        while (cycles_out_of_reset < 65536 - 600)
-            ring_cycles(20);
-        below_wrap = 1'b0;
-        above_wrap = 1'b0;
-        while (cycles_out_of_reset < 65536 + 600) begin
-            read_status(5, value, header_edge);
-            check_status(5, value, header_edge);
-            ring_idle(STATUS_GAP);
-            if (value < 65536)
-                below_wrap = 1'b1;
-            else
-                above_wrap = 1'b1;
-        end
-        if (!below_wrap || !above_wrap)
-            fail("ring: the cycle counter was not read on both sides of its low half's wrap");
+        // The cycle counter's low half carries during a run of reads
+        status_reads_across_carry(65536);
         status_check_all();
     endtask
 
