@@ -109,7 +109,7 @@ on the structure of the synchronizer.
 3. Weaknesses found in building
 ===============================
 
-Building the RTL and placing both levels showed the three weaknesses below.
+Building the RTL and placing both levels showed the weaknesses below.
 Case 4 of the second review also remains open.
 
 ====  ==================================  ========  ==================================  ========================
@@ -136,4 +136,18 @@ B3    Signals cross the die in one        moderate  To be judged at routing. Pla
       count, up to about 240 um apart.              reset registers into one flop,
                                                     which drives all four ``rst_n``
                                                     pins.
+B4    Status reads sent one idle word     moderate  Fixed. The ring side no longer      ``test=ring`` (reads
+      apart never let the shadow                    holds the shadow in the idle word   one idle word apart)
+      refresh, so every copy was older              after a frame (section 4.3).
+      than the age that the interface
+      description states.
+B5    Mutant 29 of the mutants check, a   minor     Left as a survivor. A literal's     mutants check (29 of
+      wrong compare in the lowest-set-              low end matters only for the        30 caught)
+      bit search of a literal's mask in             window test, and where the compare
+      field 3, survives every run.                  differs the AND of the masks is
+                                                    empty, so no output changes. A
+                                                    miter of the decode and merge
+                                                    logic, run outside the
+                                                    repository's checks, found no
+                                                    difference.
 ====  ==================================  ========  ==================================  ========================
