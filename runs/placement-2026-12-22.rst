@@ -4,7 +4,9 @@ Placement run of 2026-12-22
 
 Both levels were synthesized and placed at full size with ``CONTEXTS`` = 6,
 using the flow of commit 62e46ae (``make place-part``, ``make abstract-part``,
-``make place-top``, 8 threads). Timing is at the slow corner with 5% derates on
+``make place-top``, 8 threads). The top was placed a second time from a
+clean checkout of commit 0d11486, with the channel fix below and the ring's
+status-shadow change, and the partition then gave the same figures. Timing is at the slow corner with 5% derates on
 cells and nets, 28 ps of setup uncertainty and ideal clocks, so it leaves out
 clock skew and insertion delay.
 
@@ -56,13 +58,36 @@ At the top, the worst paths run from the reorder buffer's registered response
 slot to the ``done`` flags of its 64 entries (eight levels, one buffer driving
 112 loads), at +126.3 ps.
 
+Second top placement
+====================
+
+The second top placement (commit 0d11486) met the channel limit and gave
+less setup slack, +58.3 ps, since placement put the configuration writer
+further from the ingress FIFO. Its report ends as follows::
+
+    setup WNS (slow)       58.3 ps
+    setup TNS               0.0 ps
+    hold WNS (ideal)        1.1 ps
+    die                 298.026 x 304.020 um
+    utilization            72.2 % (cells 2675.4 um2, macros 61789.3 um2)
+    cells                 12609 (4070 scan flops, 4 plain flops, 9777 taps, 9 macros)
+    Vt mix             LVT 51.4 %, RVT 48.6 %, SLVT 0.0 %
+
+Its worst path runs from the configuration writer's step counter through the
+descriptor-port check and the pop decision to the enable of the ingress
+FIFO's head register (``u_config.step[1]`` to ``u_ingress.held_key[21]``),
+with 11 levels. It is the first path to shorten if the clock tree eats the
+margin: the descriptor write can claim the port one cycle ahead from a
+register. ``make check-floorplan-top`` passed all 28 items (channels
+11.958 um, spine 29.970 um), and ``make check-slvt-top`` gave 0% SLVT.
+
 Findings
 ========
 
 - The first top placement rounded each partition's position to the nearest
   M5 track, which made the channels between the partitions 12.006 um, above
   the 12 um limit. ``flow/acl_top/macros.tcl`` now rounds the east column
-  down (11.958 um). The top is placed again in the next top-level run.
+  down, and the second placement has 11.958 um.
 - Synthesis merged the four partition reset registers into one flop (B3 in
   the design review), which now drives all four partitions' ``rst_n``.
 - The hold figures are with ideal clocks and are only indicative; hold is
