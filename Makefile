@@ -118,11 +118,13 @@ build/acl_part/stamps/cts.sha: build/acl_part/stamps/place.sha FORCE
 	  -- $(acl_part_LATE) do-4_1_cts do-4_cts
 
 # Global route stops on any overflow, so a congested layout never reaches
-# the detailed router
+# the detailed router. Timing is repaired after the tree only: the stock
+# repair after global routing moved cells and its incremental route then
+# stopped on congestion (GRT-0232) around the memory channels.
 build/acl_part/stamps/grt.sha: build/acl_part/stamps/cts.sha FORCE
 	$(STAGE) $@ --outputs $(acl_part_RESULTS)/5_1_grt.odb \
 	  --inputs $< $(acl_part_SCRIPTS) flow/common/grt_prepare.tcl \
-	  -- $(acl_part_LATE) do-5_1_grt
+	  -- $(acl_part_LATE) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt
 
 build/acl_part/stamps/route.sha: build/acl_part/stamps/grt.sha FORCE
 	$(STAGE) $@ --outputs $(acl_part_RESULTS)/5_route.odb $(acl_part_RESULTS)/5_route.sdc \

@@ -61,3 +61,18 @@ export MACRO_ROWS_HALO_Y  = 1.0
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# BUFx12 on M5 wires, with the code memories hung on the register tree
+export CTS_BUF_LIST       = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL        = $(FLOW_DIR)/common/cts_prepare.tcl
+export POST_CTS_TCL       = $(FLOW_DIR)/common/cts_repair.tcl
+
+# ============================================================================
+# Routing stages
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/grt_prepare.tcl
