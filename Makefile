@@ -51,8 +51,9 @@ $(eval $(call orfs,acl_top,$(TOP_RTL)))
 # $(1) level
 define placement
 build/$(1)/stamps/gpl.sha: build/$(1)/stamps/floorplan.sha FORCE
-	$$(STAGE) $$@ --outputs $$($(1)_RESULTS)/3_3_place_gp.odb \
-	  --inputs $$< $$($(1)_SCRIPTS) flow/common/connect_supplies.tcl \
+	$$(STAGE) $$@ --outputs $$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_RESULTS)/scan_chains.txt \
+	  --inputs $$< $$($(1)_SCRIPTS) flow/common/connect_supplies.tcl flow/common/global_place_hook.tcl \
+	  flow/common/scan_stitch.tcl \
 	  -- $$($(1)_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # The CI gate fails on a constraint that matches nothing, an unconstrained
@@ -63,10 +64,12 @@ build/$(1)/stamps/check.sha: build/$(1)/stamps/gpl.sha FORCE
 	            $(PYTHON) flow/common/check_reports.py $$($(1)_REPORTS)/checks'
 
 build/$(1)/stamps/place.sha: build/$(1)/stamps/gpl.sha FORCE
-	$$(STAGE) $$@ --outputs $$($(1)_RESULTS)/3_place.odb \
+	$$(STAGE) $$@ --outputs $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.v \
 	  --inputs $$< $$($(1)_SCRIPTS) flow/common/repair_setup.tcl flow/common/report_placed.tcl \
+	  flow/common/write_netlist.tcl \
 	  -- sh -c '$$($(1)_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
-	            $$($(1)_RUN)/report_placed.tcl RUN_LOG_NAME_STEM=3_6_report run'
+	            $$($(1)_RUN)/report_placed.tcl RUN_LOG_NAME_STEM=3_6_report run && \
+	            $$($(1)_RUN)/write_netlist.tcl RUN_LOG_NAME_STEM=3_7_netlist run'
 endef
 $(eval $(call placement,acl_part))
 $(eval $(call placement,acl_top))
@@ -180,7 +183,8 @@ place-top:     build/acl_top/stamps/place.sha
 # side: sign-off on 4 and 3 cores beside the flow's 8.
 CI_TOP      := function-top
 CI_PART     := function-part
-CI_FLOW     := gpl-part place-part early-part early-top check-floorplan-part check-slvt-part check-fourstate
+CI_FLOW     := gpl-part place-part early-part early-top check-floorplan-part check-slvt-part check-fourstate \
+               check-scan-part
 
 ci:
 	$(PYTHON) scripts/ci_steps.py --group "$(CI_TOP)" --group "$(CI_PART)" --group "$(CI_FLOW)"
@@ -203,3 +207,20 @@ early-top: synth-top
 
 # The project's own checks beside sign-off
 include checks.mk
+
+# ============================================================================
+# Pictures for the README and runs/
+# ============================================================================
+
+PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+               $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+               $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram7_256x32.lef fakeram7_2048x39.lef) \
+               build/acl_part/views/acl_part.lef
+PYTHON_EXE  ?= python3
+PICTURE_LYP  = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+
+.PHONY: picture-top
+picture-top: place-top
+	echo 'read_db $(acl_top_RESULTS)/3_place.odb; write_def build/acl_top/3_place.def' > build/acl_top/picture.tcl
+	openroad -no_init -no_splash -exit build/acl_top/picture.tcl
+	$(PYTHON_EXE) flow/common/layout_picture.py build/acl_top/3_place.def $(PICTURE_LYP) runs/acl_top_placed.png 600 $(PICTURE_LEFS)

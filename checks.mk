@@ -7,7 +7,8 @@ CHECKS_PART    ?= build/acl_part/results/asap7/acl_part/base
 CHECKS_TOP     ?= build/acl_top/results/asap7/acl_top/base
 CHECKS_ODB      = openroad -python -no_init -no_splash -exit
 
-.PHONY: check-floorplan-part check-floorplan-top check-slvt-part check-slvt-top check-fourstate
+.PHONY: check-floorplan-part check-floorplan-top check-slvt-part check-slvt-top check-fourstate \
+        check-scan-part check-scan-top
 
 # ============================================================================
 # Floorplan and scan targets
@@ -57,3 +58,25 @@ check-fourstate: $(FOURSTATE_FILES) designs/acl_top.json
 	@vvp -n $(FOURSTATE_DIR)/acl_fourstate.vvp > $(FOURSTATE_DIR)/acl_fourstate.log 2>&1; \
 	  status=$$?; cat $(FOURSTATE_DIR)/acl_fourstate.log; \
 	  test $$status -eq 0 && grep -q '^[0-9]* passed, 0 failed$$' $(FOURSTATE_DIR)/acl_fourstate.log
+
+# ============================================================================
+# Scan shift through every chain
+# ============================================================================
+
+# The placed netlists and the stitch's records. The bench was seen to fail
+# on copies of the partition's netlist with one SI tied low, and with the SI
+# pins of two flops of a chain exchanged.
+SCAN_DIR     = $(CHECKS_DIR)/scan
+SCAN_BENCH  := scripts/scan_shift.py tests/scan/scan_shift_tb.sv
+SCAN_PART    = $(CHECKS_PART)/3_place.v $(CHECKS_PART)/scan_chains.txt
+SCAN_TOP     = $(CHECKS_TOP)/3_place.v $(CHECKS_TOP)/scan_chains.txt
+
+check-scan-part: $(SCAN_PART) $(SCAN_BENCH) tests/fourstate/models/fakeram_256x64.v
+	python3 scripts/scan_shift.py $(SCAN_PART) $(SCAN_DIR)/acl_part --top acl_part \
+	  --models tests/fourstate/models/fakeram_256x64.v
+
+# The partitions are shift models with the lengths of the partition's record
+check-scan-top: $(SCAN_TOP) $(SCAN_PART) $(SCAN_BENCH) $(wildcard tests/fourstate/models/fakeram7_*.v)
+	python3 scripts/scan_shift.py $(SCAN_TOP) $(SCAN_DIR)/acl_top --top acl_top \
+	  --part-netlist $(CHECKS_PART)/3_place.v --part-chains $(CHECKS_PART)/scan_chains.txt \
+	  --models $(wildcard tests/fourstate/models/fakeram7_*.v)

@@ -879,7 +879,11 @@ the top's sign-off configuration.
 
 Every functional flop is a scan flop, and every functional reset is
 synchronous. The flow swaps each flop for its scan twin after the floorplan,
-and the chains are to be stitched after placement. The four flops with an
+and stitches the chains by location after global placement: the flops of
+each clock domain are ordered along a snake through the placement and cut
+into chains of equal length. The kit's scan flop has only an inverted
+output, so each stage inverts, and a chain of odd length returns its input
+inverted. No chain ends on the first stage of a synchronizer. The four flops with an
 asynchronous clear, two in each reset synchronizer, stay plain flops, and
 ``test_mode`` bypasses them. The 20 chains are on ``scan_in`` and
 ``scan_out`` [19:0] as follows.
@@ -896,4 +900,8 @@ Chains            Contents
 No chain crosses a clock domain. With the synthesized counts of section 8, a
 partition chain holds 423 flops and chain 0 the 323 flops of the top's ring
 domain. Each of chains 1 to 3 holds about 1,250 of the top's 3,747
-core-domain flops, and shifts in about 12.5 us at 10 ns.
+core-domain flops, and shifts in about 12.5 us at 10 ns. In the scan
+run of 2026-12-22 (runs/) the placed design has 423 flops in each partition
+chain, 323 in chain 0 and 1,249 in each of chains 1 to 3. A shift
+simulation of the placed netlists flushes a random pattern through every
+chain at 10 ns with ``scan_en`` and ``test_mode`` high.

@@ -114,8 +114,15 @@ fast       121.3           274.3 (memory)   153.0
 =========  ==============  ===============  ==========
 
 The setup and hold misses come from the late memory clock described in the
-clock tree record. Sign-off (``signoff run signoff/acl_part.toml -j 6``) was
-started on this layout.
+clock tree record. Sign-off (``signoff run signoff/acl_part.toml -j 6``) ran
+on this layout in about 11 minutes and ended SIGNOFF FAIL. Twenty checks
+passed, among them clocks, sdc, ir, power, equiv, bench and mutants. The
+failing items are listed in signoff/pending: routing and LVS shorts and 263
+DRC markers from the unfinished route, 56 slew misses from the skipped
+repair, the slack above, the unstitched scan ports, and gate-level runs that
+stop on the reorder buffer's ``head_one_hot`` assertion from random starts.
+``runs/acl_part_routed.png`` shows this layout, drawn from its GDS by
+``flow/common/layout_picture.py``.
 
 Not run or not checked
 ======================

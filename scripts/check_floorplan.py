@@ -14,7 +14,9 @@ setting that cannot be read.
 Seen to fail on the copy of the partition's 3_place.odb that
 scripts/doctor_floorplan.py writes: 7 of 23 items failed (rows and cells in
 a halo, request pins, orientation, pins facing west, columns, non-scan
-flops), with exit status 1.
+flops), with exit status 1. The chain trace failed on a copy of the
+stitched partition with one SI pin disconnected (chain 1 broken after 295
+flops, 128 scan flops on no chain).
 """
 
 import json
@@ -49,6 +51,7 @@ SETTINGS = ["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MACRO_ROWS_HALO_X", "MACR
 # The flops of a reset synchronizer keep their asynchronous clear
 RESET_SYNC = "acl_reset_sync"
 BUFFER = re.compile(r"(BUF|HB)\w*_ASAP7_75t_\w+")
+FIRST_STAGE = re.compile(r"sync[^/]*[./]stage1\b")
 
 
 class Report:
@@ -186,7 +189,7 @@ def check_pins(report, block, label, pattern, side, span=None):
                 f"{um(max(positions)):.1f} of {um(length):.1f} um", faults)
 
 
-def check_scan(report, block, level, chains):
+def check_scan(report, block, level, chains, groups, passed=None):
     enable = block.findBTerm("scan_en")
     if enable is None or enable.getNet() is None:
         raise RuntimeError("no scan_en port or net")
@@ -249,7 +252,77 @@ def check_scan(report, block, level, chains):
             if (inst.findITerm(name) if inst else block.findBTerm(name)) is None:
                 missing.append(f"{owner or 'port'} {name} missing")
     owners = ", ".join(f"{owner or 'ports'} {count}" for owner, count in chains)
-    report.item("scan: chain pins, in and out (not stitched)", not missing, owners, missing)
+    report.item("scan: chain pins, in and out", not missing, owners, missing)
+    check_chains(report, block, flops, groups, passed or {})
+
+
+# Back from a net through buffers to its source, a port or an output pin
+def source_of(net):
+    for _ in range(100):
+        if net is None:
+            return None
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        inst = drivers[0].getInst()
+        if not BUFFER.fullmatch(inst.getMaster().getName()):
+            return drivers[0]
+        net = inst.findITerm("A").getNet()
+    return None
+
+
+def is_port(source, name):
+    return isinstance(source, odb.dbBTerm) and source.getName() == name
+
+
+def check_chains(report, block, flops, groups, passed):
+    """Traces each own chain from scan_out back to scan_in"""
+    lengths = {}
+    faults = []
+    seen = set()
+    for group in groups:
+        for chain in group:
+            port = block.findBTerm(f"scan_out[{chain}]")
+            source = source_of(port.getNet() if port else None)
+            length = 0
+            last = source.getInst().getName() if source and not isinstance(source, odb.dbBTerm) else None
+            while source is not None and not isinstance(source, odb.dbBTerm):
+                inst = source.getInst()
+                if not inst.getMaster().getName().startswith("SDF") or source.getMTerm().getName() != "QN" \
+                        or inst.getId() in seen:
+                    break
+                seen.add(inst.getId())
+                length += 1
+                source = source_of(inst.findITerm("SI").getNet())
+            if not is_port(source, f"scan_in[{chain}]"):
+                faults.append(f"chain {chain} broken after {length} flops from scan_out")
+            elif last and FIRST_STAGE.search(last):
+                faults.append(f"chain {chain} ends on {last}")
+            lengths[chain] = length
+        sizes = [lengths[chain] for chain in group]
+        if max(sizes) - min(sizes) > 1:
+            faults.append(f"chains {group[0]} to {group[-1]} unbalanced: {sizes}")
+    if len(seen) != len(flops):
+        faults.append(f"{len(flops) - len(seen)} scan flops on no chain")
+    report.item("scan: chains stitched and balanced", not faults,
+                " ".join(str(lengths[chain]) for chain in sorted(lengths)) + " flops", faults)
+
+    # Partitions' chains on the top's ports
+    faults = []
+    for chain, (owner, pin) in passed.items():
+        inst = block.findInst(owner)
+        inside = source_of(inst.findITerm(f"scan_in[{pin}]").getNet())
+        outside = source_of(block.findBTerm(f"scan_out[{chain}]").getNet())
+        if not is_port(inside, f"scan_in[{chain}]"):
+            faults.append(f"{owner} scan_in[{pin}] not from port scan_in[{chain}]")
+        if outside is None or isinstance(outside, odb.dbBTerm) or outside.getInst().getName() != owner \
+                or outside.getMTerm().getName() != f"scan_out[{pin}]":
+            faults.append(f"port scan_out[{chain}] not from {owner} scan_out[{pin}]")
+    if passed:
+        report.item("scan: partitions' chains on the top's ports", not faults, f"{len(passed)} chains", faults)
 
 
 def check_layers(report, block, level, settings):
@@ -346,7 +419,7 @@ def check_part(report, placed, floorplan, settings):
     report.item("memories: channel on the pin side", channels_ok,
                 f"{' '.join(f'{um(gap):.3f}' for gap in channels)} um (plan 6)")
 
-    check_scan(report, placed, "acl_part", [(None, 4)])
+    check_scan(report, placed, "acl_part", [(None, 4)], [[0, 1, 2, 3]])
     check_layers(report, placed, "acl_part", settings)
 
 
@@ -432,7 +505,9 @@ def check_top(report, placed, settings):
                r"clk|ring_clk|rst_n|ring_rst_n|scan_.*|test_mode", "south", south)
     check_pins(report, placed, "pins: clk south, centre", r"clk", "south", (0.45 * die.dx(), 0.55 * die.dx()))
 
-    check_scan(report, placed, "acl_top", [(None, 20)] + [(name, 4) for name in sorted(parts)])
+    passed = {4 + 4 * index + pin: (name, pin) for index, name in enumerate(sorted(parts)) for pin in range(4)}
+    check_scan(report, placed, "acl_top", [(None, 20)] + [(name, 4) for name in sorted(parts)], [[0], [1, 2, 3]],
+               passed)
     check_layers(report, placed, "acl_top", settings)
 
 

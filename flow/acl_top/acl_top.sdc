@@ -92,14 +92,28 @@ set_output_delay {*}$core -min 0                   [get_ports {res_valid res_dat
 # South: test control and scan chains
 set_input_delay  {*}$core -max [budget test_in]    [get_ports {scan_en test_mode}]
 set_input_delay  {*}$core -min 0                   [get_ports {scan_en test_mode}]
-set_input_delay  {*}$core -max [budget scan_in]    [get_ports scan_in*]
-set_input_delay  {*}$core -min 0                   [get_ports scan_in*]
-set_output_delay {*}$core -max [budget scan_out]   [get_ports scan_out*]
-set_output_delay {*}$core -min 0                   [get_ports scan_out*]
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 1} {$chain < 20} {incr chain} {
+    lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay  {*}$core -max [budget scan_in]    $core_scan_in
+set_input_delay  {*}$core -min 0                   $core_scan_in
+set_output_delay {*}$core -max [budget scan_out]   $core_scan_out
+set_output_delay {*}$core -min 0                   $core_scan_out
 
 # ============================================================================
 # Ring clock ports
 # ============================================================================
+
+# South: scan chain 0, which holds the ring domain alone. In func it takes
+# the default shares of the ring period, in shift 4 ns like the other chains.
+set ring_scan [expr {$mode eq "func" ? {5000 4500} : {4000 4000}}]
+set_input_delay  {*}$ring -max [lindex $ring_scan 0] [get_ports {scan_in[0]}]
+set_input_delay  {*}$ring -min 0                     [get_ports {scan_in[0]}]
+set_output_delay {*}$ring -max [lindex $ring_scan 1] [get_ports {scan_out[0]}]
+set_output_delay {*}$ring -min 0                     [get_ports {scan_out[0]}]
 
 # North: register ring, 4 ns of its 10 ns in both modes
 set_input_delay  {*}$ring -max 4000 [get_ports {ring_in_data* ring_in_frame}]

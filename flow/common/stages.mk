@@ -31,9 +31,14 @@ export SCAN_SWAP_TCL          = $(FLOW_DIR)/common/scan_swap.tcl
 
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/common/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/common/global_place_hook.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/common/repair_setup.tcl
 export SETUP_SLACK_MARGIN     = 0
+
+# Chains are stitched after global placement rather than at the skip-io
+# hook, because every pin is placed by the footprint and that step then
+# leaves the cells unplaced.
+export SCAN_STITCH_TCL        = $(FLOW_DIR)/common/scan_stitch.tcl
 
 # ============================================================================
 # Clock tree and after
