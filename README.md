@@ -16,10 +16,14 @@ descriptor memories in the west column and the action memory in the east
 column (second top placement of 2026-12-22, commit 0d11486, in
 runs/placement-2026-12-22.rst; drawn by `flow/common/layout_picture.py`).
 
-**Status: not signed off.** Both levels are synthesized and placed at full size
-on their floorplans, with positive setup slack at the slow corner and ideal
-clocks. Clock trees, routing, GDS and the full `signoff run` are the next
-stage of work; nothing below the placement stage is claimed here.
+**Status: not signed off.** Both levels are synthesized, placed and scan
+stitched at full size on their floorplans, with positive setup slack at the
+slow corner and ideal clocks. The partition has been taken through its clock
+tree and global routing without overflow, and through a detailed route cut
+short to two iterations; the full `signoff run` on that layout ends SIGNOFF
+FAIL, and every failing item stands in `signoff/pending` with its figure
+(runs/acl_part-routing-2026-12-22.rst). The top has no clock tree or routing
+yet.
 
 ## Targets and measured results
 
@@ -39,7 +43,11 @@ figure and the run that gave it.
 | Channels between partitions | at most 12 um | 11.958 um | `make check-floorplan-top`, second top placement (note 1) |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make function-top`, CI of 7e09e67 |
 | RTL coverage, lines and branches | 90% | 100%, 99.5% | `signoff --only coverage` (not yet in CI) |
-| Insertion delay, skew, hold, IR drop, DRC, LVS | see the datasheet | not measured yet | clock tree and routing not built |
+| Partition setup and hold, extracted (SS, FF) | 0 or better | -75.8 ps setup, -61.3 ps hold | routing run of 2026-12-22, time-boxed route (pending) |
+| Partition insertion delay and skew, routed | share of 595 ps, 100 ps skew | 205.5 to 387.9 ps, skew 182.4 ps at SS | routing run of 2026-12-22 (open) |
+| Partition DRC, LVS, router violations | none | 263 DRC markers, 105 shorts, 3,977 violations | routing run of 2026-12-22 (pending) |
+| Scan chains flushed | every chain | 4 of 4 (partition), 20 of 20 (top) | scan run of 2026-12-22 |
+| Top insertion delay, skew, flat timing, IR drop, DRC, LVS | see the datasheet | not measured yet | top clock tree and routing not built |
 
 Notes:
 
@@ -50,6 +58,20 @@ Notes:
    the top's own logic, about 100,000 in all) were high. `CONTEXTS` is at the
    top of its range, and nothing was padded: the design holds about 55,000
    cells.
+
+## Open items
+
+The items below are known and not yet fixed.
+
+- The partition's memory clock arrives 180 ps after its earliest flop,
+  which causes its setup and hold misses, and its 6 um memory channels are
+  too narrow for a clean detailed route (runs/acl_part-routing-2026-12-22.rst).
+- Gate-level runs of the partition stop on the reorder buffer's
+  `head_one_hot` assertion from random starts (signoff/pending).
+- The top has no clock tree, routing, flat timing across both levels or
+  IR-drop run with the partitions' load yet.
+- Finding B1 of the design review (a core reset near a status refresh can
+  mix one shadow copy) is open.
 
 ## Layout of the repository
 
@@ -80,12 +102,16 @@ The test command, which CI runs, is:
     make ci
 
 It runs, side by side, the function sign-off of each level (lock, design,
-bench and mutants), and the partition's flow through global placement with
-its gate, detailed placement, the early sign-off of both levels, and the
-project's own floorplan, SLVT and four-state checks. It closes with a line
+bench and mutants, with coverage at the top), and the partition's flow
+through global placement with its gate, detailed placement with the scan
+stitch, the early sign-off of both levels, and the project's own floorplan,
+SLVT, four-state and scan shift checks. It closes with a line
 `N passed, N failed`.
 
 Other targets: `make place-part`, `make abstract-part`, `make place-top`,
-`make early`, `make check-floorplan-top`, `make check-slvt-top`. Results go
+`make early`, `make check-floorplan-top`, `make check-slvt-top`,
+`make check-scan-top`, `make picture-top`, and for the partition's later
+stages `make cts-part`, `make route-part`, `make final-part` and
+`make signoff-part`. Results go
 under `build/`, which is not committed, and each stage is redone when the
 content of its inputs changes.
