@@ -150,4 +150,17 @@ B5    Mutant 29 of the mutants check, a   minor     Left as a survivor. A litera
                                                     logic, run outside the
                                                     repository's checks, found no
                                                     difference.
+B6    The plan's 6 um channel west of     major     Fixed. The four channels, the one   floorplan check
+      each memory column carries the                west of field 0 included, share     (channel on the pin
+      139 nets of two memories, against             the width that the memories leave,  side, 6 to 12 um)
+      some 210 vertical tracks. Global              about 9 um each, and the rows in
+      routing overflowed around the                 them are cut, so that they carry
+      memories, and a detailed route                wires alone (floorplan of the
+      cut short left most of its                    partition, section 10 of the
+      violations at the channels' feet.             datasheet).
+B7    The design's assertions fired in    minor     Fixed. Each check is enabled by a   gate-level runs of
+      gate-level runs before reset had              flag that the first reset sets;     sign-off
+      acted, from random register                   only the checks read it, so
+      states (the reorder buffer's                  synthesis removes it.
+      head_one_hot first).
 ====  ==================================  ========  ==================================  ========================

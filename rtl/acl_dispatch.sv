@@ -26,6 +26,15 @@ module acl_dispatch
     output logic [FIELDS*10-1:0]   req_count
 );
 
+    // Checks hold from the first reset on, since before it registers keep
+    // their power-up values. Only the checks read this flag, so synthesis
+    // removes it.
+    logic checks_on = 1'b0;
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            checks_on <= 1'b1;
+    end
+
     logic [PARTITIONS-1:0][CREDIT_WIDTH-1:0] credit;
     logic [SLOT_WIDTH:0]                     occupancy;
     logic [SLOT_WIDTH-1:0]                   tail;
@@ -68,7 +77,7 @@ module acl_dispatch
                 credit[partition] <= credit[partition] + response_valid[partition] - spent;
         end
 
-        credit_kept : assert property (@(posedge clk) disable iff (!rst_n)
+        credit_kept : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
             !(spent && credit[partition] == '0) &&
             !(response_valid[partition] && !spent && credit[partition] == CREDIT_WIDTH'(CREDITS)));
     end

@@ -40,6 +40,15 @@ module acl_part_contexts
     output logic [FIELDS-1:0]                      merge_last
 );
 
+    // Checks hold from the first reset on, since before it registers keep
+    // their power-up values. Only the checks read this flag, so synthesis
+    // removes it.
+    logic checks_on = 1'b0;
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            checks_on <= 1'b1;
+    end
+
     logic [CONTEXTS-1:0]                               busy;
     logic [CONTEXTS-1:0]                               ready;
     logic [CONTEXTS-1:0][CONTEXTS-1:0]                 older;
@@ -224,9 +233,9 @@ module acl_part_contexts
     end
 
     // Checks
-    a_ready_busy: assert property (@(posedge clk) disable iff (!rst_n) (ready & ~busy) == '0);
-    a_issue_one_hot: assert property (@(posedge clk) disable iff (!rst_n) (issue_context & (issue_context - 1'b1)) == '0);
-    a_update_in_flight: assert property (@(posedge clk) disable iff (!rst_n) (update & ~(busy & ~ready)) == '0);
-    a_claim_free: assert property (@(posedge clk) disable iff (!rst_n) (claim & busy) == '0);
+    a_ready_busy: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (ready & ~busy) == '0);
+    a_issue_one_hot: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (issue_context & (issue_context - 1'b1)) == '0);
+    a_update_in_flight: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (update & ~(busy & ~ready)) == '0);
+    a_claim_free: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (claim & busy) == '0);
 
 endmodule

@@ -20,6 +20,15 @@ module acl_part_queue
     output logic                               head_empty
 );
 
+    // Checks hold from the first reset on, since before it registers keep
+    // their power-up values. Only the checks read this flag, so synthesis
+    // removes it.
+    logic checks_on = 1'b0;
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            checks_on <= 1'b1;
+    end
+
     logic [QUEUE_INDEX-1:0]                              read_pointer;
     logic [QUEUE_INDEX-1:0]                              write_pointer;
     logic [QUEUE_INDEX:0]                                used;
@@ -95,6 +104,6 @@ module acl_part_queue
     assign head_empty = |count_zero;
 
     // Checks
-    a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push & !pop & (used == (QUEUE_INDEX + 1)'(QUEUE_DEPTH))));
+    a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(push & !pop & (used == (QUEUE_INDEX + 1)'(QUEUE_DEPTH))));
 
 endmodule

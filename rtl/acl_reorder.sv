@@ -23,6 +23,15 @@ module acl_reorder
     output logic [15:0]                           retire_tag
 );
 
+    // Checks hold from the first reset on, since before it registers keep
+    // their power-up values. Only the checks read this flag, so synthesis
+    // removes it.
+    logic checks_on = 1'b0;
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            checks_on <= 1'b1;
+    end
+
     localparam int RESULT_WIDTH = RULE_WIDTH + 1;
 
     logic                                    tag_valid;
@@ -117,7 +126,7 @@ module acl_reorder
         assign stored_tag[entry]    = tag;
         assign stored_result[entry] = result;
 
-        single_response : assert property (@(posedge clk) disable iff (!rst_n) (select & (select - 1'b1)) == '0);
+        single_response : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (select & (select - 1'b1)) == '0);
     end
 
     // Head retire
@@ -159,9 +168,9 @@ module acl_reorder
         end
     end
 
-    head_one_hot : assert property (@(posedge clk) disable iff (!rst_n) head == (SLOTS'(1) << head_index));
+    head_one_hot : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) head == (SLOTS'(1) << head_index));
 
-    done_free : assert property (@(posedge clk) disable iff (!rst_n)
+    done_free : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
         (written & done) == '0 && !(tag_valid && done[tag_slot]));
 
 endmodule
