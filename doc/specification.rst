@@ -569,10 +569,13 @@ a margin of 1.08 um all round, 104.922 x 135.810 um (aspect 1.294). The mean
 area of a synthesized cell is 0.133 um², against the 0.13 um² assumed before
 synthesis.
 
-The four memory columns and the three channels between them take
-4 x 16.72 + 3 x 6 = 84.9 um of the 102.8 um core width, and the two rows take
-84 um of the 133.7 um height, which leaves 49.6 um below the array for the
-logic. The flow derives the outline in this way from every synthesis, until
+The four memory columns take 4 x 16.72 = 66.9 um of the 102.8 um core width,
+and the four channels on their pin side, the one west of field 0 included,
+share the rest, about 9 um each. The plan's 6 um channels overflowed in
+global routing (design review, finding B6). The two rows take 84 um of the
+133.7 um height, which leaves 48.6 um below the array, less a 1 um halo,
+for the logic. Rows are cut across the channels, so that they carry wires
+alone. The flow derives the outline in this way from every synthesis, until
 it is fixed at RTL freeze.
 
 8.2 Top
@@ -634,24 +637,26 @@ upward. The eight code memories stand in two rows of four, flush with the
 north and east edges of the core, one column per field with field 0 at the
 west. Each field's first memory (addresses 0 to 255) is in the lower row,
 next to the logic below it, and its second (256 to 511) is in the upper row.
-The memories are placed R0, so their pins face west, onto the 6 um channel
-between two columns or, for field 0, onto the core west of the array.
+The memories are placed R0, so their pins face west, onto the channel of
+about 9 um between two columns or, for field 0, between the core's west edge
+and the array.
 Positions are rounded down onto the site grid across and onto the M4 track
 pitch upward. The memories stand as follows.
 
 =======  ===================  ===================  ===================
 Field    x                    y, addresses 0-255   y, addresses 256-511
 =======  ===================  ===================  ===================
-0        18.954 to 35.674     50.688 to 92.688     92.688 to 134.688
-1        41.634 to 58.354     50.688 to 92.688     92.688 to 134.688
-2        64.368 to 81.088     50.688 to 92.688     92.688 to 134.688
-3        87.102 to 103.822    50.688 to 92.688     92.688 to 134.688
+0        10.098 to 26.818     50.688 to 92.688     92.688 to 134.688
+1        35.748 to 52.468     50.688 to 92.688     92.688 to 134.688
+2        61.344 to 78.064     50.688 to 92.688     92.688 to 134.688
+3        86.994 to 103.714    50.688 to 92.688     92.688 to 134.688
 =======  ===================  ===================  ===================
 
 The pins stand on M5 along the south edge, on tracks clear of the supply
 straps, and the logic lies below the array. The pins and the regions that
-hold the middle 90% of each group's registers in the placement run are
-listed below.
+hold the middle 90% of each group's registers in the first placement run,
+with the plan's 6 um channels, are listed below; they were not measured
+again after the channels were widened.
 
 =========================================  =====================  ==========
 Object                                     x                      y

@@ -39,7 +39,10 @@ UTILIZATION    = (49.0, 55.0)     # percent, partition at the floorplan
 ASPECT         = (1.2, 1.4)       # partition height over width
 CHANNEL_MAX    = 12.0             # um between partitions
 SPINE          = (25.0, 35.0)     # um between the rows of partitions
-MEMORY_CHANNEL = (5.9, 6.1)       # um on the pin side of a memory column
+# um on the pin side of a memory column: the plan's 6 um at least, widened
+# to share the core's free width (design review, finding B6), and no wider
+# than a channel between partitions
+MEMORY_CHANNEL = (5.9, CHANNEL_MAX)
 CENTRED        = 1.0              # um, memories centred on the spine
 LAYERS = {
     #            min   max   supply pins
@@ -417,7 +420,8 @@ def check_part(report, placed, floorplan, settings):
     channels_ok = (um(channels[0]) >= MEMORY_CHANNEL[0]
                    and all(MEMORY_CHANNEL[0] <= um(gap) <= MEMORY_CHANNEL[1] for gap in channels[1:]))
     report.item("memories: channel on the pin side", channels_ok,
-                f"{' '.join(f'{um(gap):.3f}' for gap in channels)} um (plan 6)")
+                f"{' '.join(f'{um(gap):.3f}' for gap in channels)} um "
+                f"({MEMORY_CHANNEL[0]:g} to {MEMORY_CHANNEL[1]:g})")
 
     check_scan(report, placed, "acl_part", [(None, 4)], [[0, 1, 2, 3]])
     check_layers(report, placed, "acl_part", settings)

@@ -52,7 +52,9 @@ export FOOTPRINT_TCL      = $(FLOW_DIR)/acl_part/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/acl_part/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/acl_part/macros.tcl
 export PDN_TCL            = $(FLOW_DIR)/acl_part/pdn.tcl
-export MACRO_ROWS_HALO_X  = 1.0
+# Rows are cut across each channel beside the memories and 1 um below them,
+# so that the channels carry wires alone
+export MACRO_ROWS_HALO_X  = 9.3
 export MACRO_ROWS_HALO_Y  = 1.0
 
 # ============================================================================

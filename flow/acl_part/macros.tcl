@@ -3,12 +3,14 @@
 # ----------------------------------------------------------------------------
 
 # One column per field, field 0 at the west, each with its pins facing west
-# over a 6 um channel. A field's first memory (addresses 0 to 255) is in the
+# over a channel of its own. The four channels, the one west of field 0
+# included, share the core's width left by the memories equally (about
+# 9 um), since each carries the 139 nets of two memories up from the logic
+# below the array. A field's first memory (addresses 0 to 255) is in the
 # lower row, next to its stream decoder, and its second above it. The array
 # is flush with the north and east edges of the core.
 set block    [ord::get_db_block]
 set core     [$block getCoreArea]
-set channel  6.0
 set memories {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
@@ -37,6 +39,17 @@ set width  [expr {[$master getWidth] / 1000.0}]
 set height [expr {[$master getHeight] / 1000.0}]
 set east   [expr {[$core xMax] / 1000.0}]
 set north  [expr {[$core yMax] / 1000.0}]
+set core_width [expr {[$core dx] / 1000.0}]
+
+# Channel width on the site grid. The tapcell step cuts the rows in the
+# channels (MACRO_ROWS_HALO_X of config.mk is wider than a channel), so
+# no cell is placed beside a memory.
+set channel [expr {floor(($core_width - 4 * $width) / 4 / 0.054 + 1e-6) * 0.054}]
+if {$channel + 0.2 > $::env(MACRO_ROWS_HALO_X)} {
+    error "macros: channel of $channel um is not covered by MACRO_ROWS_HALO_X"
+}
+puts [format "macros: channels of %.3f um, %.3f um west of field 0" $channel \
+    [expr {$core_width - 4 * $width - 3 * $channel}]]
 
 # Rounded down onto the site grid in x and the M4 track pitch in y, so that
 # the pins on the west edge lie on tracks and the array stays in the core.
