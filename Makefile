@@ -92,13 +92,15 @@ build/acl_part/stamps/floorplan.sha: build/acl_part/stamps/synth.sha FORCE
 	  flow/common/scan_swap.tcl flow/common/pin_rows.tcl \
 	  -- $(acl_part_ORFS) do-floorplan
 
-# Views for the top, in one session a corner
-build/acl_part/stamps/abstract.sha: build/acl_part/stamps/place.sha FORCE
+# Views for the top from the routed partition, in one session a corner,
+# since with several corners loaded the fast view would get the slow delays
+acl_part_ABSTRACT = $(acl_part_RUN)/abstract.tcl ABSTRACT_SOURCE=6_final
+build/acl_part/stamps/abstract.sha: build/acl_part/stamps/final.sha FORCE
 	$(STAGE) $@ --outputs $(addprefix build/acl_part/views/acl_part,.lef _slow.lib _typical.lib _fast.lib) \
 	  --inputs $< flow/common/abstract.tcl \
-	  -- sh -c '$(acl_part_RUN)/abstract.tcl CORNERS=slow RUN_LOG_NAME_STEM=4_abstract_slow run && \
-	            $(acl_part_RUN)/abstract.tcl CORNERS=typical RUN_LOG_NAME_STEM=4_abstract_typical run && \
-	            $(acl_part_RUN)/abstract.tcl CORNERS=fast RUN_LOG_NAME_STEM=4_abstract_fast run'
+	  -- sh -c '$(acl_part_ABSTRACT) CORNERS=slow RUN_LOG_NAME_STEM=6_abstract_slow run && \
+	            $(acl_part_ABSTRACT) CORNERS=typical RUN_LOG_NAME_STEM=6_abstract_typical run && \
+	            $(acl_part_ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=6_abstract_fast run'
 
 synth-part:     build/acl_part/stamps/synth.sha
 floorplan-part: build/acl_part/stamps/floorplan.sha
@@ -115,19 +117,19 @@ abstract-part:  build/acl_part/stamps/abstract.sha
 ROUTE_CORES := 6
 acl_part_LATE = $(acl_part_ORFS) NUM_CORES=$(ROUTE_CORES)
 
+# Each memory's clock buffer stands at the foot of its channel
+# (flow/common/cts_repair.tcl)
 build/acl_part/stamps/cts.sha: build/acl_part/stamps/place.sha FORCE
 	$(STAGE) $@ --outputs $(acl_part_RESULTS)/4_cts.odb $(acl_part_RESULTS)/4_cts.sdc \
 	  --inputs $< $(acl_part_SCRIPTS) flow/common/cts_prepare.tcl flow/common/cts_repair.tcl \
-	  -- $(acl_part_LATE) do-4_1_cts do-4_cts
+	  -- $(acl_part_LATE) MACRO_CLOCK_BUFFER_AT=foot do-4_1_cts do-4_cts
 
 # Global route stops on any overflow, so a congested layout never reaches
-# the detailed router. Timing is repaired after the tree only: the stock
-# repair after global routing moved cells and its incremental route then
-# stopped on congestion (GRT-0232) around the memory channels.
+# the detailed router. The stock repair of slew, setup and hold follows it.
 build/acl_part/stamps/grt.sha: build/acl_part/stamps/cts.sha FORCE
 	$(STAGE) $@ --outputs $(acl_part_RESULTS)/5_1_grt.odb \
 	  --inputs $< $(acl_part_SCRIPTS) flow/common/grt_prepare.tcl \
-	  -- $(acl_part_LATE) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt
+	  -- $(acl_part_LATE) do-5_1_grt
 
 build/acl_part/stamps/route.sha: build/acl_part/stamps/grt.sha FORCE
 	$(STAGE) $@ --outputs $(acl_part_RESULTS)/5_route.odb $(acl_part_RESULTS)/5_route.sdc \
@@ -170,6 +172,45 @@ build/acl_top/stamps/floorplan.sha: build/acl_top/stamps/synth.sha build/acl_par
 	  -- sh -c '$(PYTHON) flow/acl_top/outline.py build/acl_part/views/acl_part.lef build/acl_top/outline.mk && \
 	            $(acl_top_ORFS) do-1_synth do-floorplan'
 
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finish of the top
+# ----------------------------------------------------------------------------
+
+acl_top_LATE = $(acl_top_ORFS) NUM_CORES=$(ROUTE_CORES)
+
+build/acl_top/stamps/cts.sha: build/acl_top/stamps/place.sha FORCE
+	$(STAGE) $@ --outputs $(acl_top_RESULTS)/4_cts.odb $(acl_top_RESULTS)/4_cts.sdc \
+	  --inputs $< $(acl_top_SCRIPTS) flow/common/cts_prepare.tcl flow/common/cts_repair.tcl \
+	  -- $(acl_top_LATE) do-4_1_cts do-4_cts
+
+build/acl_top/stamps/grt.sha: build/acl_top/stamps/cts.sha FORCE
+	$(STAGE) $@ --outputs $(acl_top_RESULTS)/5_1_grt.odb \
+	  --inputs $< $(acl_top_SCRIPTS) \
+	  -- $(acl_top_LATE) do-5_1_grt
+
+build/acl_top/stamps/route.sha: build/acl_top/stamps/grt.sha FORCE
+	$(STAGE) $@ --outputs $(acl_top_RESULTS)/5_route.odb $(acl_top_RESULTS)/5_route.sdc \
+	  --inputs $< $(acl_top_SCRIPTS) \
+	  -- $(acl_top_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+build/acl_top/stamps/final.sha: build/acl_top/stamps/route.sha FORCE
+	$(STAGE) $@ --outputs $(acl_top_RESULTS)/6_final.odb $(acl_top_RESULTS)/6_final.gds \
+	  --inputs $< $(acl_top_SCRIPTS) flow/common/report_final.tcl flow/acl_top/final_rc.tcl \
+	  -- sh -c '$(acl_top_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	            $(acl_top_RUN)/report_final.tcl NUM_CORES=$(ROUTE_CORES) RUN_LOG_NAME_STEM=6_timing run && \
+	            $(acl_top_LATE) do-gds'
+
+cts-top:   build/acl_top/stamps/cts.sha
+grt-top:   build/acl_top/stamps/grt.sha
+route-top: build/acl_top/stamps/route.sha
+final-top: build/acl_top/stamps/final.sha
+gds-top:   final-top
+
+signoff-top: final-top
+	signoff run signoff/acl_top.toml -j $(ROUTE_CORES) --out build/signoff/acl_top
+
+.PHONY: cts-top grt-top route-top final-top gds-top signoff-top
+
 synth-top:     build/acl_top/stamps/synth.sha
 floorplan-top: build/acl_top/stamps/floorplan.sha
 gpl-top:       build/acl_top/stamps/check.sha
@@ -193,7 +234,7 @@ function-top:
 	signoff run signoff/acl_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/acl_top.function
 
 function-part:
-	signoff run signoff/acl_part.toml -j 3 --only lock,design,bench,mutants --out build/signoff/acl_part.function
+	signoff run signoff/acl_part.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff/acl_part.function
 
 early: early-part early-top
 

@@ -66,17 +66,17 @@ set ring [at_mean_arrival ring_clk]
 # ============================================================================
 
 # Budgets                        max (func)  max (shift)
-set budget [dict create \
+# Kept global, since the flow sources this file inside a procedure
+set ::port_budget [dict create \
     key_in      [list  470  5000] \
     key_credit  [list  470  4500] \
     res_out     [list  420  4500] \
     test_in     [list  471  5000] \
     scan_in     [list  471  4000] \
     scan_out    [list  424  4000]]
-set column [expr {$mode eq "func" ? 0 : 1}]
+set ::port_column [expr {$mode eq "func" ? 0 : 1}]
 proc budget {name} {
-    global budget column
-    return [lindex [dict get $budget $name] $column]
+    return [lindex [dict get $::port_budget $name] $::port_column]
 }
 
 # West: keys in, credits out

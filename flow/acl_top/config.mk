@@ -67,3 +67,22 @@ export SCAN_CHAINS         = ring_clk:0 clk:1,2,3
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# BUFx12 on M5 wires. The memories' and the partitions' clock pins are
+# taken off the net before the tree is built and hung on the register tree
+# after it, each through a buffer beside its pin, a partition early by its
+# own insertion delay (flow/common/cts_repair.tcl).
+export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL           = $(FLOW_DIR)/common/cts_prepare.tcl
+export POST_CTS_TCL          = $(FLOW_DIR)/common/cts_repair.tcl
+export MACRO_CLOCK_BUFFER_AT = pin
+
+# ============================================================================
+# Finish
+# ============================================================================
+
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/acl_top/final_rc.tcl

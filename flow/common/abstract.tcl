@@ -10,9 +10,18 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
 set ::env(ABSTRACT_VIEW) 1
-read_sdc $::env(PROJECT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$::env(ABSTRACT_SOURCE) eq "6_final"} {
+    # The routed block: its extracted parasitics, and the built tree's
+    # propagated latency, which the model's clock tree paths then give
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+    set ::clock_tree_built 1
+    source $::env(PROJECT_SDC)
+    set_propagated_clock [all_clocks]
+} else {
+    read_sdc $::env(PROJECT_SDC)
+    estimate_parasitics -placement
+}
 
 set corner $::env(CORNERS)
 set folder $::env(VIEWS_DIR)
