@@ -223,7 +223,7 @@ def case_latency():
 
 
 # ----------------------------------------------------------------------------
-# decode: one-step lookups aimed at each part of the decode and merge steps
+# decode: short lookups aimed at each part of the decode and merge steps
 # ----------------------------------------------------------------------------
 
 # Each vector is sent as four copies in a row after a drain, which dispatch
@@ -234,6 +234,10 @@ MERGE_GROUP = 9
 WINDOW_GROUP = 40
 ALIAS_GROUP = 60
 SPARSE_WINNERS = [0x2AA, 0x555]
+RANGE_GROUP = 20
+RANGE_LAST = 30
+WALK_BASES = [255, 511]
+ADVANCE_HIGHS = [0, 1023]
 
 
 def index_positions(word):
@@ -375,6 +379,62 @@ def case_decode():
         for word in malformed:
             vector({field: new_label(field, [word])})
 
+    # A literal whose group and low mask bits read as a fill range that holds
+    # one index of a sparse code, which the literal does not hold. Each index
+    # position of a four-index code is the only one in that range, in turn,
+    # and every key misses. These groups draw from their own generator, so
+    # that the actions of the groups above keep their values.
+    extra = random.Random(41)
+    range_word = model.literal_code(RANGE_GROUP, 0x0000_001E)
+    assert range_word & 0x3F == RANGE_GROUP and range_word >> 6 & 0x3F == RANGE_LAST
+    for field in range(model.FIELDS):
+        literal = new_label(field, [range_word])
+        selected = (field + 1) % model.FIELDS
+        for position in range(4):
+            inside = 32 * extra.randint(RANGE_GROUP + 1, RANGE_LAST) + extra.randrange(32)
+            below = sorted(extra.sample(range(32, 32 * RANGE_GROUP), position))
+            above = sorted(extra.sample(range(32 * (RANGE_LAST + 1), 2048), 3 - position))
+            sparse = new_label(selected, [model.sparse_code(below + [inside] + above)])
+            vector({field: literal, selected: sparse})
+    range_end = len(vectors)
+
+    # Address walk: in each field, codes at a base address of each memory and
+    # at every address one bit away from it, each naming its own address in
+    # the rule that it holds.
+    walked = {}
+    for field in range(model.FIELDS):
+        addresses = set(WALK_BASES)
+        for base in WALK_BASES:
+            addresses |= {base ^ (1 << bit) for bit in range(8)}
+        for address in sorted(addresses):
+            assert (field, address) not in case.tables.codes
+            rule = 4 * address + field
+            label = next_label[field]
+            next_label[field] += 1
+            case.label_list(field, label, [model.sparse_code([rule])], address)
+            walked[len(vectors)] = rule
+            vector({field: label})
+    walk_end = len(vectors)
+
+    # Two steps: the other field's first code ends one rule below this
+    # field's only code, so only the other field advances, and its second
+    # code meets this one. A field that advanced too would run out, and the
+    # key would miss.
+    for high in ADVANCE_HIGHS:
+        group, bit = high >> 5, high & 31
+        if high == 0:
+            lower = [model.literal_code(group, 1 << bit), model.literal_code(group, 2 << bit)]
+            upper = [model.literal_code(group, 2 << bit)]
+        else:
+            lower = [model.sparse_code([high]), model.sparse_code([high + 1])]
+            upper = [model.sparse_code([high + 1])]
+        lower_labels = [new_label(field, lower) for field in range(model.FIELDS)]
+        upper_labels = [new_label(field, upper) for field in range(model.FIELDS)]
+        for field in range(model.FIELDS):
+            for other in range(model.FIELDS):
+                if other != field:
+                    vector({field: upper_labels[field], other: lower_labels[other]})
+
     assert len(merge_patterns) == 120
     assert len(sparse_deciding) == 64
     assert max(low_free) <= 256 and max(high_free) <= 512 and max(next_label) <= 256
@@ -383,7 +443,8 @@ def case_decode():
             for index, labels in enumerate(vectors) for copy in range(COPIES)]
     case.actions_for(keys, rng)
     results = case.phase(keys)
-    assert all(result.steps == 1 for result in results)
+    assert all(result.steps == 1 for result in results[:COPIES * walk_end])
+    assert all(result.steps == 2 for result in results[COPIES * walk_end:])
 
     # Purpose of each group of keys
     hits = [result for result in results[::COPIES]]
@@ -395,7 +456,9 @@ def case_decode():
     assert not any(result.hit for result in hits[248:248 + aliases])
     sparse_hits = hits[248 + aliases:248 + aliases + 64]
     assert all(result.hit and result.rule in SPARSE_WINNERS for result in sparse_hits)
-    assert not any(result.hit for result in hits[248 + aliases + 64:])
+    assert not any(result.hit for result in hits[248 + aliases + 64:range_end])
+    assert all(hits[index].hit and hits[index].rule == rule for index, rule in walked.items())
+    assert all(result.hit and result.rule in [high + 1 for high in ADVANCE_HIGHS] for result in hits[walk_end:])
     return case
 
 

@@ -10,27 +10,39 @@
         if (!rst_n) begin
             core_low_edges++;
             core_high_edges = 0;
+            test_pulse      = test_mode;
         end else begin
             core_high_edges++;
             core_low_edges = 0;
         end
-        if (core_low_edges >= RESET_ACTS_EDGE)
+        if (test_pulse && core_low_edges > 1)
+            fail("bench: a test-mode core reset lasts more than one edge");
+        if (core_low_edges >= RESET_ACTS_EDGE || test_pulse_acts())
             cycles_out_of_reset = 0;
-        else if (rst_n && core_high_edges >= RESET_ENDS_EDGE)
+        else if (rst_n && core_high_edges >= (test_pulse ? TEST_RESET_EDGE + 1 : RESET_ENDS_EDGE))
             cycles_out_of_reset++;
     endtask
+
+    static function bit test_pulse_acts();
+        return test_pulse && rst_n && core_high_edges == TEST_RESET_EDGE;
+    endfunction
 
     // Whether the edge just past launched reset values
     static function bit core_outputs_reset();
         return core_low_edges >= RESET_ACTS_EDGE
-            || (rst_n && core_high_edges < RESET_ENDS_EDGE);
+            || test_pulse_acts()
+            || (rst_n && !test_pulse && core_high_edges < RESET_ENDS_EDGE);
+    endfunction
+
+    static function int credit_first_edge();
+        return test_pulse ? TEST_CREDIT_EDGE : CREDIT_FIRST_EDGE;
     endfunction
 
     // A credit pulse is registered by the sender and used from the cycle
     // after it, as a parser with registered ports does.
     static task core_mid_cycle();
         credits_arrive();
-        if (core_low_edges == RESET_ACTS_EDGE)
+        if (core_low_edges == RESET_ACTS_EDGE || test_pulse_acts())
             core_reset_acts();
 
         if (core_judged) begin
@@ -79,8 +91,8 @@
     static task credit_check();
         if (!burst_armed || !rst_n)
             return;
-        if (burst_count == 0 && !key_credit && core_high_edges >= CREDIT_FIRST_EDGE)
-            fail($sformatf("no credit on edge %0d after the core reset's release", CREDIT_FIRST_EDGE));
+        if (burst_count == 0 && !key_credit && core_high_edges >= credit_first_edge())
+            fail($sformatf("no credit on edge %0d after the core reset's release", credit_first_edge()));
         if (burst_count > 0 && !key_credit)
             fail($sformatf("credit pulses after reset stop after %0d of %0d", burst_count, CREDITS));
     endtask
@@ -94,9 +106,9 @@
         if (burst_armed && rst_n) begin
             if (burst_count == 0) begin
                 burst_first_edge = core_high_edges;
-                if (burst_first_edge != CREDIT_FIRST_EDGE)
+                if (burst_first_edge != credit_first_edge())
                     fail($sformatf("first credit on edge %0d after the core reset's release, expected %0d",
-                                   burst_first_edge, CREDIT_FIRST_EDGE));
+                                   burst_first_edge, credit_first_edge()));
             end
             burst_count++;
             if (burst_count == CREDITS)
@@ -123,7 +135,7 @@
                            expected.result[27:17], expected.result[16], expected.result[15:0]));
 
         latency = int'(cycle - expected.sample_cycle);
-        if (latency > max_latency)
+        if (expected.steps == 1 && latency > max_latency)
             max_latency = latency;
         if (check_latency && latency != ONE_STEP_LATENCY + STEP_CYCLES * (expected.steps - 1))
             fail($sformatf("key %0d of %0d steps: latency %0d cycles, expected %0d", expected.index,

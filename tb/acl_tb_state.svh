@@ -24,6 +24,13 @@
     // edges after the pin rises
     localparam int CREDIT_FIRST_EDGE    = 8;
 
+    // In test mode the pin skips the two synchronizer stages, and the bench
+    // gives the core reset as a pulse that one edge samples. Counted in
+    // edges after the pin rises again, the top is in reset at the second and
+    // launches its first credit pulse at the sixth.
+    localparam int TEST_RESET_EDGE      = 2;
+    localparam int TEST_CREDIT_EDGE     = 6;
+
     // ------------------------------------------------------------------------
     // Bench choices
     // ------------------------------------------------------------------------
@@ -78,6 +85,7 @@
     int     core_low_edges  = 0;
     int     core_high_edges = 0;
     bit     core_judged     = 1'b0;
+    bit     test_pulse      = 1'b0;     // last core reset was a test-mode pulse
     longint core_resets     = 0;
 
     // Counts that the status counters are checked against
@@ -98,7 +106,7 @@
     int     head_wait          = 0;
     longint last_result_cycle  = 0;
     longint last_key_cycle     = 0;
-    int     max_latency        = 0;
+    int     max_latency        = 0;     // of one-step keys
     bit     check_latency      = 1'b0;
     int     peak_in_flight     = 0;
     int     credit_starved     = 0;
@@ -210,6 +218,9 @@
     localparam logic [7:0] LABEL_B = 8'hA5;
     localparam logic [7:0] LABEL_C = 8'h3C;
     localparam logic [7:0] LABEL_D = 8'hD2;   // empty bitmap
+    localparam logic [7:0] LABEL_E = 8'h77;   // long walk in field 0
+    localparam int         LONG_START = 100;  // code address of label E's walk
+    localparam int         LONG_WALK  = 24;   // codes of the walk before rule 2047
 
     logic [31:0] own_descriptor [4][256];
     logic [63:0] own_code       [4][512];

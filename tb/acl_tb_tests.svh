@@ -132,8 +132,9 @@
     // ------------------------------------------------------------------------
     // latency: one key at a time, then the decode case in groups
     // ------------------------------------------------------------------------
-    // The decode case sends each of its one-step lookups to every partition,
-    // which meet no other traffic and so keep the one-step latency.
+    // The decode case sends each of its lookups of one or two steps to every
+    // partition, which meet no other traffic and so keep the latency of
+    // their steps.
     static task test_latency();
         check_latency = 1'b1;
         run_case("latency", PACE_SINGLE);
@@ -435,7 +436,7 @@
     endtask
 
     // ------------------------------------------------------------------------
-    // core_reset: core reset alone, in mid-traffic and mid-write
+    // core_reset: core reset alone, in mid-traffic, mid-write and test mode
     // ------------------------------------------------------------------------
     // A code write whose header is accepted before the core reset completes
     // after it. Case 0 asserts the reset inside the frame, so that the write
@@ -504,6 +505,56 @@
         write_across_core_reset(0);
         write_across_core_reset(1);
         status_check_all();
+
+        test_mode_resets();
+        status_check_all();
+    endtask
+
+    // Only test mode gives the partitions a reset of a single cycle, since
+    // the synchronizer holds a functional reset for two at least. Each pulse
+    // finds every context of every partition busy with a long walk, so that
+    // every partition issues in each cycle around it.
+    static task test_mode_resets();
+        logic [47:0] key;
+        longint      resets;
+
+        for (int offset = 0; offset < LONG_WALK; offset++)
+            own_code_write(0, LONG_START + offset, sparse_code(1, 32 * offset, 0, 0, 0));
+        own_code_write(0, LONG_START + LONG_WALK, sparse_code(1, 2047, 0, 0, 0));
+        own_descriptor_write(0, LABEL_E, LONG_START, LONG_WALK + 1);
+        for (int field = 1; field < 4; field++) begin
+            own_code_write(field, LONG_START, sparse_code(1, 2047, 0, 0, 0));
+            own_descriptor_write(field, LABEL_E, LONG_START, 1);
+        end
+        if (!own_action_set[2047])
+            own_action_write(2047, {7'(next_random()), 32'(next_random())});
+        ring_flush();
+
+        @(negedge clk);
+        test_mode = 1'b1;
+        resets    = core_resets;
+        for (int pulse = 0; pulse < 3; pulse++) begin
+            // More keys than contexts and request queues hold
+            for (int index = 0; index < 48; index++) begin
+                next_tag++;
+                key = {LABEL_E, LABEL_E, LABEL_E, LABEL_E, next_tag};
+                queue_key(key, own_result(key), LONG_WALK + 1, 0, 1'b0, -1);
+            end
+            core_cycles(60 + 5 * pulse);
+            @(negedge clk);
+            rst_n = 1'b0;
+            @(negedge clk);
+            rst_n = 1'b1;
+            wait_credit_burst();
+        end
+
+        // Keys left after the last pulse run to the end
+        wait_results();
+        if (core_resets != resets + 3)
+            fail($sformatf("%0d of 3 test-mode resets seen", core_resets - resets));
+        @(negedge clk);
+        test_mode = 1'b0;
+        own_check_lookups();
     endtask
 
     // ------------------------------------------------------------------------
