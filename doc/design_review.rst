@@ -156,11 +156,26 @@ B6    The plan's 6 um channel west of     major     Fixed. The four channels, th
       some 210 vertical tracks. Global              about 9 um each, and the rows in
       routing overflowed around the                 them are cut, so that they carry
       memories, and a detailed route                wires alone (floorplan of the
-      cut short left most of its                    partition, section 10 of the
+      cut short left most of its                    partition, section 9 of the
       violations at the channels' feet.             datasheet).
 B7    The design's assertions fired in    minor     Fixed. Each check is enabled by a   gate-level runs of
       gate-level runs before reset had              flag that the first reset sets;     sign-off
       acted, from random register                   only the checks read it, so
       states (the reorder buffer's                  synthesis removes it.
       head_one_hot first).
+B8    The partition's two memory rows     minor     Fixed. The rows stand 0.48 um       router violations of
+      abutted. The upper memory's                   apart (floorplan of the             the partition's
+      lowest pin lies on its lower                  partition, section 9 of the         detailed route
+      edge, so its wire broke the M4                datasheet).
+      spacing rule against the lower
+      memory in all four fields; the
+      detailed route ended on these
+      four violations.
+B9    The top placed its memories on      major     Fixed. The top's memories go onto   detailed route of
+      the row grid upward, off the M4               the M4 track pitch upward; the      the top
+      track pitch that their pins                   partitions stay on the row grid.
+      follow. The detailed router
+      found no path to the action
+      memory's pins (DRT-0255) and
+      stopped.
 ====  ==================================  ========  ==================================  ========================

@@ -640,16 +640,17 @@ next to the logic below it, and its second (256 to 511) is in the upper row.
 The memories are placed R0, so their pins face west, onto the channel of
 about 9 um between two columns or, for field 0, between the core's west edge
 and the array.
-Positions are rounded down onto the site grid across and onto the M4 track
-pitch upward. The memories stand as follows.
+The two rows stand 0.48 um apart, since the upper memory's lowest pin lies
+on its lower edge. Positions are rounded down onto the site grid across and
+onto the M4 track pitch upward. The memories stand as follows.
 
 =======  ===================  ===================  ===================
 Field    x                    y, addresses 0-255   y, addresses 256-511
 =======  ===================  ===================  ===================
-0        10.098 to 26.818     50.688 to 92.688     92.688 to 134.688
-1        35.748 to 52.468     50.688 to 92.688     92.688 to 134.688
-2        61.344 to 78.064     50.688 to 92.688     92.688 to 134.688
-3        86.994 to 103.714    50.688 to 92.688     92.688 to 134.688
+0        10.098 to 26.818     50.208 to 92.208     92.688 to 134.688
+1        35.748 to 52.468     50.208 to 92.208     92.688 to 134.688
+2        61.344 to 78.064     50.208 to 92.208     92.688 to 134.688
+3        86.994 to 103.714    50.208 to 92.208     92.688 to 134.688
 =======  ===================  ===================  ===================
 
 The pins stand on M5 along the south edge, on tracks clear of the supply

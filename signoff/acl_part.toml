@@ -59,6 +59,15 @@ output_ns = [0.03, 4.5]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
+# test_mode is on the partition's port list of the interface description,
+# beside scan_en, but the partition has no reset synchronizer for it to
+# bypass (datasheet, section 13: scan), and its clock gates take their test
+# enable from scan_en, so nothing inside reads it.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition has no reset synchronizer for test_mode to bypass; its clock gates take their test enable from scan_en"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -51,12 +51,17 @@ if {$channel + 0.2 > $::env(MACRO_ROWS_HALO_X)} {
 puts [format "macros: channels of %.3f um, %.3f um west of field 0" $channel \
     [expr {$core_width - 4 * $width - 3 * $channel}]]
 
+# The two rows stand 0.48 um apart: abutting, the upper memory's lowest pin
+# (rd_out[0] on M4, at its lower edge) lay against the lower memory's M4
+# obstruction, and its wire broke the M4 spacing rule there in every field.
+set row_gap 0.48
+
 # Rounded down onto the site grid in x and the M4 track pitch in y, so that
 # the pins on the west edge lie on tracks and the array stays in the core.
 foreach place $places {
     lassign $place field half name
     set x [expr {$east - (4 - $field) * $width - (3 - $field) * $channel}]
-    set y [expr {$north - (2 - $half) * $height}]
+    set y [expr {$north - (2 - $half) * $height - (1 - $half) * $row_gap}]
     set x [format %.3f [expr {floor($x / 0.054 + 1e-6) * 0.054}]]
     set y [format %.3f [expr {floor($y / 0.048 + 1e-6) * 0.048}]]
     puts "macros: $name field $field half $half at ($x, $y)"

@@ -136,6 +136,18 @@ dict for {clock flops} $flops_of {
 # first stage moves to the end instead.
 set first_stage {sync[^/]*[./]stage1\M}
 set record {}
+
+# The master of the flow's own output buffers, for the scan outputs
+set port_buffer ""
+foreach inst [$block getInsts] {
+    if {[string match output* [$inst getName]]} {
+        set port_buffer [$inst getMaster]
+        break
+    }
+}
+if {$port_buffer eq ""} {
+    error "scan_stitch: no output buffer of the flow to copy for the scan outputs"
+}
 dict for {clock numbers} $chains_of {
     if {![dict exists $order_of $clock]} {
         error "scan_stitch: no scan flops on clock $clock"
@@ -191,13 +203,30 @@ dict for {clock numbers} $chains_of {
             }
         }
 
-        # Scan output, in place of the RTL's tie
+        # Scan output, in place of the RTL's tie, through a buffer at the
+        # port like every other output: the flow buffers the ports before
+        # this hook, while the output was still tied
         set tied [$scan_out getNet]
         $scan_out disconnect
         if {$tied ne "NULL"} {
             scan_sweep $tied
         }
-        $scan_out connect $previous
+        set buffer [odb::dbInst_create $block $port_buffer "scan_output$number"]
+        set output [odb::dbNet_create $block "scan_output${number}_net"]
+        foreach term [$buffer getITerms] {
+            if {[$term isInputSignal]} {
+                $term connect $previous
+            } elseif {[$term isOutputSignal]} {
+                $term connect $output
+            }
+        }
+        $scan_out connect $output
+        lassign [$scan_out getFirstPinLocation] found px py
+        if {!$found} {
+            error "scan_stitch: scan_out\[$number\] has no pin"
+        }
+        $buffer setLocation $px $py
+        $buffer setPlacementStatus PLACED
 
         lappend record [list $number $clock $size [[lindex $chain 0] getName] [[lindex $chain end] getName]]
     }
