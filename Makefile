@@ -180,7 +180,7 @@ acl_top_LATE = $(acl_top_ORFS) NUM_CORES=$(ROUTE_CORES)
 
 build/acl_top/stamps/cts.sha: build/acl_top/stamps/place.sha FORCE
 	$(STAGE) $@ --outputs $(acl_top_RESULTS)/4_cts.odb $(acl_top_RESULTS)/4_cts.sdc \
-	  --inputs $< $(acl_top_SCRIPTS) flow/common/cts_prepare.tcl flow/common/cts_repair.tcl \
+	  --inputs $< $(acl_top_SCRIPTS) flow/common/cts_prepare.tcl flow/common/cts_repair.tcl flow/acl_top/cts_hold.tcl \
 	  -- $(acl_top_LATE) do-4_1_cts do-4_cts
 
 build/acl_top/stamps/grt.sha: build/acl_top/stamps/cts.sha FORCE
@@ -210,6 +210,24 @@ signoff-top: final-top
 	signoff run signoff/acl_top.toml -j $(ROUTE_CORES) --out build/signoff/acl_top
 
 .PHONY: cts-top grt-top route-top final-top gds-top signoff-top
+
+# ============================================================================
+# Sign-off of both levels
+# ============================================================================
+
+# Rebuilds both levels to GDS (each stage only where its inputs changed),
+# then runs sign-off of each level and the project's own checks side by
+# side, the scan and SLVT checks on the final layouts. The top's sign-off
+# follows the partition's, whose power run gives each partition instance
+# its power in the top's IR-drop analysis. Ends with a line
+# `N passed, N failed`.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory final-part abstract-part final-top
+	CHECK_STAGE=6_final $(PYTHON) scripts/ci_steps.py \
+	  --group "signoff-part signoff-top" \
+	  --group "check-flat check-scan-part check-scan-top check-slvt-part check-slvt-top \
+	           check-floorplan-part check-floorplan-top check-fourstate"
 
 synth-top:     build/acl_top/stamps/synth.sha
 floorplan-top: build/acl_top/stamps/floorplan.sha

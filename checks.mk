@@ -6,6 +6,9 @@ CHECKS_DIR     ?= build/checks
 CHECKS_PART    ?= build/acl_part/results/asap7/acl_part/base
 CHECKS_TOP     ?= build/acl_top/results/asap7/acl_top/base
 CHECKS_ODB      = openroad -python -no_init -no_splash -exit
+# The layout that the scan and SLVT checks read: the placed one in CI, the
+# final one under `make signoff`
+CHECK_STAGE    ?= 3_place
 
 .PHONY: check-floorplan-part check-floorplan-top check-slvt-part check-slvt-top check-fourstate \
         check-scan-part check-scan-top
@@ -29,8 +32,8 @@ check-floorplan-top: $(CHECK_TOP_PLACED) scripts/check_floorplan.py flow/acl_top
 # SLVT share
 # ============================================================================
 
-SLVT_PART_INPUT ?= $(CHECKS_PART)/3_place.odb
-SLVT_TOP_INPUT  ?= $(CHECKS_TOP)/3_place.odb
+SLVT_PART_INPUT ?= $(CHECKS_PART)/$(CHECK_STAGE).odb
+SLVT_TOP_INPUT  ?= $(CHECKS_TOP)/$(CHECK_STAGE).odb
 
 check-slvt-part: $(SLVT_PART_INPUT) scripts/slvt_share.py
 	$(CHECKS_ODB) scripts/slvt_share.py $(SLVT_PART_INPUT)
@@ -68,8 +71,8 @@ check-fourstate: $(FOURSTATE_FILES) designs/acl_top.json
 # pins of two flops of a chain exchanged.
 SCAN_DIR     = $(CHECKS_DIR)/scan
 SCAN_BENCH  := scripts/scan_shift.py tests/scan/scan_shift_tb.sv
-SCAN_PART    = $(CHECKS_PART)/3_place.v $(CHECKS_PART)/scan_chains.txt
-SCAN_TOP     = $(CHECKS_TOP)/3_place.v $(CHECKS_TOP)/scan_chains.txt
+SCAN_PART    = $(CHECKS_PART)/$(CHECK_STAGE).v $(CHECKS_PART)/scan_chains.txt
+SCAN_TOP     = $(CHECKS_TOP)/$(CHECK_STAGE).v $(CHECKS_TOP)/scan_chains.txt
 
 check-scan-part: $(SCAN_PART) $(SCAN_BENCH) tests/fourstate/models/fakeram_256x64.v
 	python3 scripts/scan_shift.py $(SCAN_PART) $(SCAN_DIR)/acl_part --top acl_part \
@@ -78,5 +81,38 @@ check-scan-part: $(SCAN_PART) $(SCAN_BENCH) tests/fourstate/models/fakeram_256x6
 # The partitions are shift models with the lengths of the partition's record
 check-scan-top: $(SCAN_TOP) $(SCAN_PART) $(SCAN_BENCH) $(wildcard tests/fourstate/models/fakeram7_*.v)
 	python3 scripts/scan_shift.py $(SCAN_TOP) $(SCAN_DIR)/acl_top --top acl_top \
-	  --part-netlist $(CHECKS_PART)/3_place.v --part-chains $(CHECKS_PART)/scan_chains.txt \
+	  --part-netlist $(CHECKS_PART)/$(CHECK_STAGE).v --part-chains $(CHECKS_PART)/scan_chains.txt \
 	  --models $(wildcard tests/fourstate/models/fakeram7_*.v)
+
+# ============================================================================
+# Flat timing, insertion delay, skew and partition budgets
+# ============================================================================
+
+# Both levels' final netlists in one OpenSTA session a corner, with the
+# partition's extracted parasitics read for each instance. The Liberty list
+# is the top's for that corner, less the partition's own views, plus the
+# partition's code memory.
+FLAT_DIR   = $(CHECKS_DIR)/flat
+FLAT_INPUT = $(CHECKS_PART)/6_final.v $(CHECKS_PART)/6_final.spef \
+             $(CHECKS_TOP)/6_final.v $(CHECKS_TOP)/6_final.spef
+FLAT_MEMORY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+.PHONY: check-flat
+check-flat: $(FLAT_INPUT) scripts/flat_timing.tcl scripts/check_flat.py flow/acl_top/acl_top.sdc
+	@mkdir -p $(FLAT_DIR)
+	@for corner in slow fast; do \
+	  upper=$$(echo $$corner | tr a-z A-Z); \
+	  libs=$$($(acl_top_ORFS) print-$${upper}_LIB_FILES | sed -n 's/^[A-Z_]*: //p' | tr ' ' '\n' | grep -v '/acl_part_' | tr '\n' ' '); \
+	  test -n "$$libs" || { echo "check-flat: no Liberty list for $$corner"; exit 1; }; \
+	  ( FLAT_CORNER=$$corner FLAT_LIBS="$$libs $(FLAT_MEMORY)" \
+	    FLAT_PART_V=$(CHECKS_PART)/6_final.v FLAT_PART_SPEF=$(CHECKS_PART)/6_final.spef \
+	    FLAT_TOP_V=$(CHECKS_TOP)/6_final.v FLAT_TOP_SPEF=$(CHECKS_TOP)/6_final.spef \
+	    FLAT_REPORT=$(FLAT_DIR)/flat_$$corner.rpt \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$$corner.log 2>&1; \
+	    echo $$? > $(FLAT_DIR)/flat_$$corner.status ) & \
+	done; wait
+	@for corner in slow fast; do \
+	  test "$$(cat $(FLAT_DIR)/flat_$$corner.status)" = 0 || { tail -n 20 $(FLAT_DIR)/flat_$$corner.log; \
+	    echo "check-flat: the $$corner session failed"; exit 1; }; \
+	done
+	$(PYTHON) scripts/check_flat.py $(FLAT_DIR)/flat_slow.rpt $(FLAT_DIR)/flat_fast.rpt

@@ -78,7 +78,7 @@ export MAX_ROUTING_LAYER = M7
 # own insertion delay (flow/common/cts_repair.tcl).
 export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL           = $(FLOW_DIR)/common/cts_prepare.tcl
-export POST_CTS_TCL          = $(FLOW_DIR)/common/cts_repair.tcl
+export POST_CTS_TCL          = $(FLOW_DIR)/acl_top/cts_hold.tcl
 export MACRO_CLOCK_BUFFER_AT = pin
 
 # ============================================================================

@@ -32,11 +32,14 @@ proc size_of {master_name} {
 }
 
 # Lower-left corners go onto the M5 track pitch in x, so that the pins of
-# mirrored and plain copies alike lie on the top's tracks, and down onto the
-# row grid in y.
-proc put {name x y orientation} {
+# mirrored and plain copies alike lie on the top's tracks, and down onto a
+# grid in y: the row grid for the partitions, and the M4 track pitch for the
+# memories, whose pins sit on M4 at one edge. Off that pitch (the row grid
+# alone), the detailed router found no path to the action memory's pins
+# (DRT-0255).
+proc put {name x y orientation {y_grid 0.270}} {
     set x [format %.3f [expr {round($x / 0.048) * 0.048}]]
-    set y [format %.3f [expr {floor($y / 0.270 + 1e-6) * 0.270}]]
+    set y [format %.3f [expr {floor($y / $y_grid + 1e-6) * $y_grid}]]
     puts "macros: $name $orientation at ($x, $y)"
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 }
@@ -77,7 +80,7 @@ set x [expr {$part_west - $gap - $width}]
 set y [expr {$spine_middle + 2 * $pitch}]
 foreach name $descriptors {
     set y [expr {$y - $pitch}]
-    put $name $x $y MY
+    put $name $x $y MY 0.048
 }
 
 # ============================================================================
@@ -89,4 +92,4 @@ if {[llength $actions] != 1} {
     error "macros: [llength $actions] action memories, 1 expected"
 }
 lassign [size_of fakeram7_2048x39] width height
-put [lindex $actions 0] [expr {$part_east + $part_width + $gap}] [expr {$spine_middle - $height / 2}] R0
+put [lindex $actions 0] [expr {$part_east + $part_width + $gap}] [expr {$spine_middle - $height / 2}] R0 0.048
