@@ -61,6 +61,16 @@ export MACRO_ROWS_HALO_Y   = 1.0
 # pass through the top's ports
 export SCAN_CHAINS         = ring_clk:0 clk:1,2,3
 
+# The logic gathers in the spine beside the partitions' pins. At the
+# platform's density of 0.60, repair, the tree and about 5,600 hold buffers
+# filled parts of it to 94% of their area, and the detailed router spent
+# over half an hour in its first pass there. The top spreads its logic more,
+# and repairs hold to a margin of 8 ps: register-to-register hold inside the
+# top is judged at sign-off on its own extraction, without the partitions'
+# flat-timing allowance.
+export PLACE_DENSITY       = 0.45
+export HOLD_SLACK_MARGIN   = 8
+
 # ============================================================================
 # Routing
 # ============================================================================
