@@ -1,0 +1,15 @@
+name,figure,value
+acl_part,bench_keys_per_cycle,0.7722
+acl_part,bench_uncontended_latency_cycles,13
+acl_part,cell_area_um2,1708.75
+acl_part,core_area_um2,13719.7
+acl_part,die_area_um2,14234.8
+acl_part,excepted_endpoints,0
+acl_part,exceptions,2
+acl_part,hold_slack_ns,0.011279
+acl_part,period_ns,0.941
+acl_part,power_mw,53.0604
+acl_part,setup_slack_ns,0.041831
+acl_part,synth_cells,10382
+acl_part,timed_endpoints,8084
+acl_part,wire_length_um,118590
