@@ -18,6 +18,8 @@ acl_part-routing-2026-12-22, 1     global route   +59.2 / +331.1       0        
 acl_part-routing-2026-12-22, 2     global route   +59.2 / +331.1       0             +15.2 / +15.1      1,805     --       --
 acl_part-routing-2026-12-22, 3     global route   +53.0 / +311.2       0             +15.0 / +14.4      0         --       --
 acl_part-routing-2026-12-22, 4     GDS (boxed)    -75.8 / +220.6       -1,905.4      +9.9 / -61.3       0         3,977    7,347 um2, 53%
+first-pass-2026-12-22, A           sign-off       +34.1 / +358.0       0             +8.8 / +9.3        0         4        7,329 um2, 53.6%
+first-pass-2026-12-22, B           sign-off       +41.8 / +352.1       0             +13.9 / +11.3      0         0        7,326 um2
 =================================  =============  ===================  ============  =================  ========  =======  ===============
 
 The clock tree of runs 3 and 4 is described in acl_part-clock-tree-2026-12-22.
@@ -25,3 +27,23 @@ Setup and hold of runs 1 to 3 are those after repair at the tree, with
 placement parasitics. Run 4 gives the extracted figures of the final report
 (``6_final_timing.rpt``, each corner with its own SPEF). Its detailed route
 was cut to two iterations, so its layout is not a sign-off candidate.
+
+Runs A and B give the final report's extracted figures, and their area is
+that of the cells and memories. Run B is the first partition layout without
+a router violation; its sign-off ended SIGNOFF OPEN.
+
+Runs of the top are listed below. Setup and hold are those after repair at
+the tree, with placement parasitics; DRC is the router's count at the end of
+its first pass.
+
+=================================  =============  ===================  ============  =================  ========  =======  ===============
+Run                                Stage reached  Setup WNS (ps)       TNS (ps)      Hold WNS (ps)      Overflow  DRC      Area
+=================================  =============  ===================  ============  =================  ========  =======  ===============
+placement-2026-12-22, second       place          +58.3                0             +1.3 (ideal)       --        --       72.2% util.
+first-pass-2026-12-22, top 1       clock tree     -0.8 / +186.1        -0.8          +17.2 / +14.5      --        --       5,629 hold buffers
+first-pass-2026-12-22, top 2       detailed       as top 1             --            as top 1           0         8,254 *  density 0.60
+first-pass-2026-12-22, top 3       detailed       +6.2 / +183.9        0             +10.9 / +8.0       0         9,229    density 0.45
+=================================  =============  ===================  ============  =================  ========  =======  ===============
+
+The figure marked * is the count at 90% of the first pass, when the run was
+stopped.

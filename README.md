@@ -9,45 +9,49 @@ over 2,048 rules, and returns the winning rule's 39-bit action in arrival order
 on the east edge. Tables are written, and status is read, over a daisy-chained
 register ring on its own 100 MHz clock.
 
-![Placed top level](runs/acl_top_placed.png)
+![Routed partition](runs/acl_part_routed.png)
 
-The picture shows the placed top level: four partitions around the spine, the
-descriptor memories in the west column and the action memory in the east
-column (second top placement of 2026-12-22, commit 0d11486, in
-runs/placement-2026-12-22.rst; drawn by `flow/common/layout_picture.py`).
+The picture shows the routed partition, drawn from its GDS by
+`flow/common/layout_picture.py`: eight code memories in two rows at the
+north edge, each column with its pin channel on its west side, and the logic
+below the array (partition run B of runs/first-pass-2026-12-22.rst, commit
+f079147).
 
-**Status: not signed off.** Both levels are synthesized, placed and scan
-stitched at full size on their floorplans, with positive setup slack at the
-slow corner and ideal clocks. The partition has been taken through its clock
-tree and global routing without overflow, and through a detailed route cut
-short to two iterations; the full `signoff run` on that layout ends SIGNOFF
-FAIL, and every failing item stands in `signoff/pending` with its figure
-(runs/acl_part-routing-2026-12-22.rst). The top has no clock tree or routing
-yet.
+**Status: not signed off.** The partition is routed without a violation and
+its full `signoff run` ends SIGNOFF OPEN: every check passes except
+coverage, whose line-coverage build of one bench test fails (listed in
+`signoff/pending`). The top is placed, its clock tree is built and balanced
+with the partitions, and it is globally routed without overflow; its
+detailed route did not reach its end in this pass, so the top has no
+sign-off run, no flat timing and no IR-drop run with the partitions' load
+yet (runs/first-pass-2026-12-22.rst).
 
 ## Targets and measured results
 
 The table compares each target of the hand-off sheet with the latest measured
-figure and the run that gave it.
+figure and the run that gave it. Partition figures are from its sign-off run
+on commit f079147 (runs/first-pass-2026-12-22.rst, run B).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | at least 0.6 keys per cycle | 0.7722 | bench `test=workload`, CI of 7e09e67 |
-| Key-to-result latency, uncontended | at most 16 cycles | 13 | bench `test=latency`, CI of 7e09e67 |
-| Partition setup WNS, placed, SS, 5% OCV | at least -47 ps at this stage | +110.6 ps | placement run of 2026-12-22 |
-| Top setup WNS, placed, SS, 5% OCV | at least -47 ps at this stage | +58.3 ps | placement run of 2026-12-22, second top placement (0d11486) |
-| Partition cells (estimate 22,000) | corrected by `CONTEXTS` | 10,512 at `CONTEXTS` = 6 | placement run of 2026-12-22 |
-| Top's own cells (estimate 12,000) | estimate | 12,860 after synthesis | placement run of 2026-12-22, second top placement |
-| SLVT share | at most 25% | 0% at both levels | `make check-slvt-part`, `check-slvt-top` |
-| Partition utilization and aspect | 52%, near 1:1.3 | 52.6%, 1:1.294 | `make check-floorplan-part` |
-| Channels between partitions | at most 12 um | 11.958 um | `make check-floorplan-top`, second top placement (note 1) |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `make function-top`, CI of 7e09e67 |
-| RTL coverage, lines and branches | 90% | 100%, 99.5% | `signoff --only coverage` (not yet in CI) |
-| Partition setup and hold, extracted (SS, FF) | 0 or better | -75.8 ps setup, -61.3 ps hold | routing run of 2026-12-22, time-boxed route (pending) |
-| Partition insertion delay and skew, routed | share of 595 ps, 100 ps skew | 205.5 to 387.9 ps, skew 182.4 ps at SS | routing run of 2026-12-22 (open) |
-| Partition DRC, LVS, router violations | none | 263 DRC markers, 105 shorts, 3,977 violations | routing run of 2026-12-22 (pending) |
-| Scan chains flushed | every chain | 4 of 4 (partition), 20 of 20 (top) | scan run of 2026-12-22 |
-| Top insertion delay, skew, flat timing, IR drop, DRC, LVS | see the datasheet | not measured yet | top clock tree and routing not built |
+| Sustained throughput | at least 0.6 keys per cycle | 0.7722 | bench `test=workload`, partition sign-off, run B |
+| Key-to-result latency, uncontended | at most 16 cycles | 13 | bench `test=latency`, partition sign-off, run B |
+| Partition setup WNS, extracted, SS / TT / FF, 5% OCV | 0 or better | +41.8 / +261.5 / +352.1 ps (note 3) | partition sign-off, run B |
+| Partition hold WNS, extracted, SS / TT / FF | 0 or better | +14.0 / +15.6 / +11.3 ps | partition sign-off, run B |
+| Partition TNS, setup and hold | 0 | 0 | partition sign-off, run B |
+| Partition router violations, DRC, LVS | none | 0, 0 (beyond stock rules), clean | partition sign-off, run B |
+| Partition insertion delay and skew | share of 595 ps, 100 ps skew | 232.2 ps at SS, skew 30.0 ps, port skew 17.4 ps | partition sign-off, run B (note 4) |
+| Partition power, IR drop | see the datasheet | 53.1 mW (51.9 mW memories, an estimate from their Liberty), 0.26% | partition sign-off, run B |
+| Partition cells (estimate 22,000) | corrected by `CONTEXTS` | 10,382 after synthesis at `CONTEXTS` = 6 | partition sign-off, run B |
+| SLVT share | at most 25% | 0.4% (partition, final layout) | `CHECK_STAGE=6_final make check-slvt-part`, run B |
+| Partition utilization and aspect | 52%, near 1:1.3 | 52.0%, 1:1.296 | `make check-floorplan-part`, run B |
+| Memory channels in the partition | 6 um at least, at most 12 um | 9.018, 8.930, 8.876, 8.930 um | `make check-floorplan-part`, run B |
+| Channels between partitions | at most 12 um | 11.958 um | `make check-floorplan-top`, placement run of 2026-12-22 |
+| Mutants caught in the partition (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | partition sign-off, run B |
+| RTL coverage, lines and branches | 90% | 100%, 100% in run A; run B's coverage build fails one test (pending) | partition sign-off, runs A and B |
+| Scan chains flushed | every chain | 4 of 4 on the partition's final netlist; 20 of 20 at the placed top | `CHECK_STAGE=6_final make check-scan-part`, run B; scan run of 2026-12-22 |
+| Top setup and hold after the tree (placement parasitics) | 0 or better | +6.2 / +183.9 ps setup, +10.9 / +8.0 ps hold (SS / FF) | top run of this pass |
+| Top insertion delay, skew, flat timing, IR drop, DRC, LVS | see the datasheet | not measured | top not routed to its end |
 
 Notes:
 
@@ -58,20 +62,41 @@ Notes:
    the top's own logic, about 100,000 in all) were high. `CONTEXTS` is at the
    top of its range, and nothing was padded: the design holds about 55,000
    cells.
+3. Setup and hold pass at every corner in both modes; the table gives the
+   func mode. The shift mode's worst hold slack is the same +11.3 ps.
+4. Figures of sign-off's clocks check: clock latency and skew among the
+   partition's registers. The spread from the earliest memory
+   clock to the latest flop clock in the flow's report is 205.2 to 279.3 ps
+   after the tree.
 
 ## Open items
 
 The items below are known and not yet fixed.
 
-- The partition's memory clock arrives 180 ps after its earliest flop,
-  which causes its setup and hold misses, and its 6 um memory channels are
-  too narrow for a clean detailed route (runs/acl_part-routing-2026-12-22.rst).
-- Gate-level runs of the partition stop on the reorder buffer's
-  `head_one_hot` assertion from random starts (signoff/pending).
-- The top has no clock tree, routing, flat timing across both levels or
-  IR-drop run with the partitions' load yet.
+- The top's detailed route: its first pass took 38 minutes and left 9,229
+  violations, at a density of 0.45. The top needs a route to its end, then
+  sign-off, flat timing with insertion and skew across the hierarchy
+  (`make check-flat`, written but not yet run on a routed top), and its
+  IR-drop run with the partitions' power.
+- The line-coverage build of `test=core_reset` stops at the first test-mode
+  reset pulse, which the bench added for mutant 27; the bench and gate-level
+  runs of the same test pass (signoff/pending). Mutant 27 is caught only in
+  test mode, and only by the reorder buffer's `done_free` assertion.
+- The partition's pins on the south edge stand one M5 track from the supply
+  straps; five such pins held the detailed router for most of its 87 minutes.
 - Finding B1 of the design review (a core reset near a status refresh can
   mix one shadow copy) is open.
+
+## RTL freeze
+
+The RTL is frozen as of commit f0a39db, the last change to `rtl/`. The
+partition's outline is fixed with it: die 104.814 x 135.810 um (14,234.9
+um²), core 102.654 x 133.650 um, 51.9% utilization from the synthesized
+cells and memories (52% targeted), aspect 1.296 (height over width). The
+flow still derives the outline from each synthesis
+(`flow/common/outline.tcl`); with the RTL frozen, synthesis and so the
+outline stay as they are. From here on, an RTL change needs a reason from a report, a review finding or a
+failing test, and its commit message names it.
 
 ## Layout of the repository
 
