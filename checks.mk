@@ -91,7 +91,10 @@ check-scan-top: $(SCAN_TOP) $(SCAN_PART) $(SCAN_BENCH) $(wildcard tests/fourstat
 # Both levels' final netlists in one OpenSTA session a corner, with the
 # partition's extracted parasitics read for each instance. The Liberty list
 # is the top's for that corner, less the partition's own views, plus the
-# partition's code memory.
+# partition's code memory. The judge was seen to fail on copies of a report
+# with a hold slack of -4 ps, with one instance's budget line left out, and
+# with a skew of 120 ps. The timing script itself has not yet run on a
+# routed top.
 FLAT_DIR   = $(CHECKS_DIR)/flat
 FLAT_INPUT = $(CHECKS_PART)/6_final.v $(CHECKS_PART)/6_final.spef \
              $(CHECKS_TOP)/6_final.v $(CHECKS_TOP)/6_final.spef
