@@ -556,16 +556,16 @@ areas are as follows.
 Item                                Count   Area, um²
 ==================================  ======  ===========
 code memory, 16.72 x 42.00          8       5,617.9
-standard cells, synthesized         10,504  1,392.0
+standard cells, synthesized         10,382  1,376.6
 scan flops in place of plain flops  1,692   123.3
-total                                       7,133.2
+total                                       7,117.8
 ==================================  ======  ===========
 
-At 52% the core needs 13,717.7 um². At an aspect of 1.3 (height over width)
-that is 102.72 um wide, rounded up to whole sites and rows, 102.762 x
-133.650 um (13,734.1 um²). The synthesized cells and memories fill 51.9% of
-it, and 52.6% once the tap cells are inserted at the floorplan. The die adds
-a margin of 1.08 um all round, 104.922 x 135.810 um (aspect 1.294). The mean
+At 52% the core needs 13,688.1 um². At an aspect of 1.3 (height over width)
+that is 102.61 um wide, rounded up to whole sites and rows, 102.654 x
+133.650 um (13,719.7 um²). The synthesized cells and memories fill 51.9% of
+it, and 52.0% once the tap cells are inserted at the floorplan. The die adds
+a margin of 1.08 um all round, 104.814 x 135.810 um (aspect 1.296). The mean
 area of a synthesized cell is 0.133 um², against the 0.13 um² assumed before
 synthesis.
 
@@ -598,11 +598,11 @@ The top's areas are as follows.
 =================================  ======  ==============  ===========
 Item                               Count   Unit area, um²  Area, um²
 =================================  ======  ==============  ===========
-partition, 104.922 x 135.810       4       14,249.5        56,997.8
+partition, 104.814 x 135.810       4       14,234.8        56,939.2
 descriptor memory, 8.36 x 42.00    4       351.1           1,404.5
 action memory, 20.33 x 166.60      1       3,387.0         3,387.0
 standard cells, with scan flops    12,772                  2,370.4
-total                                                      64,159.7
+total                                                      64,101.1
 =================================  ======  ==============  ===========
 
 Across, the outline holds the west column (28 um), two partitions with the
@@ -680,7 +680,10 @@ merge and response registers               50 to 71               2 to 13
 9.2 Top
 -------
 
-Coordinates are in um from the die's south-west corner. The core spans 1.08
+Coordinates are in um from the die's south-west corner, from the placement
+run of 2026-12-22, whose partition was 0.108 um wider than the frozen one.
+The top's outline and the east positions follow the partition's width in
+every run. The core spans 1.08
 to 296.946 across and 1.08 to 302.940 upward. The partitions ``u_part0``
 (north-west) and ``u_part1`` (north-east) are placed R0 with their pins
 facing south onto the spine, and ``u_part2`` and ``u_part3`` below them are
