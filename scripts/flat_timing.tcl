@@ -172,9 +172,17 @@ foreach inst $instances {
     set in_worst ""
     set out_worst ""
     set untimed  {}
+    set shift_ports {}
+    set early_worst ""
     foreach pin [get_pins $inst/*] {
         set port [string range [get_full_name $pin] [string length $inst/] end]
         if {$port in {clk VDD VSS}} {
+            continue
+        }
+
+        # Scan ports have the shift mode's budgets, not the func mode's
+        if {[string match scan_* $port]} {
+            lappend shift_ports $port
             continue
         }
         set direction [get_property $pin direction]
@@ -183,7 +191,7 @@ foreach inst $instances {
         # the partition's leaf loads (its port buffer), an output at the
         # leaf driver inside
         set leaves {}
-        foreach leaf [get_pins -quiet -leaf -of_objects [get_nets -quiet $inst/$port]] {
+        foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $inst/$port]] {
             set name [get_full_name $leaf]
             if {![string match $inst/* $name]} {
                 continue
@@ -231,7 +239,10 @@ foreach inst $instances {
                 set in_late [expr {$late - $mean}]
                 set in_worst $port
             }
-            set in_early [expr {min($in_early, $early - $mean)}]
+            if {$early - $mean < $in_early} {
+                set in_early [expr {$early - $mean}]
+                set early_worst $port
+            }
         } else {
             # The outside's share: from the pin's required time to the
             # next edge at the mean arrival, and for hold the required
@@ -254,7 +265,7 @@ foreach inst $instances {
     }
     line [format "FLAT budget %s input_late %.1f input_early %.1f output_share %.1f output_hold %.1f untimed %d" \
         $inst $in_late $in_early $out_late $out_hold [llength $untimed]]
-    line "# $inst: latest input $in_worst, largest output share $out_worst; untimed pins: [lrange $untimed 0 11]"
+    line "# $inst: latest input $in_worst, earliest input $early_worst, largest output share $out_worst; untimed pins: [lrange $untimed 0 11]; left to the shift mode: [llength $shift_ports] scan ports"
 }
 line [format "FLAT limits input_late %.1f input_early %.1f output_share %.1f output_hold %.1f" \
     $budget_in_max $budget_in_min $budget_out_max [expr {-$budget_out_min}]]

@@ -28,6 +28,9 @@ export ADDITIONAL_LEFS = $(foreach name,$(MEMORY_NAMES),$(PLATFORM_DIR)/lef/$(na
                          $(PART_VIEWS)/acl_part.lef
 export MEMORY_LIBS     = $(foreach name,$(MEMORY_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 
+# The partition's layout goes into the top's GDS
+export ADDITIONAL_GDS  = $(PROJECT_ROOT)/build/acl_part/results/asap7/acl_part/base/6_final.gds
+
 # Synthesis reads the partition's code memory too, only so that the
 # frontend knows the cell inside the black box's RTL
 export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
