@@ -32,9 +32,10 @@ Runs A and B give the final report's extracted figures, and their area is
 that of the cells and memories. Run B is the first partition layout without
 a router violation; its sign-off ended SIGNOFF OPEN.
 
-Runs of the top are listed below. Setup and hold are those after repair at
-the tree, with placement parasitics; DRC is the router's count at the end of
-its first pass.
+Runs of the top are listed below. Setup and hold of top 1 and 2 are those
+after repair at the tree, with placement parasitics, and those of top 3 the
+final report's extracted figures; DRC is the router's count at the end of its
+first pass.
 
 =================================  =============  ===================  ============  =================  ========  =======  ===============
 Run                                Stage reached  Setup WNS (ps)       TNS (ps)      Hold WNS (ps)      Overflow  DRC      Area
@@ -42,7 +43,7 @@ Run                                Stage reached  Setup WNS (ps)       TNS (ps) 
 placement-2026-12-22, second       place          +58.3                0             +1.3 (ideal)       --        --       72.2% util.
 first-pass-2026-12-22, top 1       clock tree     -0.8 / +186.1        -0.8          +17.2 / +14.5      --        --       5,629 hold buffers
 first-pass-2026-12-22, top 2       detailed       as top 1             --            as top 1           0         8,254 *  density 0.60
-first-pass-2026-12-22, top 3       detailed       +6.2 / +183.9        0             +10.9 / +8.0       0         9,229    density 0.45
+first-pass-2026-12-22, top 3       GDS (boxed)    +25.7 / +203.9       0             +4.1 / -8.0        0         9,229    density 0.45
 =================================  =============  ===================  ============  =================  ========  =======  ===============
 
 The figure marked * is the count at 90% of the first pass, when the run was

@@ -144,13 +144,51 @@ The first pass of the detailed route took 38 minutes on 6 threads and left
     Short                0    763     30    314      3    104      6     39
     eolKeepOut           0   3396      0    289      0    240      0     18
 
-A route to its end did not fit the time left, so the top has no routed
-layout, sign-off run, flat timing or IR-drop run in this pass.
+A route to its end did not fit the time left, so the route was run again
+from global routing with ``DETAILED_ROUTE_END_ITERATION=0`` (one pass, on 12
+threads, outside the stage runner), and the finish followed. The GDS merge
+first stopped on the partition's empty cell; the top's settings now name the
+partition's GDS (``ADDITIONAL_GDS``). The final report read::
+
+    slow  setup WNS    25.7 ps  TNS       0.0 ps  hold WNS     4.1 ps  TNS       0.0 ps
+    fast  setup WNS   203.9 ps  TNS       0.0 ps  hold WNS    -8.0 ps  TNS     -29.0 ps
+
+Sign-off of the top (``signoff run signoff/acl_top.toml -j 14``) on this
+layout, with partition run B's GDS and views, ended SIGNOFF FAIL. Among
+the checks that passed are equiv, structure, sdc, constrained, macros,
+bench and mutants. The failures, each in signoff/pending:
+
+- routing (34 of 38 items) and lvs (315 shorts), from the cut route;
+- slack: hold -8.0 ps at FF and -1.8 ps at TT, 13 endpoints;
+- crossings: the top has no ``[[crossing]]`` entries yet (277 crossings);
+- gatesim: every run on the final netlist fails at the first ring frame, a
+  word forwarded one ring cycle off, while equivalence with the synthesized
+  netlist passes and its runs pass;
+- power and ir, which need that workload on the final netlist;
+- clocks: port skew at ``res_valid`` (50.4 ps, at most 47.05) and the ring
+  reset synchronizer's clock slew (157.2 ps at TT).
+
+Flat timing across both levels (``make check-flat``, the top above with
+partition run B's netlist and SPEF in each instance) ran for the first time::
+
+    slow: FLAT slack setup_wns 25.7 setup_tns 0.0 hold_wns -13.3 hold_tns -49.7
+    slow: FLAT clock pins 10554 unclocked 0 insertion 435.3 skew 112.3
+    fast: FLAT slack setup_wns 220.9 setup_tns 0.0 hold_wns -19.9 hold_tns -225.8
+    fast: FLAT clock pins 10554 unclocked 0 insertion 286.1 skew 87.0
+
+Insertion is within 595 ps. Skew at the slow corner runs from the fourth
+descriptor memory (295.0 ps) to the result registers (407.2 ps). The
+partitions' late budgets are met in all four instances (inputs at most
+291 ps after the mean clock, outputs' share at most 105 ps), and the early
+ones are not: inputs change as early as -7.1 ps (budget 30 ps), which the top's
+8 ps hold margin does not cover. The first run judged the scan ports against
+the func budgets; they are now left to the shift mode.
 
 Not run or not checked
 ======================
 
-- The top's detailed route to its end, its GDS and sign-off.
-- Flat timing across both levels (``make check-flat``): the script and its
-  judge are written, but they need the top's final netlist and SPEF.
-- The top's IR drop with each partition's own power.
+- The top's detailed route to its end, and sign-off on such a layout.
+- The top's IR drop with each partition's own power, for the failing
+  workload on the final netlist.
+- ``make signoff`` from a clean checkout: its stages ran one by one here.
+- Flat timing of the shift mode.

@@ -17,14 +17,22 @@ north edge, each column with its pin channel on its west side, and the logic
 below the array (partition run B of runs/first-pass-2026-12-22.rst, commit
 f079147).
 
+![Top level after one detailed-route pass](runs/acl_top_routed.png)
+
+The top level, drawn from its GDS: the four partitions around the spine, the
+descriptor memories in the west column and the action memory in the east
+column (top, third attempt, in runs/first-pass-2026-12-22.rst).
+
 **Status: not signed off.** The partition is routed without a violation and
 its full `signoff run` ends SIGNOFF OPEN: every check passes except
 coverage, whose line-coverage build of one bench test fails (listed in
 `signoff/pending`). The top is placed, its clock tree is built and balanced
-with the partitions, and it is globally routed without overflow; its
-detailed route did not reach its end in this pass, so the top has no
-sign-off run, no flat timing and no IR-drop run with the partitions' load
-yet (runs/first-pass-2026-12-22.rst).
+with the partitions, and it is globally routed without overflow. Its
+detailed route was cut to its first pass for this first full pass, so its
+GDS holds thousands of router violations; its full `signoff run` ends
+SIGNOFF FAIL, and each failing item stands in `signoff/pending` with its
+figure, as does the flat timing across both levels
+(runs/first-pass-2026-12-22.rst).
 
 ## Targets and measured results
 
@@ -50,8 +58,14 @@ on commit f079147 (runs/first-pass-2026-12-22.rst, run B).
 | Mutants caught in the partition (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | partition sign-off, run B |
 | RTL coverage, lines and branches | 90% | 100%, 100% in run A; run B's coverage build fails one test (pending) | partition sign-off, runs A and B |
 | Scan chains flushed | every chain | 4 of 4 on the partition's final netlist; 20 of 20 at the placed top | `CHECK_STAGE=6_final make check-scan-part`, run B; scan run of 2026-12-22 |
-| Top setup and hold after the tree (placement parasitics) | 0 or better | +6.2 / +183.9 ps setup, +10.9 / +8.0 ps hold (SS / FF) | top run of this pass |
-| Top insertion delay, skew, flat timing, IR drop, DRC, LVS | see the datasheet | not measured | top not routed to its end |
+| Top setup WNS, extracted, SS / FF | 0 or better | +25.7 / +203.9 ps (flow's final report) | top, third attempt, one route pass |
+| Top hold WNS, extracted, TT / FF | 0 or better | -1.8 / -8.0 ps, 13 endpoints at FF (pending) | top sign-off, third attempt |
+| Flat setup and hold, SS / FF | 0 or better | setup +25.7 / +220.9 ps, hold -13.3 / -19.9 ps (pending) | `make check-flat` on the top's third attempt and partition run B |
+| Insertion delay from `clk`, flat | at most 595 ps | 435.3 ps at SS, 286.1 ps at FF | `make check-flat`, as above |
+| Skew across the hierarchy, flat | at most 100 ps | 112.3 ps at SS (pending), 87.0 ps at FF | `make check-flat`, as above |
+| Partition budgets in the four instances, flat | late 400 ps, early 30 ps | late met (at most 291 ps), early missed (-7.1 ps, pending) | `make check-flat`, as above |
+| Top router violations, LVS | none | 9,229 after one pass, 315 shorts (pending) | top sign-off, third attempt |
+| Top IR drop with the partitions' power | 5% | not measured: the workload fails on the final netlist (pending) | top sign-off, third attempt |
 
 Notes:
 
@@ -73,11 +87,17 @@ Notes:
 
 The items below are known and not yet fixed.
 
-- The top's detailed route: its first pass took 38 minutes and left 9,229
-  violations, at a density of 0.45. The top needs a route to its end, then
-  sign-off, flat timing with insertion and skew across the hierarchy
-  (`make check-flat`, written but not yet run on a routed top), and its
-  IR-drop run with the partitions' power.
+- The top's detailed route to its end: its first pass took 38 minutes on 6
+  threads and left 9,229 violations at a density of 0.45. The top was then
+  built on the views of partition run A, whose outline and pins match run B.
+- The top's sign-off misses in `signoff/pending`: hold after routing, the
+  crossing entries of the top, a final-netlist gate-level failure at the
+  first ring frame (equivalence with the synthesized netlist passes), port
+  skew at `res_valid`, the ring reset synchronizer's clock slew, and the
+  router's violations and shorts. Power and IR drop at the top are not
+  measured until the workload runs on the final netlist.
+- Flat timing: hold misses of up to 19.9 ps across the partitions' ports,
+  their early budgets missed, and 112.3 ps of skew at SS.
 - The line-coverage build of `test=core_reset` stops at the first test-mode
   reset pulse, which the bench added for mutant 27; the bench and gate-level
   runs of the same test pass (signoff/pending). Mutant 27 is caught only in
