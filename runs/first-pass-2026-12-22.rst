@@ -156,9 +156,11 @@ partition's GDS (``ADDITIONAL_GDS``). The final report read::
 Sign-off of the top (``signoff run signoff/acl_top.toml -j 14``) on this
 layout, with partition run B's GDS and views, ended SIGNOFF FAIL. Among
 the checks that passed are equiv, structure, sdc, constrained, macros,
-bench and mutants. The failures, each in signoff/pending:
+bench and mutants; levels stays open on the partition's OPEN run, and
+record waits for a complete route. The failures, each in signoff/pending:
 
-- routing (34 of 38 items) and lvs (315 shorts), from the cut route;
+- routing (34 of 38 items), lvs (315 shorts) and drc (16 of 19 items in
+  186 of 930 windows, M4.S.2 86 markers first), from the cut route;
 - slack: hold -8.0 ps at FF and -1.8 ps at TT, 13 endpoints;
 - crossings: the top has no ``[[crossing]]`` entries yet (277 crossings);
 - gatesim: every run on the final netlist fails at the first ring frame, a

@@ -64,7 +64,7 @@ on commit f079147 (runs/first-pass-2026-12-22.rst, run B).
 | Insertion delay from `clk`, flat | at most 595 ps | 435.3 ps at SS, 286.1 ps at FF | `make check-flat`, as above |
 | Skew across the hierarchy, flat | at most 100 ps | 112.3 ps at SS (pending), 87.0 ps at FF | `make check-flat`, as above |
 | Partition budgets in the four instances, flat | late 400 ps, early 30 ps | late met (at most 291 ps), early missed (-7.1 ps, pending) | `make check-flat`, as above |
-| Top router violations, LVS | none | 9,229 after one pass, 315 shorts (pending) | top sign-off, third attempt |
+| Top router violations, DRC, LVS | none | 9,229 after one pass, 16 DRC rules with markers, 315 shorts (pending) | top sign-off, third attempt |
 | Top IR drop with the partitions' power | 5% | not measured: the workload fails on the final netlist (pending) | top sign-off, third attempt |
 
 Notes:
