@@ -66,19 +66,26 @@ export SCAN_CHAINS         = ring_clk:0 clk:1,2,3
 
 # The logic gathers in the spine beside the partitions' pins. At the
 # platform's density of 0.60, repair, the tree and about 5,600 hold buffers
-# filled parts of it to 94% of their area, and the detailed router spent
-# over half an hour in its first pass there. The top spreads its logic more,
-# and repairs hold to a margin of 8 ps: register-to-register hold inside the
-# top is judged at sign-off on its own extraction, without the partitions'
-# flat-timing allowance.
-export PLACE_DENSITY       = 0.45
-export HOLD_SLACK_MARGIN   = 8
+# filled parts of it to 94% of their area. At 0.45 with 3,284 hold buffers
+# after the tree, the east half of the spine and the channel mouths beside
+# it still held the logic so tightly that the first pass of the detailed
+# router left 9,229 violations there (3,396 M2 end-of-line keep-outs), with
+# global routing at 9% of its capacity. The top therefore spreads its logic
+# further, and keeps a free site either side of each cell for pin access on
+# M2. Hold repair may use the kit's hold buffers (flow/acl_top/hold_cells.tcl).
+# Its margin is 12 ps: the last run lost 16 ps of hold from its global-route
+# estimate to the extracted route at FF.
+export PLACE_DENSITY       = 0.40
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export HOLD_SLACK_MARGIN   = 12
 
 # ============================================================================
 # Routing
 # ============================================================================
 
 export MIN_ROUTING_LAYER = M2
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/acl_top/hold_cells.tcl
 export MAX_ROUTING_LAYER = M7
 
 # ============================================================================

@@ -93,3 +93,40 @@ if {[llength $actions] != 1} {
 }
 lassign [size_of fakeram7_2048x39] width height
 put [lindex $actions 0] [expr {$part_east + $part_width + $gap}] [expr {$spine_middle - $height / 2}] R0 0.048
+
+# ============================================================================
+# Reset synchronizers
+# ============================================================================
+
+# Each synchronizer is held in the channel between the west and east
+# partitions where its clock's trunk runs: the ring's just north of the
+# spine, below the ring pins, and the core's just south of it, above the
+# clock pin. Left free, the placer put both beside their reset pins at the
+# south edge, about 150 um from the ring domain's other flops, and the ring
+# tree's leaf there reached them with a clock slew of 157 ps.
+proc hold_in_region {name pattern x0 y0 x1 y1} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "macros: no cell matches $pattern"
+    }
+    puts [format "macros: %d cells of %s held in (%.2f, %.2f) to (%.2f, %.2f)" $count $pattern $x0 $y0 $x1 $y1]
+}
+set channel_west [expr {$part_west + $part_width + 0.5}]
+set channel_east [expr {$part_east - 0.5}]
+set spine_north  [expr {$north}]
+set spine_south  [expr {$bottom + $part_height}]
+hold_in_region ring_reset_sync u_ring_reset_sync.* $channel_west [expr {$spine_north - 8}] $channel_east [expr {$spine_north + 6}]
+hold_in_region core_reset_sync u_core_reset_sync.* $channel_west [expr {$spine_south - 6}] $channel_east [expr {$spine_south + 8}]

@@ -5,10 +5,13 @@
 """Usage: stage.py STAMP --inputs FILE... [--outputs FILE...] [--log FILE] -- COMMAND...
 
 The stamp holds a digest of the inputs' content and the command line. An
-upstream stage's stamp among the inputs chains the stages.
+upstream stage's stamp among the inputs chains the stages. With STAGE_DRY=1
+in the environment, a stage only says whether it would run (a stage below
+one that would run may then be reported up to date wrongly).
 """
 
 import argparse
+import os
 import hashlib
 import subprocess
 import sys
@@ -49,6 +52,9 @@ def main():
         print(f"stage: {stamp.stem} is up to date")
         return 0
 
+    if os.environ.get("STAGE_DRY") == "1":
+        print(f"stage: {stamp.stem} would run")
+        return 0
     stamp.parent.mkdir(parents=True, exist_ok=True)
     stamp.unlink(missing_ok=True)
     start = time.monotonic()
