@@ -75,6 +75,7 @@ export SCAN_CHAINS         = ring_clk:0 clk:1,2,3
 # M2. Hold repair may use the kit's hold buffers (flow/acl_top/hold_cells.tcl).
 # Its margin is 12 ps: the last run lost 16 ps of hold from its global-route
 # estimate to the extracted route at FF.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/acl_top/place_hook.tcl
 export PLACE_DENSITY       = 0.40
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
