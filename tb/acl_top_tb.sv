@@ -25,22 +25,46 @@ module acl_top_tb;
     logic [15:0] ring_out_data;
     logic        ring_out_frame;
 
+    // ------------------------------------------------------------------------
+    // Inputs as the design sees them
+    // ------------------------------------------------------------------------
+    // Class tasks write the inputs above, and Verilator orders no logic after
+    // a write made inside a class: a netlist gate between such an input and a
+    // flop keeps its old value until another of its inputs changes. A copy
+    // made by a process of this module is ordered as usual. It must be
+    // nonblocking: Verilator turns a blocking copy into one more such gate.
+    logic        design_rst_n         = 1'b1;
+    logic        design_ring_rst_n    = 1'b1;
+    logic        design_test_mode     = 1'b0;
+    logic        design_key_valid     = 1'b0;
+    logic [47:0] design_key_data      = '0;
+    logic [15:0] design_ring_in_data  = '0;
+    logic        design_ring_in_frame = 1'b0;
+
+    always @(rst_n)         design_rst_n         <= rst_n;
+    always @(ring_rst_n)    design_ring_rst_n    <= ring_rst_n;
+    always @(test_mode)     design_test_mode     <= test_mode;
+    always @(key_valid)     design_key_valid     <= key_valid;
+    always @(key_data)      design_key_data      <= key_data;
+    always @(ring_in_data)  design_ring_in_data  <= ring_in_data;
+    always @(ring_in_frame) design_ring_in_frame <= ring_in_frame;
+
     acl_top dut (
         .clk            (clk),
         .ring_clk       (ring_clk),
-        .rst_n          (rst_n),
-        .ring_rst_n     (ring_rst_n),
+        .rst_n          (design_rst_n),
+        .ring_rst_n     (design_ring_rst_n),
         .scan_en        (scan_en),
-        .test_mode      (test_mode),
+        .test_mode      (design_test_mode),
         .scan_in        (scan_in),
         .scan_out       (scan_out),
-        .key_valid      (key_valid),
-        .key_data       (key_data),
+        .key_valid      (design_key_valid),
+        .key_data       (design_key_data),
         .key_credit     (key_credit),
         .res_valid      (res_valid),
         .res_data       (res_data),
-        .ring_in_data   (ring_in_data),
-        .ring_in_frame  (ring_in_frame),
+        .ring_in_data   (design_ring_in_data),
+        .ring_in_frame  (design_ring_in_frame),
         .ring_out_data  (ring_out_data),
         .ring_out_frame (ring_out_frame)
     );
