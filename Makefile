@@ -244,7 +244,7 @@ place-top:     build/acl_top/stamps/place.sha
 CI_TOP      := function-top
 CI_PART     := function-part
 CI_FLOW     := gpl-part place-part early-part early-top check-floorplan-part check-slvt-part check-fourstate \
-               check-scan-part
+               check-literal-low check-scan-part
 
 ci:
 	$(PYTHON) scripts/ci_steps.py --group "$(CI_TOP)" --group "$(CI_PART)" --group "$(CI_FLOW)"

@@ -11,7 +11,7 @@ CHECKS_ODB      = openroad -python -no_init -no_splash -exit
 CHECK_STAGE    ?= 3_place
 
 .PHONY: check-floorplan-part check-floorplan-top check-slvt-part check-slvt-top check-fourstate \
-        check-scan-part check-scan-top
+        check-literal-low check-scan-part check-scan-top
 
 # ============================================================================
 # Floorplan and scan targets
@@ -61,6 +61,29 @@ check-fourstate: $(FOURSTATE_FILES) designs/acl_top.json
 	@vvp -n $(FOURSTATE_DIR)/acl_fourstate.vvp > $(FOURSTATE_DIR)/acl_fourstate.log 2>&1; \
 	  status=$$?; cat $(FOURSTATE_DIR)/acl_fourstate.log; \
 	  test $$status -eq 0 && grep -q '^[0-9]* passed, 0 failed$$' $(FOURSTATE_DIR)/acl_fourstate.log
+
+# ============================================================================
+# Literal low bounds
+# ============================================================================
+
+# A literal's low bound decides no merge result as long as it stays within
+# its group and at or below its lowest set bit: below that bit, only a
+# literal of the same group can end, and the AND of the two masks is empty.
+# The top's mutant draw leaves a survivor there (code bit 32 stuck at 1 in
+# field 3's lowest_of_4), which the bench's decode and random2 cases reach
+# in every partition without a change at the outputs; this proof answers it.
+# The proof was seen to fail with the bound lowered into the group below,
+# and with it raised above the lowest set bit.
+LITERAL_LOW_FILES := tests/formal/literal_low.ys tests/formal/acl_literal_low_miter.sv \
+                     tests/formal/acl_clock_gate_open.sv rtl/acl_part_pkg.sv rtl/acl_part_decoder.sv \
+                     rtl/acl_part_sparse_match.sv rtl/acl_part_decode.sv rtl/acl_part_merge.sv
+LITERAL_LOW_DIR    = $(CHECKS_DIR)/formal
+
+check-literal-low: $(LITERAL_LOW_FILES)
+	@mkdir -p $(LITERAL_LOW_DIR)
+	@yosys -q -l $(LITERAL_LOW_DIR)/literal_low.log -s tests/formal/literal_low.ys > /dev/null 2>&1; \
+	  status=$$?; grep -E 'SAT proof finished|ERROR' $(LITERAL_LOW_DIR)/literal_low.log; \
+	  test $$status -eq 0 && grep -q 'no model found: SUCCESS' $(LITERAL_LOW_DIR)/literal_low.log
 
 # ============================================================================
 # Scan shift through every chain
