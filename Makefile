@@ -150,8 +150,11 @@ route-part:   build/acl_part/stamps/route.sha
 final-part:   build/acl_part/stamps/final.sha
 gds-part:     final-part
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a full run
+SIGNOFF_ARGS  ?=
+SIGNOFF_CORES ?= $(ROUTE_CORES)
 signoff-part: final-part
-	signoff run signoff/acl_part.toml -j $(ROUTE_CORES) --out build/signoff/acl_part
+	signoff run signoff/acl_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/acl_part
 
 .PHONY: cts-part grt-part route-part final-part gds-part signoff-part
 
@@ -208,7 +211,7 @@ final-top: build/acl_top/stamps/final.sha
 gds-top:   final-top
 
 signoff-top: final-top
-	signoff run signoff/acl_top.toml -j $(ROUTE_CORES) --out build/signoff/acl_top
+	signoff run signoff/acl_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/acl_top
 
 .PHONY: cts-top grt-top route-top final-top gds-top signoff-top
 
