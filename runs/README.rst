@@ -20,6 +20,7 @@ acl_part-routing-2026-12-22, 3     global route   +53.0 / +311.2       0        
 acl_part-routing-2026-12-22, 4     GDS (boxed)    -75.8 / +220.6       -1,905.4      +9.9 / -61.3       0         3,977    7,347 um2, 53%
 first-pass-2026-12-22, A           sign-off       +34.1 / +358.0       0             +8.8 / +9.3        0         4        7,329 um2, 53.6%
 first-pass-2026-12-22, B           sign-off       +41.8 / +352.1       0             +13.9 / +11.3      0         0        7,326 um2
+top-route-2026-12-23, B            sign-off       +41.8 / +352.1       0             +14.0 / +11.3      0         0        7,326 um2
 =================================  =============  ===================  ============  =================  ========  =======  ===============
 
 The clock tree of runs 3 and 4 is described in acl_part-clock-tree-2026-12-22.
@@ -30,7 +31,8 @@ was cut to two iterations, so its layout is not a sign-off candidate.
 
 Runs A and B give the final report's extracted figures, and their area is
 that of the cells and memories. Run B is the first partition layout without
-a router violation; its sign-off ended SIGNOFF OPEN.
+a router violation; its sign-off ended SIGNOFF OPEN, and SIGNOFF PASS with
+the bench of commit 9d66239 (sign-off's own figures in that row).
 
 Runs of the top are listed below. Setup and hold of top 1 and 2 are those
 after repair at the tree, with placement parasitics, and those of top 3 the
@@ -44,7 +46,10 @@ placement-2026-12-22, second       place          +58.3                0        
 first-pass-2026-12-22, top 1       clock tree     -0.8 / +186.1        -0.8          +17.2 / +14.5      --        --       5,629 hold buffers
 first-pass-2026-12-22, top 2       detailed       as top 1             --            as top 1           0         8,254 *  density 0.60
 first-pass-2026-12-22, top 3       GDS (boxed)    +25.7 / +203.9       0             +4.1 / -8.0        0         9,229    density 0.45
+top-route-2026-12-23, top 4        detailed       +0.3 (grt)           0             +12.0 (grt)        0         1,724 +  density 0.40
 =================================  =============  ===================  ============  =================  ========  =======  ===============
 
 The figure marked * is the count at 90% of the first pass, when the run was
-stopped.
+stopped. The figure marked + is the count after the second of the router's
+passes, with the route still running; setup and hold of top 4 are those
+after repair at global routing.

@@ -23,22 +23,21 @@ The top level, drawn from its GDS: the four partitions around the spine, the
 descriptor memories in the west column and the action memory in the east
 column (top, third attempt, in runs/first-pass-2026-12-22.rst).
 
-**Status: not signed off.** The partition is routed without a violation and
-its full `signoff run` ends SIGNOFF OPEN: every check passes except
-coverage, whose line-coverage build of one bench test fails (listed in
-`signoff/pending`). The top is placed, its clock tree is built and balanced
-with the partitions, and it is globally routed without overflow. Its
-detailed route was cut to its first pass for this first full pass, so its
-GDS holds thousands of router violations; its full `signoff run` ends
-SIGNOFF FAIL, and each failing item stands in `signoff/pending` with its
-figure, as does the flat timing across both levels
-(runs/first-pass-2026-12-22.rst).
+**Status: not signed off.** The partition is signed off: its layout is
+routed without a violation and its full `signoff run` ends SIGNOFF PASS
+(runs/top-route-2026-12-23.rst). The top is placed, its clock tree is
+built and balanced with the partitions, and it is globally routed without
+overflow, but no detailed route of the top has reached its end yet. Its last
+full `signoff run`, on a route cut to its first pass, ended SIGNOFF FAIL;
+each failing item stands in `signoff/pending` with its figure, as does the
+flat timing across both levels (runs/first-pass-2026-12-22.rst).
 
 ## Targets and measured results
 
 The table compares each target of the hand-off sheet with the latest measured
-figure and the run that gave it. Partition figures are from its sign-off run
-on commit f079147 (runs/first-pass-2026-12-22.rst, run B).
+figure and the run that gave it. Partition figures are from its sign-off
+runs on the layout of run B (runs/first-pass-2026-12-22.rst), the last with
+the bench of commit 9d66239 (runs/top-route-2026-12-23.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -56,7 +55,7 @@ on commit f079147 (runs/first-pass-2026-12-22.rst, run B).
 | Memory channels in the partition | 6 um at least, at most 12 um | 9.018, 8.930, 8.876, 8.930 um | `make check-floorplan-part`, run B |
 | Channels between partitions | at most 12 um | 11.958 um | `make check-floorplan-top`, placement run of 2026-12-22 |
 | Mutants caught in the partition (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | partition sign-off, run B |
-| RTL coverage, lines and branches | 90% | 100%, 100% in run A; run B's coverage build fails one test (pending) | partition sign-off, runs A and B |
+| RTL coverage, lines and branches | 90% | 100%, 100% | partition sign-off of run B with the bench of commit 9d66239 |
 | Scan chains flushed | every chain | 4 of 4 on the partition's final netlist; 20 of 20 at the placed top | `CHECK_STAGE=6_final make check-scan-part`, run B; scan run of 2026-12-22 |
 | Top setup WNS, extracted, SS / FF | 0 or better | +25.7 / +203.9 ps (flow's final report) | top, third attempt, one route pass |
 | Top hold WNS, extracted, TT / FF | 0 or better | -1.8 / -8.0 ps, 13 endpoints at FF (pending) | top sign-off, third attempt |
@@ -87,21 +86,31 @@ Notes:
 
 The items below are known and not yet fixed.
 
-- The top's detailed route to its end: its first pass took 38 minutes on 6
-  threads and left 9,229 violations at a density of 0.45. The top was then
-  built on the views of partition run A, whose outline and pins match run B.
-- The top's sign-off misses in `signoff/pending`: hold after routing, the
-  crossing entries of the top, a final-netlist gate-level failure at the
-  first ring frame (equivalence with the synthesized netlist passes), port
-  skew at `res_valid`, the ring reset synchronizer's clock slew, and the
-  router's violations and shorts. Power and IR drop at the top are not
-  measured until the workload runs on the final netlist.
+- The top's detailed route to its end. The fourth attempt spreads the
+  spine's logic (density 0.40, a free site either side of each cell), repairs
+  hold with the kit's hold buffers and moves the reset synchronizers beside
+  their clock trunks. Its router left 9,009 violations after the first pass
+  (55 minutes on 6 threads) and 1,724 after the second (78 minutes), about
+  as many after the first pass as the third attempt, and its route had not
+  ended when this landed (runs/top-route-2026-12-23.rst).
+- The top's sign-off misses in `signoff/pending`, all from the third
+  attempt: hold after routing, port skew at `res_valid`, the ring reset
+  synchronizer's clock slew (moved in the fourth attempt), the router's
+  violations and shorts, and the gate-level, power and IR items of the old
+  bench (mended, not yet run again on a top layout). The fourth attempt's
+  final stage has no hold repair after routing: a first script for it, tried
+  on the routed partition, made the detailed router start over on every net
+  and was left out.
 - Flat timing: hold misses of up to 19.9 ps across the partitions' ports,
   their early budgets missed, and 112.3 ps of skew at SS.
-- The line-coverage build of `test=core_reset` stops at the first test-mode
-  reset pulse, which the bench added for mutant 27; the bench and gate-level
-  runs of the same test pass (signoff/pending). Mutant 27 is caught only in
-  test mode, and only by the reorder buffer's `done_free` assertion.
+- Mutant 27 is caught only in test mode, and only by the reorder buffer's
+  `done_free` assertion. Mutant 29 of the top's draw survives, since it
+  changes no output; `make check-literal-low` proves that.
+- The bench drives the design's inputs through nonblocking copies, because
+  Verilator 5.046 orders no logic after an input written from a class task
+  (runs/top-route-2026-12-23.rst). A bench change that drives an input
+  straight from a class task again would bring back a one-cycle error in
+  gate-level and coverage runs.
 - The partition's pins on the south edge stand one M5 track from the supply
   straps; five such pins held the detailed router for most of its 87 minutes.
 - Finding B1 of the design review (a core reset near a status refresh can
