@@ -108,8 +108,23 @@ more, and left 9,009 violations of the same kinds as before::
     Short                0    742     36    214      2    118     15     62
     eolKeepOut           0   3363      0    216      0    253      0     69
 
-Spreading the logic did not reduce the first pass's count, so the spine's
-cell density was not its cause.
+Spreading the logic did not reduce the first pass's count. A second run of
+the first pass alone, from the same global route on 8 threads, gave the same
+9,009 violations and its marker file. Binned by place, 6,474 of its 7,962
+markers lie in the spine, most of them in its east half (x from 140 to
+260 um), and 969 in the east column beside the action memory; none names a
+partition pin, and the reorder buffer's cells are the instances named most::
+
+    regions [('spine', 6474), ('east column', 969), ('centre channel', 313), ('west column', 176), ('other', 30)]
+    insts [('u_reorder', 145), ('u_ingress', 37), ('u_status', 20), ('u_dispatch', 9), ...]
+
+The third attempt's markers fall the same way (7,202 of 8,157 in the spine).
+The reorder buffer holds 2,153 of the top's named cells (773 um2 of flops and
+clock gates, with its read multiplexers beside them) and spreads along the
+spine from x = 50 to 293 um. The spine's 30 um height, not the placement
+density, bounds the wiring of that logic: the next attempt should give it
+more room, by a taller spine or by a fence in the east column's free space
+beside the action memory, and judge the change at the first pass.
 
 The second pass took 78 minutes and left 1,724 violations, a fifth of the
 first pass's count, as in the partition's route (4,439 to 808). The third
