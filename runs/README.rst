@@ -46,10 +46,8 @@ placement-2026-12-22, second       place          +58.3                0        
 first-pass-2026-12-22, top 1       clock tree     -0.8 / +186.1        -0.8          +17.2 / +14.5      --        --       5,629 hold buffers
 first-pass-2026-12-22, top 2       detailed       as top 1             --            as top 1           0         8,254 *  density 0.60
 first-pass-2026-12-22, top 3       GDS (boxed)    +25.7 / +203.9       0             +4.1 / -8.0        0         9,229    density 0.45
-top-route-2026-12-23, top 4        detailed       +0.3 (grt)           0             +12.0 (grt)        0         1,724 +  density 0.40
+top-route-2026-12-23, top 4        sign-off       +15.6 / +214.6       0             -9.1 / -3.9        0         0        density 0.40
 =================================  =============  ===================  ============  =================  ========  =======  ===============
 
 The figure marked * is the count at 90% of the first pass, when the run was
-stopped. The figure marked + is the count after the second of the router's
-passes, with the route still running; setup and hold of top 4 are those
-after repair at global routing.
+stopped. Top 4 gives the final report's extracted figures.

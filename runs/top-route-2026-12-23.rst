@@ -127,8 +127,59 @@ more room, by a taller spine or by a fence in the east column's free space
 beside the action memory, and judge the change at the first pass.
 
 The second pass took 78 minutes and left 1,724 violations, a fifth of the
-first pass's count, as in the partition's route (4,439 to 808). The third
-pass was still running when this record was written.
+first pass's count, as in the partition's route (4,439 to 808). The later
+passes left 1,445, 66, 8, 4, 4 and then none; the route took 241 minutes
+in all (4 h 0 min of the router, 455% of a core on average). The final
+report read each corner with its own SPEF::
+
+    slow  setup WNS    15.6 ps  TNS       0.0 ps  hold WNS    -9.1 ps  TNS      -9.1 ps
+    fast  setup WNS   214.6 ps  TNS       0.0 ps  hold WNS    -3.9 ps  TNS      -7.6 ps
+
+Sign-off of the fourth attempt
+==============================
+
+``make signoff-top SIGNOFF_ARGS=--record SIGNOFF_CORES=12`` (commit 56c6e2c,
+with partition run B's sign-off PASS beside it) ended SIGNOFF FAIL with 20
+checks passed, among them levels, drc (no marker beyond the stock rules in
+186 of 930 windows), routing (0 violations), lvs (no short), gatesim (all 22 items, on the synthesized and
+final netlists), power, crossings, equiv, rtl, structure, macros, placement,
+grid, sdc, constrained, exceptions, corners, parasitics, bench, coverage and
+mutants. Its other results, each now in signoff/pending:
+
+- slack: hold -9.2 ps at SS and -2.2 ps at TT from ``scan_in[0]`` to
+  ``u_ring.shadow[3][4]`` (one endpoint), and -3.9 ps at FF from
+  ``u_status.snapshot[59]`` to the reorder buffer's scan inputs (3 endpoints);
+- electrical: ``scan_in[0]``, ``scan_in[2]`` and ``scan_in[3]`` meet their
+  first flops with no buffer, since repair in placement removed the three
+  port buffers (RSZ-0059); 22 pins over the 0.32 ns slew limit at SS, the
+  worst the ring reset's long net to its moved synchronizer (0.3535 ns);
+- clocks: port skew 48.6 ps at SS on ``u_reorder.g_entry[4].result[6]``
+  (at most 47.05 ps, 2 of 124 port registers), and one clock pin at 88.2 ps
+  of slew at TT (``u_ingress.held_key[24]``); the ring reset synchronizer's
+  clock slew is within the limit now;
+- ir: 4.91% on VDD and 5.03% on VSS at ``u_part2`` (at most 2%), with the
+  partitions' power drawn through the top's grid;
+- the pending rows of the third attempt that nothing failed under any more
+  (gatesim, power, routing, lvs, drc and record failed on those alone).
+
+Setup at sign-off was +15.6 / +154.9 / +215.3 ps at SS / TT / FF, and the
+power on the workload 245.6 mW at TT. The run wrote the top's row of
+runs/signoff.csv.
+
+The own checks on the final layout (``CHECK_STAGE=6_final``) passed the
+scan shift through all 20 chains, SLVT share 1.2% and the floorplan check.
+Flat timing (``make check-flat``)::
+
+    slow: FLAT slack setup_wns 15.6 setup_tns 0.0 hold_wns -19.2 hold_tns -50.4
+    slow: FLAT clock pins 10554 unclocked 0 insertion 434.3 skew 126.5
+    fast: FLAT slack setup_wns 234.7 setup_tns 0.0 hold_wns -20.6 hold_tns -128.6
+    fast: FLAT clock pins 10554 unclocked 0 insertion 280.8 skew 82.4
+
+Insertion is within 595 ps. Skew at SS runs from the top's earliest
+register (279.2 ps) to its latest (405.8 ps), and the partitions' registers
+lie between 340.9 and 397.1 ps. The late budgets are met in all four
+instances, the early ones are not (inputs change as early as -11.4 ps at FF,
+outputs need hold to +8.8 ps).
 
 Hold repair after routing, trial
 ================================
@@ -156,7 +207,7 @@ was stopped to free the cores for the top's route. It did not reach the top.
 Not run or not checked
 ======================
 
-- The top's route to its end, and sign-off, flat timing and the own checks
-  on the fourth attempt.
-- The top's power and IR drop with the partitions' power.
+- Hold repair after the detailed route, and the fixes for the port
+  buffers, slew, port skew and IR drop above.
 - ``make signoff`` to its end from a clean checkout.
+- Flat timing of the shift mode.

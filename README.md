@@ -17,20 +17,21 @@ north edge, each column with its pin channel on its west side, and the logic
 below the array (partition run B of runs/first-pass-2026-12-22.rst, commit
 f079147).
 
-![Top level after one detailed-route pass](runs/acl_top_routed.png)
+![Routed top level](runs/acl_top_routed.png)
 
 The top level, drawn from its GDS: the four partitions around the spine, the
 descriptor memories in the west column and the action memory in the east
-column (top, third attempt, in runs/first-pass-2026-12-22.rst).
+column (top, fourth attempt, in runs/top-route-2026-12-23.rst, commit
+9fb216f's flow).
 
 **Status: not signed off.** The partition is signed off: its layout is
-routed without a violation and its full `signoff run` ends SIGNOFF PASS
-(runs/top-route-2026-12-23.rst). The top is placed, its clock tree is
-built and balanced with the partitions, and it is globally routed without
-overflow, but no detailed route of the top has reached its end yet. Its last
-full `signoff run`, on a route cut to its first pass, ended SIGNOFF FAIL;
-each failing item stands in `signoff/pending` with its figure, as does the
-flat timing across both levels (runs/first-pass-2026-12-22.rst).
+routed without a violation and its full `signoff run` ends SIGNOFF PASS.
+The top's fourth attempt is routed to its end without a router violation,
+and its LVS, routing, gate-level, power, crossing and equivalence checks
+pass. Its `signoff run` misses hold by up to 9.2 ps, port skew at two
+registers, slew limits, the IR drop at the partitions and three port
+buffers; each miss stands in `signoff/pending` with its figure, as do flat
+timing's hold, skew and early budgets (runs/top-route-2026-12-23.rst).
 
 ## Targets and measured results
 
@@ -53,24 +54,26 @@ the bench of commit 9d66239 (runs/top-route-2026-12-23.rst).
 | SLVT share | at most 25% | 0.4% (partition, final layout) | `CHECK_STAGE=6_final make check-slvt-part`, run B |
 | Partition utilization and aspect | 52%, near 1:1.3 | 52.0%, 1:1.296 | `make check-floorplan-part`, run B |
 | Memory channels in the partition | 6 um at least, at most 12 um | 9.018, 8.930, 8.876, 8.930 um | `make check-floorplan-part`, run B |
-| Channels between partitions | at most 12 um | 11.958 um | `make check-floorplan-top`, placement run of 2026-12-22 |
+| Channels between partitions | at most 12 um | 11.970 um | `make check-floorplan-top`, top, fourth attempt |
 | Mutants caught in the partition (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | partition sign-off, run B |
 | RTL coverage, lines and branches | 90% | 100%, 100% | partition sign-off of run B with the bench of commit 9d66239 |
 | Scan chains flushed | every chain | 4 of 4 on the partition's final netlist; 20 of 20 at the placed top | `CHECK_STAGE=6_final make check-scan-part`, run B; scan run of 2026-12-22 |
-| Top setup WNS, extracted, SS / FF | 0 or better | +25.7 / +203.9 ps (flow's final report) | top, third attempt, one route pass |
-| Top hold WNS, extracted, TT / FF | 0 or better | -1.8 / -8.0 ps, 13 endpoints at FF (pending) | top sign-off, third attempt |
-| Flat setup and hold, SS / FF | 0 or better | setup +25.7 / +220.9 ps, hold -13.3 / -19.9 ps (pending) | `make check-flat` on the top's third attempt and partition run B |
-| Insertion delay from `clk`, flat | at most 595 ps | 435.3 ps at SS, 286.1 ps at FF | `make check-flat`, as above |
-| Skew across the hierarchy, flat | at most 100 ps | 112.3 ps at SS (pending), 87.0 ps at FF | `make check-flat`, as above |
-| Partition budgets in the four instances, flat | late 400 ps, early 30 ps | late met (at most 291 ps), early missed (-7.1 ps, pending) | `make check-flat`, as above |
-| Top router violations, DRC, LVS | none | 9,229 after one pass, 16 DRC rules with markers, 315 shorts (pending) | top sign-off, third attempt |
-| Top IR drop with the partitions' power | 5% | not measured: the workload fails on the final netlist (pending) | top sign-off, third attempt |
+| Top setup WNS, extracted, SS / TT / FF, 5% OCV | 0 or better | +15.6 / +154.9 / +215.3 ps, TNS 0 | top sign-off, fourth attempt |
+| Top hold WNS, extracted, SS / TT / FF | 0 or better | -9.2 / -2.2 / -3.9 ps (pending) | top sign-off, fourth attempt |
+| Flat setup and hold, SS / FF | 0 or better | setup +15.6 / +234.7 ps, hold -19.2 / -20.6 ps (pending) | `make check-flat` on the top's fourth attempt and partition run B |
+| Insertion delay from `clk`, flat | at most 595 ps | 434.3 ps at SS, 280.8 ps at FF | `make check-flat`, as above |
+| Skew across the hierarchy, flat | at most 100 ps | 126.5 ps at SS (pending), 82.4 ps at FF | `make check-flat`, as above |
+| Partition budgets in the four instances, flat | late 400 ps, early 30 ps | late met (at most 342 ps), early missed (-11.4 ps, pending) | `make check-flat`, as above |
+| Top router violations, DRC, LVS | none | 0, 0 (beyond stock rules, in 186 of 930 windows), clean | top sign-off, fourth attempt |
+| Top power, with the partitions | see the datasheet | 245.6 mW on the workload at TT | top sign-off, fourth attempt |
+| Top IR drop with the partitions' power | 2% at the top | 4.91% VDD, 5.03% VSS at `u_part2` (pending) | top sign-off, fourth attempt |
+| Top scan chains, SLVT share | every chain, at most 25% | 20 of 20 flushed, 1.2% | `CHECK_STAGE=6_final make check-scan-top check-slvt-top`, fourth attempt |
 
 Notes:
 
 1. The first top placement rounded the channels to the nearest track
-   (12.006 um). The macro script now rounds down, and the second placement
-   has 11.958 um.
+   (12.006 um). The macro script now rounds down; the second placement had
+   11.958 um, and the outline of partition run B leaves 11.970 um.
 2. The cell estimates of the hand-off sheet (22,000 per partition, 12,000 for
    the top's own logic, about 100,000 in all) were high. `CONTEXTS` is at the
    top of its range, and nothing was padded: the design holds about 55,000
@@ -86,23 +89,18 @@ Notes:
 
 The items below are known and not yet fixed.
 
-- The top's detailed route to its end. The fourth attempt spreads the
-  spine's logic (density 0.40, a free site either side of each cell), repairs
-  hold with the kit's hold buffers and moves the reset synchronizers beside
-  their clock trunks. Its router left 9,009 violations after the first pass
-  (55 minutes on 6 threads) and 1,724 after the second (78 minutes), about
-  as many after the first pass as the third attempt, and its route had not
-  ended when this landed (runs/top-route-2026-12-23.rst).
-- The top's sign-off misses in `signoff/pending`, all from the third
-  attempt: hold after routing, port skew at `res_valid`, the ring reset
-  synchronizer's clock slew (moved in the fourth attempt), the router's
-  violations and shorts, and the gate-level, power and IR items of the old
-  bench (mended, not yet run again on a top layout). The fourth attempt's
-  final stage has no hold repair after routing: a first script for it, tried
+- The top's sign-off misses in `signoff/pending`: hold after routing (no
+  hold repair runs after the detailed route; a first script for it, tried
   on the routed partition, made the detailed router start over on every net
-  and was left out.
-- Flat timing: hold misses of up to 19.9 ps across the partitions' ports,
-  their early budgets missed, and 112.3 ps of skew at SS.
+  and was left out), three scan input ports whose buffers repair removed,
+  slew on the ring reset's long net, port skew at two reorder registers, one
+  clock pin's slew, and an IR drop of about 5% at `u_part2`.
+- The top's detailed route took four hours on 6 threads. Its first pass
+  leaves about 9,000 violations in the east half of the spine, around the
+  reorder buffer's logic, whatever the placement density; the spine's
+  height bounds that logic's wiring (runs/top-route-2026-12-23.rst).
+- Flat timing: hold misses of up to 20.6 ps across the partitions' ports,
+  their early budgets missed, and 126.5 ps of skew at SS.
 - Mutant 27 is caught only in test mode, and only by the reorder buffer's
   `done_free` assertion. Mutant 29 of the top's draw survives, since it
   changes no output; `make check-literal-low` proves that.
