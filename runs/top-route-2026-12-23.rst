@@ -162,6 +162,12 @@ mutants. Its other results, each now in signoff/pending:
 - the pending rows of the third attempt that nothing failed under any more
   (gatesim, power, routing, lvs, drc and record failed on those alone).
 
+With the pending rows rewritten, a second run of the checks that had failed
+(``--only electrical,ir,gatesim,power,routing,lvs,record,slack,clocks``)
+ended SIGNOFF PARTIAL: gatesim, power, lvs, routing and record passed, and
+electrical, slack, clocks and ir were open, each miss under its row. drc,
+which had failed on its stale row alone, was not run again.
+
 Setup at sign-off was +15.6 / +154.9 / +215.3 ps at SS / TT / FF, and the
 power on the workload 245.6 mW at TT. The run wrote the top's row of
 runs/signoff.csv.

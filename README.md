@@ -30,8 +30,10 @@ The top's fourth attempt is routed to its end without a router violation,
 and its LVS, routing, gate-level, power, crossing and equivalence checks
 pass. Its `signoff run` misses hold by up to 9.2 ps, port skew at two
 registers, slew limits, the IR drop at the partitions and three port
-buffers; each miss stands in `signoff/pending` with its figure, as do flat
-timing's hold, skew and early budgets (runs/top-route-2026-12-23.rst).
+buffers; each miss stands in `signoff/pending` with its figure, and a rerun
+of the failing checks found every one open under its row. Flat timing's
+hold, skew and early budgets are listed there too
+(runs/top-route-2026-12-23.rst).
 
 ## Targets and measured results
 
