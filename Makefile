@@ -206,12 +206,16 @@ build/acl_top/stamps/route.sha: build/acl_top/stamps/grt.sha FORCE
 
 # Hold misses left after the route are mended by threshold swaps on the
 # routed database, which need no new wire (flow/common/eco_hold.tcl), to
-# 6 ps above the flow's extraction and only where setup keeps 40 ps
+# 6 ps above the flow's extraction and only where setup keeps 40 ps. The
+# swaps are chosen in one session and made in another that extracts
+# nothing (flow/common/eco_apply.tcl), so the router's patches stay.
 build/acl_top/stamps/final.sha: build/acl_top/stamps/route.sha FORCE
 	$(STAGE) $@ --outputs $(acl_top_RESULTS)/6_final.odb $(acl_top_RESULTS)/6_final.gds \
-	  --inputs $< $(acl_top_SCRIPTS) flow/common/report_final.tcl flow/acl_top/final_rc.tcl flow/common/eco_hold.tcl \
+	  --inputs $< $(acl_top_SCRIPTS) flow/common/report_final.tcl flow/acl_top/final_rc.tcl \
+	  flow/common/eco_hold.tcl flow/common/eco_apply.tcl \
 	  -- sh -c '$(acl_top_LATE) do-6_1_fill do-6_1_fill.sdc && \
 	            $(acl_top_RUN)/eco_hold.tcl ECO_HOLD_MARGIN=6 ECO_SETUP_FLOOR=40 RUN_LOG_NAME_STEM=6_eco run && \
+	            $(acl_top_RUN)/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply run && \
 	            $(acl_top_LATE) do-6_final.sdc do-6_report && \
 	            $(acl_top_RUN)/report_final.tcl NUM_CORES=$(TOP_ROUTE_CORES) RUN_LOG_NAME_STEM=6_timing run && \
 	            $(acl_top_LATE) do-gds'

@@ -1,9 +1,13 @@
 # ----------------------------------------------------------------------------
 # eco_hold.tcl    Hold repair on the routed layout by threshold swaps
 # ----------------------------------------------------------------------------
-# Runs on 6_1_fill.odb and writes it back, before the final report and the
-# GDS. The kit's three threshold flavours of a cell share one layout apart
-# from the implant layers, so a swap to a slower flavour adds delay without
+# Runs on 6_1_fill.odb, before the final report and the GDS, and writes the
+# swaps it chose to 6_eco_swaps.txt; flow/common/eco_apply.tcl then makes
+# them on a fresh read of the database. A database written from a session
+# that has extracted parasitics lost the router's patches (Min_Area and
+# enclosure shapes) on the top's fifth attempt, so this session writes none.
+# The kit's three threshold flavours of a cell share one layout apart from
+# the implant layers, so a swap to a slower flavour adds delay without
 # touching a wire. Buffer insertion would need the detailed router, which on
 # a loaded database starts again on every region of the die.
 
@@ -76,6 +80,7 @@ proc setup_slack {inst} {
 
 set swapped  0
 set unmended {}
+set swaps    {}
 for {set round 1} {$round <= 12} {incr round} {
     set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                   -slack_max $margin -sort_by_slack]
@@ -130,6 +135,7 @@ for {set round 1} {$round <= 12} {incr round} {
         }
         lassign $chosen inst master twin
         replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+        lappend swaps [list [[sta::sta_to_db_inst $inst] getName] $master $twin]
         note [format "round %d  %-56s %-24s -> %-24s slack %6.1f ps at %s" $round \
             [get_full_name $inst] $master $twin $slack $endpoint]
         incr swapped
@@ -146,4 +152,9 @@ foreach line $unmended {
 summary after
 close $report
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# One line a swap: instance, master before, master after
+set list [open $::env(RESULTS_DIR)/6_eco_swaps.txt w]
+foreach swap $swaps {
+    puts $list [join $swap " "]
+}
+close $list
