@@ -204,18 +204,23 @@ build/acl_top/stamps/route.sha: build/acl_top/stamps/grt.sha FORCE
 	  --inputs $< $(acl_top_SCRIPTS) \
 	  -- $(acl_top_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Hold misses left after the route are mended by threshold swaps on the
-# routed database, which need no new wire (flow/common/eco_hold.tcl), to
-# 6 ps above the flow's extraction and only where setup keeps 40 ps. The
-# swaps are chosen in one session and made in another that extracts
-# nothing (flow/common/eco_apply.tcl), so the router's patches stay.
+# Two ECOs by threshold swaps on the routed database, which need no new
+# wire. First the clock (flow/common/eco_clock.tcl, slow corner): memories
+# clocked early of their window get slower buffers, and leaves whose
+# registers come over 40 ps after the flops' mean faster ones. Then hold
+# (flow/common/eco_hold.tcl): misses left after the route, to 6 ps above
+# the flow's extraction and only where setup keeps 40 ps. Each ECO's swaps
+# are chosen in one session and made in another that extracts nothing
+# (flow/common/eco_apply.tcl), so the router's patches stay.
 build/acl_top/stamps/final.sha: build/acl_top/stamps/route.sha FORCE
 	$(STAGE) $@ --outputs $(acl_top_RESULTS)/6_final.odb $(acl_top_RESULTS)/6_final.gds \
 	  --inputs $< $(acl_top_SCRIPTS) flow/common/report_final.tcl flow/acl_top/final_rc.tcl \
-	  flow/common/eco_hold.tcl flow/common/eco_apply.tcl \
+	  flow/common/eco_clock.tcl flow/common/eco_hold.tcl flow/common/eco_apply.tcl \
 	  -- sh -c '$(acl_top_LATE) do-6_1_fill do-6_1_fill.sdc && \
+	            $(acl_top_RUN)/eco_clock.tcl CORNERS=slow ECO_CLOCK_LATE=40 RUN_LOG_NAME_STEM=6_eco_clock run && \
+	            $(acl_top_RUN)/eco_apply.tcl ECO_SWAPS=6_eco_clock_swaps.txt RUN_LOG_NAME_STEM=6_eco_clock_apply run && \
 	            $(acl_top_RUN)/eco_hold.tcl ECO_HOLD_MARGIN=6 ECO_SETUP_FLOOR=40 RUN_LOG_NAME_STEM=6_eco run && \
-	            $(acl_top_RUN)/eco_apply.tcl RUN_LOG_NAME_STEM=6_eco_apply run && \
+	            $(acl_top_RUN)/eco_apply.tcl ECO_SWAPS=6_eco_swaps.txt RUN_LOG_NAME_STEM=6_eco_apply run && \
 	            $(acl_top_LATE) do-6_final.sdc do-6_report && \
 	            $(acl_top_RUN)/report_final.tcl NUM_CORES=$(TOP_ROUTE_CORES) RUN_LOG_NAME_STEM=6_timing run && \
 	            $(acl_top_LATE) do-gds'

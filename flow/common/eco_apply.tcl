@@ -2,8 +2,8 @@
 # eco_apply.tcl    Makes the threshold swaps of eco_hold.tcl on the database
 # ----------------------------------------------------------------------------
 # Reads 6_1_fill.odb in a session that extracts nothing, swaps each master
-# listed in 6_eco_swaps.txt (instance, master before, master after) and
-# writes the database back. The flavours share their layout, so no wire
+# listed in the results' file ECO_SWAPS (instance, master before, master
+# after; from eco_clock.tcl or eco_hold.tcl) and writes the database back. The flavours share their layout, so no wire
 # changes. Fails on a line it cannot parse, an instance it cannot find, an
 # instance whose master is not the one listed, or a master the kit lacks.
 
@@ -12,7 +12,7 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
-set list  [open $::env(RESULTS_DIR)/6_eco_swaps.txt]
+set list  [open $::env(RESULTS_DIR)/$::env(ECO_SWAPS)]
 set count 0
 foreach line [split [read $list] "\n"] {
     if {[string trim $line] eq ""} {
@@ -43,5 +43,5 @@ foreach line [split [read $list] "\n"] {
     incr count
 }
 close $list
-puts "eco_apply: $count masters swapped"
+puts "eco_apply: $count masters swapped from $::env(ECO_SWAPS)"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,0 +1,246 @@
+# ----------------------------------------------------------------------------
+# eco_clock.tcl    Clock arrivals on the routed layout by threshold swaps
+# ----------------------------------------------------------------------------
+# Runs on 6_1_fill.odb at the slow corner alone (CORNERS=slow), as sign-off
+# judges clock arrivals one corner at a time, before the hold ECO. With the
+# router's parasitics it mends two kinds of arrival that the tree builder
+# and cts_repair.tcl set from estimates:
+#   - a memory clocked earlier than its window before the flops' mean
+#     (MEMORY_CLOCK_WINDOW, as in cts_repair.tcl): the buffers that clock
+#     memories alone, from the memory's pin up, go to the next slower
+#     flavour, one at a time, while the memory stays early of its window
+#     and until it would pass the window's late edge;
+#   - registers clocked more than ECO_CLOCK_LATE ps after the flops' mean:
+#     each leaf buffer whose registers all stand over that mark goes to the
+#     next faster flavour, in rounds, while any is still over.
+# The flavours share their layout, so no wire moves. The swaps are written
+# to 6_eco_clock_swaps.txt and made by eco_apply.tcl in a session without
+# extraction. Hold is mended after this by eco_hold.tcl at both corners.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+
+set window $::env(MEMORY_CLOCK_WINDOW)
+lassign $window window_early window_late
+set late_mark $::env(ECO_CLOCK_LATE)
+set report [open $::env(REPORTS_DIR)/6_eco_clock.rpt w]
+
+proc note {text} {
+    puts "eco_clock: $text"
+    puts $::report $text
+}
+
+set spef $::env(RESULTS_DIR)/6_eco_clock.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+
+# ============================================================================
+# Clock pins of clk: flops, memories; partitions are left out
+# ============================================================================
+
+proc mean_arrival {pin} {
+    set late  [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq "" || abs($late) > 1e6 || abs($early) > 1e6} {
+        error "eco_clock: no clock arrival at [get_full_name $pin]"
+    }
+    return [expr {($late + $early) / 2.0}]
+}
+
+set flops    {}
+set memories {}
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match fakeram* $master]} {
+        lappend memories $pin
+    } elseif {![string match acl_part* $master]} {
+        lappend flops $pin
+    }
+}
+if {![llength $flops] || ![llength $memories]} {
+    error "eco_clock: [llength $flops] flop and [llength $memories] memory clock pins under clk"
+}
+
+proc flop_mean {} {
+    set total 0.0
+    foreach pin $::flops {
+        set total [expr {$total + [mean_arrival $pin]}]
+    }
+    return [expr {$total / [llength $::flops]}]
+}
+
+proc faster {master} {
+    if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin]} { return $twin }
+    if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} { return $twin }
+    return ""
+}
+proc slower {master} {
+    if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin]} { return $twin }
+    if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} { return $twin }
+    return ""
+}
+
+# Driver instance of the net on a pin, or "" for a port
+proc driver_of {pin} {
+    set net [get_nets -of_objects $pin]
+    foreach candidate [get_pins -of_objects $net -filter "direction == output"] {
+        return [get_cells -of_objects $candidate]
+    }
+    return ""
+}
+
+# Every register clock pin a buffer's output reaches through buffers
+proc sinks_below {inst} {
+    set found {}
+    set pending [list $inst]
+    while {[llength $pending]} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set out [get_pins -of_objects $current -filter "direction == output"]
+        foreach load [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            if {[get_property $load is_register_clock]} {
+                lappend found $load
+            } elseif {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+                lappend pending $cell
+            } else {
+                lappend found $load
+            }
+        }
+    }
+    return $found
+}
+
+set swaps {}
+proc swap {inst twin why} {
+    set master [get_property $inst ref_name]
+    replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+    lappend ::swaps [list [[sta::sta_to_db_inst $inst] getName] $master $twin]
+    note [format "%-44s %-22s -> %-22s %s" [get_full_name $inst] $master $twin $why]
+}
+
+set mean [flop_mean]
+note [format "before: flop mean %.1f ps over %d flops, %d memories" $mean [llength $flops] [llength $memories]]
+foreach pin $memories {
+    note [format "before: %-28s %7.1f ps (%+.1f)" [get_full_name $pin] [mean_arrival $pin] \
+        [expr {[mean_arrival $pin] - $mean}]]
+}
+
+# ============================================================================
+# Memories early of their window: slower flavours on their own buffers
+# ============================================================================
+
+foreach pin $memories {
+    set name [get_full_name $pin]
+    set chain {}
+    set driver [driver_of $pin]
+    while {$driver ne ""} {
+        # A buffer is the memories' own while every clock pin below it is a
+        # memory's
+        set own 1
+        foreach sink [sinks_below $driver] {
+            if {![string match fakeram* [get_property [get_cells -of_objects $sink] ref_name]]} {
+                set own 0
+                break
+            }
+        }
+        if {!$own || ![get_property [get_lib_cells -of_objects $driver] is_buffer]} {
+            break
+        }
+        lappend chain $driver
+        set driver [driver_of [get_pins -of_objects $driver -filter "direction == input"]]
+    }
+    foreach buffer $chain {
+        while 1 {
+            set offset [expr {[mean_arrival $pin] - [flop_mean]}]
+            if {$offset >= $window_early} {
+                break
+            }
+            set master [get_property $buffer ref_name]
+            set twin [slower $master]
+            if {$twin eq ""} {
+                break
+            }
+            swap $buffer $twin [format "memory %s at %+.1f ps" $name $offset]
+            if {[mean_arrival $pin] - [flop_mean] > $window_late} {
+                replace_cell $buffer [lindex [get_lib_cells */$master] 0]
+                set ::swaps [lrange $::swaps 0 end-1]
+                note "  undone: $name would pass the window's late edge"
+                break
+            }
+        }
+    }
+}
+
+# ============================================================================
+# Late registers: faster flavours on their leaf buffers
+# ============================================================================
+
+for {set round 1} {$round <= 3} {incr round} {
+    set mean [flop_mean]
+    set late_leaves {}
+    foreach pin $flops {
+        if {[mean_arrival $pin] - $mean > $late_mark} {
+            set leaf [driver_of $pin]
+            if {$leaf ne "" && [lsearch -exact $late_leaves $leaf] < 0} {
+                lappend late_leaves $leaf
+            }
+        }
+    }
+    if {![llength $late_leaves]} {
+        break
+    }
+    set swapped 0
+    foreach leaf $late_leaves {
+        if {![get_property [get_lib_cells -of_objects $leaf] is_buffer]} {
+            continue
+        }
+        set all_late 1
+        foreach sink [sinks_below $leaf] {
+            if {[mean_arrival $sink] - $mean <= $late_mark / 2.0} {
+                set all_late 0
+                break
+            }
+        }
+        set twin [faster [get_property $leaf ref_name]]
+        if {!$all_late || $twin eq ""} {
+            continue
+        }
+        swap $leaf $twin [format "round %d, registers late by up to %.1f ps" $round \
+            [tcl::mathfunc::max {*}[lmap sink [sinks_below $leaf] {expr {[mean_arrival $sink] - $mean}}]]]
+        incr swapped
+    }
+    if {!$swapped} {
+        break
+    }
+}
+
+set mean [flop_mean]
+set latest -1e9
+set latest_pin ""
+foreach pin $flops {
+    set offset [expr {[mean_arrival $pin] - $mean}]
+    if {$offset > $latest} {
+        set latest $offset
+        set latest_pin [get_full_name $pin]
+    }
+}
+note [format "after: flop mean %.1f ps, latest flop %s at %+.1f ps" $mean $latest_pin $latest]
+foreach pin $memories {
+    note [format "after: %-28s %7.1f ps (%+.1f)" [get_full_name $pin] [mean_arrival $pin] \
+        [expr {[mean_arrival $pin] - $mean}]]
+}
+note "[llength $swaps] cells swapped"
+close $report
+
+set list [open $::env(RESULTS_DIR)/6_eco_clock_swaps.txt w]
+foreach swap $swaps {
+    puts $list [join $swap " "]
+}
+close $list
