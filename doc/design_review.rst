@@ -87,12 +87,12 @@ Case  Failing case                        Severity  Disposition                 
       tail of a frame is taken as a                 has seen the frame flag low, and a
       header, or a partial write is                 write commits only when its last
       committed.                                    word arrives (sections 4.2, 5).
-4     The top's IR-drop analysis has no   moderate  Open, not built yet. The top's IR   first top-level IR run,
-      load for the four partitions, so              analysis must add each hardened     not built yet
-      the top's drop is understated.                partition's own measured power to
-                                                    its instances (section 12). The
-                                                    partition has no power figure of
-                                                    its own until it is routed.
+4     The top's IR-drop analysis has no   moderate  Fixed. The top's IR analysis adds   top sign-off (ir),
+      load for the four partitions, so              each partition instance's power     fifth top layout
+      the top's drop is understated.                from the partition's own sign-off
+                                                    run (section 12). The top's drop
+                                                    is 1.34% on its fifth layout
+                                                    (limit 2%).
 5     A core reset loses a write that     serious   Fixed. The core acknowledges only   ``test=core_reset``
       the core has acknowledged but not             after the destination memories,
       yet stored.                                   all four partitions for a code
@@ -127,15 +127,16 @@ B2    After a core reset ``res_data``     minor     By design. Only ``res_valid`
       still shows the last result, and              reset, and ``res_data`` is          after reset
       after power-up it is unknown.                 meaningful only with ``res_valid``
                                                     high (section 5).
-B3    Signals cross the die in one        moderate  To be judged at routing. Placed     first routed top run,
-      cycle: the response valid flags               setup slack is +126.3 ps (section   not built yet
-      from the reorder buffer to the                9.3). A further register on either
-      credit counters in dispatch, and              path only returns a credit or a
-      the retire flag from beside the               slot one cycle later. Synthesis
-      action memory to the occupancy                also merges the four partition
-      count, up to about 240 um apart.              reset registers into one flop,
-                                                    which drives all four ``rst_n``
-                                                    pins.
+B3    Signals cross the die in one        moderate  Met at routing. The routed top's    top sign-off (slack),
+      cycle: the response valid flags               worst setup slack over all paths    fifth top layout
+      from the reorder buffer to the                is +12.1 ps at SS in sign-off
+      credit counters in dispatch, and              (fifth layout with its ECOs). A
+      the retire flag from beside the               further register on either path
+      action memory to the occupancy                only returns a credit or a slot
+      count, up to about 240 um apart.              one cycle later. Synthesis also
+                                                    merges the four partition reset
+                                                    registers into one flop, which
+                                                    drives all four ``rst_n`` pins.
 B4    Status reads sent one idle word     moderate  Fixed. The ring side no longer      ``test=ring`` (reads
       apart never let the shadow                    holds the shadow in the idle word   one idle word apart)
       refresh, so every copy was older              after a frame (section 4.3).
@@ -178,12 +179,12 @@ B9    The top placed its memories on      major     Fixed. The top's memories go
       found no path to the action
       memory's pins (DRT-0255) and
       stopped.
-B10   The partition's timing views set  moderate  Fixed. The views give every input   flat timing's slew
-      no slew limit at their inputs,                a slew limit of 320 ps, the kit's   count (``make
-      so neither level judged the slew              limit on the cells behind the       check-flat``)
-      that a long top wire brings to                pins, and the top's repair buffers
-      the cells behind a partition pin.             such wires (datasheet, section
-      Flat timing found up to 529 ps                11).
-      at a partition's input hold
-      buffer (limit 320 ps).
+B10   The partition's timing views        moderate  Fixed. The views give every input   flat timing's slew
+      set no slew limit at their                    a slew limit of 320 ps, the kit's   count (``make
+      inputs, so neither level judged               limit on the cells behind the       check-flat``)
+      the slew that a long top wire                 pins, and the top's repair buffers
+      brings to the cells behind a                  such wires (datasheet, section
+      partition pin. Flat timing found              11).
+      up to 529 ps at a partition's
+      input hold buffer (limit 320 ps).
 ====  ==================================  ========  ==================================  ========================

@@ -794,6 +794,17 @@ port registers in the north channel. It is not balanced with the core clock.
 In ``shift`` both clocks run at 10 ns on the same trees, and every clock
 gate is enabled by ``scan_en``.
 
+After the top's detailed route, a clock ECO in the final stage corrects
+arrivals that the tree was built to from estimates, with the router's
+parasitics at the slow corner. Only threshold flavours change: the kit's
+LVT, RVT and SLVT cells of one kind share their layout, so no wire moves.
+Buffers that clock only memories go to a slower flavour while their memory
+is clocked earlier than 35 ps before the top's flop mean, and never past
+5 ps before it; a leaf buffer whose registers are all clocked over 20 ps
+after the mean, one of them over 40 ps, goes to a faster flavour. On the
+fifth top layout the ECO swapped 15 buffers; the action memory moved from
+83.3 to 59.3 ps before the flop mean, the limit of its own two buffers.
+
 11. Partition port budgets
 ==========================
 

@@ -47,7 +47,13 @@ first-pass-2026-12-22, top 1       clock tree     -0.8 / +186.1        -0.8     
 first-pass-2026-12-22, top 2       detailed       as top 1             --            as top 1           0         8,254 *  density 0.60
 first-pass-2026-12-22, top 3       GDS (boxed)    +25.7 / +203.9       0             +4.1 / -8.0        0         9,229    density 0.45
 top-route-2026-12-23, top 4        sign-off       +15.6 / +214.6       0             -9.1 / -3.9        0         0        density 0.40
+top-fifth-2026-12-23, top 5        sign-off       +12.0 / +221.0       0             +18.8 / +6.1       0         0 *      density 0.40
+top-fifth-ecos-2026-12-23, 5 ECO   sign-off       +12.1 / +220.8       0             +11.8 / +6.2       0         0        density 0.40
 =================================  =============  ===================  ============  =================  ========  =======  ===============
 
 The figure marked * is the count at 90% of the first pass, when the run was
-stopped. Top 4 gives the final report's extracted figures.
+stopped; on top 5 it is the router's own count, while sign-off found about
+18,000 markers where the hold ECO had dropped the router's patches. Tops 4
+and 5 give the final report's extracted figures. Top 5 ECO is the same route
+with the final stage redone: clock and hold ECOs by threshold swaps, written
+without extraction (top-fifth-ecos-2026-12-23).

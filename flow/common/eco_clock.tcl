@@ -5,11 +5,13 @@
 # judges clock arrivals one corner at a time, before the hold ECO. With the
 # router's parasitics it mends two kinds of arrival that the tree builder
 # and cts_repair.tcl set from estimates:
-#   - a memory clocked earlier than its window before the flops' mean
-#     (MEMORY_CLOCK_WINDOW, as in cts_repair.tcl): the buffers that clock
+#   - a memory clocked outside its window before the flops' mean
+#     (ECO_MEMORY_WINDOW, in ps; the tree's MEMORY_CLOCK_WINDOW may be
+#     wider, since it is judged on estimates): the buffers that clock
 #     memories alone, from the memory's pin up, go to the next slower
-#     flavour, one at a time, while the memory stays early of its window
-#     and until it would pass the window's late edge;
+#     flavour (early memory) or faster one (late memory), one at a time,
+#     while the memory stays outside its window, and a swap that would
+#     carry it past the window's other edge is undone;
 #   - registers clocked more than ECO_CLOCK_LATE ps after the flops' mean:
 #     each leaf buffer whose registers all stand over that mark goes to the
 #     next faster flavour, in rounds, while any is still over.
@@ -24,7 +26,7 @@ set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 
-set window $::env(MEMORY_CLOCK_WINDOW)
+set window $::env(ECO_MEMORY_WINDOW)
 lassign $window window_early window_late
 set late_mark $::env(ECO_CLOCK_LATE)
 set report [open $::env(REPORTS_DIR)/6_eco_clock.rpt w]
@@ -133,7 +135,7 @@ foreach pin $memories {
 }
 
 # ============================================================================
-# Memories early of their window: slower flavours on their own buffers
+# Memories outside their window: other flavours on their own buffers
 # ============================================================================
 
 foreach pin $memories {
@@ -159,19 +161,24 @@ foreach pin $memories {
     foreach buffer $chain {
         while 1 {
             set offset [expr {[mean_arrival $pin] - [flop_mean]}]
-            if {$offset >= $window_early} {
+            set master [get_property $buffer ref_name]
+            set is_early [expr {$offset < $window_early}]
+            if {$is_early} {
+                set twin [slower $master]
+            } elseif {$offset > $window_late} {
+                set twin [faster $master]
+            } else {
                 break
             }
-            set master [get_property $buffer ref_name]
-            set twin [slower $master]
             if {$twin eq ""} {
                 break
             }
             swap $buffer $twin [format "memory %s at %+.1f ps" $name $offset]
-            if {[mean_arrival $pin] - [flop_mean] > $window_late} {
+            set moved [expr {[mean_arrival $pin] - [flop_mean]}]
+            if {($is_early && $moved > $window_late) || (!$is_early && $moved < $window_early)} {
                 replace_cell $buffer [lindex [get_lib_cells */$master] 0]
                 set ::swaps [lrange $::swaps 0 end-1]
-                note "  undone: $name would pass the window's late edge"
+                note "  undone: $name would pass the window's other edge ([format %+.1f $moved] ps)"
                 break
             }
         }

@@ -149,6 +149,11 @@ note "$swapped cells swapped to a slower flavour"
 foreach line $unmended {
     note "no swap left for $line"
 }
+# A swap leaves the cell's nets without parasitics in this session, so the
+# extraction is read again before the summary: the wires are the same
+foreach scene $scenes {
+    read_spef -corner $scene $spef
+}
 summary after
 close $report
 

@@ -6,9 +6,12 @@
 
 LAYOUT is a GDS, or a DEF read with the LEF files that follow (technology
 first). Runs in batch with the klayout module ($PYTHON_EXE), without a
-display.
+display. PICTURE_HIDE may list GDS layer numbers, separated by commas,
+whose shapes are left out of the picture (such as a dense supply mesh
+that would hide the layout under it).
 """
 
+import os
 import sys
 
 import klayout.db as db
@@ -39,6 +42,18 @@ def main():
     else:
         view.load_layout(layout, True)
     view.load_layer_props(properties)
+    hide = {int(number) for number in os.environ.get("PICTURE_HIDE", "").split(",") if number.strip()}
+    hidden = 0
+    layer = view.begin_layers()
+    while not layer.at_end():
+        props = layer.current()
+        if props.source_layer in hide:
+            props.visible = False
+            view.set_layer_properties(layer, props)
+            hidden += 1
+        layer.next()
+    if hide and not hidden:
+        sys.exit(f"layout_picture: no layer of {sorted(hide)} in {properties}")
     view.max_hier()
     view.zoom_fit()
 

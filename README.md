@@ -19,27 +19,34 @@ f079147).
 
 ![Routed top level](runs/acl_top_routed.png)
 
-The top level, drawn from its GDS: the four partitions around the spine, the
-descriptor memories in the west column and the action memory in the east
-column (top, fourth attempt, in runs/top-route-2026-12-23.rst, commit
-9fb216f's flow).
+The top level, drawn from its GDS with the M8/M9 supply mesh left out: the
+four partitions around the spine, the descriptor memories in the west column
+and the action memory in the east column (fifth attempt with its clock and
+hold ECOs, runs/top-fifth-ecos-2026-12-23.rst, final stage of commit
+bb5b032).
 
-**Status: not signed off.** The partition is signed off: its full `signoff
-run` ends SIGNOFF PASS. The top's fifth attempt (runs/top-fifth-2026-12-23.rst)
-routed to 0 router violations, and its sign-off now meets hold at every
-corner, IR drop (1.34% against 2%), slew, clock slew and port buffers. It
-ends SIGNOFF FAIL: its hold ECO wrote the database after an extraction that
-drops the router's patches, so the routing, DRC and LVS checks fail, and port
-skew misses by 2.4 ps. Flat skew (135.1 ps) and the partitions' early
-budgets are missed. Each miss stands in `signoff/pending`. The targets table
-below still gives the fourth attempt's top figures.
+**Status: `signoff run` ends SIGNOFF PASS at both levels; flat skew and
+the partitions' budgets are missed.** The partition's full sign-off ends
+SIGNOFF PASS on run B. The top's fifth attempt, routed to 0 router
+violations, with its final stage redone by the clock and hold ECOs of
+commits ad66309 and bb5b032, ends SIGNOFF PASS too (29 checks), with no
+pending row of its own. Flat timing across both levels meets setup, hold,
+slew and insertion, and misses skew by 3.9 ps (103.9 ps at SS) and the
+partitions' port budgets; each miss stands in `signoff/pending`. `make
+signoff` has not yet run to its end from a clean checkout (see Open items).
 
 ## Targets and measured results
 
 The table compares each target of the hand-off sheet with the latest measured
 figure and the run that gave it. Partition figures are from its sign-off
 runs on the layout of run B (runs/first-pass-2026-12-22.rst), the last with
-the bench of commit 9d66239 (runs/top-route-2026-12-23.rst).
+the bench of commit 9d66239 (runs/top-route-2026-12-23.rst). Top and flat
+figures are from "top 5 ECO": the fifth attempt's route (commit da43473's
+flow, runs/top-fifth-2026-12-23.rst) with its final stage redone by commit
+bb5b032's flow, and the sign-off of that layout
+(runs/top-fifth-ecos-2026-12-23.rst). They come from `make final-top`,
+`make signoff-top` and the own checks run stage by stage, not from one
+`make signoff` on a clean checkout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -55,20 +62,21 @@ the bench of commit 9d66239 (runs/top-route-2026-12-23.rst).
 | SLVT share | at most 25% | 0.4% (partition, final layout) | `CHECK_STAGE=6_final make check-slvt-part`, run B |
 | Partition utilization and aspect | 52%, near 1:1.3 | 52.0%, 1:1.296 | `make check-floorplan-part`, run B |
 | Memory channels in the partition | 6 um at least, at most 12 um | 9.018, 8.930, 8.876, 8.930 um | `make check-floorplan-part`, run B |
-| Channels between partitions | at most 12 um | 11.970 um | `make check-floorplan-top`, top, fourth attempt |
+| Channels between partitions | at most 12 um | 11.970 um | `make check-floorplan-top`, top, fifth attempt |
 | Mutants caught in the partition (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | partition sign-off, run B |
 | RTL coverage, lines and branches | 90% | 100%, 100% | partition sign-off of run B with the bench of commit 9d66239 |
-| Scan chains flushed | every chain | 4 of 4 on the partition's final netlist; 20 of 20 at the placed top | `CHECK_STAGE=6_final make check-scan-part`, run B; scan run of 2026-12-22 |
-| Top setup WNS, extracted, SS / TT / FF, 5% OCV | 0 or better | +15.6 / +154.9 / +215.3 ps, TNS 0 | top sign-off, fourth attempt |
-| Top hold WNS, extracted, SS / TT / FF | 0 or better | -9.2 / -2.2 / -3.9 ps (pending) | top sign-off, fourth attempt |
-| Flat setup and hold, SS / FF | 0 or better | setup +15.6 / +234.7 ps, hold -19.2 / -20.6 ps (pending) | `make check-flat` on the top's fourth attempt and partition run B |
-| Insertion delay from `clk`, flat | at most 595 ps | 434.3 ps at SS, 280.8 ps at FF | `make check-flat`, as above |
-| Skew across the hierarchy, flat | at most 100 ps | 126.5 ps at SS (pending), 82.4 ps at FF | `make check-flat`, as above |
-| Partition budgets in the four instances, flat | late 400 ps, early 30 ps | late met (at most 342 ps), early missed (-11.4 ps, pending) | `make check-flat`, as above |
-| Top router violations, DRC, LVS | none | 0, 0 (beyond stock rules, in 186 of 930 windows), clean | top sign-off, fourth attempt |
-| Top power, with the partitions | see the datasheet | 245.6 mW on the workload at TT | top sign-off, fourth attempt |
-| Top IR drop with the partitions' power | 2% at the top | 4.91% VDD, 5.03% VSS at `u_part2` (pending) | top sign-off, fourth attempt |
-| Top scan chains, SLVT share | every chain, at most 25% | 20 of 20 flushed, 1.2% | `CHECK_STAGE=6_final make check-scan-top check-slvt-top`, fourth attempt |
+| Scan chains flushed | every chain | 4 of 4 on the partition's final netlist; 20 of 20 on the top's final netlist | `CHECK_STAGE=6_final make check-scan-part`, run B; `CHECK_STAGE=6_final make check-scan-top`, top 5 ECO |
+| Top setup WNS, extracted, SS / TT / FF, 5% OCV | 0 or better | +12.1 / +154.4 / +221.1 ps, TNS 0 | top sign-off, top 5 ECO |
+| Top hold WNS, extracted, SS / TT / FF | 0 or better | +11.8 / +12.9 / +6.2 ps, TNS 0 | top sign-off, top 5 ECO |
+| Flat setup and hold, SS / FF | 0 or better | setup +9.3 / +229.1 ps, hold +11.8 / +0.5 ps | `make check-flat` on top 5 ECO and partition run B |
+| Insertion delay from `clk`, flat | at most 595 ps | 462.0 ps at SS, 305.7 ps at FF | `make check-flat`, as above |
+| Skew across the hierarchy, flat | at most 100 ps | 103.9 ps at SS (pending), 84.8 ps at FF | `make check-flat`, as above |
+| Partition budgets in the four instances, flat | late 400 ps, early 30 ps, output hold -30 ps | late up to 413.4 ps, early down to -0.4 ps, output hold to +18.7 ps (pending) | `make check-flat`, as above |
+| Top router violations, DRC, LVS | none | 0, 0 (beyond stock rules, in 186 of 930 windows), clean | top sign-off, top 5 ECO |
+| Top power, with the partitions | see the datasheet | 245.8 mW on the workload at TT | top sign-off, top 5 ECO |
+| Top IR drop with the partitions' power | 2% at the top | 1.34% | top sign-off, top 5 ECO |
+| Top port skew, clock skew | 5% of the period (47.05 ps) | 42.95 ps at SS; 81.8 ps among the top's registers | top sign-off, top 5 ECO |
+| Top SLVT share | at most 25% | 1.3% | `CHECK_STAGE=6_final make check-slvt-top`, top 5 ECO |
 
 Notes:
 
@@ -90,18 +98,25 @@ Notes:
 
 The items below are known and not yet fixed.
 
-- The top's sign-off misses in `signoff/pending`: hold after routing (no
-  hold repair runs after the detailed route; a first script for it, tried
-  on the routed partition, made the detailed router start over on every net
-  and was left out), three scan input ports whose buffers repair removed,
-  slew on the ring reset's long net, port skew at two reorder registers, one
-  clock pin's slew, and an IR drop of about 5% at `u_part2`.
-- The top's detailed route took four hours on 6 threads. Its first pass
-  leaves about 9,000 violations in the east half of the spine, around the
-  reorder buffer's logic, whatever the placement density; the spine's
-  height bounds that logic's wiring (runs/top-route-2026-12-23.rst).
-- Flat timing: hold misses of up to 20.6 ps across the partitions' ports,
-  their early budgets missed, and 126.5 ps of skew at SS.
+- Flat skew is 103.9 ps at SS against 100: the action memory's clock pin at
+  327.3 ps, against partition flops up to 431.2 ps. The memory's buffer
+  hangs on the first level of the top's register tree, and the clock ECO's
+  threshold swaps (both of its own buffers now RVT) took it from 303.6 ps
+  only this far. The fix is a tap lower in the tree in `cts_repair.tcl`, and
+  a new route (runs/top-fifth-ecos-2026-12-23.rst).
+- The partitions' port budgets in flat timing are missed: inputs change as
+  early as -0.4 ps after the instance's mean clock at FF (budget 30 ps), two
+  instances' inputs arrive up to 413.4 ps after it at SS (budget 400 ps),
+  and outputs need hold to +18.7 ps at FF (budget -30 ps). Each level meets
+  its own timing and flat timing meets hold; the top's hold repair does not
+  yet aim at the budgets.
+- `make signoff` has not run to its end from a clean checkout. A run from a
+  clean clone of commit ad66309 with an empty build folder was started; the
+  whole build takes about six hours, most of it the top's detailed route
+  (200 minutes on 12 threads).
+- The top's detailed route takes 200 minutes on 12 threads; its first pass
+  leaves about 8,000 violations in the east half of the spine, around the
+  reorder buffer's logic (runs/top-route-2026-12-23.rst).
 - Mutant 27 is caught only in test mode, and only by the reorder buffer's
   `done_free` assertion. Mutant 29 of the top's draw survives, since it
   changes no output; `make check-literal-low` proves that.
@@ -167,6 +182,8 @@ Other targets: `make place-part`, `make abstract-part`, `make place-top`,
 `make early`, `make check-floorplan-top`, `make check-slvt-top`,
 `make check-scan-top`, `make picture-top`, `make check-flat`, and for the
 later stages `make cts-part`, `make route-part`, `make final-part`,
-`make signoff-part`, `make final-top` and `make signoff-top`. Results go
-under `build/`, which is not committed, and each stage is redone when the
-content of its inputs changes.
+`make signoff-part`, `make final-top` and `make signoff-top`. `make signoff`
+rebuilds both levels to GDS, then runs sign-off of each level and the own
+flat timing, scan shift, SLVT, floorplan and four-state checks, and closes
+with a line `N passed, N failed`. Results go under `build/`, which is not
+committed, and each stage is redone when the content of its inputs changes.
