@@ -147,3 +147,30 @@ hold ECO's summary after its swaps now reads setup +12.1 / +207.4 ps and
 hold +9.2 / +6.2 ps. Sign-off was not run again on this output; the GDS
 differs from the signed-off one in its bytes (its header holds the date),
 and no geometric comparison was made.
+
+Tree window for the next build
+==============================
+
+The tree builder placed the action memory's buffer by placement-parasitic
+estimates: level 4 of the register tree gave +0.7 ps against the flop mean
+and level 5 -55 ps, so with the window of -35 to -5 ps it swung between them
+for ten rounds and ended on level 5, which extraction put at -83 ps. A trial
+of the tree and global route stages on the fifth attempt's placement, with
+``MEMORY_CLOCK_WINDOW`` = -35 to +10 ps (a scratch run,
+``make do-4_1_cts do-4_cts do-5_1_grt`` on 4 threads), settled in six rounds
+with the action memory on level 4 at -14.8 ps and the descriptor memories at
+-26 to -34 ps, all inside:
+
+============================================  ==============  ==============
+At the tree and global route                  Fifth attempt   Trial
+============================================  ==============  ==============
+Action memory, estimate against flop mean     -55 ps          -14.8 ps
+Setup WNS after the tree's repair             -18.8 ps        -11.2 ps
+Setup WNS after global route's repair         +1.7 ps         +4.7 ps
+Hold buffers added at global route            156             117
+Global route wire length                      271,565 um      271,149 um
+Global route overflow                         0               0
+============================================  ==============  ==============
+
+The top's configuration takes that window from the commit after this run's
+sign-off. It has not been routed: the next full build is its first.

@@ -108,10 +108,14 @@ export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL           = $(FLOW_DIR)/common/cts_prepare.tcl
 export POST_CTS_TCL          = $(FLOW_DIR)/acl_top/cts_hold.tcl
 export MACRO_CLOCK_BUFFER_AT = pin
-# Memories within 35 ps before the flop mean, not 65: with the wider window
-# a descriptor memory was clocked 75 ps before the top's flop mean and the
-# flat skew across both levels reached 126 ps
-export MEMORY_CLOCK_WINDOW   = -35.0 -5.0
+# Memories from 35 ps before the flop mean to 10 ps after it, as the tree
+# builder estimates them. With -65 to -15, a descriptor memory was clocked
+# 75 ps before the top's flop mean and the flat skew across both levels
+# reached 126 ps. With -35 to -5, the action memory, whose tree levels lie
+# 56 ps apart there, was left at -55 ps, and came out at -83 ps once
+# extracted (runs/top-fifth-ecos-2026-12-23.rst). The final stage's clock
+# ECO then brings each memory to -35 to -5 ps by threshold swaps.
+export MEMORY_CLOCK_WINDOW   = -35.0 10.0
 
 # ============================================================================
 # Finish
