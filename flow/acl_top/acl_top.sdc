@@ -141,3 +141,24 @@ set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks r
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Same for the paths from the core to the ring side
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# ============================================================================
+# Partition input budgets (flow only)
+# ============================================================================
+
+# The partitions were built to the input budgets of the datasheet (section
+# 11): every input changes from 30 ps to 400 ps after the mean clock at the
+# partition's registers. Their timing views give only what the partition's
+# own paths need, so on the fifth top layout flat timing found inputs that
+# changed 0.4 ps before that mean (budget +30) and others that came 413.4 ps
+# after it (budget 400), while each level met its own timing. The flow
+# therefore checks the partitions' inputs with wider margins at their clock
+# pins, 35 ps more for hold and 20 ps more for setup, so that its repair
+# keeps the budgets; sign-off and flat timing judge the plain uncertainty.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set partition_clocks [get_pins -quiet {u_part*/clk}]
+    if {[llength $partition_clocks]} {
+        set_clock_uncertainty -hold  [expr {8 + 35}]  $partition_clocks
+        set_clock_uncertainty -setup [expr {28 + 20}] $partition_clocks
+    }
+}

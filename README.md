@@ -32,7 +32,9 @@ violations, with its final stage redone by the clock and hold ECOs of
 commits ad66309 and bb5b032, ends SIGNOFF PASS too (29 checks), with no
 pending row of its own. Flat timing across both levels meets setup, hold,
 slew and insertion, and misses skew by 3.9 ps (103.9 ps at SS) and the
-partitions' port budgets; each miss stands in `signoff/pending`. `make
+partitions' port budgets; each miss stands in `signoff/pending`. The top's
+flow has changed since that route (the tree's memory window and the
+partitions' input budgets, judged at global route only), and `make
 signoff` has not yet run to its end from a clean checkout (see Open items).
 
 ## Targets and measured results
@@ -102,18 +104,25 @@ The items below are known and not yet fixed.
   327.3 ps, against partition flops up to 431.2 ps. The memory's buffer
   hangs on the first level of the top's register tree, and the clock ECO's
   threshold swaps (both of its own buffers now RVT) took it from 303.6 ps
-  only this far. The fix is a tap lower in the tree in `cts_repair.tcl`, and
-  a new route (runs/top-fifth-ecos-2026-12-23.rst).
+  only this far. Commit dbdcd61 widens the tree's memory window so that the
+  memory goes one level down; a tree and global route trial put it at
+  -14.8 ps against the flop mean, where it was -55 ps. It has not been
+  routed yet (runs/top-fifth-ecos-2026-12-23.rst).
 - The partitions' port budgets in flat timing are missed: inputs change as
   early as -0.4 ps after the instance's mean clock at FF (budget 30 ps), two
   instances' inputs arrive up to 413.4 ps after it at SS (budget 400 ps),
   and outputs need hold to +18.7 ps at FF (budget -30 ps). Each level meets
-  its own timing and flat timing meets hold; the top's hold repair does not
-  yet aim at the budgets.
+  its own timing and flat timing meets hold. The top's flow now checks the
+  partitions' inputs with 35 ps more hold and 20 ps more setup uncertainty
+  at their clock pins (97 more hold buffers in a trial to global route); it
+  has not been routed yet. The output budget is not yet in the flow.
 - `make signoff` has not run to its end from a clean checkout. A run from a
-  clean clone of commit ad66309 with an empty build folder was started; the
-  whole build takes about six hours, most of it the top's detailed route
-  (200 minutes on 12 threads).
+  clean clone of commit ad66309 with an empty build folder rebuilt the
+  partition to the same views, byte for byte, as run B's (partition route
+  105 minutes on 6 threads), and the top to the same global route repair
+  figures as the fifth attempt; it was stopped in the top's detailed route,
+  since the top's flow changed after it. The whole build takes about six
+  hours, most of it the top's detailed route (200 minutes on 12 threads).
 - The top's detailed route takes 200 minutes on 12 threads; its first pass
   leaves about 8,000 violations in the east half of the spine, around the
   reorder buffer's logic (runs/top-route-2026-12-23.rst).
