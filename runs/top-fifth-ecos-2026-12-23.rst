@@ -175,8 +175,8 @@ Global route overflow                         0               0
 The top's configuration takes that window from the commit after this run's
 sign-off. It has not been routed: the next full build is its first.
 
-Partition input budgets in the flow
-===================================
+Partition budgets in the flow
+=============================
 
 Flat timing on this layout (``make check-flat``) found the partitions'
 inputs changing from -0.4 ps (``u_part0``, ``req_count[6]``, fast corner)
@@ -188,21 +188,24 @@ paths need, so the top's repair had no reason to keep the budgets. The top's
 constraints now give the partitions' clock pins, in the flow alone, 35 ps
 more hold uncertainty (43 ps) and 20 ps more setup uncertainty (48 ps);
 sign-off and flat timing, which set ``SIGNOFF_MODE``, keep the plain 8 and
-28 ps. A second trial of the tree and global route stages, with this and the
-wider memory window, gave:
+28 ps. The partitions' output arcs are timed early at 70% rather than 95%
+of their delay in the flow, some 50 ps earlier on the fast view's 210 ps clock to output, for the
+output budget: the top may need a partition's outputs held until at most 30
+ps before the mean clock at its registers, and flat timing found it needing
+them until 18.7 ps after it, at the fast corner. Trials of the tree and
+global route stages with the wider memory window, then the input margins,
+then both budgets' margins (the last trial's constraints took the 70% from
+an environment variable, which the committed file writes as a number), gave:
 
-============================================  ==============  ==============
-At the tree and global route                  Window only     Window and
-                                                              budgets
-============================================  ==============  ==============
-Hold repair at the tree, buffers              2,545           2,642
-Setup WNS after global route's repair         +4.7 ps         +5.4 ps
-Hold buffers added at global route            117             113
-Global route overflow                         0               0
-============================================  ==============  ==============
+============================================  ============  ============  ============
+At the tree and global route                  Window only   And inputs    And outputs
+============================================  ============  ============  ============
+Hold repair at the tree, buffers              2,545         2,642         2,711
+Setup WNS after global route's repair         +4.7 ps       +5.4 ps       +1.4 ps
+Hold buffers added at global route            117           113           98
+Global route wire length                      271,149 um    271,599 um    272,133 um
+Global route overflow                         0             0             0
+============================================  ============  ============  ============
 
-The margins cost 97 hold buffers at the tree. Whether they keep the input
-budgets is judged by flat timing after the next route. The output budget is
-not yet in the flow: the top may need a partition's outputs held until at
-most 30 ps before the mean clock at its registers, and flat timing found
-it needing them until 18.7 ps after it, at the fast corner.
+The margins cost 166 hold buffers at the tree and 0.4% of wire. Whether
+they keep the budgets is judged by flat timing after the next route.

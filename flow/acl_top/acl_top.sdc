@@ -143,22 +143,28 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # ============================================================================
-# Partition input budgets (flow only)
+# Partition budgets (flow only)
 # ============================================================================
 
-# The partitions were built to the input budgets of the datasheet (section
-# 11): every input changes from 30 ps to 400 ps after the mean clock at the
-# partition's registers. Their timing views give only what the partition's
+# The partitions were built to the budgets of the datasheet (section 11):
+# every input changes from 30 ps to 400 ps after the mean clock at the
+# partition's registers, and the top may need an output held until at most
+# 30 ps before that mean. Their timing views give only what the partition's
 # own paths need, so on the fifth top layout flat timing found inputs that
-# changed 0.4 ps before that mean (budget +30) and others that came 413.4 ps
-# after it (budget 400), while each level met its own timing. The flow
-# therefore checks the partitions' inputs with wider margins at their clock
-# pins, 35 ps more for hold and 20 ps more for setup, so that its repair
-# keeps the budgets; sign-off and flat timing judge the plain uncertainty.
+# changed 0.4 ps before that mean (budget +30), others that came 413.4 ps
+# after it (budget 400), and outputs needed until 18.7 ps after it (budget
+# -30), while each level met its own timing. The flow therefore checks the
+# partitions' inputs with wider margins at their clock pins, 35 ps more for
+# hold and 20 ps more for setup, and times their outputs' early arcs at 70%
+# rather than 95%, some 50 ps earlier on the fast view's 210 ps clock to
+# output, so that its repair keeps the budgets. Sign-off and flat timing
+# set SIGNOFF_MODE and judge the plain uncertainty and derates.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-    set partition_clocks [get_pins -quiet {u_part*/clk}]
-    if {[llength $partition_clocks]} {
+    set partitions [get_cells -quiet {u_part*}]
+    if {[llength $partitions]} {
+        set partition_clocks [get_pins {u_part*/clk}]
         set_clock_uncertainty -hold  [expr {8 + 35}]  $partition_clocks
         set_clock_uncertainty -setup [expr {28 + 20}] $partition_clocks
+        set_timing_derate -early -cell_delay 0.70 $partitions
     }
 }

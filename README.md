@@ -114,8 +114,9 @@ The items below are known and not yet fixed.
   and outputs need hold to +18.7 ps at FF (budget -30 ps). Each level meets
   its own timing and flat timing meets hold. The top's flow now checks the
   partitions' inputs with 35 ps more hold and 20 ps more setup uncertainty
-  at their clock pins (97 more hold buffers in a trial to global route); it
-  has not been routed yet. The output budget is not yet in the flow.
+  at their clock pins, and times their outputs' early arcs at 70% (166 more
+  hold buffers in a trial to global route, setup +1.4 ps there); it has not
+  been routed yet.
 - `make signoff` has not run to its end from a clean checkout. A run from a
   clean clone of commit ad66309 with an empty build folder rebuilt the
   partition to the same views, byte for byte, as run B's (partition route
