@@ -33,8 +33,8 @@ commits ad66309 and bb5b032, ends SIGNOFF PASS too (29 checks), with no
 pending row of its own. Flat timing across both levels meets setup, hold,
 slew and insertion, and misses skew by 3.9 ps (103.9 ps at SS) and the
 partitions' port budgets; each miss stands in `signoff/pending`. The top's
-flow has changed since that route (the tree's memory window and the
-partitions' input budgets, judged at global route only), and `make
+flow has changed since that route (the tree's memory window, and margins
+for the partitions' port budgets, judged at global route only), and `make
 signoff` has not yet run to its end from a clean checkout (see Open items).
 
 ## Targets and measured results
