@@ -245,15 +245,16 @@ signoff-top: final-top
 # then runs sign-off of each level and the project's own checks side by
 # side, the scan and SLVT checks on the final layouts. The top's sign-off
 # follows the partition's, whose power run gives each partition instance
-# its power in the top's IR-drop analysis. Ends with a line
-# `N passed, N failed`.
+# its power in the top's IR-drop analysis. Each own check is a group of its
+# own, since none needs another and a failing one must not keep the rest
+# from running. Ends with a line `N passed, N failed`.
+SIGNOFF_CHECKS := check-flat check-scan-part check-scan-top check-slvt-part check-slvt-top \
+                  check-floorplan-part check-floorplan-top check-fourstate
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory final-part abstract-part final-top
 	CHECK_STAGE=6_final $(PYTHON) scripts/ci_steps.py \
-	  --group "signoff-part signoff-top" \
-	  --group "check-flat check-scan-part check-scan-top check-slvt-part check-slvt-top \
-	           check-floorplan-part check-floorplan-top check-fourstate"
+	  --group "signoff-part signoff-top" $(foreach check,$(SIGNOFF_CHECKS),--group $(check))
 
 synth-top:     build/acl_top/stamps/synth.sha
 floorplan-top: build/acl_top/stamps/floorplan.sha
