@@ -154,17 +154,51 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # changed 0.4 ps before that mean (budget +30), others that came 413.4 ps
 # after it (budget 400), and outputs needed until 18.7 ps after it (budget
 # -30), while each level met its own timing. The flow therefore checks the
-# partitions' inputs with wider margins at their clock pins, 35 ps more for
-# hold and 20 ps more for setup, and times their outputs' early arcs at 70%
-# rather than 95%, some 50 ps earlier on the fast view's 210 ps clock to
-# output, so that its repair keeps the budgets. Sign-off and flat timing
-# set SIGNOFF_MODE and judge the plain uncertainty and derates.
+# partitions' inputs with wider margins at their clock pins and times their
+# outputs' early arcs faster than the views give, so that its repair keeps
+# the budgets. With 35 ps more hold and 20 ps more setup uncertainty and
+# early arcs at 70%, the first end-to-end build still had inputs from 22.4
+# ps after the mean (+30), outputs needed to -10.2 ps (-30), and inputs up
+# to 417.3 ps after it (400): u_part0/req_start[9] behind three hold buffers
+# that cost 354 ps at SS, where the view's setup arc left it 386 ps of slack,
+# so no uncertainty on the view's arcs can hold the late budget. Now:
+#   - hold uncertainty 47 ps above the plain 8 at the partitions' clock pins;
+#   - early arcs at 50% (some 90 ps earlier on the fast view's 175 to 206
+#     ps clock to output);
+#   - a setup data check from each partition's clock pin to each of its
+#     inputs but the scan ports (which have the shift mode's budgets). It
+#     compares with the same edge at the clock pin, so its setup time is
+#     negative: an input may come 655 ps after that edge, less the 48 ps of
+#     setup uncertainty. With the clock pin about 200 ps before the
+#     registers' mean at SS, that stands some 10 ps inside the 400 ps budget
+#     (on the first end-to-end layout it read -26.8 ps at
+#     u_part0/req_start[9], which flat timing put 17.3 ps over the budget),
+#     so that hold repair cannot push an input past it.
+# Sign-off and flat timing set SIGNOFF_MODE and judge the plain uncertainty
+# and derates, without the data checks.
 if {![info exists ::env(SIGNOFF_MODE)]} {
     set partitions [get_cells -quiet {u_part*}]
     if {[llength $partitions]} {
         set partition_clocks [get_pins {u_part*/clk}]
-        set_clock_uncertainty -hold  [expr {8 + 35}]  $partition_clocks
+        set_clock_uncertainty -hold  [expr {8 + 47}]  $partition_clocks
         set_clock_uncertainty -setup [expr {28 + 20}] $partition_clocks
-        set_timing_derate -early -cell_delay 0.70 $partitions
+        set_timing_derate -early -cell_delay 0.50 $partitions
+        foreach partition $partitions {
+            set name [get_full_name $partition]
+            set inputs {}
+            foreach pin [get_pins $name/*] {
+                set port [get_property $pin lib_pin_name]
+                if {[get_property $pin direction] eq "input"
+                    && $port ni {clk VDD VSS} && ![string match scan_* $port]} {
+                    lappend inputs $pin
+                }
+            }
+            if {![llength $inputs]} {
+                error "acl_top.sdc: $name has no input for the budget's data check"
+            }
+            foreach pin $inputs {
+                set_data_check -rise_from [get_pins $name/clk] -to $pin -setup -655
+            }
+        }
     }
 }

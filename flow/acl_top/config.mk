@@ -107,6 +107,10 @@ export MAX_ROUTING_LAYER = M7
 export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL           = $(FLOW_DIR)/common/cts_prepare.tcl
 export POST_CTS_TCL          = $(FLOW_DIR)/acl_top/cts_hold.tcl
+# Leaves whose registers' clock slew passes 55 ps at SS on the placement
+# estimate right after the tree are split (flow/acl_top/clock_leaves.tcl);
+# 74.6 ps there came out as 63.6 ps at TT at sign-off (limit 60)
+export CLOCK_LEAF_SLEW       = 55
 export MACRO_CLOCK_BUFFER_AT = pin
 # Memories from 35 ps before the flop mean to 10 ps after it, as the tree
 # builder estimates them. With -65 to -15, a descriptor memory was clocked
