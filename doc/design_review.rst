@@ -88,10 +88,10 @@ Case  Failing case                        Severity  Disposition                 
       header, or a partial write is                 write commits only when its last
       committed.                                    word arrives (sections 4.2, 5).
 4     The top's IR-drop analysis has no   moderate  Fixed. The top's IR analysis adds   top sign-off (ir),
-      load for the four partitions, so              each partition instance's power     fifth top layout
+      load for the four partitions, so              each partition instance's power     seventh top layout
       the top's drop is understated.                from the partition's own sign-off
                                                     run (section 12). The top's drop
-                                                    is 1.34% on its fifth layout
+                                                    is 1.44% on its seventh layout
                                                     (limit 2%).
 5     A core reset loses a write that     serious   Fixed. The core acknowledges only   ``test=core_reset``
       the core has acknowledged but not             after the destination memories,
@@ -128,9 +128,9 @@ B2    After a core reset ``res_data``     minor     By design. Only ``res_valid`
       after power-up it is unknown.                 meaningful only with ``res_valid``
                                                     high (section 5).
 B3    Signals cross the die in one        moderate  Met at routing. The routed top's    top sign-off (slack),
-      cycle: the response valid flags               worst setup slack over all paths    fifth top layout
-      from the reorder buffer to the                is +12.1 ps at SS in sign-off
-      credit counters in dispatch, and              (fifth layout with its ECOs). A
+      cycle: the response valid flags               worst setup slack over all paths    seventh top layout
+      from the reorder buffer to the                is +22.4 ps at SS in sign-off
+      credit counters in dispatch, and              (seventh layout, with its ECOs). A
       the retire flag from beside the               further register on either path
       action memory to the occupancy                only returns a credit or a slot
       count, up to about 240 um apart.              one cycle later. Synthesis also

@@ -801,9 +801,18 @@ LVT, RVT and SLVT cells of one kind share their layout, so no wire moves.
 Buffers that clock only memories go to a slower flavour while their memory
 is clocked earlier than 35 ps before the top's flop mean, and never past
 5 ps before it; a leaf buffer whose registers are all clocked over 20 ps
-after the mean, one of them over 40 ps, goes to a faster flavour. On the
-fifth top layout the ECO swapped 15 buffers; the action memory moved from
-83.3 to 59.3 ps before the flop mean, the limit of its own two buffers.
+after the mean, one of them over 40 ps, goes to a faster flavour. A memory
+clocked later than 5 ps before the mean gets faster buffers in the same way.
+On the fifth top layout the ECO swapped 15 buffers; the action memory moved
+from 83.3 to 59.3 ps before the flop mean, the limit of its own two buffers.
+
+Right after the tree, a leaf whose registers' clock slew passes 55 ps at the
+slow corner, on the placement estimate, is split where its registers lie
+furthest apart: the far group gets a buffer of its own at its centre, driven
+from the same net, so that its registers stay at their tree level. On the
+first end-to-end layout a leaf of the dispatch's gated request clock held
+registers from x = 25 to 142 um, and four of them had 63.6 ps of clock slew
+at TT, against sign-off's limit of 60 ps.
 
 11. Partition port budgets
 ==========================
@@ -858,6 +867,18 @@ the same skew, wire and reserve, with the setup of a spine register (about
 the shortest wire give at least that when the two clocks arrive together,
 and where skew would take a crossing below it, the top's hold repair must
 add delay. The budgets are rebalanced from flat timing.
+
+The partition's timing views give only what its own paths need, which is
+looser than these budgets, so the top's flow holds the budgets itself, in a
+block of its constraints that sign-off and flat timing leave out: 47 ps more
+hold and 20 ps more setup uncertainty at the partitions' clock pins, the
+partitions' early arcs timed at 50%, and a data check from each partition's
+clock pin to each of its inputs but the scan ports, which keeps every input
+some 10 ps inside the 400 ps budget at the slow corner. Without the data
+check, hold repair may push an input past the late budget: on the first
+end-to-end layout three hold buffers took ``u_part0/req_start[9]`` 17.3 ps
+over it, where the view left that pin 386 ps of setup slack. Flat timing
+judges the budgets in all four instances.
 
 The partition's timing views give every input a slew limit of 320 ps, the
 kit's limit on the cells behind the pins. Without it neither level judged

@@ -21,6 +21,7 @@ acl_part-routing-2026-12-22, 4     GDS (boxed)    -75.8 / +220.6       -1,905.4 
 first-pass-2026-12-22, A           sign-off       +34.1 / +358.0       0             +8.8 / +9.3        0         4        7,329 um2, 53.6%
 first-pass-2026-12-22, B           sign-off       +41.8 / +352.1       0             +13.9 / +11.3      0         0        7,326 um2
 top-route-2026-12-23, B            sign-off       +41.8 / +352.1       0             +14.0 / +11.3      0         0        7,326 um2
+end-to-end-2026-12-23              sign-off       +41.8 / +352.1       0             +14.0 / +11.3      0         0        7,326 um2
 =================================  =============  ===================  ============  =================  ========  =======  ===============
 
 The clock tree of runs 3 and 4 is described in acl_part-clock-tree-2026-12-22.
@@ -49,6 +50,8 @@ first-pass-2026-12-22, top 3       GDS (boxed)    +25.7 / +203.9       0        
 top-route-2026-12-23, top 4        sign-off       +15.6 / +214.6       0             -9.1 / -3.9        0         0        density 0.40
 top-fifth-2026-12-23, top 5        sign-off       +12.0 / +221.0       0             +18.8 / +6.1       0         0 *      density 0.40
 top-fifth-ecos-2026-12-23, 5 ECO   sign-off       +12.1 / +220.8       0             +11.8 / +6.2       0         0        density 0.40
+end-to-end-2026-12-23, top 6       sign-off       +22.6 / +232.4       0             +6.4 / +7.6        0         0        density 0.40
+end-to-end-2026-12-23, top 7       sign-off       +22.4 / +222.1       0             +16.0 / +8.6       0         0        density 0.40
 =================================  =============  ===================  ============  =================  ========  =======  ===============
 
 The figure marked * is the count at 90% of the first pass, when the run was
@@ -57,3 +60,10 @@ stopped; on top 5 it is the router's own count, while sign-off found about
 and 5 give the final report's extracted figures. Top 5 ECO is the same route
 with the final stage redone: clock and hold ECOs by threshold swaps, written
 without extraction (top-fifth-ecos-2026-12-23).
+
+The end-to-end rows are builds in a clean clone with an empty build folder
+(end-to-end-2026-12-23), with sign-off's own figures: the partition rebuilt
+to run B's layout, and tops 6 and 7 are the top's sixth and seventh layouts,
+from commits 616e32f and eda1d17. Top 6 ended SIGNOFF FAIL on clock slew
+(63.6 ps at TT, limit 60); top 7 ended SIGNOFF PASS, with flat timing and
+the partitions' budgets met.

@@ -15,16 +15,16 @@ acl_part,timed_endpoints,8084
 acl_part,wire_length_um,118590
 acl_top,bench_keys_per_cycle,0.7722
 acl_top,bench_uncontended_latency_cycles,13
-acl_top,cell_area_um2,2915.62
+acl_top,cell_area_um2,2919.46
 acl_top,core_area_um2,89244.9
 acl_top,die_area_um2,90540.2
 acl_top,excepted_endpoints,1116
 acl_top,exceptions,8
-acl_top,hold_slack_ns,0.006151
+acl_top,hold_slack_ns,0.008584
 acl_top,max_delays_ns,0.941
 acl_top,period_ns,0.941
-acl_top,power_mw,245.835
-acl_top,setup_slack_ns,0.012056
+acl_top,power_mw,245.738
+acl_top,setup_slack_ns,0.022445
 acl_top,synth_cells,12807
 acl_top,timed_endpoints,18566
-acl_top,wire_length_um,234476
+acl_top,wire_length_um,234362

@@ -21,65 +21,57 @@ f079147).
 
 The top level, drawn from its GDS with the M8/M9 supply mesh left out: the
 four partitions around the spine, the descriptor memories in the west column
-and the action memory in the east column (fifth attempt with its clock and
-hold ECOs, runs/top-fifth-ecos-2026-12-23.rst, final stage of commit
-bb5b032).
+and the action memory in the east column (seventh layout, from `make
+signoff` at commit eda1d17, runs/end-to-end-2026-12-23.rst).
 
-**Status: `signoff run` ends SIGNOFF PASS at both levels; flat skew and
-the partitions' budgets are missed.** The partition's full sign-off ends
-SIGNOFF PASS on run B. The top's fifth attempt, routed to 0 router
-violations, with its final stage redone by the clock and hold ECOs of
-commits ad66309 and bb5b032, ends SIGNOFF PASS too (29 checks), with no
-pending row of its own. Flat timing across both levels meets setup, hold,
-slew and insertion, and misses skew by 3.9 ps (103.9 ps at SS) and the
-partitions' port budgets; each miss stands in `signoff/pending`. The top's
-flow has changed since that route (the tree's memory window, and margins
-for the partitions' port budgets, judged at global route only), and `make
-signoff` has not yet run to its end from a clean checkout (see Open items).
+**Status: `make signoff` from a clean checkout ends `10 passed, 0
+failed`: SIGNOFF PASS at both levels, and the own flat timing, scan shift,
+SLVT, floorplan and four-state checks pass.** The build ran in a clean clone
+with an empty build folder: `make abstract-part` and `make signoff` at
+commit 616e32f built both levels (2 h 17 min to GDS on this machine), and
+after `git pull` to commit eda1d17 `make signoff` found the partition's
+stages up to date and rebuilt the top (runs/end-to-end-2026-12-23.rst).
+Flat timing across both levels meets setup, hold, slew, insertion, skew
+(93.1 ps at SS) and the partitions' port budgets in all four instances.
+`signoff/pending` holds no row.
 
 ## Targets and measured results
 
 The table compares each target of the hand-off sheet with the latest measured
-figure and the run that gave it. Partition figures are from its sign-off
-runs on the layout of run B (runs/first-pass-2026-12-22.rst), the last with
-the bench of commit 9d66239 (runs/top-route-2026-12-23.rst). Top and flat
-figures are from "top 5 ECO": the fifth attempt's route (commit da43473's
-flow, runs/top-fifth-2026-12-23.rst) with its final stage redone by commit
-bb5b032's flow, and the sign-off of that layout
-(runs/top-fifth-ecos-2026-12-23.rst). They come from `make final-top`,
-`make signoff-top` and the own checks run stage by stage, not from one
-`make signoff` on a clean checkout.
+figure and the run that gave it. Every figure is from the end-to-end build:
+`make signoff` at commit eda1d17 in a clean clone, whose partition stages
+had been built in that clone at commit 616e32f from the same inputs
+(runs/end-to-end-2026-12-23.rst); "e2e" below. The partition rebuilt to the
+layout of run B (runs/first-pass-2026-12-22.rst), with the same figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | at least 0.6 keys per cycle | 0.7722 | bench `test=workload`, partition sign-off, run B |
-| Key-to-result latency, uncontended | at most 16 cycles | 13 | bench `test=latency`, partition sign-off, run B |
-| Partition setup WNS, extracted, SS / TT / FF, 5% OCV | 0 or better | +41.8 / +261.5 / +352.1 ps (note 3) | partition sign-off, run B |
-| Partition hold WNS, extracted, SS / TT / FF | 0 or better | +14.0 / +15.6 / +11.3 ps | partition sign-off, run B |
-| Partition TNS, setup and hold | 0 | 0 | partition sign-off, run B |
-| Partition router violations, DRC, LVS | none | 0, 0 (beyond stock rules), clean | partition sign-off, run B |
-| Partition insertion delay and skew | share of 595 ps, 100 ps skew | 232.2 ps at SS, skew 30.0 ps, port skew 17.4 ps | partition sign-off, run B (note 4) |
-| Partition power, IR drop | see the datasheet | 53.1 mW (51.9 mW memories, an estimate from their Liberty), 0.26% | partition sign-off, run B |
-| Partition cells (estimate 22,000) | corrected by `CONTEXTS` | 10,382 after synthesis at `CONTEXTS` = 6 | partition sign-off, run B |
-| SLVT share | at most 25% | 0.4% (partition, final layout) | `CHECK_STAGE=6_final make check-slvt-part`, run B |
-| Partition utilization and aspect | 52%, near 1:1.3 | 52.0%, 1:1.296 | `make check-floorplan-part`, run B |
-| Memory channels in the partition | 6 um at least, at most 12 um | 9.018, 8.930, 8.876, 8.930 um | `make check-floorplan-part`, run B |
-| Channels between partitions | at most 12 um | 11.970 um | `make check-floorplan-top`, top, fifth attempt |
-| Mutants caught in the partition (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | partition sign-off, run B |
-| RTL coverage, lines and branches | 90% | 100%, 100% | partition sign-off of run B with the bench of commit 9d66239 |
-| Scan chains flushed | every chain | 4 of 4 on the partition's final netlist; 20 of 20 on the top's final netlist | `CHECK_STAGE=6_final make check-scan-part`, run B; `CHECK_STAGE=6_final make check-scan-top`, top 5 ECO |
-| Top setup WNS, extracted, SS / TT / FF, 5% OCV | 0 or better | +12.1 / +154.4 / +221.1 ps, TNS 0 | top sign-off, top 5 ECO |
-| Top hold WNS, extracted, SS / TT / FF | 0 or better | +11.8 / +12.9 / +6.2 ps, TNS 0 | top sign-off, top 5 ECO |
-| Flat setup and hold, SS / FF | 0 or better | setup +9.3 / +229.1 ps, hold +11.8 / +0.5 ps | `make check-flat` on top 5 ECO and partition run B |
-| Insertion delay from `clk`, flat | at most 595 ps | 462.0 ps at SS, 305.7 ps at FF | `make check-flat`, as above |
-| Skew across the hierarchy, flat | at most 100 ps | 103.9 ps at SS (pending), 84.8 ps at FF | `make check-flat`, as above |
-| Partition budgets in the four instances, flat | late 400 ps, early 30 ps, output hold -30 ps | late up to 413.4 ps, early down to -0.4 ps, output hold to +18.7 ps (pending) | `make check-flat`, as above |
-| Top router violations, DRC, LVS | none | 0, 0 (beyond stock rules, in 186 of 930 windows), clean | top sign-off, top 5 ECO |
-| Top power, with the partitions | see the datasheet | 245.8 mW on the workload at TT | top sign-off, top 5 ECO |
-| Top IR drop with the partitions' power | 2% at the top | 1.34% | top sign-off, top 5 ECO |
-| Top port skew, clock skew | 5% of the period (47.05 ps) | 42.95 ps at SS; 81.8 ps among the top's registers | top sign-off, top 5 ECO |
-| Top SLVT share | at most 25% | 1.3% | `CHECK_STAGE=6_final make check-slvt-top`, top 5 ECO |
-
+| Sustained throughput | at least 0.6 keys per cycle | 0.7722 | bench `test=workload`, partition sign-off, e2e |
+| Key-to-result latency, uncontended | at most 16 cycles | 13 | bench `test=latency`, partition sign-off, e2e |
+| Partition setup WNS, extracted, SS / TT / FF, 5% OCV | 0 or better | +41.8 / +261.5 / +352.1 ps (note 3) | partition sign-off, e2e |
+| Partition hold WNS, extracted, SS / TT / FF | 0 or better | +14.0 / +15.6 / +11.3 ps | partition sign-off, e2e |
+| Partition TNS, setup and hold | 0 | 0 | partition sign-off, e2e |
+| Partition router violations, DRC, LVS | none | 0, 0 (beyond stock rules), clean | partition sign-off, e2e |
+| Partition insertion delay and skew | share of 595 ps, 100 ps skew | 232.2 ps at SS, skew 30.0 ps, port skew 17.4 ps | partition sign-off, e2e (note 4) |
+| Partition power, IR drop | see the datasheet | 53.1 mW (51.9 mW memories, an estimate from their Liberty), 0.26% | partition sign-off, e2e |
+| Partition cells (estimate 22,000) | corrected by `CONTEXTS` | 10,382 after synthesis at `CONTEXTS` = 6 | partition sign-off, e2e |
+| SLVT share | at most 25% | 0.4% (partition), 1.4% (top), final layouts | `check-slvt-part`, `check-slvt-top`, e2e |
+| Partition utilization and aspect | 52%, near 1:1.3 | 52.0%, 1:1.296 | `check-floorplan-part`, e2e |
+| Memory channels in the partition | 6 um at least, at most 12 um | 9.018, 8.930, 8.876, 8.930 um | `check-floorplan-part`, e2e |
+| Channels between partitions | at most 12 um | 11.970 um | `check-floorplan-top`, e2e |
+| Mutants caught in the partition (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | partition sign-off, e2e |
+| RTL coverage, lines and branches | 90% | 100%, 100% | partition sign-off, e2e |
+| Scan chains flushed | every chain | 4 of 4 on the partition's final netlist; 20 of 20 on the top's final netlist | `check-scan-part`, `check-scan-top`, e2e |
+| Top setup WNS, extracted, SS / TT / FF, 5% OCV | 0 or better | +22.4 / +154.7 / +222.1 ps, TNS 0 | top sign-off, e2e |
+| Top hold WNS, extracted, SS / TT / FF | 0 or better | +16.0 / +12.3 / +8.6 ps, TNS 0 | top sign-off, e2e |
+| Flat setup and hold, SS / FF | 0 or better | setup +22.4 / +236.3 ps, hold +16.0 / +8.6 ps | `check-flat`, e2e |
+| Insertion delay from `clk`, flat | at most 595 ps | 455.1 ps at SS, 297.0 ps at FF | `check-flat`, e2e |
+| Skew across the hierarchy, flat | at most 100 ps | 93.1 ps at SS, 74.7 ps at FF | `check-flat`, e2e |
+| Partition budgets in the four instances, flat | late 400 ps, early 30 ps, output hold -30 ps | inputs late up to 368.7 ps, early from 44.5 ps; outputs' share up to 358.9 ps, hold to -53.6 ps | `check-flat`, e2e |
+| Top router violations, DRC, LVS | none | 0, 0 (beyond stock rules), clean | top sign-off, e2e |
+| Top power, with the partitions | see the datasheet | 245.7 mW on the workload at TT | top sign-off, e2e |
+| Top IR drop with the partitions' power | 2% at the top | 1.44% | top sign-off, e2e |
+| Top port skew, clock skew, clock slew | 5% of the period (47.05 ps); clock slew 60 ps | 46.96 ps at SS; 81.7 ps among the top's registers; 48.6 ps | top sign-off, e2e |
 Notes:
 
 1. The first top placement rounded the channels to the nearest track
@@ -100,33 +92,20 @@ Notes:
 
 The items below are known and not yet fixed.
 
-- Flat skew is 103.9 ps at SS against 100: the action memory's clock pin at
-  327.3 ps, against partition flops up to 431.2 ps. The memory's buffer
-  hangs on the first level of the top's register tree, and the clock ECO's
-  threshold swaps (both of its own buffers now RVT) took it from 303.6 ps
-  only this far. Commit dbdcd61 widens the tree's memory window so that the
-  memory goes one level down; a tree and global route trial put it at
-  -14.8 ps against the flop mean, where it was -55 ps. It has not been
-  routed yet (runs/top-fifth-ecos-2026-12-23.rst).
-- The partitions' port budgets in flat timing are missed: inputs change as
-  early as -0.4 ps after the instance's mean clock at FF (budget 30 ps), two
-  instances' inputs arrive up to 413.4 ps after it at SS (budget 400 ps),
-  and outputs need hold to +18.7 ps at FF (budget -30 ps). Each level meets
-  its own timing and flat timing meets hold. The top's flow now checks the
-  partitions' inputs with 35 ps more hold and 20 ps more setup uncertainty
-  at their clock pins, and times their outputs' early arcs at 70% (166 more
-  hold buffers in a trial to global route, setup +1.4 ps there); it has not
-  been routed yet.
-- `make signoff` has not run to its end from a clean checkout. A run from a
-  clean clone of commit ad66309 with an empty build folder rebuilt the
-  partition to the same views, byte for byte, as run B's (partition route
-  105 minutes on 6 threads), and the top to the same global route repair
-  figures as the fifth attempt; it was stopped in the top's detailed route,
-  since the top's flow changed after it. The whole build takes about six
-  hours, most of it the top's detailed route (200 minutes on 12 threads).
-- The top's detailed route takes 200 minutes on 12 threads; its first pass
-  leaves about 8,000 violations in the east half of the spine, around the
-  reorder buffer's logic (runs/top-route-2026-12-23.rst).
+- The top's port skew is 46.96 ps at SS against 47.05 ps, the thinnest
+  margin of the end-to-end build.
+- Flat timing judges the partitions' budgets in the func mode only. The
+  nine scan ports of each instance have the shift mode's budgets, which
+  flat timing does not judge; the flow's own final report, with its wider margins at the
+  partitions' pins, reads hold -13.9 ps at FF on `u_part0/scan_in[0]` and
+  other partition scan inputs, where the hold ECO had no slower flavour
+  left. Sign-off of the top, which times the shift mode without those
+  margins, meets hold there.
+- The top's detailed route leaves about 7,600 violations after its first
+  pass, most of them M2 end-of-line keep-outs in the east half of the spine;
+  it converges in 66 to 71 minutes on 12 threads on this machine. A taller
+  spine and a wider east column each cut the first pass by under 10% in
+  trials (runs/end-to-end-2026-12-23.rst).
 - Mutant 27 is caught only in test mode, and only by the reorder buffer's
   `done_free` assertion. Mutant 29 of the top's draw survives, since it
   changes no output; `make check-literal-low` proves that.
@@ -197,3 +176,6 @@ rebuilds both levels to GDS, then runs sign-off of each level and the own
 flat timing, scan shift, SLVT, floorplan and four-state checks, and closes
 with a line `N passed, N failed`. Results go under `build/`, which is not
 committed, and each stage is redone when the content of its inputs changes.
+On this machine (15 cores) both levels took 2 h 17 min from RTL to GDS and
+the sign-offs and own checks about 30 minutes more
+(runs/end-to-end-2026-12-23.rst).
