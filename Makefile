@@ -143,14 +143,18 @@ build/acl_part/stamps/route.sha: build/acl_part/stamps/grt.sha FORCE
 	  --inputs $< $(acl_part_SCRIPTS) \
 	  -- $(acl_part_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# A slew ECO by threshold swaps on the routed database
-# (flow/common/eco_slew.tcl), made by flow/common/eco_apply.tcl
+# A slew ECO and then a setup ECO by threshold swaps on the routed database
+# (flow/common/eco_slew.tcl, flow/common/eco_setup.tcl: endpoints under
+# 20 ps at SS), each made by flow/common/eco_apply.tcl
 build/acl_part/stamps/final.sha: build/acl_part/stamps/route.sha FORCE
 	$(STAGE) $@ --outputs $(acl_part_RESULTS)/6_final.odb $(acl_part_RESULTS)/6_final.gds \
 	  --inputs $< $(acl_part_SCRIPTS) flow/common/report_final.tcl flow/common/eco_slew.tcl flow/common/eco_apply.tcl \
+	  flow/common/eco_setup.tcl \
 	  -- sh -c '$(acl_part_LATE) do-6_1_fill do-6_1_fill.sdc && \
 	            $(acl_part_RUN)/eco_slew.tcl ECO_SLEW_LIMIT=305 ECO_HOLD_MARGIN=6 RUN_LOG_NAME_STEM=6_eco_slew run && \
 	            $(acl_part_RUN)/eco_apply.tcl ECO_SWAPS=6_eco_slew_swaps.txt RUN_LOG_NAME_STEM=6_eco_slew_apply run && \
+	            $(acl_part_RUN)/eco_setup.tcl ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=6 RUN_LOG_NAME_STEM=6_eco_setup run && \
+	            $(acl_part_RUN)/eco_apply.tcl ECO_SWAPS=6_eco_setup_swaps.txt RUN_LOG_NAME_STEM=6_eco_setup_apply run && \
 	            $(acl_part_LATE) do-6_final.sdc do-6_report && \
 	            $(acl_part_RUN)/report_final.tcl NUM_CORES=$(ROUTE_CORES) RUN_LOG_NAME_STEM=6_timing run && \
 	            $(acl_part_LATE) do-gds'
@@ -211,12 +215,14 @@ build/acl_top/stamps/route.sha: build/acl_top/stamps/grt.sha FORCE
 	  --inputs $< $(acl_top_SCRIPTS) \
 	  -- $(acl_top_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Two ECOs by threshold swaps on the routed database, which need no new
+# Three ECOs by threshold swaps on the routed database, which need no new
 # wire. First the clock (flow/common/eco_clock.tcl, slow corner): memories
 # clocked outside 35 to 5 ps before the flops' mean get slower or faster
-# buffers, leaves whose
-# registers come over 40 ps after the flops' mean faster ones, and the
-# buffers above port registers over 28 ps after it faster ones too. Then hold
+# buffers, leaves whose registers come over 40 ps after the flops' mean
+# faster ones, leaves whose registers come over 40 ps before it slower ones,
+# and the buffers above port registers over 28 ps after it faster ones too.
+# Then setup (flow/common/eco_setup.tcl): faster flavours on the worst paths
+# of endpoints under 15 ps at SS, where hold at FF keeps 6 ps. Then hold
 # (flow/common/eco_hold.tcl): misses left after the route, to 6 ps above
 # the flow's extraction and only where setup keeps 40 ps. Each ECO's swaps
 # are chosen in one session and made in another that extracts nothing
@@ -224,10 +230,12 @@ build/acl_top/stamps/route.sha: build/acl_top/stamps/grt.sha FORCE
 build/acl_top/stamps/final.sha: build/acl_top/stamps/route.sha FORCE
 	$(STAGE) $@ --outputs $(acl_top_RESULTS)/6_final.odb $(acl_top_RESULTS)/6_final.gds \
 	  --inputs $< $(acl_top_SCRIPTS) flow/common/report_final.tcl flow/acl_top/final_rc.tcl \
-	  flow/common/eco_clock.tcl flow/common/eco_hold.tcl flow/common/eco_apply.tcl \
+	  flow/common/eco_clock.tcl flow/common/eco_setup.tcl flow/common/eco_hold.tcl flow/common/eco_apply.tcl \
 	  -- sh -c '$(acl_top_LATE) do-6_1_fill do-6_1_fill.sdc && \
-	            $(acl_top_RUN)/eco_clock.tcl CORNERS=slow ECO_MEMORY_WINDOW="-35.0 -5.0" ECO_CLOCK_LATE=40 ECO_PORT_LATE=28 RUN_LOG_NAME_STEM=6_eco_clock run && \
+	            $(acl_top_RUN)/eco_clock.tcl CORNERS=slow ECO_MEMORY_WINDOW="-35.0 -5.0" ECO_CLOCK_LATE=40 ECO_CLOCK_EARLY=40 ECO_PORT_LATE=28 RUN_LOG_NAME_STEM=6_eco_clock run && \
 	            $(acl_top_RUN)/eco_apply.tcl ECO_SWAPS=6_eco_clock_swaps.txt RUN_LOG_NAME_STEM=6_eco_clock_apply run && \
+	            $(acl_top_RUN)/eco_setup.tcl ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=6 RUN_LOG_NAME_STEM=6_eco_setup run && \
+	            $(acl_top_RUN)/eco_apply.tcl ECO_SWAPS=6_eco_setup_swaps.txt RUN_LOG_NAME_STEM=6_eco_setup_apply run && \
 	            $(acl_top_RUN)/eco_hold.tcl ECO_HOLD_MARGIN=6 ECO_SETUP_FLOOR=40 RUN_LOG_NAME_STEM=6_eco run && \
 	            $(acl_top_RUN)/eco_apply.tcl ECO_SWAPS=6_eco_swaps.txt RUN_LOG_NAME_STEM=6_eco_apply run && \
 	            $(acl_top_LATE) do-6_final.sdc do-6_report && \

@@ -149,7 +149,6 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # ============================================================================
 # Partition budgets (flow only)
 # ============================================================================
-
 # The partitions are built to the budgets of the datasheet (section 11):
 # every input changes from 30 ps to 550 ps after the mean clock at the
 # partition's registers, and the top may need an output held until at most
@@ -161,15 +160,16 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # mean, others 413.4 ps after it, and outputs needed until 18.7 ps after
 # it. So the flow checks the partitions' inputs with wider margins at their
 # clock pins and times their outputs' early arcs faster than the views give:
-#   - a hold data check from each partition's clock pin to each of its
-#     inputs: an input may change 164 ps after that edge at the earliest,
-#     which is the fast view's register clock (124 ps after the pin) plus
-#     the 30 ps budget and 10 ps, and a scan input 154 ps after it. At
-#     eda1d17 this margin was 47 ps of hold uncertainty on the clock pins
-#     (205 of the top's hold buffers, inputs from 44.5 ps after the mean in
-#     flat timing). That held the scan inputs 47 ps above their need too:
-#     flat timing met their shift budget by 13.4 ps where the flow's report
-#     read -13.9 ps at u_part0/scan_in[0];
+#   - 47 ps more hold uncertainty at the partitions' clock pins. At eda1d17
+#     it drew 205 of the top's hold buffers, and flat timing had the inputs
+#     change from 44.5 ps after the mean. It holds the partitions' scan
+#     inputs 47 ps above their need too, so the flow's own report reads hold
+#     misses there that sign-off and flat timing don't (-13.9 ps at
+#     u_part0/scan_in[0] in the flow, +45.7 ps flat, at eda1d17). A hold
+#     data check of 164 ps from each clock pin to each input, tried in its
+#     place at commit 0848448, drew no repair: 44 hold buffers on those
+#     paths, and flat timing had the inputs change from 7.8 ps before the
+#     mean;
 #   - early arcs at 50% (some 90 ps earlier on the fast view's 175 to 206
 #     ps clock to output; 110 hold buffers, outputs needed to -53.6 ps);
 #   - a setup data check from each partition's clock pin to each of its
@@ -182,7 +182,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 #     buffers did to u_part0/req_start[9] on the first end-to-end layout
 #     (17.3 ps over the 400 ps budget of then).
 # Sign-off and flat timing set SIGNOFF_MODE and judge the plain uncertainty
-# and derates, without the data checks. The block's timing model leaves them
+# and derates, without the data check. The block's timing model leaves them
 # out too, since they are margins for the flow's repair and no property of
 # the layout.
 if {![info exists ::env(SIGNOFF_MODE)] && ![info exists ::env(ABSTRACT_VIEW)]} {
@@ -190,31 +190,25 @@ if {![info exists ::env(SIGNOFF_MODE)] && ![info exists ::env(ABSTRACT_VIEW)]} {
     if {[llength $partitions]} {
         set partition_clocks [get_pins {u_part*/clk}]
         set_clock_uncertainty -setup [expr {28 + 20}] $partition_clocks
+        set_clock_uncertainty -hold  [expr {8 + 47}]  $partition_clocks
         set_timing_derate -early -cell_delay 0.50 $partitions
         foreach partition $partitions {
             set name [get_full_name $partition]
             set inputs {}
-            set scan_inputs {}
             foreach pin [get_pins $name/*] {
                 set port [get_property $pin lib_pin_name]
                 if {[get_property $pin direction] ne "input" || $port in {clk VDD VSS}} {
                     continue
                 }
-                if {[string match scan_* $port]} {
-                    lappend scan_inputs $pin
-                } else {
+                if {![string match scan_* $port]} {
                     lappend inputs $pin
                 }
             }
-            if {![llength $inputs] || ![llength $scan_inputs]} {
-                error "acl_top.sdc: $name lacks inputs for the budget's data checks"
+            if {![llength $inputs]} {
+                error "acl_top.sdc: $name lacks inputs for the budget's data check"
             }
             foreach pin $inputs {
                 set_data_check -rise_from [get_pins $name/clk] -to $pin -setup -805
-                set_data_check -rise_from [get_pins $name/clk] -to $pin -hold 164
-            }
-            foreach pin $scan_inputs {
-                set_data_check -rise_from [get_pins $name/clk] -to $pin -hold 154
             }
         }
     }

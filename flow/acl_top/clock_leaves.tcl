@@ -16,9 +16,86 @@
 # latency moves only by the new input wire. Sourced by cts_hold.tcl before
 # the common hook, which balances the macros and legalizes.
 
+# Before that, a leaf buffer that stands more than CLOCK_LEAF_REACH um from
+# the centre of its registers moves to that centre, with the tree builder's
+# dummy loads on its net (clkload*). In the layout of commit 0848448, 52
+# leaves of the gated entry and result clocks had their buffer over 10 um
+# from their registers' centre, beside the clock gate, up to 40.7 um; the
+# leaf of g_entry[5]'s result clock stood 24 um west of its registers and
+# gave them 70.4 ps of clock slew at TT in sign-off (limit 60), on wire that
+# the placement estimate, on M5's resistance, read well under 55 ps.
+proc ::centre_clock_leaves {reach} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set dbu   [$block getDbUnitsPerMicron]
+    set limit [expr {int($reach * $dbu)}]
+    set moved 0
+    set leaves 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set inst [$driver getInst]
+        set registers {}
+        set dummies {}
+        set other 0
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                continue
+            }
+            set sink   [$term getInst]
+            set master [$sink getMaster]
+            if {[string match clkload* [$sink getName]]} {
+                lappend dummies $sink
+            } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+                lappend registers $sink
+            } else {
+                set other 1
+            }
+        }
+        if {$other || ![llength $registers]} {
+            continue
+        }
+        incr leaves
+        set sx 0
+        set sy 0
+        foreach sink $registers {
+            lassign [$sink getLocation] x y
+            incr sx $x
+            incr sy $y
+        }
+        set cx [expr {$sx / [llength $registers]}]
+        set cy [expr {$sy / [llength $registers]}]
+        lassign [$inst getLocation] bx by
+        set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
+        if {$distance <= $limit} {
+            continue
+        }
+        foreach cell [concat [list $inst] $dummies] {
+            set master [$cell getMaster]
+            $cell setLocation [expr {min(max([$core xMin], $cx), [$core xMax] - [$master getWidth])}] \
+                [expr {min(max([$core yMin], $cy), [$core yMax] - [$master getHeight])}]
+            $cell setPlacementStatus PLACED
+        }
+        puts [format "clock_leaves: %s moved %.1f um to its %d registers' centre (%.1f, %.1f) um" \
+            [$inst getName] [expr {double($distance) / $dbu}] [llength $registers] \
+            [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+        incr moved
+    }
+    puts "clock_leaves: $moved of $leaves leaf buffers moved to their registers' centre"
+    return $moved
+}
+
 proc ::split_clock_leaves {limit} {
     set block [ord::get_db_block]
     set_propagated_clock [all_clocks]
+    if {[::centre_clock_leaves $::env(CLOCK_LEAF_REACH)]} {
+        detailed_placement
+    }
     estimate_parasitics -placement
 
     set leaves {}

@@ -115,6 +115,9 @@ export POST_CTS_TCL          = $(FLOW_DIR)/acl_top/cts_hold.tcl
 # estimate right after the tree are split (flow/acl_top/clock_leaves.tcl);
 # 74.6 ps there came out as 63.6 ps at TT at sign-off (limit 60)
 export CLOCK_LEAF_SLEW       = 55
+# Leaf buffers further than this from their registers' centre move to it
+# first (in um; flow/acl_top/clock_leaves.tcl)
+export CLOCK_LEAF_REACH      = 10
 export MACRO_CLOCK_BUFFER_AT = pin
 # Memories from 35 ps before the flop mean to 10 ps after it, as the tree
 # builder estimates them. With -65 to -15, a descriptor memory was clocked
@@ -124,6 +127,17 @@ export MACRO_CLOCK_BUFFER_AT = pin
 # extracted (runs/top-fifth-ecos-2026-12-23.rst). The final stage's clock
 # ECO then brings each memory to -35 to -5 ps by threshold swaps.
 export MEMORY_CLOCK_WINDOW   = -35.0 10.0
+# Partitions' registers from 40 to 10 ps before the top's flop mean, as the
+# tree builder estimates them. With -25 to 15 the tree stage put them 10 ps
+# after it, and flat timing of the routed layout of commit 0848448 found
+# them 41 ps after it at SS (partitions' means 418.4 to 420.8 ps, the top's
+# 378.6 ps), which made the skew across both levels 117.3 ps (limit 100)
+# and left the partitions' inputs changing 5 ps before their registers'
+# mean at the earliest (budget 30 ps after it). The partitions' own memory
+# clocks stand some 50 ps before their mean and count in that skew, so the
+# partitions are not put further ahead: on that placement -55 to -15 took
+# two of them one tree level further, to 44 ps before the mean.
+export PARTITION_CLOCK_WINDOW = -40.0 -10.0
 
 # ============================================================================
 # Finish

@@ -26,7 +26,11 @@ set memory_window    {-65.0 -15.0}
 if {[info exists ::env(MEMORY_CLOCK_WINDOW)]} {
     set memory_window $::env(MEMORY_CLOCK_WINDOW)
 }
+# A top may move its partitions' window (PARTITION_CLOCK_WINDOW).
 set partition_window {-25.0 15.0}
+if {[info exists ::env(PARTITION_CLOCK_WINDOW)]} {
+    set partition_window $::env(PARTITION_CLOCK_WINDOW)
+}
 
 # Leaf nets of the ungated tree, with the centroid of their flops
 set leaves {}

@@ -15,6 +15,9 @@
 #   - registers clocked more than ECO_CLOCK_LATE ps after the flops' mean:
 #     each leaf buffer whose registers all stand over that mark goes to the
 #     next faster flavour, in rounds, while any is still over;
+#   - registers clocked more than ECO_CLOCK_EARLY ps before the mean: each
+#     leaf buffer whose registers all stand under that mark goes to the next
+#     slower flavour, in rounds, while any is still under;
 #   - port registers clocked more than ECO_PORT_LATE ps after the mean: the
 #     buffers above each, from its leaf up, go to faster flavours.
 # The flavours share their layout, so no wire moves. The swaps are written
@@ -31,6 +34,7 @@ set_propagated_clock [all_clocks]
 set window $::env(ECO_MEMORY_WINDOW)
 lassign $window window_early window_late
 set late_mark $::env(ECO_CLOCK_LATE)
+set early_mark $::env(ECO_CLOCK_EARLY)
 set report [open $::env(REPORTS_DIR)/6_eco_clock.rpt w]
 
 proc note {text} {
@@ -231,6 +235,82 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # ============================================================================
+# Early registers: slower flavours on their leaf buffers
+# ============================================================================
+
+# The mirror of the above for leaves whose registers all stand more than
+# ECO_CLOCK_EARLY ps before the mean; a leaf buffer that is already the
+# slowest flavour passes the swap to the buffer above it, while every
+# register below that one is early too. Flat timing of the layout of commit
+# 0848448 had the top's earliest registers, a reorder entry's result
+# registers on a gated leaf, 59.6 ps before the top's mean at SS, the end of
+# the 117.3 ps skew across both levels.
+for {set round 1} {$round <= 3} {incr round} {
+    set mean [flop_mean]
+    set early_leaves {}
+    foreach pin $flops {
+        if {$mean - [mean_arrival $pin] > $early_mark} {
+            set leaf [driver_of $pin]
+            if {$leaf ne "" && [lsearch -exact $early_leaves $leaf] < 0} {
+                lappend early_leaves $leaf
+            }
+        }
+    }
+    if {![llength $early_leaves]} {
+        break
+    }
+    set swapped 0
+    set tried {}
+    foreach leaf $early_leaves {
+        # The leaf's buffer, or the first buffer above it with a slower
+        # flavour left, while every register below it stays early
+        set twin ""
+        while {$leaf ne "" && [get_property [get_lib_cells -of_objects $leaf] is_buffer]} {
+            set all_early 1
+            foreach sink [sinks_below $leaf] {
+                # The tree builder's dummy loads don't count
+                if {[string match clkload* [get_full_name [get_cells -of_objects $sink]]]} {
+                    continue
+                }
+                if {![get_property $sink is_register_clock] || $mean - [mean_arrival $sink] <= $early_mark / 2.0} {
+                    set all_early 0
+                    break
+                }
+            }
+            if {!$all_early} {
+                set twin ""
+                break
+            }
+            set twin [slower [get_property $leaf ref_name]]
+            if {$twin ne ""} {
+                break
+            }
+            set leaf [driver_of [get_pins -of_objects $leaf -filter "direction == input"]]
+        }
+        if {$twin eq "" || [lsearch -exact $tried [get_full_name $leaf]] >= 0} {
+            continue
+        }
+        lappend tried [get_full_name $leaf]
+        set master [get_property $leaf ref_name]
+        set registers [lmap sink [sinks_below $leaf] {
+            expr {[get_property $sink is_register_clock] ? $sink : [continue]}}]
+        swap $leaf $twin [format "round %d, registers early by up to %.1f ps" $round \
+            [tcl::mathfunc::max {*}[lmap sink $registers {expr {$mean - [mean_arrival $sink]}}]]]
+        set latest [tcl::mathfunc::max {*}[lmap sink $registers {expr {[mean_arrival $sink] - $mean}}]]
+        if {$latest > $late_mark} {
+            replace_cell $leaf [lindex [get_lib_cells */$master] 0]
+            set ::swaps [lrange $::swaps 0 end-1]
+            note [format "  undone: a register below would be clocked %+.1f ps from the mean" $latest]
+            continue
+        }
+        incr swapped
+    }
+    if {!$swapped} {
+        break
+    }
+}
+
+# ============================================================================
 # Late port registers: faster flavours from their leaves up
 # ============================================================================
 
@@ -332,7 +412,17 @@ foreach pin $flops {
         set latest_pin [get_full_name $pin]
     }
 }
-note [format "after: flop mean %.1f ps, latest flop %s at %+.1f ps" $mean $latest_pin $latest]
+set earliest 1e9
+set earliest_pin ""
+foreach pin $flops {
+    set offset [expr {[mean_arrival $pin] - $mean}]
+    if {$offset < $earliest} {
+        set earliest $offset
+        set earliest_pin [get_full_name $pin]
+    }
+}
+note [format "after: flop mean %.1f ps, latest flop %s at %+.1f ps, earliest %s at %+.1f ps" \
+    $mean $latest_pin $latest $earliest_pin $earliest]
 foreach pin $memories {
     note [format "after: %-28s %7.1f ps (%+.1f)" [get_full_name $pin] [mean_arrival $pin] \
         [expr {[mean_arrival $pin] - $mean}]]

@@ -148,6 +148,17 @@ foreach inst [$block getInsts] {
 if {$port_buffer eq ""} {
     error "scan_stitch: no output buffer of the flow to copy for the scan outputs"
 }
+# And of its input buffers, for the scan inputs
+set input_buffer ""
+foreach inst [$block getInsts] {
+    if {[regexp {^input[0-9]+$} [$inst getName]]} {
+        set input_buffer [$inst getMaster]
+        break
+    }
+}
+if {$input_buffer eq ""} {
+    error "scan_stitch: no input buffer of the flow to copy for the scan inputs"
+}
 dict for {clock numbers} $chains_of {
     if {![dict exists $order_of $clock]} {
         error "scan_stitch: no scan flops on clock $clock"
@@ -183,12 +194,34 @@ dict for {clock numbers} $chains_of {
             error "scan_stitch: chain $number can only end on a synchronizer"
         }
 
-        # Scan input
-        set previous [$scan_in getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_in\[$number\]"]
-            $scan_in connect $previous
+        # Scan input, through a buffer at the port like every other input.
+        # The RTL reads no scan input, so the flow left them unbuffered; at
+        # the top of commit 0848448, scan_in[0] met its first flop, which
+        # the reorder by clock leaf had put beside the pin, with no cell
+        # between, and missed hold by 10.2 ps at SS with no cell for repair.
+        set port_net [$scan_in getNet]
+        if {$port_net eq "NULL"} {
+            set port_net [odb::dbNet_create $block "scan_in\[$number\]"]
+            $scan_in connect $port_net
         }
+        foreach term [$port_net getITerms] {
+            error "scan_stitch: scan_in\[$number\] already drives [[$term getInst] getName]"
+        }
+        set buffer [odb::dbInst_create $block $input_buffer "scan_input$number"]
+        set previous [odb::dbNet_create $block "scan_input${number}_net"]
+        foreach term [$buffer getITerms] {
+            if {[$term isInputSignal]} {
+                $term connect $port_net
+            } elseif {[$term isOutputSignal]} {
+                $term connect $previous
+            }
+        }
+        lassign [$scan_in getFirstPinLocation] found px py
+        if {!$found} {
+            error "scan_stitch: scan_in\[$number\] has no pin"
+        }
+        $buffer setLocation $px $py
+        $buffer setPlacementStatus PLACED
 
         # Each SI from the previous QN, so the chain inverts at every stage
         foreach inst $chain {
