@@ -206,28 +206,31 @@ B12   The partition's pins stood on       moderate  Fixed. Pins are placed again
       stood 0.048 um from a strap and
       held the router for most of 87
       minutes.
-B13   The top's port skew was 46.96 ps    major     Met at 31.8 ps. Clock trunks take   top sign-off (clocks,
-      against 47.05 ps. The result                  double spacing on M4 to M7 and      drc)
-      registers at the east edge hung 60            double width on M6 and M7, and the
-      um of wire from their branch                  final clock ECO speeds up the
-      buffer.                                       buffers above a late port
-                                                    register. The double width breaks
-                                                    the kit's M6.W.3 and M7.W.3
-                                                    (open).
+B13   The top's port skew was 46.96 ps    major     Fixed. Clock trunks take double     top sign-off (clocks,
+      against 47.05 ps. The result                  spacing on M4 to M7 and triple      drc)
+      registers at the east edge hung 60            width on M6 and M7, and the final
+      um of wire from their branch                  clock ECO speeds up the buffers
+      buffer.                                       above a late port register. Double
+                                                    width met it at 31.8 ps but broke
+                                                    the kit's M6.W.3 and M7.W.3, which
+                                                    forbid an even multiple of the
+                                                    minimum width.
 B14   The partition's scan ports had 4.0  moderate  Fixed. The partition's scan ports   flat timing, shift mode
       ns of the shift period, like the              take 4.5 ns (datasheet, section
       top's own scan ports, which feed              11), and flat timing judges the
       them through top buffers alone.               shift mode.
       Flat timing of the shift mode
       found both up to 275 ps over.
-B15   The top's flow held the             minor     Open. A hold data check on each     flat timing's budgets
-      partitions' input hold budget by              input replaced that uncertainty,
-      47 ps of hold uncertainty on their            but in the build of commit 0848448
-      clock pins, which held the scan               it did not hold the inputs (from
-      inputs 47 ps above their need as              -7.8 ps after the mean, budget
-      well. The flow's report read -13.9            30).
-      ps at u_part0/scan_in[0], where
-      flat timing met the budget.
+B15   The top's flow held the             minor     Kept, with its reason restated. A   flat timing's budgets
+      partitions' input hold budget by              hold data check on each input,      (``make check-flat``)
+      47 ps of hold uncertainty on their            tried in its place at commit
+      clock pins, which held the scan               0848448, drew no repair (inputs
+      inputs 47 ps above their need as              from -7.8 ps after the mean,
+      well. The flow's report read -13.9            budget 30), so the uncertainty
+      ps at u_part0/scan_in[0], where               stands again. The flow's report
+      flat timing met the budget.                   may read hold misses at the
+                                                    partitions' scan inputs that sign-
+                                                    off does not.
 B16   The top's IR analysis fed every     minor     Fixed. flow/acl_top/bumps.py        top sign-off (ir)
       bump's current at a strap's edge,             centres the straps as pdngen does.
       1 um from its centre, since the
@@ -238,4 +241,32 @@ B17   A memory write-data buffer of the   minor     Fixed. The partition's final
       up their channel with 331.5 ps of             flavour on the routed database.
       slew at SS, against the kit's 320
       ps.
+B18   The scan inputs had no port         moderate  Fixed. The scan stitch puts a       top sign-off (slack,
+      buffer, since the RTL reads none              buffer of the flow's own input      electrical)
+      of them and the flow buffers only             type at each scan input.
+      read ports. At the top, scan_in[0]
+      met its first flop beside the pin
+      with no cell between and missed
+      hold by 10.2 ps at SS.
+B19   The tree builder left the buffers   moderate  Fixed. After the tree, a leaf       top sign-off (clocks)
+      of 52 gated leaves beside their               buffer more than 10 um from its
+      clock gate, up to 40.7 um from                registers' centre moves to it with
+      their registers. One gave 70.4 ps             its dummy loads.
+      of clock slew at TT (limit 60).
+B20   The partitions' registers were      moderate  Fixed. The tree stage aims the      flat timing's skew
+      clocked 41 ps after the top's flop            partitions' registers 40 to 10 ps
+      mean in flat timing, where the                before the top's mean on its
+      tree stage's estimate put them 10             estimate.
+      ps after it. Skew across both
+      levels was 117.3 ps (limit 100).
+B21   The top missed setup by 15.0 ps at  moderate  Fixed. The final stage of both      top and partition sign-
+      SS into the action memory, from a             levels swaps the cells of each      off (slack)
+      register clocked 98 ps after the              path under its margin (15 ps at
+      memory.                                       the top, 20 in the partition) to
+                                                    faster flavours while hold at FF
+                                                    keeps 6 ps.
+B22   Gated leaves of the reorder buffer  minor     Fixed. The final clock ECO slows    flat timing's skew
+      were clocked up to 59.7 ps before             each leaf whose registers all
+      the top's flop mean, and set the              stand over 40 ps before the mean,
+      low end of the skew.                          or the buffer above it.
 ====  ==================================  ========  ==================================  ========================
