@@ -14,9 +14,13 @@ supply pins. Its function, ports and protocols are those of the SWANSEA-ACL
 datasheet and the interface description.
 
 The limits, budgets and rules below are those of the committed constraints
-and flow scripts. Measured figures are from the end-to-end build of commit
-eda1d17, which ended SIGNOFF PASS at both levels, and each table of them
-names that build.
+and flow scripts. Measured figures are from the build of commit 0848448,
+which ended SIGNOFF PASS for the partition and SIGNOFF FAIL at the top, and
+each table of them names that build. The figures of the hand-off run in
+section 7 are from the end-to-end build of commit eda1d17, the last build
+on which ``make handoff`` ran. ``flow/handoff/integration_figures.py``
+prints every measured figure of these notes from a build folder, each with
+its source.
 
 1. Outline and pins
 ===================
@@ -24,8 +28,9 @@ names that build.
 1.1 Outline
 -----------
 
-The outline is as follows. Coordinates are in um from the die's south-west
-corner in the block's own R0 orientation.
+The outline is as follows in the final layout of the build of commit
+0848448. Coordinates are in um from the die's south-west corner in the
+block's own R0 orientation.
 
 ==========================  ==================================================
 Item                        Value
@@ -67,8 +72,8 @@ east edges and x on the north and south edges. Every bus runs in ascending
 order with bit 0 nearest the south-west corner.
 
 =====  =====  ==========================  =====  ============================
-Edge   Layer  Pins, in order of offset    Count  Offset, um, end-to-end build
-                                                 of commit eda1d17
+Edge   Layer  Pins, in order of offset    Count  Offset, um, build of commit
+                                                 0848448
 =====  =====  ==========================  =====  ============================
 west   M4     ``key_valid``               1      132.300
 west   M4     ``key_data`` [47:0]         48     133.068 to 170.700
@@ -136,7 +141,7 @@ block has been tried.
 
 The block has one supply, ``VDD`` and ``VSS``. M8 and M9 each carry pairs
 of straps at the layer's greatest width, VDD and then VSS. They stand as
-follows in the final layout of the end-to-end build of commit eda1d17.
+follows in the final layout of the build of commit 0848448.
 
 =========================  ===================================================
 Item                       Value
@@ -169,8 +174,9 @@ array                      50 um pitch from (25, 25) um of the die, six rows
 nets                       VDD where the column number plus the row number is
                            even, 18 VDD and 18 VSS bumps
 straps under a bump        two straps of the bump's own net lie wholly under
-                           it
-feed points                five on each such strap, 4 um apart, 180 a net
+                           a VDD bump, and three under a VSS bump
+feed points                five on each such strap, 4 um apart, 180 for VDD
+                           and 270 for VSS
 =========================  ===================================================
 
 Five points a strap stand for the bump's contact along it, since one point
@@ -187,13 +193,12 @@ shared between the partition and the top. The shares and the measured drop
 are as follows.
 
 ===========  ======  =======  ==================================
-Level        Share   Drop     Measured, end-to-end build of
-                              commit eda1d17
+Level        Share   Drop     Measured, build of commit 0848448
 ===========  ======  =======  ==================================
-partition    1%      6.3 mV   0.26%
-top          2%      12.6 mV  1.44%, with the partitions' power
-total        3%      18.9 mV  at most 1.70%
-unused                        at least 1.30% (8.2 mV)
+partition    1%      6.3 mV   0.22%
+top          2%      12.6 mV  1.33%, with the partitions' power
+total        3%      18.9 mV  at most 1.55%
+unused                        at least 1.45% (9.1 mV)
 ===========  ======  =======  ==================================
 
 The analysis holds every feed point at the supply, so the whole 3% lies
@@ -206,10 +211,10 @@ its own analysis of the block on the chip's bump array.
 The power of one copy is as follows.
 
 ==========================================  ==================================
-Item                                        End-to-end build of commit eda1d17
+Item                                        Build of commit 0848448
 ==========================================  ==================================
-block with its partitions, at TT            245.7 mW
-one partition, at TT                        53.1 mW, of which 51.9 mW memories
+block with its partitions, at TT            245.6 mW
+one partition, at TT                        53.0 mW, of which 51.9 mW memories
 ==========================================  ==================================
 
 4. Clocks and resets
@@ -247,11 +252,11 @@ and late arrival with the 5% derates. Flat timing runs at the slow and fast
 corners only, and the typical Liberty model carries the typical figures.
 
 =================================================  ==============  =========  ==============
-Figure, end-to-end build of commit eda1d17         SS, ps          TT, ps     FF, ps
+Figure, build of commit 0848448                    SS, ps          TT, ps     FF, ps
 =================================================  ==============  =========  ==============
-mean arrival at the top's registers                371.2           not timed  230.4
-mean arrival at the partitions' registers          405.8 to 412.7  not timed  248.2 to 254.6
-earliest and latest mean arrival                   331.8 to 424.9  not timed  205.6 to 280.3
+mean arrival at the top's registers                378.6           not timed  235.8
+mean arrival at the partitions' registers          418.4 to 420.8  not timed  255.2 to 258.0
+earliest and latest mean arrival                   319.0 to 436.4  not timed  197.7 to 270.9
 =================================================  ==============  =========  ==============
 
 The partitions' figures are the means of each of the four instances. The
@@ -260,13 +265,13 @@ against them are as follows. Port skew is the distance of the registers at
 the ports from the mean arrival.
 
 ==================================  ==================  ==================================
-Item                                Limit               End-to-end build of commit eda1d17
+Item                                Limit               Build of commit 0848448
 ==================================  ==================  ==================================
-insertion, latest arrival, flat     595 ps              455.1 ps at SS, 297.0 ps at FF
-skew across both levels, flat       100 ps              93.1 ps at SS, 74.7 ps at FF
-port skew                           47.05 ps, 5% of     46.96 ps at SS
+insertion, latest arrival, flat     595 ps              467.1 ps at SS, 288.5 ps at FF
+skew across both levels, flat       100 ps              117.3 ps at SS, 73.2 ps at FF
+port skew                           47.05 ps, 5% of     31.81 ps at SS
                                     the period
-clock slew at the registers         60 ps               48.6 ps
+clock slew at the registers         60 ps               70.4 ps at TT
 ==================================  ==================  ==================================
 
 The limits on insertion and skew are those of the datasheet (section 10).
@@ -285,10 +290,10 @@ clock's latency to its earliest and latest register in the flow's final
 report, with the derates, is as follows.
 
 ==========  ==================================
-Corner      End-to-end build of commit eda1d17
+Corner      Build of commit 0848448
 ==========  ==================================
-SS          218.7 to 269.7 ps
-FF          134.8 to 169.9 ps
+SS          218.8 to 268.0 ps
+FF          135.4 to 169.3 ps
 ==========  ==================================
 
 4.4 Resets
@@ -355,9 +360,8 @@ follows.
 
 ================  ========  ==============================  ================  =============  =========
 Chains            Clock     Contents                        Flops a chain,    Load at 10 ns  Output
-                                                            end-to-end build
-                                                            of commit
-                                                            eda1d17
+                                                            build of commit
+                                                            0848448
 ================  ========  ==============================  ================  =============  =========
 0                 ring_clk  the top's ring-domain flops     323               3.23 us        inverted
 1 to 3            clk       the top's core-domain flops     1,249             12.49 us       inverted
@@ -501,8 +505,8 @@ partitions or on the M4 track pitch (0.048 um) for the memories
 
 ============================  ======================  ===========  ========================
 Instance                      Lower-left corner, um,  Orientation  Pins facing
-                              end-to-end build of
-                              commit eda1d17
+                              build of commit
+                              0848448
 ============================  ======================  ===========  ========================
 ``u_part0``                   (29.088, 166.860)       R0           south, onto the spine
 ``u_part1``                   (145.872, 166.860)      R0           south, onto the spine
@@ -518,7 +522,7 @@ Instance                      Lower-left corner, um,  Orientation  Pins facing
 The space that these positions leave between the partitions is as follows.
 
 ========================================  ==================================
-Space                                     End-to-end build of commit eda1d17
+Space                                     Build of commit 0848448
 ========================================  ==================================
 channel between west and east partitions  11.970 um (at most 12 um)
 spine between south and north partitions  29.970 um
@@ -552,20 +556,18 @@ takes after the pin. ``flow/handoff/partition_budgets.tcl`` writes the
 budgets of each mode by port group, and as an SDC for each instance in the
 top's terms, relative to its clock pin. ``make handoff-docs`` copies them
 into ``doc/handoff``, and sign-off compares the committed copies with those
-of the build. The copies committed from the end-to-end build of commit
-eda1d17 hold the earlier budgets, 400 ps late and 30 ps early each way in
-func and 4.0 ns on the scan ports in shift, and are renewed from the next
-build.
+of the build. The committed copies hold the budgets above and equal those of
+the build of commit 0848448.
 
 The mean clock arrival at the partition's registers after its clock pin is
 as follows. The top drives each partition's clock pin early by it.
 
 ==========  ==================================
-Corner      End-to-end build of commit eda1d17
+Corner      Build of commit 0848448
 ==========  ==================================
-SS          208.1 ps
-TT          154.3 ps
-FF          124.0 ps
+SS          204.0 ps
+TT          151.2 ps
+FF          121.5 ps
 ==========  ==================================
 
 The partition's views give only what its own paths need, which is looser
@@ -612,17 +614,17 @@ pin order is committed as ``doc/handoff/acl_part_pins.tsv``, and its groups
 stand as follows, in x from the partition's south-west corner.
 
 ==============================================================  =====  ============================
-Pins, in order of offset                                        Count  Offset, um, end-to-end build
-                                                                       of commit eda1d17
+Pins, in order of offset                                        Count  Offset, um, build of commit
+                                                                       0848448
 ==============================================================  =====  ============================
-``req_valid``, ``req_slot``, ``req_start``, ``req_count``       84     2.268 to 33.372
+``req_valid``, ``req_slot``, ``req_start``, ``req_count``       83     2.268 to 33.372
 ``cfg_valid``, ``cfg_field``, ``cfg_addr``                      12     33.708 to 37.500
 ``cfg_data`` [31:0]                                             32     37.788 to 49.116
 ``rst_n``, ``scan_en``, ``test_mode``                           3      49.452 to 50.028
 ``scan_in`` [3:0]                                               4      50.844 to 51.708
 ``clk``                                                         1      52.428
-``scan_out`` [3:0]                                              4      53.676 to 54.828
-``cfg_data`` [63:32]                                            32     55.788 to 70.716
+``scan_out`` [3:0]                                              4      53.628 to 54.828
+``cfg_data`` [63:32]                                            32     55.788 to 70.668
 ``rsp_valid``, ``rsp_slot``, ``rsp_hit``, ``rsp_rule``          19     74.460 to 99.036
 ==============================================================  =====  ============================
 
