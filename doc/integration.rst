@@ -573,13 +573,16 @@ FF          121.5 ps
 The partition's views give only what its own paths need, which is looser
 than the budgets. The top's flow therefore holds the budgets itself in a
 block of its constraints that sign-off, flat timing and the top's timing
-models leave out. It adds 20 ps of setup uncertainty at the partitions'
-clock pins, times the partitions' early arcs at 50%, and places a data
-check from each partition's clock pin to each of its inputs. That check
-lets an input change no earlier than 164 ps after the clock pin (154 ps on
-the scan inputs) and, on the inputs but the scan ports, arrive no later
-than 805 ps after it less 48 ps of setup uncertainty. Flat timing judges
-the budgets in all four instances.
+models leave out. It adds 20 ps of setup uncertainty and 47 ps of hold
+uncertainty at the partitions' clock pins, times the partitions' early arcs
+at 50%, and places a setup data check from each partition's clock pin to
+each of its inputs but the scan ports. That check lets an input arrive no
+later than 805 ps after the clock pin, less 48 ps of setup uncertainty,
+some 10 ps inside the 550 ps budget at SS. A hold data check of 164 ps from
+each clock pin to each input stood in place of the 47 ps of hold
+uncertainty in the build of commit 0848448; it drew no repair there, and
+flat timing had the inputs change from 7.8 ps before the mean, so the
+uncertainty is back. Flat timing judges the budgets in all four instances.
 
 9.3 Partition views
 -------------------
