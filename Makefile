@@ -215,8 +215,10 @@ build/acl_top/stamps/route.sha: build/acl_top/stamps/grt.sha FORCE
 	  --inputs $< $(acl_top_SCRIPTS) \
 	  -- $(acl_top_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Three ECOs by threshold swaps on the routed database, which need no new
-# wire. First the clock (flow/common/eco_clock.tcl, slow corner): memories
+# First, registers over 40 um from their clock leaf's buffer move to a
+# nearer leaf of the same clock, and only those nets are routed again
+# (flow/common/eco_leaves.tcl). Then three ECOs by threshold swaps, which
+# need no new wire. First the clock (flow/common/eco_clock.tcl, slow corner): memories
 # clocked outside 35 to 5 ps before the flops' mean get slower or faster
 # buffers, leaves whose registers come over 40 ps after the flops' mean
 # faster ones, leaves whose registers come over 40 ps before it slower ones,
@@ -230,8 +232,9 @@ build/acl_top/stamps/route.sha: build/acl_top/stamps/grt.sha FORCE
 build/acl_top/stamps/final.sha: build/acl_top/stamps/route.sha FORCE
 	$(STAGE) $@ --outputs $(acl_top_RESULTS)/6_final.odb $(acl_top_RESULTS)/6_final.gds \
 	  --inputs $< $(acl_top_SCRIPTS) flow/common/report_final.tcl flow/acl_top/final_rc.tcl \
-	  flow/common/eco_clock.tcl flow/common/eco_setup.tcl flow/common/eco_hold.tcl flow/common/eco_apply.tcl \
+	  flow/common/eco_leaves.tcl flow/common/eco_clock.tcl flow/common/eco_setup.tcl flow/common/eco_hold.tcl flow/common/eco_apply.tcl \
 	  -- sh -c '$(acl_top_LATE) do-6_1_fill do-6_1_fill.sdc && \
+	            $(acl_top_RUN)/eco_leaves.tcl ECO_LEAF_REACH=40 RUN_LOG_NAME_STEM=6_eco_leaves run && \
 	            $(acl_top_RUN)/eco_clock.tcl CORNERS=slow ECO_MEMORY_WINDOW="-35.0 -5.0" ECO_CLOCK_LATE=40 ECO_CLOCK_EARLY=40 ECO_PORT_LATE=28 RUN_LOG_NAME_STEM=6_eco_clock run && \
 	            $(acl_top_RUN)/eco_apply.tcl ECO_SWAPS=6_eco_clock_swaps.txt RUN_LOG_NAME_STEM=6_eco_clock_apply run && \
 	            $(acl_top_RUN)/eco_setup.tcl ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=6 RUN_LOG_NAME_STEM=6_eco_setup run && \
