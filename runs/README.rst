@@ -23,6 +23,7 @@ first-pass-2026-12-22, B           sign-off       +41.8 / +352.1       0        
 top-route-2026-12-23, B            sign-off       +41.8 / +352.1       0             +14.0 / +11.3      0         0        7,326 um2
 end-to-end-2026-12-23              sign-off       +41.8 / +352.1       0             +14.0 / +11.3      0         0        7,326 um2
 closure-2026-12-24                 sign-off       +12.7 / +235.6       0             +7.9 / +10.5       0         0        7,256 um2
+build-2026-12-24                   sign-off       +44.3 / +235.6       0             +11.3 / +11.2      0         0        7,254 um2
 =================================  =============  ===================  ============  =================  ========  =======  ===============
 
 The clock tree of runs 3 and 4 is described in acl_part-clock-tree-2026-12-22.
@@ -55,6 +56,7 @@ end-to-end-2026-12-23, top 6       sign-off       +22.6 / +232.4       0        
 end-to-end-2026-12-23, top 7       sign-off       +22.4 / +222.1       0             +16.0 / +8.6       0         0        density 0.40
 closure-2026-12-24, top 8          detailed       as top 7             --            as top 7           0         13,977*  density 0.40
 closure-2026-12-24, top 9          sign-off       -15.0 / +196.4       -21.7         -10.2 / -2.7       0         9,007    density 0.40
+build-2026-12-24, top 10           sign-off       +17.8 / +207.3       0             +11.3 / +9.7       0         9,046    density 0.40
 =================================  =============  ===================  ============  =================  ========  =======  ===============
 
 The figure marked * is the count at 90% of the first pass, when the run was
@@ -76,3 +78,12 @@ sign-off's own figures for the partition and top 9. Top 8 had double-width
 clock trunks on M4 and M5 too and was stopped during its second pass (its
 first-pass count, marked with a star, is the router's); top 9 gives the router's count
 after its first pass.
+
+The build rows (build-2026-12-24) are the clean build of commit 07fe936,
+with sign-off's own figures; the top's DRC is the router's count after its
+first pass. The partition ended SIGNOFF PASS and top 10 SIGNOFF FAIL on
+clock slew alone (63.0 ps at TT at four registers, limit 60), with flat
+timing and the partitions' budgets met. The first pass of top 10 is
+analysed in top-route-cause-2026-12-24, with a trial that barred the
+reorder buffer's pin-dense masters (6,651 violations after the first pass,
+not routed further).
