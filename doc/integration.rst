@@ -14,13 +14,14 @@ supply pins. Its function, ports and protocols are those of the SWANSEA-ACL
 datasheet and the interface description.
 
 The limits, budgets and rules below are those of the committed constraints
-and flow scripts. Measured figures are from the build of commit 0848448,
+and flow scripts. Measured figures are from the build of commit 07fe936,
 which ended SIGNOFF PASS for the partition and SIGNOFF FAIL at the top, and
-each table of them names that build. The figures of the hand-off run in
-section 7 are from the end-to-end build of commit eda1d17, the last build
-on which ``make handoff`` ran. ``flow/handoff/integration_figures.py``
-prints every measured figure of these notes from a build folder, each with
-its source.
+each table of them names that build. The top's sign-off failed on the clock
+slew at four registers alone (section 4.2), so the block is not signed off
+and release 1.0 is not made. The figures of the hand-off run in section 7
+are from the same build, on which ``make handoff`` ran after sign-off.
+``flow/handoff/integration_figures.py`` prints every measured figure of
+these notes from a build folder, each with its source.
 
 1. Outline and pins
 ===================
@@ -29,7 +30,7 @@ its source.
 -----------
 
 The outline is as follows in the final layout of the build of commit
-0848448. Coordinates are in um from the die's south-west corner in the
+07fe936. Coordinates are in um from the die's south-west corner in the
 block's own R0 orientation.
 
 ==========================  ==================================================
@@ -73,7 +74,7 @@ order with bit 0 nearest the south-west corner.
 
 =====  =====  ==========================  =====  ============================
 Edge   Layer  Pins, in order of offset    Count  Offset, um, build of commit
-                                                 0848448
+                                                 07fe936
 =====  =====  ==========================  =====  ============================
 west   M4     ``key_valid``               1      132.300
 west   M4     ``key_data`` [47:0]         48     133.068 to 170.700
@@ -141,7 +142,7 @@ block has been tried.
 
 The block has one supply, ``VDD`` and ``VSS``. M8 and M9 each carry pairs
 of straps at the layer's greatest width, VDD and then VSS. They stand as
-follows in the final layout of the build of commit 0848448.
+follows in the final layout of the build of commit 07fe936.
 
 =========================  ===================================================
 Item                       Value
@@ -193,10 +194,10 @@ shared between the partition and the top. The shares and the measured drop
 are as follows.
 
 ===========  ======  =======  ==================================
-Level        Share   Drop     Measured, build of commit 0848448
+Level        Share   Drop     Measured, build of commit 07fe936
 ===========  ======  =======  ==================================
-partition    1%      6.3 mV   0.22%
-top          2%      12.6 mV  1.33%, with the partitions' power
+partition    1%      6.3 mV   0.26%
+top          2%      12.6 mV  1.29%, with the partitions' power
 total        3%      18.9 mV  at most 1.55%
 unused                        at least 1.45% (9.1 mV)
 ===========  ======  =======  ==================================
@@ -211,9 +212,9 @@ its own analysis of the block on the chip's bump array.
 The power of one copy is as follows.
 
 ==========================================  ==================================
-Item                                        Build of commit 0848448
+Item                                        Build of commit 07fe936
 ==========================================  ==================================
-block with its partitions, at TT            245.6 mW
+block with its partitions, at TT            245.5 mW
 one partition, at TT                        53.0 mW, of which 51.9 mW memories
 ==========================================  ==================================
 
@@ -252,11 +253,11 @@ and late arrival with the 5% derates. Flat timing runs at the slow and fast
 corners only, and the typical Liberty model carries the typical figures.
 
 =================================================  ==============  =========  ==============
-Figure, build of commit 0848448                    SS, ps          TT, ps     FF, ps
+Figure, build of commit 07fe936                    SS, ps          TT, ps     FF, ps
 =================================================  ==============  =========  ==============
-mean arrival at the top's registers                378.6           not timed  235.8
-mean arrival at the partitions' registers          418.4 to 420.8  not timed  255.2 to 258.0
-earliest and latest mean arrival                   319.0 to 436.4  not timed  197.7 to 270.9
+mean arrival at the top's registers                358.9           not timed  222.4
+mean arrival at the partitions' registers          366.6 to 368.3  not timed  225.6 to 231.1
+earliest and latest mean arrival                   318.0 to 403.1  not timed  194.3 to 258.9
 =================================================  ==============  =========  ==============
 
 The partitions' figures are the means of each of the four instances. The
@@ -265,16 +266,19 @@ against them are as follows. Port skew is the distance of the registers at
 the ports from the mean arrival.
 
 ==================================  ==================  ==================================
-Item                                Limit               Build of commit 0848448
+Item                                Limit               Build of commit 07fe936
 ==================================  ==================  ==================================
-insertion, latest arrival, flat     595 ps              467.1 ps at SS, 288.5 ps at FF
-skew across both levels, flat       100 ps              117.3 ps at SS, 73.2 ps at FF
-port skew                           47.05 ps, 5% of     31.81 ps at SS
+insertion, latest arrival, flat     595 ps              431.3 ps at SS, 275.7 ps at FF
+skew across both levels, flat       100 ps              85.1 ps at SS, 64.6 ps at FF
+port skew                           47.05 ps, 5% of     37.01 ps at SS
                                     the period
-clock slew at the registers         60 ps               70.4 ps at TT
+clock slew at the registers         60 ps               63.0 ps at TT
 ==================================  ==================  ==================================
 
 The limits on insertion and skew are those of the datasheet (section 10).
+The clock slew exceeds its limit at TT at four registers,
+``u_dispatch.req_slot`` [0], [1], [4] and [5], and this is the only item on
+which the top's sign-off failed.
 
 4.3 Ring clock
 --------------
@@ -290,10 +294,10 @@ clock's latency to its earliest and latest register in the flow's final
 report, with the derates, is as follows.
 
 ==========  ==================================
-Corner      Build of commit 0848448
+Corner      Build of commit 07fe936
 ==========  ==================================
-SS          218.8 to 268.0 ps
-FF          135.4 to 169.3 ps
+SS          218.5 to 269.5 ps
+FF          134.7 to 169.1 ps
 ==========  ==================================
 
 4.4 Resets
@@ -361,7 +365,7 @@ follows.
 ================  ========  ==============================  ================  =============  =========
 Chains            Clock     Contents                        Flops a chain,    Load at 10 ns  Output
                                                             build of commit
-                                                            0848448
+                                                            07fe936
 ================  ========  ==============================  ================  =============  =========
 0                 ring_clk  the top's ring-domain flops     323               3.23 us        inverted
 1 to 3            clk       the top's core-domain flops     1,249             12.49 us       inverted
@@ -425,42 +429,48 @@ its worst slack is to equal sign-off's. The shift SDC is not read back, because 
 gates pass no rising clock edge to the registers behind them under the
 shift mode's constants in that session.
 
-The figures of the hand-off run on the eda1d17 layout are as follows.
+The figures of the hand-off run of the build of commit 07fe936 are as
+follows.
 
 =====================================================  ==================================
-Figure                                                 End-to-end build of commit eda1d17
+Figure                                                 Build of commit 07fe936
 =====================================================  ==================================
 files in the manifest                                  44
-cells under ``acl_part`` compared in the top's GDS     149, in four instances
-func SDC read alone, setup and hold at SS              +22.4 and +16.0 ps, as sign-off
+cells under ``acl_part`` compared in the top's GDS     152, in four instances
+func SDC read alone, setup and hold at SS              +17.8 and +11.2 ps, sign-off
+                                                       +17.8 and +11.3 ps
 =====================================================  ==================================
 
 7.2 Timing model and sign-off
 -----------------------------
 
 ``write_timing_model`` leaves the on-chip variation derates out of the
-Liberty models, so the model's port slack is higher than sign-off's. The
-hand-off's port check (``check/port_comparison.tsv``) times the slow model
-in a wrapper at the port budgets of section 5 and sets its worst port slack
-of each kind beside the block's own. The figures of the func mode at SS are
-as follows.
+Liberty models, so the model's port slack is mostly higher than sign-off's.
+The hand-off's port check (``check/port_comparison.tsv``) times the slow
+model in a wrapper at the port budgets of section 5 and sets its worst port
+slack of each kind beside the block's own. The figures of the func mode at
+SS are as follows.
 
 =============  ==========  ================  =========  ================
 Check          Model       Block without     Sign-off   Model less
                            derates                      sign-off
 =============  ==========  ================  =========  ================
-input setup    +154.8 ps   +149.2 ps         +95.0 ps   +59.8 ps
-input hold     +62.2 ps    +56.0 ps          +19.8 ps   +42.4 ps
-output setup   +62.7 ps    +63.0 ps          +45.7 ps   +17.0 ps
-output hold    +107.7 ps   +94.7 ps          +89.0 ps   +18.7 ps
+input setup    +114.4 ps   +102.4 ps         +66.7 ps   +47.7 ps
+input hold     +45.1 ps    +38.9 ps          +11.3 ps   +33.8 ps
+output setup   +85.4 ps    +89.6 ps          +69.3 ps   +16.1 ps
+output hold    +70.8 ps    +58.9 ps          +55.9 ps   +14.9 ps
 =============  ==========  ================  =========  ================
 
-All figures are from the last hand-off run on the layout of the end-to-end
-build of commit eda1d17. The chip's timing should derate the model's arcs
-as sign-off derates the block's cells, or keep the differences above as
-margin. A Liberty model holds no ``set_max_delay``, so the bound on the
-reset pins of section 4.4 is not in the models and rests on the block's
-sign-off alone.
+All figures are from the hand-off run of the build of commit 07fe936. Port
+by port, the model's slack less sign-off's lies between +34.2 and +219.2 ps
+for input setup, +30.3 and +52.2 ps for input hold, -2.9 and +16.4 ps for
+output setup and +11.2 and +30.8 ps for output hold. The model's output
+setup slack is thus below sign-off's at 63 of the 67 ``res_data`` ports, by
+up to 2.9 ps at ``res_data[16]``. The chip's timing should derate the
+model's arcs as sign-off derates the block's cells, or keep the
+port-by-port differences as margin. A Liberty model holds no
+``set_max_delay``, so the bound on the reset pins of section 4.4 is not in
+the models and rests on the block's sign-off alone.
 
 8. Estimates
 ============
@@ -506,7 +516,7 @@ partitions or on the M4 track pitch (0.048 um) for the memories
 ============================  ======================  ===========  ========================
 Instance                      Lower-left corner, um,  Orientation  Pins facing
                               build of commit
-                              0848448
+                              07fe936
 ============================  ======================  ===========  ========================
 ``u_part0``                   (29.088, 166.860)       R0           south, onto the spine
 ``u_part1``                   (145.872, 166.860)      R0           south, onto the spine
@@ -522,7 +532,7 @@ Instance                      Lower-left corner, um,  Orientation  Pins facing
 The space that these positions leave between the partitions is as follows.
 
 ========================================  ==================================
-Space                                     Build of commit 0848448
+Space                                     Build of commit 07fe936
 ========================================  ==================================
 channel between west and east partitions  11.970 um (at most 12 um)
 spine between south and north partitions  29.970 um
@@ -557,17 +567,17 @@ budgets of each mode by port group, and as an SDC for each instance in the
 top's terms, relative to its clock pin. ``make handoff-docs`` copies them
 into ``doc/handoff``, and sign-off compares the committed copies with those
 of the build. The committed copies hold the budgets above and equal those of
-the build of commit 0848448.
+the build of commit 07fe936.
 
 The mean clock arrival at the partition's registers after its clock pin is
 as follows. The top drives each partition's clock pin early by it.
 
 ==========  ==================================
-Corner      Build of commit 0848448
+Corner      Build of commit 07fe936
 ==========  ==================================
-SS          204.0 ps
-TT          151.2 ps
-FF          121.5 ps
+SS          205.1 ps
+TT          152.0 ps
+FF          122.2 ps
 ==========  ==================================
 
 The partition's views give only what its own paths need, which is looser
@@ -578,7 +588,9 @@ uncertainty at the partitions' clock pins, times the partitions' early arcs
 at 50%, and places a setup data check from each partition's clock pin to
 each of its inputs but the scan ports. That check lets an input arrive no
 later than 805 ps after the clock pin, less 48 ps of setup uncertainty,
-some 10 ps inside the 550 ps budget at SS. A hold data check of 164 ps from
+that is 757 ps. The 550 ps budget ends 755.1 ps after the clock pin at SS,
+since the partition's registers are clocked 205.1 ps after it, so the check
+is about 2 ps looser than the budget, which flat timing judges. A hold data check of 164 ps from
 each clock pin to each input stood in place of the 47 ps of hold
 uncertainty in the build of commit 0848448; it drew no repair there, and
 flat timing had the inputs change from 7.8 ps before the mean, so the
@@ -618,7 +630,7 @@ stand as follows, in x from the partition's south-west corner.
 
 ==============================================================  =====  ============================
 Pins, in order of offset                                        Count  Offset, um, build of commit
-                                                                       0848448
+                                                                       07fe936
 ==============================================================  =====  ============================
 ``req_valid``, ``req_slot``, ``req_start``, ``req_count``       83     2.268 to 33.372
 ``cfg_valid``, ``cfg_field``, ``cfg_addr``                      12     33.708 to 37.500
