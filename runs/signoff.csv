@@ -20,11 +20,11 @@ acl_top,core_area_um2,89244.9
 acl_top,die_area_um2,90540.2
 acl_top,excepted_endpoints,1116
 acl_top,exceptions,8
-acl_top,hold_slack_ns,0.009671
+acl_top,hold_slack_ns,0.009578
 acl_top,max_delays_ns,0.941
 acl_top,period_ns,0.941
-acl_top,power_mw,245.524
-acl_top,setup_slack_ns,0.017843
+acl_top,power_mw,245.518
+acl_top,setup_slack_ns,0.017542
 acl_top,synth_cells,12745
 acl_top,timed_endpoints,18566
-acl_top,wire_length_um,250219
+acl_top,wire_length_um,250005
