@@ -269,13 +269,13 @@ B22   Gated leaves of the reorder buffer  minor     Fixed. The final clock ECO s
       were clocked up to 59.7 ps before             each leaf whose registers all
       the top's flop mean, and set the              stand over 40 ps before the mean,
       low end of the skew.                          or the buffer above it.
-B23   One leaf of the dispatch's gated    minor     Open. The top's final stage moves   top sign-off (clocks)
+B23   One leaf of the dispatch's gated    minor     Fixed. The top's final stage moves  top sign-off (clocks)
       request clock held registers 80               each register over 40 um from its
       um apart, and the centring of B19             leaf's buffer to a leaf of the
       put its buffer between them, 58               same clock within 40 um, and
-      to 63 um from four of them. They              routes those nets again. Its build
-      saw 63.0 ps of clock slew at TT               had not finished, so the slew is
-      (limit 60).                                   not yet measured.
+      to 63 um from four of them. They              routes those nets again. The worst
+      saw 63.0 ps of clock slew at TT               clock slew at TT is then 42.8 ps.
+      (limit 60).
 B24   The top's detailed router left      minor     Open. Barring those masters cut     first pass of the
       about 9,000 violations after its              the first pass to 6,651 in a        detailed router
       first pass. Seven in ten M2                   trial, but left no setup margin

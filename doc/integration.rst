@@ -14,12 +14,13 @@ supply pins. Its function, ports and protocols are those of the SWANSEA-ACL
 datasheet and the interface description.
 
 The limits, budgets and rules below are those of the committed constraints
-and flow scripts. Measured figures are from the build of commit 07fe936,
-which ended SIGNOFF PASS for the partition and SIGNOFF FAIL at the top, and
-each table of them names that build. The top's sign-off failed on the clock
-slew at four registers alone (section 4.2), so the block is not signed off
-and release 1.0 is not made. The figures of the hand-off run in section 7
-are from the same build, on which ``make handoff`` ran after sign-off.
+and flow scripts. Measured figures are from the build of commit a0afbcd,
+release 1.0, which ended SIGNOFF PASS at both levels, and each table of
+them names that build. That build is the clean build of commit 07fe936
+with the top's final stage redone at commit a0afbcd, so the partition and
+everything of the top up to its routed database are the same in both. The
+figures of the hand-off run in section 7 are from the same build, on which
+``make handoff`` ran after sign-off.
 ``flow/handoff/integration_figures.py`` prints every measured figure of
 these notes from a build folder, each with its source.
 
@@ -30,7 +31,7 @@ these notes from a build folder, each with its source.
 -----------
 
 The outline is as follows in the final layout of the build of commit
-07fe936. Coordinates are in um from the die's south-west corner in the
+a0afbcd. Coordinates are in um from the die's south-west corner in the
 block's own R0 orientation.
 
 ==========================  ==================================================
@@ -74,7 +75,7 @@ order with bit 0 nearest the south-west corner.
 
 =====  =====  ==========================  =====  ============================
 Edge   Layer  Pins, in order of offset    Count  Offset, um, build of commit
-                                                 07fe936
+                                                 a0afbcd
 =====  =====  ==========================  =====  ============================
 west   M4     ``key_valid``               1      132.300
 west   M4     ``key_data`` [47:0]         48     133.068 to 170.700
@@ -142,7 +143,7 @@ block has been tried.
 
 The block has one supply, ``VDD`` and ``VSS``. M8 and M9 each carry pairs
 of straps at the layer's greatest width, VDD and then VSS. They stand as
-follows in the final layout of the build of commit 07fe936.
+follows in the final layout of the build of commit a0afbcd.
 
 =========================  ===================================================
 Item                       Value
@@ -194,7 +195,7 @@ shared between the partition and the top. The shares and the measured drop
 are as follows.
 
 ===========  ======  =======  ==================================
-Level        Share   Drop     Measured, build of commit 07fe936
+Level        Share   Drop     Measured, build of commit a0afbcd
 ===========  ======  =======  ==================================
 partition    1%      6.3 mV   0.26%
 top          2%      12.6 mV  1.29%, with the partitions' power
@@ -212,7 +213,7 @@ its own analysis of the block on the chip's bump array.
 The power of one copy is as follows.
 
 ==========================================  ==================================
-Item                                        Build of commit 07fe936
+Item                                        Build of commit a0afbcd
 ==========================================  ==================================
 block with its partitions, at TT            245.5 mW
 one partition, at TT                        53.0 mW, of which 51.9 mW memories
@@ -253,7 +254,7 @@ and late arrival with the 5% derates. Flat timing runs at the slow and fast
 corners only, and the typical Liberty model carries the typical figures.
 
 =================================================  ==============  =========  ==============
-Figure, build of commit 07fe936                    SS, ps          TT, ps     FF, ps
+Figure, build of commit a0afbcd                    SS, ps          TT, ps     FF, ps
 =================================================  ==============  =========  ==============
 mean arrival at the top's registers                358.9           not timed  222.4
 mean arrival at the partitions' registers          366.6 to 368.3  not timed  225.6 to 231.1
@@ -266,19 +267,19 @@ against them are as follows. Port skew is the distance of the registers at
 the ports from the mean arrival.
 
 ==================================  ==================  ==================================
-Item                                Limit               Build of commit 07fe936
+Item                                Limit               Build of commit a0afbcd
 ==================================  ==================  ==================================
-insertion, latest arrival, flat     595 ps              431.3 ps at SS, 275.7 ps at FF
+insertion, latest arrival, flat     595 ps              431.4 ps at SS, 275.7 ps at FF
 skew across both levels, flat       100 ps              85.1 ps at SS, 64.6 ps at FF
-port skew                           47.05 ps, 5% of     37.01 ps at SS
+port skew                           47.05 ps, 5% of     36.91 ps at SS
                                     the period
-clock slew at the registers         60 ps               63.0 ps at TT
+clock slew at the registers         60 ps               42.8 ps at TT
 ==================================  ==================  ==================================
 
 The limits on insertion and skew are those of the datasheet (section 10).
-The clock slew exceeds its limit at TT at four registers,
-``u_dispatch.req_slot`` [0], [1], [4] and [5], and this is the only item on
-which the top's sign-off failed.
+In the build of commit 07fe936 the clock slew was 63.0 ps at TT at four
+registers, ``u_dispatch.req_slot`` [0], [1], [4] and [5], which the top's
+final stage now moves to a nearer leaf of the same clock.
 
 4.3 Ring clock
 --------------
@@ -294,7 +295,7 @@ clock's latency to its earliest and latest register in the flow's final
 report, with the derates, is as follows.
 
 ==========  ==================================
-Corner      Build of commit 07fe936
+Corner      Build of commit a0afbcd
 ==========  ==================================
 SS          218.5 to 269.5 ps
 FF          134.7 to 169.1 ps
@@ -365,7 +366,7 @@ follows.
 ================  ========  ==============================  ================  =============  =========
 Chains            Clock     Contents                        Flops a chain,    Load at 10 ns  Output
                                                             build of commit
-                                                            07fe936
+                                                            a0afbcd
 ================  ========  ==============================  ================  =============  =========
 0                 ring_clk  the top's ring-domain flops     323               3.23 us        inverted
 1 to 3            clk       the top's core-domain flops     1,249             12.49 us       inverted
@@ -429,16 +430,16 @@ its worst slack is to equal sign-off's. The shift SDC is not read back, because 
 gates pass no rising clock edge to the registers behind them under the
 shift mode's constants in that session.
 
-The figures of the hand-off run of the build of commit 07fe936 are as
+The figures of the hand-off run of the build of commit a0afbcd are as
 follows.
 
 =====================================================  ==================================
-Figure                                                 Build of commit 07fe936
+Figure                                                 Build of commit a0afbcd
 =====================================================  ==================================
 files in the manifest                                  44
 cells under ``acl_part`` compared in the top's GDS     152, in four instances
-func SDC read alone, setup and hold at SS              +17.8 and +11.2 ps, sign-off
-                                                       +17.8 and +11.3 ps
+func SDC read alone, setup and hold at SS              +17.5 and +11.2 ps, sign-off
+                                                       +17.5 and +11.3 ps
 =====================================================  ==================================
 
 7.2 Timing model and sign-off
@@ -455,18 +456,18 @@ SS are as follows.
 Check          Model       Block without     Sign-off   Model less
                            derates                      sign-off
 =============  ==========  ================  =========  ================
-input setup    +114.4 ps   +102.4 ps         +66.7 ps   +47.7 ps
+input setup    +114.5 ps   +102.5 ps         +65.5 ps   +49.0 ps
 input hold     +45.1 ps    +38.9 ps          +11.3 ps   +33.8 ps
-output setup   +85.4 ps    +89.6 ps          +69.3 ps   +16.1 ps
-output hold    +70.8 ps    +58.9 ps          +55.9 ps   +14.9 ps
+output setup   +85.2 ps    +89.5 ps          +70.5 ps   +14.7 ps
+output hold    +70.9 ps    +59.0 ps          +57.2 ps   +13.7 ps
 =============  ==========  ================  =========  ================
 
-All figures are from the hand-off run of the build of commit 07fe936. Port
-by port, the model's slack less sign-off's lies between +34.2 and +219.2 ps
-for input setup, +30.3 and +52.2 ps for input hold, -2.9 and +16.4 ps for
-output setup and +11.2 and +30.8 ps for output hold. The model's output
-setup slack is thus below sign-off's at 63 of the 67 ``res_data`` ports, by
-up to 2.9 ps at ``res_data[16]``. The chip's timing should derate the
+All figures are from the hand-off run of the build of commit a0afbcd. Port
+by port, the model's slack less sign-off's lies between +35.4 and +219.2 ps
+for input setup, +30.3 and +53.5 ps for input hold, -4.2 and +15.0 ps for
+output setup and +9.9 and +29.6 ps for output hold. The model's output
+setup slack is thus below sign-off's at some ``res_data`` ports, by up to
+4.2 ps at ``res_data[16]``. The chip's timing should derate the
 model's arcs as sign-off derates the block's cells, or keep the
 port-by-port differences as margin. A Liberty model holds no
 ``set_max_delay``, so the bound on the reset pins of section 4.4 is not in
@@ -516,7 +517,7 @@ partitions or on the M4 track pitch (0.048 um) for the memories
 ============================  ======================  ===========  ========================
 Instance                      Lower-left corner, um,  Orientation  Pins facing
                               build of commit
-                              07fe936
+                              a0afbcd
 ============================  ======================  ===========  ========================
 ``u_part0``                   (29.088, 166.860)       R0           south, onto the spine
 ``u_part1``                   (145.872, 166.860)      R0           south, onto the spine
@@ -532,7 +533,7 @@ Instance                      Lower-left corner, um,  Orientation  Pins facing
 The space that these positions leave between the partitions is as follows.
 
 ========================================  ==================================
-Space                                     Build of commit 07fe936
+Space                                     Build of commit a0afbcd
 ========================================  ==================================
 channel between west and east partitions  11.970 um (at most 12 um)
 spine between south and north partitions  29.970 um
@@ -567,13 +568,13 @@ budgets of each mode by port group, and as an SDC for each instance in the
 top's terms, relative to its clock pin. ``make handoff-docs`` copies them
 into ``doc/handoff``, and sign-off compares the committed copies with those
 of the build. The committed copies hold the budgets above and equal those of
-the build of commit 07fe936.
+the build of commit a0afbcd.
 
 The mean clock arrival at the partition's registers after its clock pin is
 as follows. The top drives each partition's clock pin early by it.
 
 ==========  ==================================
-Corner      Build of commit 07fe936
+Corner      Build of commit a0afbcd
 ==========  ==================================
 SS          205.1 ps
 TT          152.0 ps
@@ -630,7 +631,7 @@ stand as follows, in x from the partition's south-west corner.
 
 ==============================================================  =====  ============================
 Pins, in order of offset                                        Count  Offset, um, build of commit
-                                                                       07fe936
+                                                                       a0afbcd
 ==============================================================  =====  ============================
 ``req_valid``, ``req_slot``, ``req_start``, ``req_count``       83     2.268 to 33.372
 ``cfg_valid``, ``cfg_field``, ``cfg_addr``                      12     33.708 to 37.500

@@ -57,6 +57,7 @@ end-to-end-2026-12-23, top 7       sign-off       +22.4 / +222.1       0        
 closure-2026-12-24, top 8          detailed       as top 7             --            as top 7           0         13,977*  density 0.40
 closure-2026-12-24, top 9          sign-off       -15.0 / +196.4       -21.7         -10.2 / -2.7       0         9,007    density 0.40
 build-2026-12-24, top 10           sign-off       +17.8 / +207.3       0             +11.3 / +9.7       0         9,046    density 0.40
+build-2026-12-24, top 10 ECO       sign-off       +17.5 / +207.4       0             +11.3 / +9.6       0         19       density 0.40
 =================================  =============  ===================  ============  =================  ========  =======  ===============
 
 The figure marked * is the count at 90% of the first pass, when the run was
@@ -83,7 +84,12 @@ The build rows (build-2026-12-24) are the clean build of commit 07fe936,
 with sign-off's own figures; the top's DRC is the router's count after its
 first pass. The partition ended SIGNOFF PASS and top 10 SIGNOFF FAIL on
 clock slew alone (63.0 ps at TT at four registers, limit 60), with flat
-timing and the partitions' budgets met. The first pass of top 10 is
+timing and the partitions' budgets met. Top 10 ECO is the same route with
+the final stage redone at commit a0afbcd, whose leaf ECO moved 12 registers
+to nearer leaves and routed 8 nets again (19 violations after the router's
+first pass over the routed top, then 0); it ended SIGNOFF PASS at both
+levels and is release 1.0 (flat excerpt in flat-release-2026-12-24.rpt).
+The first pass of top 10 is
 analysed in top-route-cause-2026-12-24, with a trial that barred the
 reorder buffer's pin-dense masters (6,651 violations after the first pass,
 not routed further).

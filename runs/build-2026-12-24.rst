@@ -1,5 +1,5 @@
-Clean build of commit 07fe936, 2026-12-24
-=========================================
+Clean build of commits 07fe936 and a0afbcd, 2026-12-24
+======================================================
 
 ``make signoff SIGNOFF_ARGS=--record`` ran at commit 07fe936 in a clean
 clone with an empty build folder, on this machine's 15 cores. Its flow is
@@ -138,9 +138,60 @@ That session read 2.2 ps above sign-off for the layout as built. Commit
 a0afbcd adds an ECO to the top's final stage (``flow/common/eco_leaves.tcl``):
 each register more than 40 um from its leaf's buffer moves to the nearest
 leaf buffer of the same clock root within 40 um, and only the touched nets
-are routed again. On this layout it moved 12 registers, among them the
-four, and gave 8 nets to the router. The router's first pass over the
-routed top took 20.7 minutes on 8 threads and left 19 violations, and its
-second pass took as long. That build of the final stage had not finished
-when this record was written, so the ECO's effect on the slew is not
-measured. The miss stands in ``signoff/pending``.
+are routed again.
+
+Leaf ECO build
+--------------
+
+The clone was brought to commit a0afbcd and ``make signoff
+SIGNOFF_ARGS=--record`` ran again. Every stage was up to date but the
+top's final stage, which took 55.0 minutes. The leaf ECO moved 12
+registers, among them the four, and gave 8 nets to the router::
+
+    u_dispatch.req_slot\[0\]$_DFF_P_: from clkbuf_3_7__f_u_dispatch.request_clk (63.0 um) to clkbuf_leaf_split_0 (1.0 um)
+    12 registers moved, 8 nets to route again
+
+The router swept the whole routed top in each pass: 20.7 minutes for the
+first, which left 19 violations, and 48.0 minutes in all to 0 on 8 threads.
+The clock, setup and hold ECOs then made 32, 25 and 9 swaps, and the flow's
+final report read::
+
+    slow  setup WNS    17.5 ps  TNS       0.0 ps  hold WNS    11.2 ps  TNS       0.0 ps
+    fast  setup WNS   187.8 ps  TNS       0.0 ps  hold WNS     4.0 ps  TNS       0.0 ps
+
+The run ended ``10 passed, 0 failed``, with ``SIGNOFF PASS acl_part: 28
+passed`` and ``SIGNOFF PASS acl_top: 30 passed``, the lock compared at
+both levels. The top's figures against the build of commit 07fe936 are
+as follows.
+
+=====================================  ==========================  ==========================
+Figure                                 07fe936                     a0afbcd
+=====================================  ==========================  ==========================
+setup WNS, SS / TT / FF                +17.8 / +156.7 / +207.3 ps  +17.5 / +156.7 / +207.4 ps
+hold WNS, SS / TT / FF                 +11.3 / +13.3 / +9.7 ps     +11.3 / +13.3 / +9.6 ps
+port skew at SS                        37.0 ps                     36.9 ps
+clock slew at TT (limit 60 ps)         63.0 ps                     42.8 ps
+power at TT, IR drop VDD / VSS         245.5 mW, 1.29% / 1.10%     245.5 mW, 1.29% / 1.10%
+flat setup / hold, SS                  +14.0 / +11.3 ps            +14.1 / +11.3 ps
+flat setup / hold, FF                  +175.6 / +9.7 ps            +175.1 / +9.6 ps
+flat insertion and skew, SS            431.3, 85.1 ps              431.4, 85.1 ps
+=====================================  ==========================  ==========================
+
+The partition, flat timing's budgets (inputs late up to 445.3 ps, from
+76.1 ps at SS and 39.4 ps at FF, outputs' share up to 365.8 ps, shift
+scan ports up to 4,234.8 and 4,281.5 ps, from 34.8 ps) and every other own
+check passed as before. The miss is closed and ``signoff/pending`` is empty.
+
+The release runs, ``signoff run --release`` on both levels, ran in the same
+clone at commit eb89b91, which adds only this build's sign-off record to
+commit a0afbcd. The clone was clean, but its build folder held this build
+and was not emptied, since a new build from RTL would take another 3 hours.
+They ended::
+
+    SIGNOFF PASS acl_part: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS acl_top: 31 passed; not applicable: frozen, antenna, faults
+
+with the lock and the record compared (16 and 17 figures within their
+bounds). ``make handoff`` then wrote the 44 files of the hand-off from the
+same databases in 2.4 minutes. An excerpt of flat timing of this build
+stands in flat-release-2026-12-24.rpt.

@@ -11,33 +11,31 @@ register ring on its own 100 MHz clock.
 
 ![Routed top level](runs/acl_top_overview.png)
 
-The routed top level (build of commit 07fe936), drawn from both levels'
+The routed top level (build of commit a0afbcd), drawn from both levels'
 final databases by `make picture-overview`: the four partitions with their
 eight code memories each, the descriptor memories in the west column, the
 action memory in the east column, and the top's standard cells in the
 spine and beside the memories. Wires and the supply mesh are left out. The
 partition alone is pictured in runs/acl_part_routed.png.
 
-**Status: the design is not signed off, and release 1.0 is not made.**
+**Status: signed off at commit a0afbcd, and released as 1.0 (below).**
 `make signoff` in a clean clone with an empty build folder at commit
-07fe936 (runs/build-2026-12-24.rst) ended with the partition at SIGNOFF
-PASS (28 checks), flat timing met in both modes at both corners with every
-partition budget met in all four instances, and every other own check
-passing. The top ended SIGNOFF FAIL on one check: four registers of the
-dispatch's gated request clock see 63.0 ps of clock slew at TT (limit 60),
-58 to 63 um from their leaf's buffer. Every other check of the top passed,
-among them setup and hold at every corner, port skew (37.0 ps against
-47.05), DRC and LVS. Commit a0afbcd adds an ECO to the top's final stage
-that moves such registers to a nearer leaf of the same clock and routes
-those nets again; its build had not finished when these figures were
-written, and the miss stands in `signoff/pending`.
+07fe936 ended with the partition at SIGNOFF PASS and the top at SIGNOFF
+FAIL on one check, the clock slew of four dispatch registers (63.0 ps at
+TT, limit 60). Commit a0afbcd adds a leaf ECO to the top's final stage,
+and `make signoff` in the same clone, which redid only that stage, ended
+`10 passed, 0 failed`: both levels SIGNOFF PASS, flat timing met in both
+modes at both corners with every partition budget met in all four
+instances, and every other own check passing (runs/build-2026-12-24.rst).
 
 ## Targets and measured results
 
 The table compares each target of the hand-off sheet with the measured
 figure and the run that gave it. Every figure is from the build of commit
-07fe936 in a clean clone with an empty build folder (`make signoff
-SIGNOFF_ARGS=--record`, runs/build-2026-12-24.rst); "build" below.
+a0afbcd (runs/build-2026-12-24.rst): the clean build of commit 07fe936,
+with the top's final stage redone at commit a0afbcd; "build" below. The
+partition's figures are those of the clean build, which the second run
+found up to date.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -58,16 +56,16 @@ SIGNOFF_ARGS=--record`, runs/build-2026-12-24.rst); "build" below.
 | Mutants caught in the partition (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | partition sign-off, build |
 | RTL coverage, lines and branches | 90% | 100%, 100% | partition sign-off, build |
 | Scan chains flushed | every chain | 4 of 4 on the partition's final netlist; 20 of 20 on the top's final netlist | `check-scan-part`, `check-scan-top`, build |
-| Top setup WNS, extracted, SS / TT / FF, 5% OCV | 0 or better | +17.8 / +156.7 / +207.3 ps | top sign-off, build |
-| Top hold WNS, extracted, SS / TT / FF | 0 or better | +11.3 / +13.3 / +9.7 ps | top sign-off, build |
-| Flat setup and hold, func and shift, SS / FF | 0 or better | setup +14.0 / +175.6 ps, hold +11.3 / +9.7 ps in func; shift setup +682.7 / +799.7 ps, hold +11.3 / +9.7 ps | `check-flat`, build |
-| Insertion delay from `clk`, flat | at most 595 ps | 431.3 ps at SS, 275.7 ps at FF | `check-flat`, build |
+| Top setup WNS, extracted, SS / TT / FF, 5% OCV | 0 or better | +17.5 / +156.7 / +207.4 ps | top sign-off, build |
+| Top hold WNS, extracted, SS / TT / FF | 0 or better | +11.3 / +13.3 / +9.6 ps | top sign-off, build |
+| Flat setup and hold, func and shift, SS / FF | 0 or better | setup +14.1 / +175.1 ps, hold +11.3 / +9.6 ps in func; shift setup +682.7 / +799.7 ps, hold +11.3 / +9.7 ps | `check-flat`, build |
+| Insertion delay from `clk`, flat | at most 595 ps | 431.4 ps at SS, 275.7 ps at FF | `check-flat`, build |
 | Skew across the hierarchy, flat | at most 100 ps | 85.1 ps at SS, 64.6 ps at FF | `check-flat`, build |
-| Partition budgets in the four instances, flat, both modes | datasheet, section 11 | met: inputs late up to 445.8 ps (550), change from 76.1 ps at SS and 39.3 ps at FF (30); outputs' share up to 365.8 ps (550), hold to -43.1 ps (-10); shift scan ports up to 4,234.9 and 4,281.4 ps (4,500), from 35.4 ps (30) | `check-flat`, build |
+| Partition budgets in the four instances, flat, both modes | datasheet, section 11 | met: inputs late up to 445.3 ps (550), change from 76.1 ps at SS and 39.4 ps at FF (30); outputs' share up to 365.8 ps (550), hold to -43.1 ps (-10); shift scan ports up to 4,234.8 and 4,281.5 ps (4,500), from 34.8 ps (30) | `check-flat`, build |
 | Top router violations, DRC, LVS | none | 0, 0 (beyond stock rules), clean | top sign-off, build |
 | Top power, with the partitions | see the datasheet | 245.5 mW on the workload at TT | top sign-off, build |
 | Top IR drop with the partitions' power | 2% at the top | 1.29% (VDD), 1.10% (VSS) | top sign-off, build |
-| Top port skew, clock slew | 5% of the period (47.05 ps); clock slew 60 ps | port skew 37.0 ps at SS; clock slew **63.0 ps at TT at 4 of 4,074 pins (missed)** | top sign-off, build |
+| Top port skew, clock slew | 5% of the period (47.05 ps); clock slew 60 ps | port skew 36.9 ps at SS; clock slew 42.8 ps at TT | top sign-off, build |
 
 Notes:
 
@@ -85,8 +83,9 @@ Notes:
 ## Closure figures against the eda1d17 build
 
 The changes of runs/closure-2026-12-24.rst and commit 6dff1a4 cut the hold
-buffers of both levels at their cause. The table compares the last build
-that signed off both levels with the build of commit 07fe936.
+buffers of both levels at their cause. The table compares the build of
+commit eda1d17, the previous one that signed off both levels, with the
+build of commit a0afbcd.
 
 | Figure | Partition, eda1d17 | Partition, build | Top, eda1d17 | Top, build |
 |---|---|---|---|---|
@@ -96,27 +95,26 @@ that signed off both levels with the build of commit 07fe936.
 | Placed cells | 12,076 | 11,164 | 16,874 | 14,827 |
 | Power at TT, workload | 53.1 mW | 53.0 mW | 245.7 mW | 245.5 mW |
 | Router first pass, route time | 4,439, 46.3 min | 4,828, 22.9 min | 7,636, 65.8 min | 9,046, 81.3 min |
-| Setup WNS, SS | +41.8 ps | +44.3 ps | +22.4 ps | +17.8 ps |
-| Hold WNS, FF | +11.3 ps | +11.2 ps | +8.6 ps | +9.7 ps |
-| Port skew at SS | 17.4 ps | 14.7 ps | 46.96 ps | 37.0 ps |
+| Setup WNS, SS | +41.8 ps | +44.3 ps | +22.4 ps | +17.5 ps |
+| Hold WNS, FF | +11.3 ps | +11.2 ps | +8.6 ps | +9.6 ps |
+| Port skew at SS | 17.4 ps | 14.7 ps | 46.96 ps | 36.9 ps |
 | Flat skew at SS | 93.1 ps | 85.1 ps (both levels) | | |
 
 ## Open items
 
 The items below are known and not yet fixed.
 
-- The top misses the clock slew limit at four registers
-  (`u_dispatch.req_slot[0,1,4,5]`, 63.0 ps at TT, limit 60): the tree
-  builder gave their leaf registers 80 um apart, and the leaf's buffer
-  stands at their centre. The final stage's leaf ECO of commit a0afbcd is
-  the fix; its build, whose router passes each took about 20 minutes on 8
-  threads over the routed top, had not finished, so its effect is not
-  measured. The tree stage's split of long leaves judges the placement
-  estimate of the slew, which read under 55 ps for this leaf; a split by
-  the registers' spread would catch it at the tree.
-- Release 1.0 is not made: `signoff run --release` fails while an item is
-  open. `make handoff` was run on the build of commit 07fe936 and its views
-  are described in the integration notes.
+- The tree stage's split of long clock leaves judges the placement
+  estimate of the slew, which read under 55 ps for a leaf whose registers
+  stood 80 um apart (63.0 ps at TT in sign-off at commit 07fe936). The
+  final stage's leaf ECO mends such leaves on the routed layout, but each
+  of its router passes sweeps the whole routed top (48 minutes in all on
+  8 threads); a split by the registers' spread would catch them at the
+  tree.
+- The release runs used the build folder of the signed-off build in a
+  clean clone, not an empty one, and the top's final stage of that build
+  was redone at commit a0afbcd on the routed database of commit 07fe936
+  (runs/build-2026-12-24.rst).
 - The top's detailed route leaves about 9,000 violations after its first
   pass and takes 81 minutes. Seven in ten of its M2 end-of-line keep-outs
   lie inside AO221x1, AO32x1 and OA22x2 cells of the reorder buffer's
@@ -144,6 +142,40 @@ The items below are known and not yet fixed.
 - The integration notes find that the gaps between the top's M8 and M9
   straps are too narrow for a chip wire, although the abstract leaves them
   open (integration notes, section 2).
+
+## Release 1.0
+
+Release 1.0 is the layout of the build of commit a0afbcd, with its
+sign-off record at commit eb89b91 (runs/build-2026-12-24.rst). `signoff
+run --release` gave SIGNOFF PASS for the partition (30 checks) and the top
+(31 checks), each with the lock and the record compared, and `make
+handoff` wrote the views below from the
+same final databases into `build/handoff/`, with `MANIFEST.tsv` giving
+each file's level, kind, corner, mode, source database and sha256. None of
+them is committed.
+
+| Views | Partition | Top |
+|---|---|---|
+| GDS | `acl_part.gds` | `acl_top.gds`, with the partitions merged |
+| LEF abstract | `acl_part.lef` | `acl_top.lef`, signal pins to M7, M8 and M9 supply pins |
+| Liberty at slow, typical and fast | `acl_part_CORNER.lib` | `acl_top_CORNER.lib`, with the clock arrivals beside them |
+| Netlist, SPEF | `acl_part.v`, `acl_part.spef` | `acl_top.v`, `acl_top.spef` |
+| SDC per mode | partition budgets per instance, func and shift | `acl_top_func.sdc`, `acl_top_shift.sdc` |
+| Pin order | `acl_part_pins.tsv` | `acl_top_pins.tsv` |
+
+The main figures of the release are those of the targets table above:
+setup +17.5 / +156.7 / +207.4 ps and hold +11.3 / +13.3 / +9.6 ps at the
+top (SS / TT / FF), +44.3 / +194.7 / +235.6 ps and +11.3 / +12.3 / +11.2
+ps in the partition, flat skew 85.1 ps, port skew 36.9 ps, clock slew
+42.8 ps, 245.5 mW at TT, and 59,483 placed cells. The top's slow Liberty
+model, timed in a wrapper at the specification's port budgets, reads its
+worst port slack of each kind 13.7 to 49.0 ps above sign-off's, since the
+model carries no on-chip variation (integration notes, section 7.2).
+
+What stays open is listed under the open items above. The release runs used
+the build folder of the signed-off build in a clean clone rather than an
+empty one, and that build reached commit a0afbcd by redoing the top's final
+stage on the routed database of commit 07fe936.
 
 ## RTL freeze
 
@@ -224,7 +256,7 @@ corner, mode, source database and sha256. It also times the top's slow
 model in a wrapper at the specification's port budgets and prints its port
 slack beside sign-off's (`check/port_comparison.tsv`). The model carries no
 on-chip variation, since `write_timing_model` leaves the derates out, so its
-worst port slack of each kind (input or output, setup or hold) is 14.9 to
-47.7 ps above sign-off's in the build of commit 07fe936. `make handoff-docs` copies
+worst port slack of each kind (input or output, setup or hold) is 13.7 to
+49.0 ps above sign-off's in the build of commit a0afbcd. `make handoff-docs` copies
 the pin order and budgets into `doc/handoff/`, and sign-off's rebuilt check
 compares the two.
