@@ -471,6 +471,7 @@ $(HANDOFF_DIR)/check/port_comparison.tsv: $(HANDOFF_TOP)/acl_top_slow.lib $(HAND
 
 # The project's own checks beside sign-off
 include checks.mk
+include eco.mk
 
 # ============================================================================
 # Pictures for the README and runs/
