@@ -49,12 +49,13 @@ check-slvt-top: $(SLVT_TOP_INPUT) scripts/slvt_share.py
 # the RTL's 'assert property' checks out of this run. The bench was seen to
 # fail with +from_start, which judges before reset (eight outputs unknown),
 # and on a copy of acl_ring.sv without the reset of ring_out_frame.
+FOURSTATE_DESIGN ?= designs/acl_top.json
 FOURSTATE_FILES := tests/fourstate/acl_fourstate_tb.sv \
-                   $(shell python3 flow/common/design_files.py designs/acl_top.json) \
+                   $(shell python3 flow/common/design_files.py $(FOURSTATE_DESIGN)) \
                    $(wildcard tests/fourstate/models/*.v)
 FOURSTATE_DIR    = $(CHECKS_DIR)/fourstate
 
-check-fourstate: $(FOURSTATE_FILES) designs/acl_top.json
+check-fourstate: $(FOURSTATE_FILES) $(FOURSTATE_DESIGN)
 	@mkdir -p $(FOURSTATE_DIR)
 	@iverilog -g2012 -gsupported-assertions -s acl_fourstate_tb -o $(FOURSTATE_DIR)/acl_fourstate.vvp \
 	  $(FOURSTATE_FILES) || { echo "FAIL  compile"; echo "0 passed, 1 failed"; exit 1; }

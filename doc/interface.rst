@@ -101,8 +101,10 @@ whether or not the parser held a credit for it. It finds room when fewer
 than 16 keys are waiting in the FIFO at edge n, or when one of them leaves
 at edge n + 1, whose place the new key then takes. A key that finds no room
 is dropped. It gets no result and no credit, and status counter 0 does not
-count it. A key offered while the core is in reset is ignored in the same
-way. The block never stalls the parser by any other means.
+count it. From release 1.1, status counter 6 counts it (section 5.4). A key
+offered while the core is in reset is ignored in the same way, and is
+counted by neither counter. The block never stalls the parser by any other
+means.
 
 3. Result port
 ==============
@@ -235,11 +237,24 @@ Counter  Name                 Counts
 4        dispatch_stalls      cycles in which the oldest key was ready but
                               no credit or no reorder slot was free
 5        cycles               core cycles out of reset
-6, 7     reserved             read as 0
+6        key_drops            keys dropped at the key port for want of room
+                              in the ingress FIFO (release 1.1; reserved and
+                              read as 0 in release 1.0)
+7        reserved             read as 0
 =======  ===================  =================================================
 
-A read returns the ring side's shadow, a copy of all six counters taken at
-one core cycle. The shadow is held from a taken read header to the end of
+A key counts as dropped when ``key_valid`` is high at an edge at which the
+core is out of reset and the key finds no room (section 2). A key that
+arrives at the edge at which a stored key leaves takes its place, so it is
+accepted and counted by counter 0, never by counter 6. A key offered while
+the core is in reset is counted by neither. Every key sampled out of reset
+is therefore counted exactly once, by counter 0 or by counter 6. A ring
+reset alone leaves both counting.
+
+A read returns the ring side's shadow, a copy of all counters (six in
+release 1.0, seven from release 1.1) taken at one core cycle, so counter 0
+and counter 6 of one copy add up to the keys sampled out of reset up to
+that cycle. The shadow is held from a taken read header to the end of
 its frame. The copy that a read returns was taken no more than 24
 ``ring_clk`` cycles before the read's header.
 

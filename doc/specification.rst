@@ -281,13 +281,21 @@ Counter  Name                Counts
                              FIFO waited because no partition credit or no
                              reorder slot was free
 5        cycles              core clock cycles out of reset
-6, 7     reserved            read as 0
+6        key_drops           keys sampled out of reset that found no room in the
+                             ingress FIFO (release 1.1; reserved in release 1.0)
+7        reserved            read as 0
 =======  ==================  ====================================================
+
+The ingress gives a one-cycle drop event for a key at the port that is
+neither passed straight to the head register, taken into it, nor stored.
+That is a key that meets a held head key, a full store and no key leaving.
+Like the other events it is registered once before it is counted.
 
 A cycle in which a descriptor write holds the head key back is not counted
 by ``dispatch_stalls``. Counters wrap at 2^32 and clear on core reset.
 
-The ring side keeps a shadow copy of all six counters, taken at one core
+The ring side keeps a shadow copy of all counters (six in release 1.0,
+seven from release 1.1), taken at one core
 cycle and refreshed by the same kind of handshake as a write. The shadow is
 held from a read header that this block takes to the end of that frame, so
 the two halves of a counter, and all counters of one frame, come from one

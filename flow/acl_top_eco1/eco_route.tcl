@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------------
+# eco_route.tcl    Routes the nets that the change touched
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_placed.odb 6_eco.sdc
+
+set block [ord::get_db_block]
+set report [open $::env(REPORTS_DIR)/6_eco_route.rpt w]
+
+proc note {text} {
+    puts "eco_route: $text"
+    puts $::report $text
+}
+
+# Touched nets
+set touched {}
+set list [open $::env(RESULTS_DIR)/6_eco_touched.txt]
+foreach name [split [string trim [read $list]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco_route: no net $name"
+    }
+    lappend touched $net
+}
+close $list
+note "[llength $touched] nets touched"
+
+# Global route of those nets only
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+    source $::env(FASTROUTE_TCL)
+} else {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+global_route -start_incremental
+set destroyed 0
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+note "$destroyed released wires taken up"
+global_route -end_incremental
+
+# Detailed route
+set start [clock seconds]
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -or_seed 1 -verbose 1 {*}$::env(ECO_ROUTE_ARGS)
+note [format "detailed route %.1f min on %d threads" [expr {([clock seconds] - $start) / 60.0}] $::env(NUM_CORES)]
+if {![design_is_routed]} {
+    error "eco_route: unrouted nets after the ECO's route"
+}
+
+# Fill again
+filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
+global_connect
+check_placement
+close $report
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
