@@ -364,10 +364,6 @@ handoff-views: $(HANDOFF_VIEWS)
 
 # $(1) level
 define handoff_copies
-$(HANDOFF_DIR)/$(1)/$(1).gds: $$($(1)_RESULTS)/6_final.gds
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
 $(HANDOFF_DIR)/$(1)/$(1).v: $$($(1)_RESULTS)/6_final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
@@ -382,10 +378,28 @@ endef
 $(eval $(call handoff_copies,acl_top))
 $(eval $(call handoff_copies,acl_part))
 
-# The top's GDS holds the partition's layout in its four instances. Seen to
-# fail with one shape taken out of the partition's own GDS, and with three
-# instances expected and no empty cell allowed.
-$(HANDOFF_DIR)/check/gds_check.txt: $(HANDOFF_TOP)/acl_top.gds $(HANDOFF_PART)/acl_part.gds flow/handoff/gds_check.py
+# The top's GDS and abstract are made from these, which may name an ECO's
+# layout in place of the final stage's
+HANDOFF_TOP_GDS ?= $(acl_top_RESULTS)/6_final.gds
+HANDOFF_TOP_ODB ?= $(acl_top_RESULTS)/6_final.odb
+
+$(HANDOFF_PART)/acl_part.gds: $(acl_part_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The flow's merge adds the partition's copy of every cell to the kit's, so
+# the top's GDS is written again with each shape once
+$(HANDOFF_TOP)/acl_top.gds: $(HANDOFF_TOP_GDS) $(HANDOFF_PART)/acl_part.gds flow/handoff/gds_unique.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/handoff/gds_unique.py $(HANDOFF_TOP_GDS) $(HANDOFF_PART)/acl_part.gds $@
+
+# The top's GDS holds the partition's layout in its four instances, no
+# repeat, and the merged GDS's distinct shapes. Seen to fail with one shape
+# taken out of the partition's own GDS, with three instances expected and no
+# empty cell allowed, on the merged GDS of release 1.0 (154 cells with
+# repeats), and with one shape moved in a copy of the written GDS.
+$(HANDOFF_DIR)/check/gds_check.txt: $(HANDOFF_TOP)/acl_top.gds $(HANDOFF_PART)/acl_part.gds $(HANDOFF_TOP_GDS) \
+                                    flow/handoff/gds_check.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/handoff/gds_check.py $(filter %.gds,$^) 4 $(HANDOFF_EMPTY) > $@.log; \
 	  status=$$?; cat $@.log; test $$status -eq 0 && mv $@.log $@
@@ -409,7 +423,7 @@ $(HANDOFF_PART)/acl_part.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PART)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TOP)/acl_top.lef: $(acl_top_RESULTS)/6_final.odb flow/handoff/top_abstract.py
+$(HANDOFF_TOP)/acl_top.lef: $(HANDOFF_TOP_ODB) flow/handoff/top_abstract.py
 	@mkdir -p $(@D)
 	openroad -python -no_init -no_splash -threads 1 -exit flow/handoff/top_abstract.py $< $@
 

@@ -393,8 +393,12 @@ thread. The views of the top are as follows.
 File                           How it is made
 =============================  ============================================================
 ``acl_top.gds``                The final GDS, which holds the partition's layout in its
-                               four instances. ``flow/handoff/gds_check.py`` compares every
-                               cell under ``acl_part`` with the partition's own GDS.
+                               four instances, written again by
+                               ``flow/handoff/gds_unique.py`` with each shape of every
+                               cell once. ``flow/handoff/gds_check.py`` compares every
+                               cell under ``acl_part`` with the partition's own GDS and
+                               every cell with the final GDS by their distinct shapes,
+                               and fails on any repeated shape.
 ``acl_top.lef``                The stock abstract with its occupied layers bloated, from
                                which ``flow/handoff/top_abstract.py`` takes the M8 and M9
                                obstructions out and gives the M9 and M8 straps as the
@@ -429,6 +433,18 @@ budgets. The top's func SDC is read back alone on the routed top at SS, and
 its worst slack is to equal sign-off's. The shift SDC is not read back, because the kit's clock
 gates pass no rising clock edge to the registers behind them under the
 shift mode's constants in that session.
+
+The flow's merge reads the partition's GDS into a layout that holds the
+kit's cells already, and adds the partition's copy of each such cell to the
+kit's. In the final GDS of the build of commit a0afbcd, 149 cells hold every
+shape twice in this way, and 33 cells repeat shapes within one copy (kit
+cells and the routed cells ``acl_top`` and ``acl_part``). The hand-off's
+GDS holds each distinct shape once, 394,038 shapes against 410,796, and
+``gds_unique.py`` fails rather than write it where a shared cell holds
+anything but one or two copies of the partition's. Every removed shape lies
+exactly on a kept one, so each layer's merged geometry is unchanged. Sign-off
+reads the final GDS, not this one. The partition's own GDS is handed off as
+the flow wrote it, repeats included.
 
 The figures of the hand-off run of the build of commit a0afbcd are as
 follows.

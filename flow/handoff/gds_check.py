@@ -2,19 +2,23 @@
 # ----------------------------------------------------------------------------
 # gds_check.py    The top's GDS holds the partition's layout
 # ----------------------------------------------------------------------------
-"""Usage: gds_check.py TOP_GDS PART_GDS COPIES EMPTY_CELL...
+"""Usage: gds_check.py TOP_GDS PART_GDS MERGED_GDS COPIES EMPTY_CELL...
 
 Fails unless the top's GDS has the top cell acl_top with COPIES instances of
-acl_part, and every cell under acl_part in the partition's own GDS stands in
-the top's under its name with the same shapes on each layer and the same
+acl_part, every cell under acl_part in the partition's own GDS stands in the
+top's under its name with the same distinct shapes on each layer and the
+same instances, and no cell of the top's GDS holds a shape or an instance
+twice. MERGED_GDS is the flow's merged GDS from which gds_unique.py wrote
+the top's, and it must hold the same cells with the same distinct shapes and
 instances. The cells named after the count may be empty (the kit's memories
-have no layout); any other empty cell fails.
+have no layout), and any other empty cell fails.
 
-The flow's merge reads the partition's GDS into a layout that holds the
-kit's cells already, and adds the partition's copy of each shared cell to
-the kit's, so those cells hold every shape twice. The shapes are the same,
-so cells are compared by their distinct shapes, and the doubled ones are
-counted.
+The partition's own GDS keeps the repeated shapes of the kit's cells and of
+its routing, so cells are compared with it by their distinct shapes.
+
+Seen to fail on the release 1.0 top GDS as the flow merged it, with 154
+cells holding repeated shapes, and on a copy of gds_unique.py's output with
+one shape of INVx1_ASAP7_75t_R moved by 1 nm.
 """
 
 import sys
@@ -30,22 +34,28 @@ def load(path):
 
 
 def contents(layout, cell):
-    """Distinct shapes by layer, instances, and the count of repeated shapes."""
+    """Shapes by layer and instances, each with its number of copies."""
     shapes = {}
-    repeated = 0
     for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        found = [str(shape) for shape in cell.shapes(index).each()]
+        found = Counter(str(shape) for shape in cell.shapes(index).each())
         if found:
-            shapes[(info.layer, info.datatype)] = set(found)
-            repeated += len(found) - len(set(found))
-    children = Counter((instance.cell.name, str(instance.trans)) for instance in cell.each_inst())
-    return shapes, children, repeated
+            info = layout.get_info(index)
+            shapes[(info.layer, info.datatype)] = found
+    children = Counter((instance.cell.name, str(instance.cplx_trans), instance.na, instance.nb,
+                        str(instance.a), str(instance.b)) for instance in cell.each_inst())
+    return shapes, children
+
+
+def distinct(shapes, children):
+    return {key: set(found) for key, found in shapes.items()}, set(children)
 
 
 def main():
-    top_path, part_path, copies, empty_allowed = sys.argv[1], sys.argv[2], int(sys.argv[3]), set(sys.argv[4:])
-    top, part = load(top_path), load(part_path)
+    if len(sys.argv) < 5:
+        sys.exit(__doc__)
+    top_path, part_path, merged_path = sys.argv[1:4]
+    copies, empty_allowed = int(sys.argv[4]), set(sys.argv[5:])
+    top, part, merged = load(top_path), load(part_path), load(merged_path)
     faults = []
 
     names = [cell.name for cell in top.top_cells()]
@@ -56,23 +66,44 @@ def main():
     if placed != copies:
         faults.append(f"{top_path}: {placed} instances of acl_part, {copies} expected")
 
+    # ========================================================================
+    # Partition's cells
+    # ========================================================================
+
     source = part.cell("acl_part")
     if source is None:
         sys.exit(f"gds_check: {part_path} has no cell acl_part")
     compared = 0
-    doubled = 0
     for index in [source.cell_index()] + list(source.called_cells()):
         cell = part.cell(index)
-        merged = top.cell(cell.name)
-        if merged is None:
+        copy = top.cell(cell.name)
+        if copy is None:
             faults.append(f"{top_path} lacks cell {cell.name}")
             continue
-        own_shapes, own_children, _ = contents(part, cell)
-        shapes, children, repeated = contents(top, merged)
-        if (own_shapes, own_children) != (shapes, children):
+        if distinct(*contents(part, cell)) != distinct(*contents(top, copy)):
             faults.append(f"cell {cell.name} differs between {part_path} and {top_path}")
         compared += 1
-        doubled += repeated > 0
+
+    # ========================================================================
+    # Repeats and the flow's merged GDS
+    # ========================================================================
+
+    own_names = sorted(cell.name for cell in top.each_cell())
+    if own_names != sorted(cell.name for cell in merged.each_cell()):
+        faults.append(f"{top_path} and {merged_path} hold different cells")
+    repeated = 0
+    shape_count = 0
+    for cell in top.each_cell():
+        shapes, children = contents(top, cell)
+        shape_count += sum(sum(found.values()) for found in shapes.values())
+        twice = sum(number - 1 for found in shapes.values() for number in found.values())
+        twice += sum(number - 1 for number in children.values())
+        if twice:
+            faults.append(f"cell {cell.name} holds {twice} repeated shapes or instances")
+            repeated += 1
+        original = merged.cell(cell.name)
+        if original is not None and distinct(*contents(merged, original)) != distinct(shapes, children):
+            faults.append(f"cell {cell.name} differs between {merged_path} and {top_path}")
 
     empty = sorted(cell.name for cell in top.each_cell() if cell.is_empty())
     unexpected = [name for name in empty if name not in empty_allowed]
@@ -81,8 +112,8 @@ def main():
 
     for fault in faults:
         print(f"FAIL  {fault}")
-    print(f"gds_check: {compared} cells of acl_part compared, {placed} instances, "
-          f"{doubled} cells with repeated shapes in the top's GDS, empty cells {' '.join(empty) or 'none'}")
+    print(f"gds_check: {compared} cells of acl_part compared, {placed} instances, {len(own_names)} cells "
+          f"with {shape_count} shapes, {repeated} cells with repeats, empty cells {' '.join(empty) or 'none'}")
     return 1 if faults else 0
 
 

@@ -137,8 +137,10 @@ The items below are known and not yet fixed.
   (runs/top-route-2026-12-23.rst). A bench change that drives an input
   straight from a class task again would bring back a one-cycle error in
   gate-level and coverage runs.
-- The top's GDS as the flow merges it holds 150 shared cells with every
-  shape twice; the hand-off delivers it unchanged.
+- The top's GDS as the flow merges it holds 149 shared cells with every
+  shape twice, and sign-off judges that file. The hand-off writes it again
+  with each shape once (integration notes, section 7.1), while the
+  partition's GDS keeps the repeats of the kit's cells and of its routing.
 - The integration notes find that the gaps between the top's M8 and M9
   straps are too narrow for a chip wire, although the abstract leaves them
   open (integration notes, section 2).
