@@ -423,6 +423,8 @@ $(HANDOFF_PART)/acl_part.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PART)
 	@mkdir -p $(@D)
 	cp $< $@
 
+# M8 and M9 obstructed between the straps. Seen to fail on a top database
+# with one M8 strap taken out, whose gap could hold a wire.
 $(HANDOFF_TOP)/acl_top.lef: $(HANDOFF_TOP_ODB) flow/handoff/top_abstract.py
 	@mkdir -p $(@D)
 	openroad -python -no_init -no_splash -threads 1 -exit flow/handoff/top_abstract.py $< $@

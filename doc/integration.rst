@@ -105,8 +105,10 @@ a copy lie within 10 um of each other on the north edge.
 =========
 
 The block uses the layers below. The abstract LEF obstructs M1 to M7 over
-the whole outline and leaves M8 and M9 open but for the supply straps, which
-it gives as the pin shapes of ``VDD`` and ``VSS``.
+the whole outline. On M8 and M9 it gives the supply straps as the pin shapes
+of ``VDD`` and ``VSS`` and obstructs the rest of each layer from its first
+strap to its last, which leaves the chip the margins outside the outermost
+straps.
 
 =====  ==========  ====================================================  ==========================
 Layer  Direction   Use in the block                                      In the abstract
@@ -121,19 +123,38 @@ M6     horizontal  signals, over the partitions too, supply straps       obstruc
                    0.288 um wide every 5.4 um
 M7     vertical    signals, over the partitions too, supply straps       obstructed
                    0.544 um wide every 10.8 um
-M8     horizontal  supply mesh only                                      open, straps as pins
-M9     vertical    supply mesh only, the block's supply pins             open, straps as pins
+M8     horizontal  supply mesh only                                      straps as pins, obstructed
+                                                                         between them, open from 0
+                                                                         to 2.75 um and 301.5 to
+                                                                         304.02 um upward
+M9     vertical    supply mesh only, the block's supply pins             straps as pins, obstructed
+                                                                         between them, open from 0
+                                                                         to 2.75 um and 295.25 to
+                                                                         297.81 um across
 =====  ==========  ====================================================  ==========================
 
 ``flow/handoff/top_abstract.py`` fails if any signal wire of the block
-reaches M8 or M9. Between the straps the abstract allows the chip to route
-on M8 and M9. The gaps are 1.0 um within a pair of straps and 1.25 um
-between pairs, and the kit's spacing table keeps a wire that runs more than
-1.8 um beside a strap of 1 um or wider at 1.0 um from it. Neither gap
-therefore holds a wire along the straps, and a wire across them on the same
-layer would short them, so in practice the chip takes its signals around
-each copy. This follows from the kit's rules, and no chip route over the
-block has been tried.
+reaches M8 or M9. The kit gives M8 and M9 a minimum width of 0.04 um at a
+pitch of 0.08 um. Their spacing table asks 0.04 um between wires, but 1.0 um
+beside a shape wider than 1.0 um, and 0.5 um beside one wider than 0.5 um,
+over a parallel run of more than 1.8 um. Beside the 2 um straps a wire along
+a gap therefore needs 2.04 um, against the 1.0 um within a pair of straps
+and the 1.25 um between pairs. A wire across the straps on the same layer
+would short them, and a stub shorter than 1.8 um in a gap reaches nothing,
+since M7 below is obstructed. The abstract thus obstructs every gap from the
+first strap to the last and the strips beyond the straps' ends, in 193
+rectangles on M8 and 95 on M9 in the build of commit a0afbcd. The script
+fails if any gap between neighbouring straps is wide enough for a wire by
+the kit's spacing table, and it reads the written LEF back and compares its
+obstructions and supply pins with those intended.
+
+The margins outside the outermost straps stay open. They are 2.75 um wide at
+the west edge (M9) and the south edge (M8), 2.56 um at the east edge (M9)
+and 2.52 um at the north edge (M8). Kept 1.0 um from the strap, a chip wire
+may run along the edge within 1.75 um of the west and south edges, 1.56 um
+of the east edge and 1.52 um of the north edge. That is room for about 22,
+22, 20 and 19 wires at the 0.08 um pitch, subject to the chip's own shapes
+beyond the edge. No chip route over the block has been tried.
 
 3. Supplies
 ===========
@@ -399,10 +420,11 @@ File                           How it is made
                                cell under ``acl_part`` with the partition's own GDS and
                                every cell with the final GDS by their distinct shapes,
                                and fails on any repeated shape.
-``acl_top.lef``                The stock abstract with its occupied layers bloated, from
-                               which ``flow/handoff/top_abstract.py`` takes the M8 and M9
-                               obstructions out and gives the M9 and M8 straps as the
-                               supply pins.
+``acl_top.lef``                The stock abstract with its occupied layers bloated, in
+                               which ``flow/handoff/top_abstract.py`` obstructs M8 and M9
+                               between the straps (section 2) and gives the M9 and M8
+                               straps as the supply pins. The written file is read back
+                               and compared with the intended shapes.
 ``acl_top_CORNER.lib``         A timing model at the slow, typical and fast corner, each
                                written by ``flow/handoff/timing_model.tcl`` in a session
                                of its own on the routed top with its parasitics. The

@@ -141,9 +141,9 @@ The items below are known and not yet fixed.
   shape twice, and sign-off judges that file. The hand-off writes it again
   with each shape once (integration notes, section 7.1), while the
   partition's GDS keeps the repeats of the kit's cells and of its routing.
-- The integration notes find that the gaps between the top's M8 and M9
-  straps are too narrow for a chip wire, although the abstract leaves them
-  open (integration notes, section 2).
+- The top's abstract obstructs M8 and M9 between the straps, whose gaps are
+  too narrow for a chip wire, and leaves the chip only the margins of 1.52
+  to 1.75 um outside the outermost straps (integration notes, section 2).
 
 ## Release 1.0
 
