@@ -121,8 +121,9 @@ failing items are listed in signoff/pending: routing and LVS shorts and 263
 DRC markers from the unfinished route, 56 slew misses from the skipped
 repair, the slack above, the unstitched scan ports, and gate-level runs that
 stop on the reorder buffer's ``head_one_hot`` assertion from random starts.
-``runs/acl_part_routed.png`` shows this layout, drawn from its GDS by
-``flow/common/layout_picture.py``.
+This layout was drawn from its GDS by ``flow/common/layout_picture.py`` as
+``runs/acl_part_routed.png``, which now shows the released partition
+(``make picture-part``).
 
 Not run or not checked
 ======================

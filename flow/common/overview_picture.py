@@ -1,16 +1,20 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# overview_picture.py    PNG overview of the top level's floorplan
+# overview_picture.py    PNG overview of either level's floorplan
 # ----------------------------------------------------------------------------
 """Usage: overview_picture.py TSV PNG [WIDTH]
 
 TSV is written by overview_shapes.py. Runs in batch with the klayout module
 ($PYTHON_EXE), without a display. Partitions and memories are drawn as
 filled, labelled blocks and the standard cells as small dark boxes, with a
-scale bar and a legend under the die. Wires and the supply mesh are not
-drawn.
+scale bar and a legend under the die. Memories inside a partition instance
+are not labelled. Pins are drawn as marks on the die's edge, far larger
+than the pins themselves, and a pin off the die's edge fails (seen with a
+pin put in the middle of the partition's die). Wires and the supply mesh
+are not drawn.
 """
 
+import math
 import os
 import struct
 import sys
@@ -31,12 +35,14 @@ STYLES = {
     "memory":      (4, "#e39b45", "#8a5416"),
     "cell":        (5, "#2f6b35", "#2f6b35"),
     "ink":         (6, "#000000", "#000000"),
+    "pin":         (7, "#b8312f", "#b8312f"),
 }
 LEGEND = [
     ("partition",   "partition acl_part"),
     ("memory",      "top memory"),
     ("cell",        "standard cell"),
     ("part_memory", "partition memory"),
+    ("pin",         "signal pin"),
 ]
 
 
@@ -84,6 +90,26 @@ def label(name):
     return name.removesuffix(".u_macro")
 
 
+def pin_mark(box, die, length, width):
+    """A mark length microns deep outside the die edge that the pin lies on."""
+    middle = box.center()
+    if box.bottom <= die.bottom:
+        return db.DBox(middle.x - width / 2, die.bottom - length, middle.x + width / 2, die.bottom)
+    if box.top >= die.top:
+        return db.DBox(middle.x - width / 2, die.top, middle.x + width / 2, die.top + length)
+    if box.left <= die.left:
+        return db.DBox(die.left - length, middle.y - width / 2, die.left, middle.y + width / 2)
+    if box.right >= die.right:
+        return db.DBox(die.right, middle.y - width / 2, die.right + length, middle.y + width / 2)
+    sys.exit(f"overview_picture: pin at {box} off the die's edge")
+
+
+def bar_length(die_width):
+    """The round length nearest to a sixth of the die's width."""
+    steps = [scale * 10 ** power for power in range(-1, 5) for scale in (1, 2, 5)]
+    return min(steps, key=lambda step: abs(math.log(step * 6 / die_width)))
+
+
 def main():
     if len(sys.argv) < 3:
         sys.exit(__doc__)
@@ -100,16 +126,18 @@ def main():
     top = layout.create_cell("overview")
     layers = {kind: layout.layer(number, 0) for kind, (number, _, _) in STYLES.items()}
     ink = top.shapes(layers["ink"])
+    size = die.width() / 55
     for kind, _, box in shapes:
+        if kind == "pin":
+            box = pin_mark(box, die, size, 0.15 * size)
         top.shapes(layers[kind]).insert(box)
 
     # ========================================================================
     # Labels
     # ========================================================================
 
-    size = die.width() / 55
     for kind, name, box in shapes:
-        if kind == "memory":
+        if kind == "memory" or (kind == "part_memory" and "/" not in name):
             height = min(1.2 * size, 0.7 * box.width())
             ink.insert(text(label(name), height, box.center(), upright=box.height() > box.width()))
         elif kind == "partition":
@@ -130,7 +158,7 @@ def main():
     # Scale bar and legend
     # ========================================================================
 
-    bar = 50.0
+    bar = bar_length(die.width())
     pitch = 2.4 * size
     rows = [die.bottom - 2 * size - pitch * (row + 1) for row in range(2)]
     foot = rows[-1]
@@ -142,7 +170,8 @@ def main():
 
     left = die.left + bar + 6 * size
     columns = [left, (left + die.right) / 2]
-    for index, (kind, words) in enumerate(LEGEND):
+    present = {kind for kind, _, _ in shapes}
+    for index, (kind, words) in enumerate(entry for entry in LEGEND if entry[0] in present):
         x, y = columns[index % 2], rows[index // 2]
         swatch = db.DBox(x, y, x + 1.6 * size, y + 1.6 * size)
         top.shapes(layers[kind]).insert(swatch)

@@ -16,7 +16,8 @@ final databases by `make picture-overview`: the four partitions with their
 eight code memories each, the descriptor memories in the west column, the
 action memory in the east column, and the top's standard cells in the
 spine and beside the memories. Wires and the supply mesh are left out. The
-partition alone is pictured in runs/acl_part_routed.png.
+partition alone, with its signal pins on the south edge, is pictured in
+runs/acl_part_routed.png by `make picture-part`.
 
 **Status: signed off at commit a0afbcd, and released as 1.0 (below).**
 `make signoff` in a clean clone with an empty build folder at commit
