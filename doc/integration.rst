@@ -105,8 +105,10 @@ a copy lie within 10 um of each other on the north edge.
 =========
 
 The block uses the layers below. The abstract LEF obstructs M1 to M7 over
-the whole outline and leaves M8 and M9 open but for the supply straps, which
-it gives as the pin shapes of ``VDD`` and ``VSS``.
+the whole outline. On M8 and M9 it gives the supply straps as the pin shapes
+of ``VDD`` and ``VSS`` and obstructs the rest of each layer from its first
+strap to its last, which leaves the chip the margins outside the outermost
+straps.
 
 =====  ==========  ====================================================  ==========================
 Layer  Direction   Use in the block                                      In the abstract
@@ -121,19 +123,38 @@ M6     horizontal  signals, over the partitions too, supply straps       obstruc
                    0.288 um wide every 5.4 um
 M7     vertical    signals, over the partitions too, supply straps       obstructed
                    0.544 um wide every 10.8 um
-M8     horizontal  supply mesh only                                      open, straps as pins
-M9     vertical    supply mesh only, the block's supply pins             open, straps as pins
+M8     horizontal  supply mesh only                                      straps as pins, obstructed
+                                                                         between them, open from 0
+                                                                         to 2.75 um and 301.5 to
+                                                                         304.02 um upward
+M9     vertical    supply mesh only, the block's supply pins             straps as pins, obstructed
+                                                                         between them, open from 0
+                                                                         to 2.75 um and 295.25 to
+                                                                         297.81 um across
 =====  ==========  ====================================================  ==========================
 
 ``flow/handoff/top_abstract.py`` fails if any signal wire of the block
-reaches M8 or M9. Between the straps the abstract allows the chip to route
-on M8 and M9. The gaps are 1.0 um within a pair of straps and 1.25 um
-between pairs, and the kit's spacing table keeps a wire that runs more than
-1.8 um beside a strap of 1 um or wider at 1.0 um from it. Neither gap
-therefore holds a wire along the straps, and a wire across them on the same
-layer would short them, so in practice the chip takes its signals around
-each copy. This follows from the kit's rules, and no chip route over the
-block has been tried.
+reaches M8 or M9. The kit gives M8 and M9 a minimum width of 0.04 um at a
+pitch of 0.08 um. Their spacing table asks 0.04 um between wires, but 1.0 um
+beside a shape wider than 1.0 um, and 0.5 um beside one wider than 0.5 um,
+over a parallel run of more than 1.8 um. Beside the 2 um straps a wire along
+a gap therefore needs 2.04 um, against the 1.0 um within a pair of straps
+and the 1.25 um between pairs. A wire across the straps on the same layer
+would short them, and a stub shorter than 1.8 um in a gap reaches nothing,
+since M7 below is obstructed. The abstract thus obstructs every gap from the
+first strap to the last and the strips beyond the straps' ends, in 193
+rectangles on M8 and 95 on M9 in the build of commit a0afbcd. The script
+fails if any gap between neighbouring straps is wide enough for a wire by
+the kit's spacing table, and it reads the written LEF back and compares its
+obstructions and supply pins with those intended.
+
+The margins outside the outermost straps stay open. They are 2.75 um wide at
+the west edge (M9) and the south edge (M8), 2.56 um at the east edge (M9)
+and 2.52 um at the north edge (M8). Kept 1.0 um from the strap, a chip wire
+may run along the edge within 1.75 um of the west and south edges, 1.56 um
+of the east edge and 1.52 um of the north edge. That is room for about 22,
+22, 20 and 19 wires at the 0.08 um pitch, subject to the chip's own shapes
+beyond the edge. No chip route over the block has been tried.
 
 3. Supplies
 ===========
@@ -393,12 +414,17 @@ thread. The views of the top are as follows.
 File                           How it is made
 =============================  ============================================================
 ``acl_top.gds``                The final GDS, which holds the partition's layout in its
-                               four instances. ``flow/handoff/gds_check.py`` compares every
-                               cell under ``acl_part`` with the partition's own GDS.
-``acl_top.lef``                The stock abstract with its occupied layers bloated, from
-                               which ``flow/handoff/top_abstract.py`` takes the M8 and M9
-                               obstructions out and gives the M9 and M8 straps as the
-                               supply pins.
+                               four instances, written again by
+                               ``flow/handoff/gds_unique.py`` with each shape of every
+                               cell once. ``flow/handoff/gds_check.py`` compares every
+                               cell under ``acl_part`` with the partition's own GDS and
+                               every cell with the final GDS by their distinct shapes,
+                               and fails on any repeated shape.
+``acl_top.lef``                The stock abstract with its occupied layers bloated, in
+                               which ``flow/handoff/top_abstract.py`` obstructs M8 and M9
+                               between the straps (section 2) and gives the M9 and M8
+                               straps as the supply pins. The written file is read back
+                               and compared with the intended shapes.
 ``acl_top_CORNER.lib``         A timing model at the slow, typical and fast corner, each
                                written by ``flow/handoff/timing_model.tcl`` in a session
                                of its own on the routed top with its parasitics. The
@@ -429,6 +455,18 @@ budgets. The top's func SDC is read back alone on the routed top at SS, and
 its worst slack is to equal sign-off's. The shift SDC is not read back, because the kit's clock
 gates pass no rising clock edge to the registers behind them under the
 shift mode's constants in that session.
+
+The flow's merge reads the partition's GDS into a layout that holds the
+kit's cells already, and adds the partition's copy of each such cell to the
+kit's. In the final GDS of the build of commit a0afbcd, 149 cells hold every
+shape twice in this way, and 33 cells repeat shapes within one copy (kit
+cells and the routed cells ``acl_top`` and ``acl_part``). The hand-off's
+GDS holds each distinct shape once, 394,038 shapes against 410,796, and
+``gds_unique.py`` fails rather than write it where a shared cell holds
+anything but one or two copies of the partition's. Every removed shape lies
+exactly on a kept one, so each layer's merged geometry is unchanged. Sign-off
+reads the final GDS, not this one. The partition's own GDS is handed off as
+the flow wrote it, repeats included.
 
 The figures of the hand-off run of the build of commit a0afbcd are as
 follows.

@@ -16,7 +16,8 @@ final databases by `make picture-overview`: the four partitions with their
 eight code memories each, the descriptor memories in the west column, the
 action memory in the east column, and the top's standard cells in the
 spine and beside the memories. Wires and the supply mesh are left out. The
-partition alone is pictured in runs/acl_part_routed.png.
+partition alone, with its signal pins on the south edge, is pictured in
+runs/acl_part_routed.png by `make picture-part`.
 
 **Status: signed off at commit a0afbcd, and released as 1.0 (below).**
 `make signoff` in a clean clone with an empty build folder at commit
@@ -137,11 +138,13 @@ The items below are known and not yet fixed.
   (runs/top-route-2026-12-23.rst). A bench change that drives an input
   straight from a class task again would bring back a one-cycle error in
   gate-level and coverage runs.
-- The top's GDS as the flow merges it holds 150 shared cells with every
-  shape twice; the hand-off delivers it unchanged.
-- The integration notes find that the gaps between the top's M8 and M9
-  straps are too narrow for a chip wire, although the abstract leaves them
-  open (integration notes, section 2).
+- The top's GDS as the flow merges it holds 149 shared cells with every
+  shape twice, and sign-off judges that file. The hand-off writes it again
+  with each shape once (integration notes, section 7.1), while the
+  partition's GDS keeps the repeats of the kit's cells and of its routing.
+- The top's abstract obstructs M8 and M9 between the straps, whose gaps are
+  too narrow for a chip wire, and leaves the chip only the margins of 1.52
+  to 1.75 um outside the outermost straps (integration notes, section 2).
 
 ## Release 1.0
 
