@@ -261,22 +261,27 @@ signoff-top: final-top
 # ============================================================================
 
 # Rebuilds both levels to GDS (each stage only where its inputs changed),
+# applies functional change 1 as an ECO on the released top (eco.mk),
 # writes the pin order and partition budgets that sign-off compares with
-# their committed copies, then runs sign-off of each level and the
-# project's own checks side by side, the scan and SLVT checks on the final
-# layouts. The top's sign-off follows the partition's, whose power run
-# gives each partition instance its power in the top's IR-drop analysis.
-# Each own check is a group of its own, since none needs another and a
-# failing one must not keep the rest from running. Ends with a line
-# `N passed, N failed`.
-SIGNOFF_CHECKS := check-flat check-scan-part check-scan-top check-slvt-part check-slvt-top \
-                  check-floorplan-part check-floorplan-top check-fourstate
-.PHONY: signoff
+# their committed copies, then runs sign-off and the project's own checks
+# side by side. Sign-off of the released top and of the ECO's top follow
+# the partition's, whose power run gives each partition instance its power
+# in the tops' IR-drop analysis. The own checks judge the ECO's top with the
+# released partition (eco1-check-*), and the partition on its own. Each own
+# check is a group of its own, since none needs another and a failing one
+# must not keep the rest from running. Ends with a line `N passed, N failed`.
+SIGNOFF_CHECKS := check-scan-part check-slvt-part check-floorplan-part \
+                  eco1-check-flat eco1-check-scan-top eco1-check-slvt-top eco1-check-floorplan-top \
+                  eco1-check-fourstate
+.PHONY: signoff signoff-tops
 signoff:
-	$(MAKE) --no-print-directory final-part abstract-part final-top
+	$(MAKE) --no-print-directory final-part abstract-part final-top eco1-final eco1-synth
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
 	CHECK_STAGE=6_final $(PYTHON) scripts/ci_steps.py \
-	  --group "signoff-part signoff-top" $(foreach check,$(SIGNOFF_CHECKS),--group $(check))
+	  --group "signoff-part signoff-tops" $(foreach check,$(SIGNOFF_CHECKS),--group $(check))
+
+signoff-tops:
+	$(MAKE) --no-print-directory -j 2 signoff-top signoff-eco1
 
 synth-top:     build/acl_top/stamps/synth.sha
 floorplan-top: build/acl_top/stamps/floorplan.sha
@@ -289,7 +294,7 @@ place-top:     build/acl_top/stamps/place.sha
 
 # The test command of the README. Function checks and the flow run side by
 # side: sign-off on 4 and 3 cores beside the flow's 8.
-CI_TOP      := function-top
+CI_TOP      := function-top function-eco1
 CI_PART     := function-part
 CI_FLOW     := gpl-part place-part early-part early-top check-floorplan-part check-slvt-part check-fourstate \
                check-literal-low check-scan-part check-spef-merge-bad
@@ -323,6 +328,13 @@ early-top: synth-top
 # slack, so sign-off of both levels must have run (HANDOFF_SIGNOFF). Each
 # job runs on one thread, four at a time.
 HANDOFF_DIR     := build/handoff
+# Release 1.1: the top's views come from the ECO's database and its sign-off
+HANDOFF_TOP_RESULTS ?= $(CURDIR)/build/acl_top_eco1/flow/results/asap7/acl_top/base
+HANDOFF_TOP_ORFS     = $(ECO1_ORFS)
+HANDOFF_TOP_LOGS    := build/acl_top_eco1/flow/logs/asap7/acl_top/base
+HANDOFF_TOP_CONFIG  := acl_top_eco1
+HANDOFF_RESULTS_acl_top  = $(HANDOFF_TOP_RESULTS)
+HANDOFF_RESULTS_acl_part = $(acl_part_RESULTS)
 HANDOFF_JOBS    := 4
 HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_CORNERS := slow typical fast
@@ -351,7 +363,7 @@ HANDOFF_FILES := $(HANDOFF_VIEWS) \
 handoff:
 	rm -rf $(HANDOFF_DIR)
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-files
-	$(PYTHON) flow/handoff/manifest.py $(HANDOFF_DIR) acl_top=$(acl_top_RESULTS:$(CURDIR)/%=%)/6_final.odb \
+	$(PYTHON) flow/handoff/manifest.py $(HANDOFF_DIR) acl_top=$(HANDOFF_TOP_RESULTS:$(CURDIR)/%=%)/6_final.odb \
 	  acl_part=$(acl_part_RESULTS:$(CURDIR)/%=%)/6_final.odb
 	cat $(HANDOFF_DIR)/check/port_comparison.tsv
 
@@ -364,15 +376,15 @@ handoff-views: $(HANDOFF_VIEWS)
 
 # $(1) level
 define handoff_copies
-$(HANDOFF_DIR)/$(1)/$(1).v: $$($(1)_RESULTS)/6_final.v
+$(HANDOFF_DIR)/$(1)/$(1).v: $$(HANDOFF_RESULTS_$(1))/6_final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).spef: $$($(1)_RESULTS)/6_final.spef
+$(HANDOFF_DIR)/$(1)/$(1).spef: $$(HANDOFF_RESULTS_$(1))/6_final.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/pins/$(1)_pins.tsv: $$($(1)_RESULTS)/6_final.odb flow/handoff/pin_order.py
+$(HANDOFF_DIR)/pins/$(1)_pins.tsv: $$(HANDOFF_RESULTS_$(1))/6_final.odb flow/handoff/pin_order.py
 	openroad -python -no_init -no_splash -threads 1 -exit flow/handoff/pin_order.py $$< $$@
 endef
 $(eval $(call handoff_copies,acl_top))
@@ -380,8 +392,8 @@ $(eval $(call handoff_copies,acl_part))
 
 # The top's GDS and abstract are made from these, which may name an ECO's
 # layout in place of the final stage's
-HANDOFF_TOP_GDS ?= $(acl_top_RESULTS)/6_final.gds
-HANDOFF_TOP_ODB ?= $(acl_top_RESULTS)/6_final.odb
+HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_RESULTS)/6_final.gds
+HANDOFF_TOP_ODB ?= $(HANDOFF_TOP_RESULTS)/6_final.odb
 
 $(HANDOFF_PART)/acl_part.gds: $(acl_part_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
@@ -410,7 +422,7 @@ $(HANDOFF_DIR)/check/gds_check.txt: $(HANDOFF_TOP)/acl_top.gds $(HANDOFF_PART)/a
 $(HANDOFF_DIR)/check/signoff_match.txt: $(HANDOFF_TOP)/acl_top.v $(HANDOFF_TOP)/acl_top.spef \
                                         $(HANDOFF_PART)/acl_part.v $(HANDOFF_PART)/acl_part.spef flow/handoff/signoff_match.py
 	@mkdir -p $(@D)
-	$(PYTHON) flow/handoff/signoff_match.py $(HANDOFF_SIGNOFF) $(HANDOFF_DIR) acl_top acl_part > $@.log; \
+	$(PYTHON) flow/handoff/signoff_match.py $(HANDOFF_SIGNOFF) $(HANDOFF_DIR) acl_top=$(HANDOFF_TOP_CONFIG) acl_part > $@.log; \
 	  status=$$?; cat $@.log; test $$status -eq 0 && mv $@.log $@
 
 # ----------------------------------------------------------------------------
@@ -431,20 +443,20 @@ $(HANDOFF_TOP)/acl_top.lef: $(HANDOFF_TOP_ODB) flow/handoff/top_abstract.py
 
 # One session a corner, since with several corners loaded the fast model
 # would get the slow delays
-$(HANDOFF_TOP)/acl_top_%.lib: $(acl_top_RESULTS)/6_final.odb flow/handoff/timing_model.tcl $(acl_top_SCRIPTS)
-	$(acl_top_ORFS) $(HANDOFF_RUN)/timing_model.tcl $(HANDOFF_TYPICAL) CORNERS=$* \
+$(HANDOFF_TOP)/acl_top_%.lib: $(HANDOFF_TOP_ODB) flow/handoff/timing_model.tcl $(acl_top_SCRIPTS)
+	$(HANDOFF_TOP_ORFS) $(HANDOFF_RUN)/timing_model.tcl $(HANDOFF_TYPICAL) CORNERS=$* \
 	  HANDOFF_DIR=$(CURDIR)/$(@D) RUN_LOG_NAME_STEM=handoff_model_$* run > /dev/null || \
-	  { tail -20 build/acl_top/logs/asap7/acl_top/base/handoff_model_$*.log; exit 1; }
+	  { tail -20 $(HANDOFF_TOP_LOGS)/handoff_model_$*.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Constraints of each mode, pin order and partition budgets
 # ----------------------------------------------------------------------------
 
-$(HANDOFF_TOP)/acl_top_%.sdc: $(acl_top_RESULTS)/6_final.odb flow/handoff/mode_sdc.tcl $(acl_top_SCRIPTS)
-	$(acl_top_ORFS) $(HANDOFF_RUN)/mode_sdc.tcl $(HANDOFF_TYPICAL) CORNERS="$(HANDOFF_CORNERS)" SIGNOFF_MODE=$* \
+$(HANDOFF_TOP)/acl_top_%.sdc: $(HANDOFF_TOP_ODB) flow/handoff/mode_sdc.tcl $(acl_top_SCRIPTS)
+	$(HANDOFF_TOP_ORFS) $(HANDOFF_RUN)/mode_sdc.tcl $(HANDOFF_TYPICAL) CORNERS="$(HANDOFF_CORNERS)" SIGNOFF_MODE=$* \
 	  HANDOFF_DIR=$(CURDIR)/$(@D) HANDOFF_CHECK_DIR=$(CURDIR)/$(HANDOFF_DIR)/check \
 	  RUN_LOG_NAME_STEM=handoff_sdc_$* run > /dev/null || \
-	  { tail -20 build/acl_top/logs/asap7/acl_top/base/handoff_sdc_$*.log; exit 1; }
+	  { tail -20 $(HANDOFF_TOP_LOGS)/handoff_sdc_$*.log; exit 1; }
 
 $(HANDOFF_DIR)/budgets/partition_budgets_%.tsv: $(acl_part_RESULTS)/6_final.odb flow/handoff/partition_budgets.tcl \
                                                 $(acl_part_SCRIPTS)
@@ -456,10 +468,10 @@ $(HANDOFF_DIR)/budgets/partition_budgets_%.tsv: $(acl_part_RESULTS)/6_final.odb 
 # shift mode is left out: the kit's clock gates pass no rising clock edge
 # there to the registers behind them (flow/handoff/mode_sdc.tcl).
 $(HANDOFF_DIR)/check/sdc_readback_func.tsv: $(HANDOFF_TOP)/acl_top_func.sdc flow/handoff/sdc_readback.tcl
-	$(acl_top_ORFS) $(HANDOFF_RUN)/sdc_readback.tcl CORNERS=slow SIGNOFF_MODE=func \
+	$(HANDOFF_TOP_ORFS) $(HANDOFF_RUN)/sdc_readback.tcl CORNERS=slow SIGNOFF_MODE=func \
 	  HANDOFF_DIR=$(CURDIR)/$(HANDOFF_TOP) HANDOFF_CHECK_DIR=$(CURDIR)/$(@D) \
 	  RUN_LOG_NAME_STEM=handoff_readback_func run > /dev/null || \
-	  { tail -20 build/acl_top/logs/asap7/acl_top/base/handoff_readback_func.log; exit 1; }
+	  { tail -20 $(HANDOFF_TOP_LOGS)/handoff_readback_func.log; exit 1; }
 
 # The committed copies, renewed from the last make handoff; sign-off's
 # rebuilt check compares the two
@@ -478,12 +490,13 @@ handoff-docs:
 
 $(HANDOFF_DIR)/check/port_comparison.tsv: $(HANDOFF_TOP)/acl_top_slow.lib $(HANDOFF_TOP)/acl_top.v \
         $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/acl_top_$(mode).sdc) $(HANDOFF_DIR)/check/sdc_readback_func.tsv \
-        flow/handoff/port_check.py flow/handoff/wrapper_timing.tcl signoff/acl_top.toml signoff/acl_top.limits.toml
+        flow/handoff/port_check.py flow/handoff/wrapper_timing.tcl signoff/$(HANDOFF_TOP_CONFIG).toml \
+        signoff/$(HANDOFF_TOP_CONFIG).limits.toml
 	libs=$$($(acl_top_ORFS) print-SLOW_LIB_FILES | sed -n 's/^[A-Z_]*: //p' | tr ' ' '\n' | grep -v '/acl_part_' | tr '\n' ' '); \
 	  test -n "$$libs" || { echo "handoff: no Liberty list for the slow corner"; exit 1; }; \
 	  $(PYTHON) flow/handoff/port_check.py --model $< --arrivals $(HANDOFF_TOP)/acl_top_slow_clocks.tsv \
-	    --netlist $(HANDOFF_TOP)/acl_top.v --config signoff/acl_top.toml --block-sdc $(HANDOFF_TOP) \
-	    --block-slack $(HANDOFF_DIR)/check --signoff $(HANDOFF_SIGNOFF)/acl_top --libs $$libs --out $(@D) > /dev/null
+	    --netlist $(HANDOFF_TOP)/acl_top.v --config signoff/$(HANDOFF_TOP_CONFIG).toml --block-sdc $(HANDOFF_TOP) \
+	    --block-slack $(HANDOFF_DIR)/check --signoff $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_CONFIG) --libs $$libs --out $(@D) > /dev/null
 
 # The project's own checks beside sign-off
 include checks.mk

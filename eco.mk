@@ -59,7 +59,7 @@ ECO1_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CUR
                 WORK_HOME=$(ECO1_WORK)/flow NUM_CORES=$(ECO1_CORES) VERILOG_FILES="$(ECO1_RTL)" \
                 DONT_USE_CELLS="$(PLACE_DONT_USE)"
 ECO1_RUN      = $(ECO1_ORFS) RUN_SCRIPT=$(CURDIR)/flow
-ECO1_CORES   := 8
+ECO1_CORES   := 12
 
 # New cells beside their logic and on their leaves, new flops in the scan
 # chains (flow/acl_top_eco1/eco_place.py). The released top's results seed

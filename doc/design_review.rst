@@ -285,3 +285,50 @@ B24   The top's detailed router left      minor     Open. Barring those masters 
       inputs stand on neighbouring M1
       columns.
 ====  ==================================  ========  ==================================  ========================
+
+4. Review of release 1.1
+========================
+
+The functional change of release 1.1 (status counter 6, section 4.3) is an
+ECO on the released top's layout, and it was reviewed before it was made by
+a reviewer who read the requirements, the plan of the change and the
+released design. The RTL change held in every ingress FIFO state. The
+faults lay where the ECO's physical steps and its sign-off configuration
+meet the released design, and are listed below.
+
+====  ==================================  ========  ==================================  ========================
+Case  Failing case                        Severity  Fix                                 Covered by
+====  ==================================  ========  ==================================  ========================
+E1    A counter flop stitched into chain  serious   The 65 new core flops are shared    scan shift through every
+      9, which the top wires straight to            among chains 1 to 3 (22, 22 and     chain of the ECO's top,
+      a partition, makes it 424 flops,              21), the 32 shadow flops go into    floorplan check's chain
+      and the shift model, the chain                chain 0, and chains 4 to 19 are     rules
+      count and the partition's shift               not touched.
+      budget fail. All 65 core flops in
+      the chain nearest the status logic
+      leave chains 1 to 3 at 1,314,
+      1,249 and 1,248 flops.
+E2    A configuration that changes only   serious   The change has its own design       the ECO configuration's
+      the netlist and the frozen table              file naming the patched copy's      bench, gate simulation,
+      keeps the top's design file, so               RTL, bench and model, and the       mutants, equiv and rtl
+      gate simulation runs the frozen               interface description and
+      bench, which reads counter 6 as               datasheet give counter 6.
+      reserved, and the RTL comparison
+      finds ring_out_data differing at
+      status index 6.
+E3    The released database has a         serious   Fillers are lifted only around      the ECO configuration's
+      filler in every free site and one             the new cells and put back where    frozen check and goals,
+      padding site beside each cell, so             no new cell stands, released        and its full sign-off
+      each new cell would displace                  cells stay locked, new flops join
+      released cells, which the frozen              existing leaves within 40 um of
+      placement check counts. The 97 new            their buffers, and port skew,
+      sinks change the clock tree, and              clock slew and flat skew are
+      rerouting makes the router sweep              judged again.
+      the whole top.
+====  ==================================  ========  ==================================  ========================
+
+Of the lesser points, the read word is ORed into the ring's output flops as
+an added term, so the header logic is kept; timing repair uses the released
+final stage's swap lists, which choose swaps in a session of their own and
+make them in one that extracts nothing; and the hand-off views of release
+1.1 come from the ECO's database.

@@ -2,13 +2,14 @@
 # ----------------------------------------------------------------------------
 # signoff_match.py    Hand-off netlists and parasitics equal sign-off's
 # ----------------------------------------------------------------------------
-"""Usage: signoff_match.py SIGNOFF_DIR HANDOFF_DIR LEVEL...
+"""Usage: signoff_match.py SIGNOFF_DIR HANDOFF_DIR LEVEL[=CONFIGURATION]...
 
 Sign-off writes each level's netlist (OUT/layout/final.v) and extracts its
 parasitics at SS, TT and FF (OUT/parasitics/CORNER.spef). The kit has one
 set of extraction rules, so the three are alike, and each equals the flow's
-6_final.spef but for its date line. Fails on any other difference, or a
-missing file.
+6_final.spef but for its date line. A level given as LEVEL=CONFIGURATION
+is looked up in that configuration's sign-off folder (the top of release
+1.1 in acl_top_eco1's). Fails on any other difference, or a missing file.
 """
 
 import sys
@@ -35,9 +36,11 @@ def same(first, second):
 def main():
     signoff, handoff, levels = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3:]
     faults = 0
-    for level in levels:
-        pairs = [(handoff / level / f"{level}.v", signoff / level / "layout" / "final.v")]
-        pairs += [(handoff / level / f"{level}.spef", signoff / level / "parasitics" / f"{corner}.spef")
+    for entry in levels:
+        level, _, configuration = entry.partition("=")
+        judged_dir = signoff / (configuration or level)
+        pairs = [(handoff / level / f"{level}.v", judged_dir / "layout" / "final.v")]
+        pairs += [(handoff / level / f"{level}.spef", judged_dir / "parasitics" / f"{corner}.spef")
                   for corner in CORNERS]
         for built, judged in pairs:
             verdict = "same" if same(built, judged) else "DIFFERENT"
