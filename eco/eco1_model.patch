@@ -85,10 +85,12 @@ diff -ruN a/model/acl_model.py b/model/acl_model.py
 diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -151,5 +151,47 @@
+@@ -151,5 +151,49 @@
              gen_cases.check_config(case)
  
  
++# The leaving-key test was seen to fail on a scratch model that dropped a key
++# arriving as one leaves.
 +class KeyPortTest(unittest.TestCase):
 +
 +    def full_port(self):
