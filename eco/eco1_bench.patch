@@ -185,8 +185,8 @@ diff -ruN a/tb/acl_tb_state.svh b/tb/acl_tb_state.svh
      localparam int         LONG_START = 100;  // code address of label E's walk
      localparam int         LONG_WALK  = 24;   // codes of the walk before rule 2047
 +    localparam logic [7:0] LABEL_F = 8'h99;   // longer walk in field 0
-+    localparam int         DROP_START = 200;
-+    localparam int         DROP_WALK  = 200;
++    localparam int         DROP_START = 200;  // code address of label F's walk
++    localparam int         DROP_WALK  = 200;  // codes of the walk before rule 2047
  
      logic [31:0] own_descriptor [4][256];
      logic [63:0] own_code       [4][512];
@@ -314,25 +314,76 @@ diff -ruN a/tb/acl_tb_tests.svh b/tb/acl_tb_tests.svh
          overflow_armed     = 1'b1;
          for (int count = 0; count < REORDER_SLOTS - CREDITS; count++) begin
              next_tag++;
-@@ -689,12 +711,16 @@
+@@ -442,9 +464,14 @@
+     // A code write whose header is accepted before the core reset completes
+     // after it. Case 0 asserts the reset inside the frame, so that the write
+     // commits while the core is in reset; case 1 asserts it just after the
+-    // last word, while the handshake is under way.
++    // last word, while the handshake is under way. Case 2 is case 0 with a
++    // code write for a later block passing while the reset holds the write
++    // pending, whose words must not replace the pending ones. Case 2 was
++    // seen to fail on a scratch ring stop whose last code word register took
++    // the sixth word of every frame.
+     static task write_across_core_reset(input int variant);
+         frame_t      frame;
++        frame_t      later;
+         logic [63:0] code;
+         longint      start;
+ 
+@@ -452,12 +479,16 @@
+         own_code[1][500] = code;
+         frame = write_frame(COMMAND_CODE, 1 * 512 + 500, code, 0, 1'b0, 7'(next_random()));
+         start = ring_words_queued;
+-        ring_send(frame, 1'b1, 1'b0, 1'b1, WRITE_GAP);
+-        ring_control_at(variant == 0 ? start + 3 : start + frame.length, CONTROL_CORE_ASSERT);
++        ring_send(frame, 1'b1, 1'b0, 1'b1, variant == 2 ? 0 : WRITE_GAP);
++        ring_control_at(variant == 1 ? start + frame.length : start + 3, CONTROL_CORE_ASSERT);
++        if (variant == 2) begin
++            later = write_frame(COMMAND_CODE, 1 * 512 + 500, '1, 1, 1'b0, 7'(next_random()));
++            ring_send(later, 1'b1, 1'b0, 1'b0, WRITE_GAP);
++        end
+ 
+         while (rst_n)
+             @(negedge clk);
+-        while (core_low_edges < 60)
++        while (core_low_edges < 60 || (variant == 2 && (ring_queue.size() > 0 || forward_queue.size() > 0)))
+             @(negedge clk);
+         rst_n = 1'b1;
+         wait_credit_burst();
+@@ -505,6 +536,7 @@
+         // Ring writes across the core reset
+         write_across_core_reset(0);
+         write_across_core_reset(1);
++        write_across_core_reset(2);
+         status_check_all();
+ 
+         test_mode_resets();
+@@ -689,12 +721,18 @@
      // mixed copy would show both. The check was seen to fail on a scratch
      // bench that expected keys 1 higher before the reset, and on a scratch
      // copy of the ring stop that loaded counters 3 to 5 of the shadow one
 -    // ring cycle after counters 0 to 2.
+-    localparam int HOLD_WORDS  = 12;     // words of the holding read frame
+-    localparam int SWEEP_FIRST = -24;    // core cycles from the last word's sampling edge
+-    localparam int SWEEP_LAST  = 96;
+-    localparam int SETTLE_RING = 4;      // ring cycles in reset before the reads
+-    localparam int READ_ROUNDS = 2;
 +    // ring cycle after counters 0 to 2. Keys offered without credits into
 +    // the full FIFO before each reset make counter 6 non-zero, so that it
-+    // shows a mixed copy as the others do.
-     localparam int HOLD_WORDS  = 12;     // words of the holding read frame
-     localparam int SWEEP_FIRST = -24;    // core cycles from the last word's sampling edge
-     localparam int SWEEP_LAST  = 96;
-     localparam int SETTLE_RING = 4;      // ring cycles in reset before the reads
-     localparam int READ_ROUNDS = 2;
-+    localparam int STATUS_DROP_AFTER = 24;   // cycles without credits before the offers
-+    localparam int STATUS_DROPS      = 8;    // keys offered without credits
++    // shows a mixed copy as the others do. The offers start after 24 cycles
++    // without credits, not 64, because label E's walks begin to leave the
++    // FIFO about 55 cycles after it fills.
++    localparam int HOLD_WORDS        = 12;     // words of the holding read frame
++    localparam int SWEEP_FIRST       = -24;    // core cycles from the last word's sampling edge
++    localparam int SWEEP_LAST        = 96;
++    localparam int SETTLE_RING       = 4;      // ring cycles in reset before the reads
++    localparam int READ_ROUNDS       = 2;
++    localparam int STATUS_DROP_AFTER = 24;     // cycles without credits before the offers
++    localparam int STATUS_DROPS      = 8;      // keys offered without credits
  
      static function string counter_name(input int counter);
          case (counter)
-@@ -703,21 +729,23 @@
+@@ -703,21 +741,23 @@
              2:       return "misses";
              3:       return "writes";
              4:       return "dispatch_stalls";
@@ -360,7 +411,7 @@ diff -ruN a/tb/acl_tb_tests.svh b/tb/acl_tb_tests.svh
              read_status(counter, counts_before[counter], header_edge);
              check_status(counter, counts_before[counter], header_edge);
              if (counts_before[counter] == 0)
-@@ -728,7 +756,7 @@
+@@ -728,7 +768,7 @@
  
      // Outcomes counts the resets whose reads all gave the copy before the
      // reset, all gave 0, or gave the one and then the other.
@@ -369,7 +420,7 @@ diff -ruN a/tb/acl_tb_tests.svh b/tb/acl_tb_tests.svh
          frame_t      frame;
          real         last_word_ns;
          longint      cycles_limit;
-@@ -768,7 +796,7 @@
+@@ -768,7 +808,7 @@
  
          first_id = next_frame_id;
          for (int round = 0; round < READ_ROUNDS; round++)
@@ -378,7 +429,7 @@ diff -ruN a/tb/acl_tb_tests.svh b/tb/acl_tb_tests.svh
                  frame = status_frame(counter, 0, 1'b0, 7'(next_random()));
                  ring_send(frame, 1'b1, 1'b0, 1'b0, STATUS_GAP);
              end
-@@ -783,10 +811,10 @@
+@@ -783,10 +823,10 @@
          cleared_counter = "";
          reads           = "";
          for (int id = first_id; id < next_frame_id; id++) begin
@@ -391,7 +442,7 @@ diff -ruN a/tb/acl_tb_tests.svh b/tb/acl_tb_tests.svh
                  old = value == counts_before[counter];
              else
                  old = value >= counts_before[5] && value <= 32'(cycles_limit);
-@@ -820,7 +848,7 @@
+@@ -820,7 +860,7 @@
      endtask
  
      static task test_status_reset();
@@ -400,7 +451,7 @@ diff -ruN a/tb/acl_tb_tests.svh b/tb/acl_tb_tests.svh
          int          outcomes [3];
  
          own_table_setup();
-@@ -836,3 +864,179 @@
+@@ -836,3 +876,179 @@
                   SWEEP_LAST - SWEEP_FIRST + 1, outcomes[0], outcomes[1], outcomes[2]);
          status_check_all();
      endtask
