@@ -451,7 +451,7 @@ diff -ruN a/tb/acl_tb_tests.svh b/tb/acl_tb_tests.svh
          int          outcomes [3];
  
          own_table_setup();
-@@ -836,3 +876,179 @@
+@@ -836,3 +876,191 @@
                   SWEEP_LAST - SWEEP_FIRST + 1, outcomes[0], outcomes[1], outcomes[2]);
          status_check_all();
      endtask
@@ -467,6 +467,15 @@ diff -ruN a/tb/acl_tb_tests.svh b/tb/acl_tb_tests.svh
 +    // codes, which let keys leave during the reads.
 +    localparam int DROP_FILL  = 4 * PARTITION_CREDITS + CREDITS + 4;
 +    localparam int DROP_FIRST = 32;     // drops before the reads
++
++    // With the FIFO full and no credit back, every partition credit and every
++    // ingress entry holds a key. Seen to fail on a scratch top whose dispatch
++    // never saw partition 2's responses, which the throughput hid.
++    static task drops_in_flight_check();
++        if (expect_queue.size() != 4 * PARTITION_CREDITS + CREDITS)
++            fail($sformatf("key_drops: %0d keys in flight with the ingress FIFO full, expected %0d", expect_queue.size(),
++                           4 * PARTITION_CREDITS + CREDITS));
++    endtask
 +
 +    static function key_entry_t drop_template();
 +        logic [47:0] key;
@@ -504,6 +513,7 @@ diff -ruN a/tb/acl_tb_tests.svh b/tb/acl_tb_tests.svh
 +        own_drop_walks(DROP_FILL);
 +        while (overflow_dropped < DROP_FIRST)
 +            @(negedge clk);
++        drops_in_flight_check();
 +
 +        // All eight counters, one idle word apart
 +        first_id = next_frame_id;
@@ -584,6 +594,7 @@ diff -ruN a/tb/acl_tb_tests.svh b/tb/acl_tb_tests.svh
 +        own_drop_walks(DROP_FILL);
 +        while (overflow_dropped < DROP_FIRST)
 +            @(negedge clk);
++        drops_in_flight_check();
 +
 +        @(negedge ring_clk);
 +        ring_rst_n = 1'b0;
@@ -609,6 +620,7 @@ diff -ruN a/tb/acl_tb_tests.svh b/tb/acl_tb_tests.svh
 +        own_drop_walks(DROP_FILL);
 +        while (overflow_offers < CREDITS || overflow_active)
 +            @(negedge clk);
++        drops_in_flight_check();
 +        $display("BENCH key_drops: %0d of %0d keys dropped before the core reset", overflow_dropped, overflow_offers);
 +
 +        // The bench's write count clears with the core's, as no write is pending
