@@ -48,6 +48,57 @@ name = "shift"
 sdc  = ["flow/acl_top/acl_top.sdc"]
 
 # ============================================================================
+# Mutants
+# ============================================================================
+
+# Functional change 1 alters acl_ingress, acl_status and acl_top, and acl_ring
+# through the counter count. Every other unit is as released and stays as
+# written, so that the draw falls in the changed units.
+[[mutants.keep]]
+module = "acl_part"
+reason = "the hardened partition, with every unit inside it, unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "acl_sram_256x32"
+reason = "descriptor memory wrapper, unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "acl_sram_2048x39"
+reason = "action memory wrapper, unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "acl_descriptor"
+reason = "unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "acl_dispatch"
+reason = "unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "acl_reorder"
+reason = "unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "acl_result"
+reason = "unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "acl_config"
+reason = "unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "acl_sync"
+reason = "synchronizer cell, unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "acl_reset_sync"
+reason = "reset synchronizer, unchanged since release 1.0"
+
+[[mutants.keep]]
+module = "acl_clock_gate"
+reason = "clock gate cell, unchanged since release 1.0"
+
+# ============================================================================
 # Clock-domain crossings
 # ============================================================================
 
