@@ -77,11 +77,13 @@ build/acl_top_eco1/stamps/place.sha: build/acl_top/stamps/final.sha build/acl_to
 	              $(ECO1_RESULTS)/6_eco_placed.odb $(ECO1_RESULTS)/scan_chains.txt \
 	              $(ECO1_WORK)/flow/reports/asap7/acl_top/base/6_eco_place.rpt $(ECO1_RESULTS)/6_eco_touched.txt'
 
-# Only the touched nets are routed again (flow/acl_top_eco1/eco_route.tcl)
+# Only the touched nets are routed again, in their window of the die
+# (flow/acl_top_eco1/eco_route.tcl, flow/common/eco_window.tcl), and the
+# stage fails if an untouched net's wires changed
 build/acl_top_eco1/stamps/route.sha: build/acl_top_eco1/stamps/place.sha FORCE
 	$(STAGE) $@ --outputs $(ECO1_RESULTS)/6_1_fill.odb \
-	  --inputs $< flow/acl_top_eco1/eco_route.tcl $(acl_top_SCRIPTS) \
-	  -- $(ECO1_RUN)/acl_top_eco1/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route run
+	  --inputs $< flow/acl_top_eco1/eco_route.tcl flow/common/eco_window.tcl flow/common/wire_changes.py $(acl_top_SCRIPTS) \
+	  -- $(ECO1_RUN)/acl_top_eco1/eco_route.tcl ECO_ROUTE_MARGIN=6 RUN_LOG_NAME_STEM=6_eco_route run
 
 # Timing repair by the released final stage's swap lists, then its reports
 # and GDS

@@ -24,8 +24,34 @@ gds   = "build/acl_top_eco1/flow/results/asap7/acl_top/base/6_final.gds"
 start  = "build/acl_top/results/asap7/acl_top/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-except = []
-reason = "fillers removed where the change's cells stand, and the change's flops added as sinks of existing leaves"
+except = [
+    "u_status.event_seen[6]$_SDFF_PN0_", "u_status.counter[192]$_SDFF_PN0_", "u_status.counter[193]$_SDFF_PN0_", "u_status.counter[194]$_SDFF_PN0_",
+    "u_status.counter[195]$_SDFF_PN0_", "u_status.counter[196]$_SDFF_PN0_", "u_status.counter[197]$_SDFF_PN0_", "u_status.counter[198]$_SDFF_PN0_",
+    "u_status.counter[199]$_SDFF_PN0_", "u_status.counter[200]$_SDFF_PN0_", "u_status.counter[201]$_SDFF_PN0_", "u_status.counter[202]$_SDFF_PN0_",
+    "u_status.counter[203]$_SDFF_PN0_", "u_status.counter[204]$_SDFF_PN0_", "u_status.counter[205]$_SDFF_PN0_", "u_status.counter[206]$_SDFF_PN0_",
+    "u_status.counter[207]$_SDFF_PN0_", "u_status.counter[208]$_SDFF_PN0_", "u_status.counter[209]$_SDFF_PN0_", "u_status.counter[210]$_SDFF_PN0_",
+    "u_status.counter[211]$_SDFF_PN0_", "u_status.counter[212]$_SDFF_PN0_", "u_status.counter[213]$_SDFF_PN0_", "u_status.counter[214]$_SDFF_PN0_",
+    "u_status.counter[215]$_SDFF_PN0_", "u_status.counter[216]$_SDFF_PN0_", "u_status.counter[217]$_SDFF_PN0_", "u_status.counter[218]$_SDFF_PN0_",
+    "u_status.counter[219]$_SDFF_PN0_", "u_status.counter[220]$_SDFF_PN0_", "u_status.counter[221]$_SDFF_PN0_", "u_status.counter[222]$_SDFF_PN0_",
+    "u_status.counter[223]$_SDFF_PN0_", "u_status.snapshot[192]$_DFF_P_", "u_status.snapshot[193]$_DFF_P_", "u_status.snapshot[194]$_DFF_P_",
+    "u_status.snapshot[195]$_DFF_P_", "u_status.snapshot[196]$_DFF_P_", "u_status.snapshot[197]$_DFF_P_", "u_status.snapshot[198]$_DFF_P_",
+    "u_status.snapshot[199]$_DFF_P_", "u_status.snapshot[200]$_DFF_P_", "u_status.snapshot[201]$_DFF_P_", "u_status.snapshot[202]$_DFF_P_",
+    "u_status.snapshot[203]$_DFF_P_", "u_status.snapshot[204]$_DFF_P_", "u_status.snapshot[205]$_DFF_P_", "u_status.snapshot[206]$_DFF_P_",
+    "u_status.snapshot[207]$_DFF_P_", "u_status.snapshot[208]$_DFF_P_", "u_status.snapshot[209]$_DFF_P_", "u_status.snapshot[210]$_DFF_P_",
+    "u_status.snapshot[211]$_DFF_P_", "u_status.snapshot[212]$_DFF_P_", "u_status.snapshot[213]$_DFF_P_", "u_status.snapshot[214]$_DFF_P_",
+    "u_status.snapshot[215]$_DFF_P_", "u_status.snapshot[216]$_DFF_P_", "u_status.snapshot[217]$_DFF_P_", "u_status.snapshot[218]$_DFF_P_",
+    "u_status.snapshot[219]$_DFF_P_", "u_status.snapshot[220]$_DFF_P_", "u_status.snapshot[221]$_DFF_P_", "u_status.snapshot[222]$_DFF_P_",
+    "u_status.snapshot[223]$_DFF_P_", "u_ring.shadow[6][0]$_DFF_P_", "u_ring.shadow[6][1]$_DFF_P_", "u_ring.shadow[6][2]$_DFF_P_",
+    "u_ring.shadow[6][3]$_DFF_P_", "u_ring.shadow[6][4]$_DFF_P_", "u_ring.shadow[6][5]$_DFF_P_", "u_ring.shadow[6][6]$_DFF_P_",
+    "u_ring.shadow[6][7]$_DFF_P_", "u_ring.shadow[6][8]$_DFF_P_", "u_ring.shadow[6][9]$_DFF_P_", "u_ring.shadow[6][10]$_DFF_P_",
+    "u_ring.shadow[6][11]$_DFF_P_", "u_ring.shadow[6][12]$_DFF_P_", "u_ring.shadow[6][13]$_DFF_P_", "u_ring.shadow[6][14]$_DFF_P_",
+    "u_ring.shadow[6][15]$_DFF_P_", "u_ring.shadow[6][16]$_DFF_P_", "u_ring.shadow[6][17]$_DFF_P_", "u_ring.shadow[6][18]$_DFF_P_",
+    "u_ring.shadow[6][19]$_DFF_P_", "u_ring.shadow[6][20]$_DFF_P_", "u_ring.shadow[6][21]$_DFF_P_", "u_ring.shadow[6][22]$_DFF_P_",
+    "u_ring.shadow[6][23]$_DFF_P_", "u_ring.shadow[6][24]$_DFF_P_", "u_ring.shadow[6][25]$_DFF_P_", "u_ring.shadow[6][26]$_DFF_P_",
+    "u_ring.shadow[6][27]$_DFF_P_", "u_ring.shadow[6][28]$_DFF_P_", "u_ring.shadow[6][29]$_DFF_P_", "u_ring.shadow[6][30]$_DFF_P_",
+    "u_ring.shadow[6][31]$_DFF_P_",
+]
+reason = "the change's 97 flops (the drop event, counter 6, its snapshot and its shadow) are added as sinks of existing clock leaves"
 
 [[goal]]
 figure = "cells_added"

@@ -31,6 +31,15 @@ module acl_top_eco1_logic (
     output wire [15:0] data_next_eco
 );
 
+    wire        port_valid;
+    wire        held_valid;
+    wire        empty;
+    wire        full;
+    wire        bypass;
+    wire        reload;
+    wire        take_stored;
+    wire        take_port;
+    wire        push;
     wire        dropped;
     wire        event_next;
     wire        event_n;
@@ -44,9 +53,20 @@ module acl_top_eco1_logic (
     wire        high_half;
 
     // Drop event
-    // A key at the port is dropped with the head held, storage full and no pop.
-    assign dropped    = ~port_valid_n & ~held_valid_n & (fill_n == 4'b0000) & ~pop_next;
-    assign event_next = core_reset_n & dropped;
+    // The ingress's own terms, so that the event equals the RTL's in every
+    // state, unreachable ones included. In reachable states it is a key at
+    // the port with the head held, storage full and no pop.
+    assign port_valid  = ~port_valid_n;
+    assign held_valid  = ~held_valid_n;
+    assign empty       = (fill_n == 4'b1111);
+    assign full        = (fill_n == 4'b0000);
+    assign bypass      = pop_next & ~held_valid;
+    assign reload      = pop_next | ~held_valid;
+    assign take_stored = held_valid & pop_next & ~empty;
+    assign take_port   = port_valid & ~bypass & reload & empty;
+    assign push        = port_valid & held_valid & ~take_port & (~full | take_stored);
+    assign dropped     = port_valid & ~(bypass | take_port | push);
+    assign event_next  = core_reset_n & dropped;
 
     SDFHx1_ASAP7_75t_L u_event (
         .CLK (clk),

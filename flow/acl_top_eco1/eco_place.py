@@ -448,21 +448,26 @@ def best_insertion(order, segment):
     return best
 
 
+# Each new flop takes the scan enable of its released twin, whose net runs
+# nearby, so that no long enable net is routed again
+twin_enable = {inst.getName(): pin_net(register(flop_names[name][1]), "SE") for name, inst in flops.items()}
+
+
 def insert(order, position, segment):
     after = order[position]
     si_term = after.findITerm("SI")
     si_net = si_term.getNet()
-    se_net = pin_net(after, "SE")
     si_term.disconnect()
     previous = si_net
     for flop in segment:
+        enable = twin_enable[flop.getName()]
         flop.findITerm("SI").connect(previous)
-        flop.findITerm("SE").connect(se_net)
+        flop.findITerm("SE").connect(enable)
         touched.add(previous.getName())
+        touched.add(enable.getName())
         previous = pin_net(flop, "QN")
     si_term.connect(previous)
     touched.add(previous.getName())
-    touched.add(se_net.getName())
 
 
 record = {chain[0]: chain for chain in chains}

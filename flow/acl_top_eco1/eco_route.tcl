@@ -32,7 +32,7 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
 } else {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
-global_route -start_incremental
+write_def $::env(RESULTS_DIR)/6_eco_before.def
 set destroyed 0
 foreach net $touched {
     set wire [$net getWire]
@@ -42,16 +42,30 @@ foreach net $touched {
     }
 }
 note "$destroyed released wires taken up"
-global_route -end_incremental
 
-# Detailed route
+# Guides for every net, since the global router's incremental mode writes
+# none for nets made outside its session. Only the touched nets use them.
+global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+
+# Detailed route in the touched nets' window
+# The stock call sweeps the whole die in each pass (48 min on 8 threads for
+# the 8 nets of the release 1.0 leaf ECO).
+source $::env(FLOW_DIR)/common/eco_window.tcl
 set start [clock seconds]
+eco_window_open $::env(ECO_ROUTE_MARGIN)
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -or_seed 1 -verbose 1 {*}$::env(ECO_ROUTE_ARGS)
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -or_seed 1 -verbose 1
+eco_window_close
 note [format "detailed route %.1f min on %d threads" [expr {([clock seconds] - $start) / 60.0}] $::env(NUM_CORES)]
 if {![design_is_routed]} {
     error "eco_route: unrouted nets after the ECO's route"
 }
+
+# Untouched nets keep their wires
+write_def $::env(RESULTS_DIR)/6_eco_after.def
+set changes [exec python3 $::env(FLOW_DIR)/common/wire_changes.py $::env(RESULTS_DIR)/6_eco_before.def \
+    $::env(RESULTS_DIR)/6_eco_after.def $::env(RESULTS_DIR)/6_eco_touched.txt]
+note $changes
 
 # Fill again
 filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
