@@ -382,17 +382,20 @@ as the interface description (sections 2 and 3) states.
 Every functional flop is a scan flop, and no chain crosses a clock domain.
 The four flops of the two reset synchronizers that clear asynchronously are
 on no chain. The chains are on ``scan_in`` and ``scan_out`` [19:0] as
-follows.
+follows, as stitched in release 1.1. Its change added 32 flops to chain 0,
+21 to chain 1 and 22 to chains 2 and 3, so chain 1 now returns its input
+as sent. In release 1.0 chain 0 held 323 flops and chains 1 to 3 held 1,249
+each, all inverting.
 
-================  ========  ==============================  ================  =============  =========
-Chains            Clock     Contents                        Flops a chain,    Load at 10 ns  Output
-                                                            build of commit
-                                                            a0afbcd
-================  ========  ==============================  ================  =============  =========
-0                 ring_clk  the top's ring-domain flops     323               3.23 us        inverted
-1 to 3            clk       the top's core-domain flops     1,249             12.49 us       inverted
-4 + 4p to 7 + 4p  clk       the four chains of partition p  423               4.23 us        inverted
-================  ========  ==============================  ================  =============  =========
+================  ========  ==============================  ===========  =============  =========
+Chains            Clock     Contents                        Flops a      Load at 10 ns  Output
+                                                            chain
+================  ========  ==============================  ===========  =============  =========
+0                 ring_clk  the top's ring-domain flops     355          3.55 us        inverted
+1                 clk       the top's core-domain flops     1,270        12.70 us       as sent
+2 and 3           clk       the top's core-domain flops     1,271        12.71 us       inverted
+4 + 4p to 7 + 4p  clk       the four chains of partition p  423          4.23 us        inverted
+================  ========  ==============================  ===========  =============  =========
 
 In the ``shift`` mode ``scan_en`` and ``test_mode`` are high, both clocks
 run at 10 ns on their functional trees, and ``scan_en`` enables every clock

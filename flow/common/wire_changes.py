@@ -1,14 +1,16 @@
 # ----------------------------------------------------------------------------
 # wire_changes.py    Nets whose routing differs between two DEF files
 # ----------------------------------------------------------------------------
-# Usage: wire_changes.py BEFORE.def AFTER.def TOUCHED.txt
+# Usage: wire_changes.py BEFORE.def AFTER.def TOUCHED.txt [--strict]
 # Each net's routing is compared as the set of its wiring statements (the
 # pieces between NEW), so a writer that orders them differently counts as
 # no change. Fails when a file has no NETS section, when the two files
-# differ in their nets or in anything outside NETS, or when a net that
-# TOUCHED.txt does not list has changed. Seen to fail on the release's
-# 6_final.def against a copy with one M3 segment of net3511 moved by one
-# track, and on a copy cut short inside its NETS section.
+# differ in their nets or in anything outside NETS, and with --strict when
+# a net that TOUCHED.txt does not list has changed. Without it, such nets
+# are listed, since the router's repair passes may rip up a neighbour of a
+# violation. Seen to fail, with --strict, on the release's 6_final.def
+# against a copy with one M3 segment of net3511 moved by one track, and on a
+# copy cut short inside its NETS section.
 
 import re
 import sys
@@ -36,8 +38,9 @@ def read_def(path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: wire_changes.py BEFORE.def AFTER.def TOUCHED.txt")
+    strict = "--strict" in sys.argv[4:]
+    if len(sys.argv) not in (4, 5) or (len(sys.argv) == 5 and not strict):
+        sys.exit("usage: wire_changes.py BEFORE.def AFTER.def TOUCHED.txt [--strict]")
     rest_before, before = read_def(sys.argv[1])
     rest_after, after = read_def(sys.argv[2])
     touched = set(open(sys.argv[3]).read().split())
@@ -56,7 +59,7 @@ def main():
           f"{len(untouched)} untouched nets changed")
     for name in untouched:
         print(f"  {name}")
-    if untouched:
+    if untouched and strict:
         sys.exit(1)
 
 
