@@ -60,6 +60,7 @@ ECO1_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CUR
                 DONT_USE_CELLS="$(PLACE_DONT_USE)"
 ECO1_RUN      = $(ECO1_ORFS) RUN_SCRIPT=$(CURDIR)/flow
 ECO1_CORES   := 12
+ECO1_ROUTE_END_ITER := 64
 
 # New cells beside their logic and on their leaves, new flops in the scan
 # chains (flow/acl_top_eco1/eco_place.py). The released top's results seed
@@ -83,7 +84,7 @@ build/acl_top_eco1/stamps/place.sha: build/acl_top/stamps/final.sha build/acl_to
 build/acl_top_eco1/stamps/route.sha: build/acl_top_eco1/stamps/place.sha FORCE
 	$(STAGE) $@ --outputs $(ECO1_RESULTS)/6_1_fill.odb \
 	  --inputs $< flow/acl_top_eco1/eco_route.tcl flow/common/eco_window.tcl flow/common/wire_changes.py $(acl_top_SCRIPTS) \
-	  -- $(ECO1_RUN)/acl_top_eco1/eco_route.tcl ECO_ROUTE_MARGIN=6 RUN_LOG_NAME_STEM=6_eco_route run
+	  -- $(ECO1_RUN)/acl_top_eco1/eco_route.tcl ECO_ROUTE_MARGIN=6 ECO_ROUTE_END_ITER=$(ECO1_ROUTE_END_ITER) RUN_LOG_NAME_STEM=6_eco_route run
 
 # Timing repair by the released final stage's swap lists, then its reports
 # and GDS

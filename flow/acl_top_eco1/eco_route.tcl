@@ -51,20 +51,70 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 # The stock call sweeps the whole die in each pass (48 min on 8 threads for
 # the 8 nets of the release 1.0 leaf ECO).
 source $::env(FLOW_DIR)/common/eco_window.tcl
-set start [clock seconds]
-eco_window_open $::env(ECO_ROUTE_MARGIN)
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -or_seed 1 -verbose 1
-eco_window_close
-note [format "detailed route %.1f min on %d threads" [expr {([clock seconds] - $start) / 60.0}] $::env(NUM_CORES)]
-if {![design_is_routed]} {
-    error "eco_route: unrouted nets after the ECO's route"
+
+proc route_round {round} {
+    set start [clock seconds]
+    set drc $::env(REPORTS_DIR)/6_eco_route_drc_$round.rpt
+    eco_window_open $::env(ECO_ROUTE_MARGIN)
+    detailed_route -output_drc $drc -or_seed 1 -verbose 1 -droute_end_iter $::env(ECO_ROUTE_END_ITER)
+    eco_window_close
+    note [format "round %d: detailed route %.1f min on %d threads" $round \
+        [expr {([clock seconds] - $start) / 60.0}] $::env(NUM_CORES)]
+    if {![design_is_routed]} {
+        error "eco_route: unrouted nets after round $round"
+    }
+    set nets {}
+    set markers 0
+    set stream [open $drc]
+    foreach line [split [read $stream] "\n"] {
+        if {[string match "violation type:*" $line]} {
+            incr markers
+        }
+        foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+            if {[lsearch -exact $nets $name] < 0} {
+                lappend nets $name
+            }
+        }
+    }
+    close $stream
+    note "round $round: $markers violations left on [llength $nets] nets"
+    return $nets
 }
+
+# Nets at violations that the router could not mend, often routed nets that
+# reach out of the window and so have no guide there, are taken up and routed
+# again in a window of their own, at most twice
+set marked [route_round 1]
+for {set round 2} {[llength $marked] && $round <= 3} {incr round} {
+    foreach name $marked {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        if {[lsearch -exact $touched $net] < 0} {
+            lappend touched $net
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    set marked [route_round $round]
+}
+if {[llength $marked]} {
+    note "violations left after round [expr {$round - 1}]"
+}
+set list [open $::env(RESULTS_DIR)/6_eco_rerouted.txt w]
+foreach net $touched {
+    puts $list [$net getName]
+}
+close $list
 
 # Untouched nets keep their wires
 write_def $::env(RESULTS_DIR)/6_eco_after.def
 set changes [exec python3 $::env(FLOW_DIR)/common/wire_changes.py $::env(RESULTS_DIR)/6_eco_before.def \
-    $::env(RESULTS_DIR)/6_eco_after.def $::env(RESULTS_DIR)/6_eco_touched.txt]
+    $::env(RESULTS_DIR)/6_eco_after.def $::env(RESULTS_DIR)/6_eco_rerouted.txt]
 note $changes
 
 # Fill again

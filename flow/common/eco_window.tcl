@@ -68,10 +68,27 @@ proc eco_window_open {margin} {
     set x1 [expr {min([$die xMax], $x_origin + (($x1 + $reach - $x_origin + $x_step - 1) / $x_step) * $x_step)}]
     set y1 [expr {min([$die yMax], $y_origin + (($y1 + $reach - $y_origin + $y_step - 1) / $y_step) * $y_step)}]
 
-    # Guides of the other nets set aside
+    # Guides of the other nets set aside, but for nets wholly inside the
+    # window: with their guides the repair passes can rip them up where a
+    # new wire meets them. Without, 113 M2 shorts and end-of-line
+    # keep-outs against such nets stayed from the 6th pass to the 14th in
+    # the ECO of release 1.1.
     set guides {}
+    set kept 0
     foreach net [$block getNets] {
         if {[dict exists $unrouted [$net getName]]} {
+            continue
+        }
+        set inside [llength [$net getGuides]]
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            if {[$box xMin] < $x0 || [$box yMin] < $y0 || [$box xMax] > $x1 || [$box yMax] > $y1} {
+                set inside 0
+                break
+            }
+        }
+        if {$inside} {
+            incr kept
             continue
         }
         foreach guide [$net getGuides] {
@@ -91,9 +108,9 @@ proc eco_window_open {margin} {
     $grid resetGrid
     $grid addGridPatternX $x0 [expr {($x1 - $x0 + $x_step - 1) / $x_step}] $x_step
     $grid addGridPatternY $y0 [expr {($y1 - $y0 + $y_step - 1) / $y_step}] $y_step
-    puts [format "eco_window: %d nets to route in %.2f %.2f %.2f %.2f um, %d guides set aside" \
+    puts [format "eco_window: %d nets to route in %.2f %.2f %.2f %.2f um, %d routed nets inside it kept their guides, %d guides set aside" \
         [dict size $unrouted] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
-        [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [llength $guides]]
+        [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] $kept [llength $guides]]
 }
 
 proc eco_window_close {} {
