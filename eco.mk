@@ -60,7 +60,10 @@ ECO1_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CUR
                 DONT_USE_CELLS="$(PLACE_DONT_USE)"
 ECO1_RUN      = $(ECO1_ORFS) RUN_SCRIPT=$(CURDIR)/flow
 ECO1_CORES   := 12
-ECO1_ROUTE_END_ITER := 64
+# The router's passes after the 12th, its stubborn-tile passes, left the
+# same 9 M2 violations for over 15 passes in a trial; a second round with
+# those nets taken up follows instead
+ECO1_ROUTE_END_ITER := 12
 
 # New cells beside their logic and on their leaves, new flops in the scan
 # chains (flow/acl_top_eco1/eco_place.py). The released top's results seed
