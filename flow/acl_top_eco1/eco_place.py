@@ -290,6 +290,82 @@ for inst in new_insts:
 
 design.evalTclString("set_placement_padding -global -left 1 -right 1")
 design.evalTclString("detailed_placement")
+
+# The scan flop has M2 shapes, and the released M2 wires run over fillers.
+# A flop under a wire of a net that is not routed again would short with
+# it, and the router cannot move that wire (6 M2 shorts and 3 end-of-line
+# keep-outs in the first build of the change), so such a flop's place is
+# blocked and the new cells are legalised again.
+m2 = tech.getDB().getTech().findLayer("M2")
+
+
+def m2_shapes(inst):
+    master = inst.getMaster()
+    boxes = [box for box in master.getObstructions() if box.getTechLayer() == m2]
+    for mterm in master.getMTerms():
+        for mpin in mterm.getMPins():
+            boxes += [box for box in mpin.getGeometry() if box.getTechLayer() == m2]
+    placed = inst.getBBox()
+    width, height = master.getWidth(), master.getHeight()
+    orient = inst.getOrient()
+    shapes = []
+    for box in boxes:
+        x0, y0, x1, y1 = box.xMin(), box.yMin(), box.xMax(), box.yMax()
+        if orient in ("MY", "R180"):
+            x0, x1 = width - x1, width - x0
+        if orient in ("MX", "R180"):
+            y0, y1 = height - y1, height - y0
+        shapes.append(odb.Rect(placed.xMin() + x0, placed.yMin() + y0, placed.xMin() + x1, placed.yMin() + y1))
+    return shapes
+
+
+area = [min(x for x, _ in targets.values()) - 3 * window, min(y for _, y in targets.values()) - 3 * window,
+        max(x for x, _ in targets.values()) + 3 * window, max(y for _, y in targets.values()) + 3 * window]
+kept_wires = []
+path_iterator = odb.dbWirePathItr()
+for net in block.getNets():
+    wire = net.getWire()
+    if wire is None or net.isSpecial() or net.getName() in touched:
+        continue
+    path_iterator.begin(wire)
+    path = odb.dbWirePath()
+    while path_iterator.getNextPath(path):
+        piece = odb.dbWirePathShape()
+        while path_iterator.getNextShape(piece):
+            shape = piece.shape
+            if shape.isVia() or piece.layer != m2:
+                continue
+            rect = odb.Rect(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+            if rect.xMax() > area[0] and rect.xMin() < area[2] and rect.yMax() > area[1] and rect.yMin() < area[3]:
+                kept_wires.append((rect, net.getName()))
+note(f"{len(kept_wires)} released M2 wire pieces near the new cells")
+
+
+def under_wire(inst):
+    for shape in m2_shapes(inst):
+        for rect, name in kept_wires:
+            if (rect.xMax() > shape.xMin() and rect.xMin() < shape.xMax()
+                    and rect.yMax() > shape.yMin() and rect.yMin() < shape.yMax()):
+                return name
+    return None
+
+
+blockages = []
+for attempt in range(15):
+    clashes = [(inst, under_wire(inst)) for inst in flops.values()]
+    clashes = [(inst, name) for inst, name in clashes if name]
+    note(f"legalisation {attempt + 1}: {len(clashes)} flops under a released M2 wire")
+    if not clashes:
+        break
+    for inst, name in clashes:
+        box = inst.getBBox()
+        blockages.append(odb.dbBlockage_create(block, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    design.evalTclString("detailed_placement")
+else:
+    fail("flops still under released M2 wires after 15 legalisations")
+for blockage in blockages:
+    odb.dbBlockage_destroy(blockage)
+
 for inst in locked:
     inst.setPlacementStatus("PLACED")
 moved = []

@@ -82,19 +82,24 @@ proc route_round {round} {
     return $nets
 }
 
-# Nets at violations that the router could not mend, often routed nets that
-# reach out of the window and so have no guide there, are taken up and routed
-# again in a window of their own, at most twice
+# Touched nets at violations that the router could not mend are taken up
+# and routed again in a window of their own, at most twice. Released nets
+# are left as they are: a second round that took up two long nets of the
+# action memory's write data grew its window over the partitions and
+# stopped on their pins (DRT-0406).
 set marked [route_round 1]
-for {set round 2} {[llength $marked] && $round <= 3} {incr round} {
+for {set round 2} {$round <= 3} {incr round} {
+    set again {}
     foreach name $marked {
         set net [$block findNet $name]
-        if {$net eq "NULL" || [$net isSpecial]} {
-            continue
+        if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] >= 0} {
+            lappend again $net
         }
-        if {[lsearch -exact $touched $net] < 0} {
-            lappend touched $net
-        }
+    }
+    if {![llength $again]} {
+        break
+    }
+    foreach net $again {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
