@@ -46,7 +46,7 @@ build/acl_top_eco1/stamps/logic.sha: FORCE
 	$(STAGE) $@ --outputs build/acl_top_eco1/logic/eco_logic.json \
 	  --inputs flow/acl_top_eco1/eco_logic.v flow/acl_top_eco1/eco_logic.tcl flow/acl_top_eco1/eco_logic.ys \
 	  -- sh -c 'mkdir -p build/acl_top_eco1/logic && \
-	            ECO_LIBS="$(ECO1_LIBS)" ECO_OUT=build/acl_top_eco1/logic/eco_logic.json \
+	            FLOW_HOME=$(FLOW_HOME) ECO_LIBS="$(ECO1_LIBS)" ECO_OUT=build/acl_top_eco1/logic/eco_logic.json \
 	            yosys -q -s flow/acl_top_eco1/eco_logic.ys -l build/acl_top_eco1/logic/yosys.log > /dev/null'
 
 # ============================================================================

@@ -383,7 +383,7 @@ Every functional flop is a scan flop, and no chain crosses a clock domain.
 The four flops of the two reset synchronizers that clear asynchronously are
 on no chain. The chains are on ``scan_in`` and ``scan_out`` [19:0] as
 follows, as stitched in release 1.1. Its change added 32 flops to chain 0,
-21 to chain 1 and 22 to chains 2 and 3, so chain 1 now returns its input
+22 to chains 1 and 2 and 21 to chain 3, so chain 3 now returns its input
 as sent. In release 1.0 chain 0 held 323 flops and chains 1 to 3 held 1,249
 each, all inverting.
 
@@ -392,8 +392,8 @@ Chains            Clock     Contents                        Flops a      Load at
                                                             chain
 ================  ========  ==============================  ===========  =============  =========
 0                 ring_clk  the top's ring-domain flops     355          3.55 us        inverted
-1                 clk       the top's core-domain flops     1,270        12.70 us       as sent
-2 and 3           clk       the top's core-domain flops     1,271        12.71 us       inverted
+1 and 2           clk       the top's core-domain flops     1,271        12.71 us       inverted
+3                 clk       the top's core-domain flops     1,270        12.70 us       as sent
 4 + 4p to 7 + 4p  clk       the four chains of partition p  423          4.23 us        inverted
 ================  ========  ==============================  ===========  =============  =========
 

@@ -52,3 +52,33 @@ wires met could not be ripped up without guides. Nets wholly inside the
 window now keep their guides (4,701 of them), and the next route went 1,631,
 176, 144, 20, 9 and 9, where 6 M2 shorts and 3 end-of-line keep-outs stayed
 through the later passes.
+
+In the release build's first run (commit 68f0901) the route ended its 12
+passes a round with those 9 violations on 6 nets. Six were M2 shorts of
+released nets against the new scan flops, whose cell has M2 shapes where
+the released fillers had none:
+
+.. code-block:: text
+
+   violation type: Short
+       srcs: net:action_write_data\[5\] inst:u_status.event_seen\[6\]$_SDFF_PN0_
+   violation type: Short
+       srcs: net:net3168 inst:u_ring.shadow\[6\]\[27\]$_DFF_P_
+   violation type: Lef58EolKeepOut
+       srcs: net:net3168 inst:u_ring.shadow\[6\]\[27\]$_DFF_P_
+
+Those released nets reach out of the window, so they had no guide and could
+not be ripped up. A second round that took them up grew its window to
+62 to 257 um by the whole height, over the partitions, and stopped:
+
+.. code-block:: text
+
+   eco_window: 6 nets to route in 62.13 0.00 257.07 304.02 um, 10292 routed nets inside it kept their guides, 71795 guides set aside
+   [ERROR DRT-0406] No vertical tracks found in (230.28, 151.027) for layer M5
+
+The placement now keeps each new flop's M2 shapes clear of the released M2
+wires of nets that are not routed again: a flop under such a wire has its
+place blocked, and the new cells are legalised again. On the released top
+51, 30, 17, 6, 5, 3, 1, 1, 1, 1 and then 0 flops stood under a wire, and
+the new cells moved 3.4 um on average (12.7 um at most) from their
+targets. A second route round now takes up only touched nets.

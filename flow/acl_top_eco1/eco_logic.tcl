@@ -16,7 +16,8 @@ read_verilog -sv flow/acl_top_eco1/eco_logic.v
 hierarchy -check -top acl_top_eco1_logic
 synth -top acl_top_eco1_logic -flatten
 
-# Gates for the slow corner at the core period
+# Gates for the slow corner at the core period, with the flow's speed
+# script, since the stock one kept the counter's carry a ripple chain
 set arguments {}
 foreach library $libraries {
     lappend arguments -liberty $library
@@ -24,7 +25,7 @@ foreach library $libraries {
 foreach cell $dont_use {
     lappend arguments -dont_use $cell
 }
-abc {*}$arguments -D 941
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$arguments -D 941
 opt_clean -purge
 set liberty_arguments {}
 foreach library $libraries {

@@ -27,6 +27,7 @@ LEAF_REACH_UM = 40.0
 WINDOW_UM     = 6.0
 PREFIX        = "eco1_"
 SCAN_MASTER   = "SDFH"
+HOLD_BUFFER   = "HB4xp67_ASAP7_75t_R"
 
 tech   = Tech()
 design = Design(tech)
@@ -256,6 +257,211 @@ for inst in gates:
         fail(f"{inst.getName()} has no placed neighbour")
 
 # ============================================================================
+# Clock roots
+# ============================================================================
+
+def is_buffer(inst):
+    return inst.getMaster().getName().startswith("BUF")
+
+
+def input_net(inst):
+    for term in inst.getITerms():
+        if term.isInputSignal():
+            return term.getNet()
+    return None
+
+
+def clock_root(net):
+    while net is not None:
+        driver = net.getFirstOutput()
+        if driver is None or not is_buffer(driver.getInst()):
+            return net.getName()
+        net = input_net(driver.getInst())
+    return ""
+
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+chains = []
+header = []
+for line in open(chains_path).read().splitlines():
+    if line.startswith("#") or not line.strip():
+        header.append(line)
+        continue
+    fields = line.split()
+    chains.append([int(fields[0]), fields[1], int(fields[2]), fields[3], fields[4]])
+
+
+def scan_successor(flop):
+    """The next flop of the chain and the net at its SI pin"""
+    frontier = [pin_net(flop, "QN")]
+    seen = set()
+    while frontier:
+        net = frontier.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for term in net.getITerms():
+            inst = term.getInst()
+            if term.getMTerm().getName() == "SI" and inst.getMaster().getName().startswith(SCAN_MASTER):
+                return inst, net
+            if not term.isOutputSignal() and inst.getMaster().getName().startswith(("BUF", "HB")):
+                for out in inst.getITerms():
+                    if out.isOutputSignal() and out.getNet() is not None:
+                        frontier.append(out.getNet())
+    return None, None
+
+
+def chain_order(first_name, last_name, length):
+    flop = block.findInst(first_name)
+    if flop is None:
+        fail(f"no first flop {first_name}")
+    order = [flop]
+    while flop.getName() != last_name:
+        flop, _ = scan_successor(flop)
+        if flop is None or len(order) > length:
+            fail(f"chain from {first_name} does not reach {last_name} in {length} flops")
+        order.append(flop)
+    if len(order) != length:
+        fail(f"chain from {first_name} has {len(order)} flops, the record {length}")
+    return order
+
+
+def where(inst):
+    """A new cell's target, a released cell's centre"""
+    return targets.get(inst.getName()) or centre(inst)
+
+
+twin_root = {inst.getName(): clock_root(pin_net(register(flop_names[name][1]), "CLK"))
+             for name, inst in flops.items()}
+
+
+def tour(group):
+    """Nearest-neighbour order from the westmost flop"""
+    rest = sorted(group, key=lambda inst: where(inst))
+    path = [rest.pop(0)]
+    while rest:
+        here = where(path[-1])
+        best = min(rest, key=lambda inst: distance(where(inst), here))
+        rest.remove(best)
+        path.append(best)
+    return path
+
+
+def best_insertion(order, segment):
+    """The flop before which the segment goes, the segment's direction and the added length"""
+    best = None
+    for position in range(1, len(order)):
+        before, after = where(order[position - 1]), where(order[position])
+        for way in (segment, segment[::-1]):
+            cost = (distance(before, where(way[0])) + distance(where(way[-1]), after)
+                    - distance(before, after))
+            if best is None or cost < best[0]:
+                best = (cost, position, way)
+    return best
+
+
+# Each new flop takes the scan enable of its released twin, whose net runs
+# nearby, so that no long enable net is routed again
+twin_enable = {inst.getName(): pin_net(register(flop_names[name][1]), "SE") for name, inst in flops.items()}
+
+
+# A hop between flops of different clock roots (the plain clock and a gated
+# one) takes a hold buffer, placed with the new cells. In the first build of
+# the change, hops from snapshot flops into counter flops missed hold by up
+# to 42.2 ps at FF.
+hold_master = db.findMaster(HOLD_BUFFER)
+hold_buffers = []
+
+
+def root_of(inst):
+    if inst.getName() in twin_root:
+        return twin_root[inst.getName()]
+    return clock_root(pin_net(inst, "CLK"))
+
+
+def hop(source_net, launch, capture):
+    """The net to drive capture's SI from, with a hold buffer across roots"""
+    if root_of(launch) == root_of(capture):
+        return source_net
+    buffer = odb.dbInst_create(block, hold_master, f"{PREFIX}hold_{len(hold_buffers) + 1}")
+    hold_buffers.append(buffer)
+    new_insts.append(buffer)
+    output = odb.dbNet_create(block, f"{PREFIX}hold_net_{len(hold_buffers)}")
+    buffer.findITerm("A").connect(source_net)
+    buffer.findITerm("Y").connect(output)
+    touched.add(output.getName())
+    targets[buffer.getName()] = where(capture)
+    return output
+
+
+def insert(order, position, segment):
+    before = order[position - 1]
+    after = order[position]
+    si_term = after.findITerm("SI")
+    si_net = si_term.getNet()
+    si_term.disconnect()
+    previous = si_net
+    launch = before
+    for flop in segment:
+        enable = twin_enable[flop.getName()]
+        source = hop(previous, launch, flop)
+        flop.findITerm("SI").connect(source)
+        flop.findITerm("SE").connect(enable)
+        touched.add(previous.getName())
+        touched.add(source.getName())
+        touched.add(enable.getName())
+        previous = pin_net(flop, "QN")
+        launch = flop
+    source = hop(previous, launch, after)
+    si_term.connect(source)
+    touched.add(previous.getName())
+    touched.add(source.getName())
+
+
+record = {chain[0]: chain for chain in chains}
+orders = {number: chain_order(record[number][3].replace("\\\\", "\\"), record[number][4].replace("\\\\", "\\"),
+                              record[number][2]) for number in (0, 1, 2, 3)}
+core_flops = tour([inst for name, inst in flops.items() if "u_shadow" not in name])
+shadow_flops = tour([inst for name, inst in flops.items() if "u_shadow" in name])
+sizes = [len(core_flops) // 3 + (1 if index < len(core_flops) % 3 else 0) for index in range(3)]
+segments = []
+start = 0
+for size in sizes:
+    segments.append(core_flops[start:start + size])
+    start += size
+
+best_plan = None
+for chain_numbers in permutations((1, 2, 3)):
+    plan = [(number, segment) + tuple(best_insertion(orders[number], segment)[:3])
+            for number, segment in zip(chain_numbers, segments)]
+    total = sum(entry[2] for entry in plan)
+    if best_plan is None or total < best_plan[0]:
+        best_plan = (total, plan)
+plan = [(number, cost, position, way) for number, segment, cost, position, way in best_plan[1]]
+shadow_cost, shadow_position, shadow_way = best_insertion(orders[0], shadow_flops)
+plan.append((0, shadow_cost, shadow_position, shadow_way))
+for number, cost, position, way in plan:
+    before = orders[number][position - 1].getName()
+    after = orders[number][position].getName()
+    insert(orders[number], position, way)
+    record[number][2] += len(way)
+    note(f"chain {number}: {len(way)} flops between {before} and {after}, {microns(cost):.1f} um of added wire")
+note(f"{len(hold_buffers)} hold buffers ({HOLD_BUFFER}) on hops between clock roots")
+lengths = [record[number][2] for number in (1, 2, 3)]
+if max(lengths) - min(lengths) > 1:
+    fail(f"chains 1 to 3 are {lengths} flops long")
+
+with open(out_chains_path, "w") as out:
+    out.write(header[0] + ", extended by flow/acl_top_eco1/eco_place.py\n")
+    for line in header[1:]:
+        out.write(line + "\n")
+    for number in sorted(record):
+        out.write(" ".join(str(field) for field in record[number]) + "\n")
+
+# ============================================================================
 # Fillers out around the targets, released cells locked, legalisation
 # ============================================================================
 
@@ -352,7 +558,7 @@ def under_wire(inst):
 
 blockages = []
 for attempt in range(15):
-    clashes = [(inst, under_wire(inst)) for inst in flops.values()]
+    clashes = [(inst, under_wire(inst)) for inst in new_insts]
     clashes = [(inst, name) for inst, name in clashes if name]
     note(f"legalisation {attempt + 1}: {len(clashes)} flops under a released M2 wire")
     if not clashes:
@@ -402,26 +608,6 @@ note(f"{restored} fillers put back, {len(dropped)} removed where new cells stand
 # ============================================================================
 
 
-def is_buffer(inst):
-    return inst.getMaster().getName().startswith("BUF")
-
-
-def input_net(inst):
-    for term in inst.getITerms():
-        if term.isInputSignal():
-            return term.getNet()
-    return None
-
-
-def clock_root(net):
-    while net is not None:
-        driver = net.getFirstOutput()
-        if driver is None or not is_buffer(driver.getInst()):
-            return net.getName()
-        net = input_net(driver.getInst())
-    return ""
-
-
 leaves = defaultdict(list)
 for net in block.getNets():
     if net.getSigType() != "CLOCK":
@@ -449,142 +635,6 @@ for cell_name, inst in sorted(flops.items()):
     leaf_use[net.getName()] += 1
 note(f"new sinks on {len(leaf_use)} leaves: " + ", ".join(f"{name} {count}" for name, count in sorted(leaf_use.items())))
 note(f"farthest new sink {microns(farthest):.1f} um from its leaf buffer (limit {LEAF_REACH_UM:.0f})")
-
-# ============================================================================
-# Scan chains
-# ============================================================================
-
-chains = []
-header = []
-for line in open(chains_path).read().splitlines():
-    if line.startswith("#") or not line.strip():
-        header.append(line)
-        continue
-    fields = line.split()
-    chains.append([int(fields[0]), fields[1], int(fields[2]), fields[3], fields[4]])
-
-
-def scan_successor(flop):
-    """The next flop of the chain and the net at its SI pin"""
-    frontier = [pin_net(flop, "QN")]
-    seen = set()
-    while frontier:
-        net = frontier.pop()
-        if net.getName() in seen:
-            continue
-        seen.add(net.getName())
-        for term in net.getITerms():
-            inst = term.getInst()
-            if term.getMTerm().getName() == "SI" and inst.getMaster().getName().startswith(SCAN_MASTER):
-                return inst, net
-            if not term.isOutputSignal() and inst.getMaster().getName().startswith(("BUF", "HB")):
-                for out in inst.getITerms():
-                    if out.isOutputSignal() and out.getNet() is not None:
-                        frontier.append(out.getNet())
-    return None, None
-
-
-def chain_order(first_name, last_name, length):
-    flop = block.findInst(first_name)
-    if flop is None:
-        fail(f"no first flop {first_name}")
-    order = [flop]
-    while flop.getName() != last_name:
-        flop, _ = scan_successor(flop)
-        if flop is None or len(order) > length:
-            fail(f"chain from {first_name} does not reach {last_name} in {length} flops")
-        order.append(flop)
-    if len(order) != length:
-        fail(f"chain from {first_name} has {len(order)} flops, the record {length}")
-    return order
-
-
-def tour(group):
-    """Nearest-neighbour order from the westmost flop"""
-    rest = sorted(group, key=lambda inst: centre(inst))
-    path = [rest.pop(0)]
-    while rest:
-        here = centre(path[-1])
-        best = min(rest, key=lambda inst: distance(centre(inst), here))
-        rest.remove(best)
-        path.append(best)
-    return path
-
-
-def best_insertion(order, segment):
-    """The flop before which the segment goes, the segment's direction and the added length"""
-    best = None
-    for position in range(1, len(order)):
-        before, after = centre(order[position - 1]), centre(order[position])
-        for way in (segment, segment[::-1]):
-            cost = (distance(before, centre(way[0])) + distance(centre(way[-1]), after)
-                    - distance(before, after))
-            if best is None or cost < best[0]:
-                best = (cost, position, way)
-    return best
-
-
-# Each new flop takes the scan enable of its released twin, whose net runs
-# nearby, so that no long enable net is routed again
-twin_enable = {inst.getName(): pin_net(register(flop_names[name][1]), "SE") for name, inst in flops.items()}
-
-
-def insert(order, position, segment):
-    after = order[position]
-    si_term = after.findITerm("SI")
-    si_net = si_term.getNet()
-    si_term.disconnect()
-    previous = si_net
-    for flop in segment:
-        enable = twin_enable[flop.getName()]
-        flop.findITerm("SI").connect(previous)
-        flop.findITerm("SE").connect(enable)
-        touched.add(previous.getName())
-        touched.add(enable.getName())
-        previous = pin_net(flop, "QN")
-    si_term.connect(previous)
-    touched.add(previous.getName())
-
-
-record = {chain[0]: chain for chain in chains}
-orders = {number: chain_order(record[number][3].replace("\\\\", "\\"), record[number][4].replace("\\\\", "\\"),
-                              record[number][2]) for number in (0, 1, 2, 3)}
-core_flops = tour([inst for name, inst in flops.items() if "u_shadow" not in name])
-shadow_flops = tour([inst for name, inst in flops.items() if "u_shadow" in name])
-sizes = [len(core_flops) // 3 + (1 if index < len(core_flops) % 3 else 0) for index in range(3)]
-segments = []
-start = 0
-for size in sizes:
-    segments.append(core_flops[start:start + size])
-    start += size
-
-best_plan = None
-for chain_numbers in permutations((1, 2, 3)):
-    plan = [(number, segment) + tuple(best_insertion(orders[number], segment)[:3])
-            for number, segment in zip(chain_numbers, segments)]
-    total = sum(entry[2] for entry in plan)
-    if best_plan is None or total < best_plan[0]:
-        best_plan = (total, plan)
-plan = [(number, cost, position, way) for number, segment, cost, position, way in best_plan[1]]
-shadow_cost, shadow_position, shadow_way = best_insertion(orders[0], shadow_flops)
-plan.append((0, shadow_cost, shadow_position, shadow_way))
-for number, cost, position, way in plan:
-    before = orders[number][position - 1].getName()
-    after = orders[number][position].getName()
-    insert(orders[number], position, way)
-    record[number][2] += len(way)
-    note(f"chain {number}: {len(way)} flops between {before} and {after}, {microns(cost):.1f} um of added wire")
-lengths = [record[number][2] for number in (1, 2, 3)]
-if max(lengths) - min(lengths) > 1:
-    fail(f"chains 1 to 3 are {lengths} flops long")
-
-with open(out_chains_path, "w") as out:
-    out.write(header[0] + ", extended by flow/acl_top_eco1/eco_place.py\n")
-    for line in header[1:]:
-        out.write(line + "\n")
-    for number in sorted(record):
-        out.write(" ".join(str(field) for field in record[number]) + "\n")
-
 # ============================================================================
 # Supplies and results
 # ============================================================================
