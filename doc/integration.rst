@@ -14,13 +14,19 @@ supply pins. Its function, ports and protocols are those of the SWANSEA-ACL
 datasheet and the interface description.
 
 The limits, budgets and rules below are those of the committed constraints
-and flow scripts. Measured figures are from the build of commit a0afbcd,
-release 1.0, which ended SIGNOFF PASS at both levels, and each table of
-them names that build. That build is the clean build of commit 07fe936
-with the top's final stage redone at commit a0afbcd, so the partition and
-everything of the top up to its routed database are the same in both. The
-figures of the hand-off run in section 7 are from the same build, on which
-``make handoff`` ran after sign-off.
+and flow scripts. Release 1.1 adds status counter 6 (``key_drops``) to the
+top by an ECO on the released layout of release 1.0, and leaves the
+partition, the ports, the pins and the outline as they were. The scan
+table of section 6 is that of release 1.1. Other measured figures are from
+the build of commit a0afbcd, release 1.0, which ended SIGNOFF PASS at both
+levels, and each table of them names that build. That build is the clean
+build of commit 07fe936 with the top's final stage redone at commit
+a0afbcd, so the partition and everything of the top up to its routed
+database are the same in both. The figures of the hand-off run in section
+7 are from the same build, on which ``make handoff`` ran after sign-off.
+The ECO changed only the top's own logic, by the status and ring logic,
+and its sign-off figures, listed in the README's Release 1.1 section,
+replace the top's there.
 ``flow/handoff/integration_figures.py`` prints every measured figure of
 these notes from a build folder, each with its source.
 

@@ -28,6 +28,7 @@ WINDOW_UM     = 6.0
 PREFIX        = "eco1_"
 SCAN_MASTER   = "SDFH"
 HOLD_BUFFER   = "HB4xp67_ASAP7_75t_R"
+TAP_BUFFER    = "BUFx4_ASAP7_75t_R"
 
 tech   = Tech()
 design = Design(tech)
@@ -151,13 +152,29 @@ for name, entry in sorted(module["netnames"].items()):
 special = {"clk", "snapshot_clk", "shadow_clk", "scan_enable", "scan_input"}
 nets = {}
 touched = set()
+# A tap that feeds more than a few of the new cells does so through a
+# buffer of its own: without, u_ring.position[0]'s QN drove 91 new pins with
+# 419.9 ps of slew at SS (limit 320) in the first build of the change.
+TAP_FANOUT = 4
+sinks = Counter(bits[0] for cell in module["cells"].values() for bits in cell["connections"].values())
+tap_buffers = []
 for bit, port in port_bits.items():
     if port in special or port.startswith("data_next_eco"):
         continue
     if port not in taps:
         fail(f"input {port} of the added logic has no tap")
     source, pin = taps[port]
-    nets[bit] = pin_net(register(source), pin)
+    tapped = pin_net(register(source), pin)
+    if sinks[bit] <= TAP_FANOUT:
+        nets[bit] = tapped
+        continue
+    buffer = odb.dbInst_create(block, db.findMaster(TAP_BUFFER), f"{PREFIX}tap_{len(tap_buffers) + 1}")
+    buffered = odb.dbNet_create(block, PREFIX + re.sub(r"[^A-Za-z0-9_]", "_", port) + "_buffered")
+    buffer.findITerm("A").connect(tapped)
+    buffer.findITerm("Y").connect(buffered)
+    tap_buffers.append(buffer)
+    nets[bit] = buffered
+    touched.add(buffered.getName())
 
 
 def net_of(bit):
@@ -173,7 +190,7 @@ def net_of(bit):
     return nets[bit]
 
 
-new_insts = []
+new_insts = list(tap_buffers)
 flops = {}
 gate_number = 0
 for cell_name, cell in module["cells"].items():
@@ -213,7 +230,7 @@ for index in range(16):
     touched.add(nets[bit].getName())
 for port, (source, pin) in taps.items():
     touched.add(pin_net(register(source), pin).getName())
-note(f"{len(new_insts)} cells added ({len(flops)} flops), {len(nets)} nets used")
+note(f"{len(new_insts)} cells added ({len(flops)} flops, {len(tap_buffers)} tap buffers), {len(nets)} nets used")
 note("cells by master: " + ", ".join(f"{name} {count}" for name, count in
                                       sorted(Counter(i.getMaster().getName() for i in new_insts).items())))
 
