@@ -381,8 +381,26 @@ def best_insertion(order, segment):
 
 
 # Each new flop takes the scan enable of its released twin, whose net runs
-# nearby, so that no long enable net is routed again
-twin_enable = {inst.getName(): pin_net(register(flop_names[name][1]), "SE") for name, inst in flops.items()}
+# nearby, so that no long enable net is routed again, through one buffer for
+# the new flops of each such net: taken straight, the added loads raised 59
+# enable pins to 340.1 ps of slew at SS (limit 320) in flat timing.
+enable_groups = defaultdict(list)
+for name, inst in flops.items():
+    enable_groups[pin_net(register(flop_names[name][1]), "SE").getName()].append(inst)
+twin_enable = {}
+for number, (net_name, members) in enumerate(sorted(enable_groups.items()), start=1):
+    buffer = odb.dbInst_create(block, db.findMaster(TAP_BUFFER), f"{PREFIX}enable_{number}")
+    buffered = odb.dbNet_create(block, f"{PREFIX}enable_net_{number}")
+    buffer.findITerm("A").connect(block.findNet(net_name))
+    buffer.findITerm("Y").connect(buffered)
+    new_insts.append(buffer)
+    touched.add(net_name)
+    touched.add(buffered.getName())
+    places = [targets[inst.getName()] for inst in members]
+    targets[buffer.getName()] = (sum(x for x, _ in places) // len(places), sum(y for _, y in places) // len(places))
+    for inst in members:
+        twin_enable[inst.getName()] = buffered
+note(f"{len(enable_groups)} enable buffers ({TAP_BUFFER}) for the new flops")
 
 
 # A hop between flops of different clock roots (the plain clock and a gated
