@@ -28,3 +28,18 @@ acl_top,setup_slack_ns,0.017542
 acl_top,synth_cells,12745
 acl_top,timed_endpoints,18566
 acl_top,wire_length_um,250005
+acl_top_eco1,bench_keys_per_cycle,0.7722
+acl_top_eco1,bench_uncontended_latency_cycles,13
+acl_top_eco1,cell_area_um2,2775.46
+acl_top_eco1,core_area_um2,89244.9
+acl_top_eco1,die_area_um2,90540.2
+acl_top_eco1,excepted_endpoints,1244
+acl_top_eco1,exceptions,8
+acl_top_eco1,hold_slack_ns,0.004213
+acl_top_eco1,max_delays_ns,0.941
+acl_top_eco1,period_ns,0.941
+acl_top_eco1,power_mw,245.582
+acl_top_eco1,setup_slack_ns,0.017164
+acl_top_eco1,synth_cells,13045
+acl_top_eco1,timed_endpoints,18954
+acl_top_eco1,wire_length_um,255596
