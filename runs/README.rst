@@ -58,6 +58,9 @@ closure-2026-12-24, top 8          detailed       as top 7             --       
 closure-2026-12-24, top 9          sign-off       -15.0 / +196.4       -21.7         -10.2 / -2.7       0         9,007    density 0.40
 build-2026-12-24, top 10           sign-off       +17.8 / +207.3       0             +11.3 / +9.7       0         9,046    density 0.40
 build-2026-12-24, top 10 ECO       sign-off       +17.5 / +207.4       0             +11.3 / +9.6       0         19       density 0.40
+release-1.1-2026-12-25, 4ec7ec2    final stage    -289.0 / +194.5      -273.3        -28.9 / -42.2      --        1,574    +318 cells
+release-1.1-2026-12-25, 96b3fe1    sign-off       +17.2 / +194.7 *     0             +11.2 / +2.2 *     --        1,032    +378 cells
+release-1.1-2026-12-25, b52752e    sign-off       +17.2 / +207.0       0             +10.7 / +4.2       --        1,090    +387 cells
 =================================  =============  ===================  ============  =================  ========  =======  ===============
 
 The figure marked * is the count at 90% of the first pass, when the run was
@@ -93,3 +96,12 @@ The first pass of top 10 is
 analysed in top-route-cause-2026-12-24, with a trial that barred the
 reorder buffer's pin-dense masters (6,651 violations after the first pass,
 not routed further).
+
+The release 1.1 rows (release-1.1-2026-12-25) are the ECO of functional
+change 1 on the released top, in the clean build's clone. Their setup and
+hold are the flow's extraction after the final stage's swaps (marked with a star)
+or sign-off's own; DRC is the router's count after its first pass in the
+ECO's window, and the area column gives the cells added. Commit 4ec7ec2
+missed setup by 289.0 ps at SS on counter 6's ripple carry and hold at the
+new scan hops; commit 96b3fe1 failed only on the slew of scan enable pins;
+commit b52752e ended SIGNOFF PASS at all three configurations.

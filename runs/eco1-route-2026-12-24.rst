@@ -20,14 +20,14 @@ only caps their number, and the single-step mode's offset moves both axes
 together. Setting aside the other nets' guides cut track assignment from
 about 149,000 wires to 207 but left every worker in place.
 
-==============================================  ==========  ==========  ==========
-Route (4 threads, machine loaded)               Pass 0      Pass 1      Untouched
-                                                                        nets changed
-==============================================  ==========  ==========  ==========
-stock, release 1.0 leaf ECO, 8 nets (8 threads)  22:29       23:42       --
-stock, 30 trial nets by u_status and u_ring     59:47       stopped     --
-window, the same 30 nets                        3:27        3:28        0
-==============================================  ==========  ==========  ==========
+=================================================  ==========  ==========  ============
+Route (4 threads, machine loaded)                  Pass 0      Pass 1      Untouched
+                                                                           nets changed
+=================================================  ==========  ==========  ============
+stock, release 1.0 leaf ECO, 8 nets (8 threads)    22:29       23:42       --
+stock, 30 trial nets by u_status and u_ring        59:47       stopped     --
+window, the same 30 nets                           3:27        3:28        0
+=================================================  ==========  ==========  ============
 
 The trial nets left 19 violations after the stock first pass, and 21 then 0
 in the window.
@@ -82,3 +82,19 @@ place blocked, and the new cells are legalised again. On the released top
 51, 30, 17, 6, 5, 3, 1, 1, 1, 1 and then 0 flops stood under a wire, and
 the new cells moved 3.4 um on average (12.7 um at most) from their
 targets. A second route round now takes up only touched nets.
+
+In the release build (commit b52752e) the ECO touched 458 nets. The window
+was 33 to 151 um by 128 to 251 um, where 4,022 routed nets kept their
+guides, and the route took 8.5 min on 12 threads:
+
+.. code-block:: text
+
+   eco_window: 458 nets to route in 33.06 128.25 151.05 250.80 um, 4022 routed nets inside it kept their guides, 157151 guides set aside
+   eco_route: round 1: detailed route 8.5 min on 12 threads
+   eco_route: round 1: 0 violations left on 0 nets
+   eco_route: wire_changes: 15292 nets, 461 changed, 458 of 458 touched nets changed, 3 untouched nets changed
+
+The router's passes left 1,090, 34, 13 and 0 violations. Three released
+neighbours were ripped up and routed again, so sign-off counts 461 nets
+rerouted. Against the 48 minutes of the release 1.0 leaf ECO on 8 threads
+for 8 nets, the ECO's route covered 458 nets in under a fifth of the time.

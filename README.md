@@ -19,24 +19,20 @@ spine and beside the memories. Wires and the supply mesh are left out. The
 partition alone, with its signal pins on the south edge, is pictured in
 runs/acl_part_routed.png by `make picture-part`.
 
-**Status: signed off at commit a0afbcd, and released as 1.0 (below).**
-`make signoff` in a clean clone with an empty build folder at commit
-07fe936 ended with the partition at SIGNOFF PASS and the top at SIGNOFF
-FAIL on one check, the clock slew of four dispatch registers (63.0 ps at
-TT, limit 60). Commit a0afbcd adds a leaf ECO to the top's final stage,
-and `make signoff` in the same clone, which redid only that stage, ended
-`10 passed, 0 failed`: both levels SIGNOFF PASS, flat timing met in both
-modes at both corners with every partition budget met in all four
-instances, and every other own check passing (runs/build-2026-12-24.rst).
+**Status: release 1.1 (below), built at commit b52752e.** Release 1.1 adds
+status counter 6 (`key_drops`, keys dropped at a full ingress FIFO) to the
+top by an ECO on the routed layout of release 1.0; the partition, the top's
+ports, pins and outline are those of release 1.0. `make signoff` in a clean
+clone with an empty build folder rebuilt both released levels, applied the
+ECO and ended `10 passed, 0 failed`, with SIGNOFF PASS for `acl_part`, the released `acl_top` and the changed top `acl_top_eco1`, and every own check passing on the changed top with the released partition (runs/release-1.1-2026-12-25.rst).
 
 ## Targets and measured results
 
 The table compares each target of the hand-off sheet with the measured
-figure and the run that gave it. Every figure is from the build of commit
-a0afbcd (runs/build-2026-12-24.rst): the clean build of commit 07fe936,
-with the top's final stage redone at commit a0afbcd; "build" below. The
-partition's figures are those of the clean build, which the second run
-found up to date.
+figure and the run that gave it, for release 1.1. Every figure is from the
+release build of commit b52752e (runs/release-1.1-2026-12-25.rst), "build"
+below: the partition as released and rebuilt unchanged, and the top after
+the change's ECO (`acl_top_eco1`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -50,23 +46,23 @@ found up to date.
 | Partition power, IR drop | see the datasheet | 53.0 mW (memories an estimate from their Liberty), 0.20% VDD, 0.26% VSS | partition sign-off, build |
 | Partition outline | 14,230 to 14,240 um² | 14,234.8 um² (104.814 x 135.810 um) | partition sign-off (goals), build |
 | Partition cells (ceiling 21,000) | corrected by `CONTEXTS` | 10,382 after synthesis at `CONTEXTS` = 6, 11,164 placed | partition sign-off, build |
-| SLVT share | at most 25% | 0.5% (partition), 1.9% (top), final layouts | `check-slvt-part`, `check-slvt-top`, build |
+| SLVT share | at most 25% | 0.5% (partition), 1.9% (top), final layouts | `check-slvt-part`, `eco1-check-slvt-top`, build |
 | Partition utilization and aspect | 52%, near 1:1.3 | 52.0%, 1:1.296 | `check-floorplan-part`, build |
 | Memory channels in the partition | 6 um at least, at most 12 um | 9.018, 8.930, 8.876, 8.930 um | `check-floorplan-part`, build |
-| Channels between partitions | at most 12 um | 11.970 um | `check-floorplan-top`, build |
+| Channels between partitions | at most 12 um | 11.970 um | `eco1-check-floorplan-top`, build |
 | Mutants caught in the partition (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | partition sign-off, build |
 | RTL coverage, lines and branches | 90% | 100%, 100% | partition sign-off, build |
-| Scan chains flushed | every chain | 4 of 4 on the partition's final netlist; 20 of 20 on the top's final netlist | `check-scan-part`, `check-scan-top`, build |
-| Top setup WNS, extracted, SS / TT / FF, 5% OCV | 0 or better | +17.5 / +156.7 / +207.4 ps | top sign-off, build |
-| Top hold WNS, extracted, SS / TT / FF | 0 or better | +11.3 / +13.3 / +9.6 ps | top sign-off, build |
-| Flat setup and hold, func and shift, SS / FF | 0 or better | setup +14.1 / +175.1 ps, hold +11.3 / +9.6 ps in func; shift setup +682.7 / +799.7 ps, hold +11.3 / +9.7 ps | `check-flat`, build |
-| Insertion delay from `clk`, flat | at most 595 ps | 431.4 ps at SS, 275.7 ps at FF | `check-flat`, build |
-| Skew across the hierarchy, flat | at most 100 ps | 85.1 ps at SS, 64.6 ps at FF | `check-flat`, build |
-| Partition budgets in the four instances, flat, both modes | datasheet, section 11 | met: inputs late up to 445.3 ps (550), change from 76.1 ps at SS and 39.4 ps at FF (30); outputs' share up to 365.8 ps (550), hold to -43.1 ps (-10); shift scan ports up to 4,234.8 and 4,281.5 ps (4,500), from 34.8 ps (30) | `check-flat`, build |
-| Top router violations, DRC, LVS | none | 0, 0 (beyond stock rules), clean | top sign-off, build |
-| Top power, with the partitions | see the datasheet | 245.5 mW on the workload at TT | top sign-off, build |
-| Top IR drop with the partitions' power | 2% at the top | 1.29% (VDD), 1.10% (VSS) | top sign-off, build |
-| Top port skew, clock slew | 5% of the period (47.05 ps); clock slew 60 ps | port skew 36.9 ps at SS; clock slew 42.8 ps at TT | top sign-off, build |
+| Scan chains flushed | every chain | 4 of 4 on the partition's final netlist; 20 of 20 on the changed top's final netlist | `check-scan-part`, `eco1-check-scan-top`, build |
+| Top setup WNS, extracted, SS / TT / FF, 5% OCV | 0 or better | +17.2 / +156.3 / +207.0 ps | ECO top sign-off, build |
+| Top hold WNS, extracted, SS / TT / FF | 0 or better | +10.7 / +13.1 / +4.2 ps | ECO top sign-off, build |
+| Flat setup and hold, func and shift, SS / FF | 0 or better | setup +13.9 / +174.1 ps, hold +10.7 / +4.2 ps in func; shift setup +682.7 / +799.7 ps, hold +10.7 / +4.2 ps | `eco1-check-flat`, build |
+| Insertion delay from `clk`, flat | at most 595 ps | 431.4 ps at SS, 275.9 ps at FF | `eco1-check-flat`, build |
+| Skew across the hierarchy, flat | at most 100 ps | 85.1 ps at SS, 64.8 ps at FF | `eco1-check-flat`, build |
+| Partition budgets in the four instances, flat, both modes | datasheet, section 11 | met: inputs late up to 445.5 ps (550), change from 76.5 ps at SS and 39.6 ps at FF (30); outputs' share up to 365.4 ps (550), hold to -42.8 ps (-10); shift scan ports up to 4,235.0 and 4,281.3 ps (4,500), from 34.0 ps (30) | `eco1-check-flat`, build |
+| Top router violations, DRC, LVS | none | 0, 0 (beyond stock rules), clean | ECO top sign-off, build |
+| Top power, with the partitions | see the datasheet | 245.6 mW on the workload at TT | ECO top sign-off, build |
+| Top IR drop with the partitions' power | 2% at the top | 1.29% (VDD), 1.10% (VSS) | ECO top sign-off, build |
+| Top port skew, clock slew | 5% of the period (47.05 ps); clock slew 60 ps | port skew 37.3 ps at SS; clock slew 42.8 ps at TT | ECO top sign-off, build |
 
 Notes:
 
@@ -74,8 +70,8 @@ Notes:
    (12.006 um). The macro script now rounds down.
 2. The cell estimates of the hand-off sheet (22,000 per partition, 12,000 for
    the top's own logic, about 100,000 in all) were high. `CONTEXTS` is at the
-   top of its range, and nothing was padded: the design holds about 59,500
-   cells.
+   top of its range, and nothing was padded: the design holds about 59,900
+   cells (15,214 at the top after the change).
 3. Setup and hold pass at every corner in both modes; the table gives the
    func mode. The shift mode's worst hold slack is the same at both levels.
 4. Figures of sign-off's clocks check. The partition's clock arrives at its
@@ -112,10 +108,20 @@ The items below are known and not yet fixed.
   of its router passes sweeps the whole routed top (48 minutes in all on
   8 threads); a split by the registers' spread would catch them at the
   tree.
-- The release runs used the build folder of the signed-off build in a
-  clean clone, not an empty one, and the top's final stage of that build
-  was redone at commit a0afbcd on the routed database of commit 07fe936
-  (runs/build-2026-12-24.rst).
+- Release 1.1's ECO leaves each new flop where no released M2 wire of an
+  untouched net crosses its M2 shapes, by blocking such places and
+  legalising again (11 rounds in the release build); the router could not
+  move those wires, whose nets reach out of the route window. Its scan
+  insertion joins 31 hops between clock roots, each with a hold buffer,
+  and chain 1's 22 new flops sit 153 um of added wire from their insertion
+  point.
+- The ECO configuration's mutant draw falls only in the changed units.
+  Survivor 27 (a code word bit stuck at 0, unused by the specification)
+  and survivor 90 (bit 26 of counter 6 stuck at 0, which needs 2^26 drops)
+  have no test. A copy in which counter 6 lags the others by less than the
+  24 ring-cycle age bound cannot be seen at the pins, and counter 6's wrap
+  is tested only in the model. To stay within twelve bench runs, the ECO
+  bench runs both random cases in one `test=random` run.
 - The top's detailed route leaves about 9,000 violations after its first
   pass and takes 81 minutes. Seven in ten of its M2 end-of-line keep-outs
   lie inside AO221x1, AO32x1 and OA22x2 cells of the reorder buffer's
@@ -145,6 +151,63 @@ The items below are known and not yet fixed.
 - The top's abstract obstructs M8 and M9 between the straps, whose gaps are
   too narrow for a chip wire, and leaves the chip only the margins of 1.52
   to 1.75 um outside the outermost straps (integration notes, section 2).
+
+## Release 1.1
+
+Release 1.1 counts the keys that the block drops: a key that the key port
+samples while the core is out of reset and that finds no room in the
+ingress FIFO now increments status counter 6, `key_drops` (interface
+description, sections 2 and 5.4; datasheet, section 4.3). The snapshot and
+the ring-side shadow hold seven counters, taken in one core cycle. The
+change is a functional ECO on the routed top of release 1.0: `rtl/` and
+`tb/` stay as released, the RTL, model and bench changes are patches in
+`eco/` that `make` applies to a copy under `build/acl_top_eco1/source`,
+and the ECO is a scripted stage on the released top's database
+(`eco.mk`, `flow/acl_top_eco1/`). Its sign-off configuration,
+`signoff/acl_top_eco1.toml`, judges the patched RTL, bench and model, and
+holds the layout to the released one by a `[frozen]` table (ports, pins,
+pin order, outline, placement, clock tree, and V7 to M9) with the 97 new
+sinks listed.
+
+The ECO maps the added logic alone (`eco_logic.v`, the drop event, counter
+6, its snapshot and shadow flops, and the read word ORed into the ring's
+output flops), places each new cell beside its logic where fillers stood,
+with every released cell locked and each new flop clear of released M2
+wires, joins the new flops to existing clock leaves and scan chains, and
+routes only the touched nets in their window of the die
+(runs/eco1-route-2026-12-24.rst). Its figures in the release build are as
+follows.
+
+| ECO figure | Release build |
+|---|---|
+| Cells added | 387: 347 of the added logic (97 flops, 2 tap buffers), 9 scan enable buffers, 31 hold buffers on scan hops between clock roots |
+| Fillers removed, added | 462 removed where new cells stand, 941 new in the gaps |
+| Released cells moved | 0 |
+| Nets touched, rerouted | 458 touched, 461 (3 released neighbours among them) with changed wires (sign-off's `nets_rerouted`) |
+| Detailed route | 8.5 min on 12 threads, in a window of 33 to 151 um by 128 to 251 um: 1,090, 34, 13 and 0 violations |
+| Farthest new sink from its leaf buffer | 16.0 um (limit 40) |
+| Scan chains 0 to 3 | 355, 1,271, 1,271, 1,270 flops (323 and 1,249 before) |
+
+Sign-off figures of the top before and after the change are compared
+below, both from the release build (commit b52752e): the released top as
+rebuilt, whose figures equal those of release 1.0, and the ECO's top. Flat
+figures are from `check-flat` on each top with the released partition
+(release 1.0's from its own build). The worst hold at FF after the change,
++4.2 ps, is a new scan hop from a snapshot flop into a counter flop behind
+its hold buffer.
+
+| Figure | Release 1.0 top | Release 1.1 top |
+|---|---|---|
+| Setup WNS, SS / TT / FF | +17.5 / +156.7 / +207.4 ps | +17.2 / +156.3 / +207.0 ps |
+| Hold WNS, SS / TT / FF | +11.3 / +13.3 / +9.6 ps | +10.7 / +13.1 / +4.2 ps |
+| TNS, setup and hold | 0, 0 | 0, 0 |
+| Port skew at SS (limit 47.05 ps) | 36.9 ps | 37.3 ps |
+| Clock slew at TT (limit 60 ps) | 42.8 ps | 42.8 ps |
+| Flat skew, SS / FF (limit 100 ps) | 85.1 / 64.6 ps | 85.1 / 64.8 ps |
+| Flat setup and hold, func, SS / FF | +14.1 / +175.1 ps, +11.3 / +9.6 ps | +13.9 / +174.1 ps, +10.7 / +4.2 ps |
+| Power at TT, workload | 245.5 mW | 245.6 mW |
+| IR drop, VDD / VSS | 1.29% / 1.10% | 1.29% / 1.10% |
+| Placed cells | 14,827 | 15,214 |
 
 ## Release 1.0
 
