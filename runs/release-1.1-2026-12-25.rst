@@ -111,7 +111,22 @@ brought to it, every stage of both levels and of the ECO was found up to
 date, and ``signoff run --release`` ran on acl_part and acl_top_eco1, each
 with its own --out, beside ``make handoff``.
 
-@RELEASE@
+.. code-block:: text
+
+   SIGNOFF PASS acl_part: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS acl_top_eco1: 32 passed; not applicable: antenna, faults
+
+Both compared the lock and the record. A first pair of release runs had
+been started beside ``make handoff``, which empties ``build/handoff`` as it
+begins; their rebuilt check found no pin order file there (``there is no
+file build/handoff/pins/acl_part_pins.tsv``) and failed, so both ran again
+once the hand-off was written. ``make handoff`` wrote 44 files and their
+manifest from the ECO's database and the released partition. Its GDS
+check passed on the rewritten top GDS (204 cells with 399,458 shapes, 0
+cells with repeats), the netlists and SPEF equal those that sign-off
+judged, and the top's slow model read its worst port slack of each kind
+-4.2 to +35.4 ps against sign-off's in the func mode (output setup lowest
+at ``res_data[16]``, as in release 1.0).
 
 Not as asked: the clone's build folder was empty when the base build began
 at commit dd0b891, and the released levels' stages were built there; the

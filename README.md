@@ -209,6 +209,23 @@ its hold buffer.
 | IR drop, VDD / VSS | 1.29% / 1.10% | 1.29% / 1.10% |
 | Placed cells | 14,827 | 15,214 |
 
+`signoff run --release` in the clone of the release build, at commit
+b4083b4 which adds the record, gave SIGNOFF PASS for `acl_part` (30
+checks) and `acl_top_eco1` (32 checks), each with the lock and the record
+compared, and `make handoff` wrote the views of release 1.1 into
+`build/handoff/`: the top's from the ECO's database, its GDS with each
+shape once and its abstract with M8 and M9 obstructed between the straps,
+and the partition's as released. The build folder of that clone was empty
+when its base build began at commit dd0b891; the ECO, sign-off and
+hand-off ran at later commits whose inputs to the released levels' stages
+are the same, so no single run went from an empty folder at the release
+commit (runs/release-1.1-2026-12-25.rst). The same `make signoff` at
+commit 279c360 (release 1.0's documents), run once in a clean clone with an
+empty build folder on this machine, ended `10 passed, 0 failed` with
+every sign-off and flat timing figure equal to release 1.0's, in 3 h 48
+min, of which the top's detailed route took 85.7 minutes and its final
+stage with the leaf ECO 54.6 minutes.
+
 ## Release 1.0
 
 Release 1.0 is the layout of the build of commit a0afbcd, with its
