@@ -261,27 +261,21 @@ signoff-top: final-top
 # ============================================================================
 
 # Rebuilds both levels to GDS (each stage only where its inputs changed),
-# applies functional change 1 as an ECO on the released top (eco.mk),
 # writes the pin order and partition budgets that sign-off compares with
 # their committed copies, then runs sign-off and the project's own checks
-# side by side. Sign-off of the released top and of the ECO's top follow
-# the partition's, whose power run gives each partition instance its power
-# in the tops' IR-drop analysis. The own checks judge the ECO's top with the
-# released partition (eco1-check-*), and the partition on its own. Each own
-# check is a group of its own, since none needs another and a failing one
-# must not keep the rest from running. Ends with a line `N passed, N failed`.
+# side by side. Sign-off of the top follows the partition's, whose power run
+# gives each partition instance its power in the top's IR-drop analysis.
+# Each own check is a group of its own, since none needs another and a
+# failing one must not keep the rest from running. Ends with a line
+# `N passed, N failed`.
 SIGNOFF_CHECKS := check-scan-part check-slvt-part check-floorplan-part \
-                  eco1-check-flat eco1-check-scan-top eco1-check-slvt-top eco1-check-floorplan-top \
-                  eco1-check-fourstate
-.PHONY: signoff signoff-tops
+                  check-flat check-scan-top check-slvt-top check-floorplan-top check-fourstate
+.PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory final-part abstract-part final-top eco1-final eco1-synth
+	$(MAKE) --no-print-directory final-part abstract-part final-top
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
 	CHECK_STAGE=6_final $(PYTHON) scripts/ci_steps.py \
-	  --group "signoff-part signoff-tops" $(foreach check,$(SIGNOFF_CHECKS),--group $(check))
-
-signoff-tops:
-	$(MAKE) --no-print-directory -j 2 signoff-top signoff-eco1
+	  --group "signoff-part signoff-top" $(foreach check,$(SIGNOFF_CHECKS),--group $(check))
 
 synth-top:     build/acl_top/stamps/synth.sha
 floorplan-top: build/acl_top/stamps/floorplan.sha
@@ -294,7 +288,7 @@ place-top:     build/acl_top/stamps/place.sha
 
 # The test command of the README. Function checks and the flow run side by
 # side: sign-off on 4 and 3 cores beside the flow's 8.
-CI_TOP      := function-top function-eco1
+CI_TOP      := function-top
 CI_PART     := function-part
 CI_FLOW     := gpl-part place-part early-part early-top check-floorplan-part check-slvt-part check-fourstate \
                check-literal-low check-scan-part check-spef-merge-bad
@@ -328,11 +322,10 @@ early-top: synth-top
 # slack, so sign-off of both levels must have run (HANDOFF_SIGNOFF). Each
 # job runs on one thread, four at a time.
 HANDOFF_DIR     := build/handoff
-# Release 1.1: the top's views come from the ECO's database and its sign-off
-HANDOFF_TOP_RESULTS ?= $(CURDIR)/build/acl_top_eco1/flow/results/asap7/acl_top/base
-HANDOFF_TOP_ORFS     = $(ECO1_ORFS)
-HANDOFF_TOP_LOGS    := build/acl_top_eco1/flow/logs/asap7/acl_top/base
-HANDOFF_TOP_CONFIG  := acl_top_eco1
+HANDOFF_TOP_RESULTS ?= $(acl_top_RESULTS)
+HANDOFF_TOP_ORFS     = $(acl_top_ORFS)
+HANDOFF_TOP_LOGS    := build/acl_top/logs/asap7/acl_top/base
+HANDOFF_TOP_CONFIG  := acl_top
 HANDOFF_RESULTS_acl_top  = $(HANDOFF_TOP_RESULTS)
 HANDOFF_RESULTS_acl_part = $(acl_part_RESULTS)
 HANDOFF_JOBS    := 4
@@ -500,7 +493,6 @@ $(HANDOFF_DIR)/check/port_comparison.tsv: $(HANDOFF_TOP)/acl_top_slow.lib $(HAND
 
 # The project's own checks beside sign-off
 include checks.mk
-include eco.mk
 
 # ============================================================================
 # Pictures for the README and runs/

@@ -65,7 +65,8 @@
       "+test=config",
       "+test=edges",
       "+test=reorder",
-      "+test=review"
+      "+test=review",
+      "+test=key_drops"
     ]
   },
   "spec": "doc/specification.rst",

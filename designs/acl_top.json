@@ -68,8 +68,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random",
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
@@ -77,7 +76,8 @@
       "+test=edges",
       "+test=reorder",
       "+test=review",
-      "+test=status_reset"
+      "+test=status_reset",
+      "+test=key_drops"
     ]
   },
   "spec": "doc/specification.rst",

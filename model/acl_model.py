@@ -20,6 +20,18 @@ WRITE_DESCRIPTOR = 0
 WRITE_CODE = 1
 WRITE_ACTION = 2
 
+INGRESS_ENTRIES = 16
+STATUS_COUNTERS = 8
+COUNTER_MASK = (1 << 32) - 1
+
+KEYS = 0
+HITS = 1
+MISSES = 2
+WRITES = 3
+DISPATCH_STALLS = 4
+CYCLES = 5
+KEY_DROPS = 6
+
 ACTION_MASK = (1 << 39) - 1
 
 
@@ -476,3 +488,61 @@ def checked_lookup(tables, key, merge=lookup):
     assert (result.hit, result.rule) == expected, \
         "key %012x: merge gives %s, AND gives %s" % (key, (result.hit, result.rule), expected)
     return result
+
+
+# ----------------------------------------------------------------------------
+# Key port and status counters
+# ----------------------------------------------------------------------------
+
+ACCEPTED = "accepted"
+DROPPED = "dropped"
+IGNORED = "ignored"
+
+
+class KeyPort:
+    """Ingress FIFO admission, with status counters 0 (keys) and 6 (key_drops).
+
+    A key sampled at edge n finds room when fewer than 16 keys wait at edge n,
+    or when one of them leaves at edge n + 1 and the new key takes its place.
+    """
+
+    def __init__(self):
+        self.waiting = 0
+        self.counters = [0] * STATUS_COUNTERS
+
+    def core_reset(self):
+        self.waiting = 0
+        self.counters = [0] * STATUS_COUNTERS
+
+    def count(self, counter):
+        self.counters[counter] = (self.counters[counter] + 1) & COUNTER_MASK
+
+    def edge(self, offered, leaving, in_reset=False):
+        """One edge: a key offered or not, and whether a key leaves at the next.
+
+        A key that leaves with none waiting is a caller's error. Returns the
+        offered key's outcome, or None.
+        """
+        if in_reset:
+            self.waiting = 0
+            return IGNORED if offered else None
+        if leaving and self.waiting == 0:
+            raise ValueError("a key leaves an empty ingress FIFO")
+        outcome = None
+        if offered:
+            if self.waiting < INGRESS_ENTRIES or leaving:
+                outcome = ACCEPTED
+                self.count(KEYS)
+                self.waiting += 1
+            else:
+                outcome = DROPPED
+                self.count(KEY_DROPS)
+        if leaving:
+            self.waiting -= 1
+        return outcome
+
+    def read_status(self, counter):
+        """A status read; counter 7 is reserved and reads 0."""
+        if counter == KEY_DROPS + 1:
+            return 0
+        return self.counters[counter]

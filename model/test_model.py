@@ -151,5 +151,49 @@ class ConfigTest(unittest.TestCase):
             gen_cases.check_config(case)
 
 
+# The leaving-key test was seen to fail on a scratch model that dropped a key
+# arriving as one leaves.
+class KeyPortTest(unittest.TestCase):
+
+    def full_port(self):
+        port = model.KeyPort()
+        for _ in range(model.INGRESS_ENTRIES):
+            self.assertEqual(port.edge(True, False), model.ACCEPTED)
+        return port
+
+    def test_full_fifo_drops_and_counts(self):
+        port = self.full_port()
+        for _ in range(5):
+            self.assertEqual(port.edge(True, False), model.DROPPED)
+        self.assertEqual(port.read_status(model.KEYS), 16)
+        self.assertEqual(port.read_status(model.KEY_DROPS), 5)
+
+    def test_key_takes_a_leaving_place(self):
+        port = self.full_port()
+        self.assertEqual(port.edge(True, True), model.ACCEPTED)
+        self.assertEqual(port.edge(True, False), model.DROPPED)
+        self.assertEqual(port.read_status(model.KEYS), 17)
+        self.assertEqual(port.read_status(model.KEY_DROPS), 1)
+
+    def test_keys_in_reset_are_not_counted(self):
+        port = self.full_port()
+        port.edge(True, False)
+        port.core_reset()
+        self.assertEqual(port.edge(True, False, in_reset=True), model.IGNORED)
+        self.assertEqual(port.edge(True, False), model.ACCEPTED)
+        self.assertEqual([port.read_status(counter) for counter in (model.KEYS, model.KEY_DROPS)], [1, 0])
+
+    def test_drops_wrap_and_counter_7_reads_0(self):
+        port = self.full_port()
+        port.counters[model.KEY_DROPS] = model.COUNTER_MASK
+        port.edge(True, False)
+        self.assertEqual(port.read_status(model.KEY_DROPS), 0)
+        self.assertEqual(port.read_status(model.KEY_DROPS + 1), 0)
+
+    def test_leaving_an_empty_fifo_fails(self):
+        with self.assertRaises(ValueError):
+            model.KeyPort().edge(False, True)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -14,7 +14,8 @@ module acl_ingress
     input  logic        pop,
     output logic        head_valid,
     output logic [47:0] head_key,
-    output logic        key_accepted
+    output logic        key_accepted,
+    output logic        key_dropped
 );
 
     // The head of the queue sits in its own register, in front of the
@@ -121,6 +122,7 @@ module acl_ingress
     end
 
     assign key_accepted = port_valid & (bypass | take_port | push);
+    assign key_dropped  = port_valid & ~(bypass | take_port | push);
 
     // Credit return
     // The parser leaves reset with no credits. All 16 are returned from the

@@ -12,7 +12,7 @@ package acl_pkg;
     localparam int RULE_WIDTH    = 11;
     localparam int ACTION_WIDTH  = 39;
     localparam int INGRESS_DEPTH = 16;
-    localparam int COUNTERS      = 6;
+    localparam int COUNTERS      = 7;
 
     // Must equal the default of CONTEXTS in acl_part. Each partition takes
     // its contexts plus its four-entry request queue in credits.

@@ -9,6 +9,7 @@ module acl_status
     input  logic                   rst_n,
     input  logic                   scan_en,
     input  logic                   key_accepted,
+    input  logic                   key_dropped,
     input  logic                   result_hit,
     input  logic                   result_miss,
     input  logic                   write_done,
@@ -26,7 +27,7 @@ module acl_status
     logic                      snapshot_clk;
 
     // Counted events, in counter order
-    assign event_now = {1'b1, dispatch_stall, write_done, result_miss, result_hit, key_accepted};
+    assign event_now = {key_dropped, 1'b1, dispatch_stall, write_done, result_miss, result_hit, key_accepted};
 
     always_ff @(posedge clk) begin
         if (!rst_n)

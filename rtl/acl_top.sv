@@ -55,6 +55,7 @@ module acl_top
     logic        head_valid;
     logic [47:0] head_key;
     logic        key_accepted;
+    logic        key_dropped;
 
     acl_ingress u_ingress (
         .clk          (clk),
@@ -66,7 +67,8 @@ module acl_top
         .pop          (pop),
         .head_valid   (head_valid),
         .head_key     (head_key),
-        .key_accepted (key_accepted)
+        .key_accepted (key_accepted),
+        .key_dropped  (key_dropped)
     );
 
     // Descriptors
@@ -383,6 +385,7 @@ module acl_top
         .rst_n          (core_reset_n),
         .scan_en        (scan_en),
         .key_accepted   (key_accepted),
+        .key_dropped    (key_dropped),
         .result_hit     (result_hit),
         .result_miss    (result_miss),
         .write_done     (write_done),

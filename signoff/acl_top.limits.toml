@@ -85,3 +85,10 @@ max = 16
 [power]
 macro_mw.fakeram7_256x32 = 2.0
 macro_mw.fakeram7_2048x39 = 6.0
+
+# Top outline of release 1.1, which chip integration places 32 times:
+# 297.810 x 304.020 um die
+[[goal]]
+figure = "die_area_um2"
+min = 90535.0
+max = 90545.0

@@ -78,6 +78,7 @@
         credits         = 0;
         credits_arriving = 0;
         keys_accepted   = 0;
+        keys_dropped    = 0;
         hits_returned   = 0;
         misses_returned = 0;
         burst_armed     = 1'b1;
@@ -205,6 +206,22 @@
             head_wait = 0;
             return;
         end
+        // The first edge that the block accepts finds the FIFO empty
+        if (entry.first_edge) begin
+            last_key_cycle = cycle;
+            if (!rst_n || test_pulse || core_high_edges + 1 != RESET_ENDS_EDGE)
+                return;
+            key_valid = 1'b1;
+            key_data  = entry.key;
+            credits--;
+            keys_sent++;
+            keys_accepted++;
+            expect_queue.push_back('{result: entry.result, sample_cycle: cycle + 1,
+                                     steps: entry.steps, index: entry.index});
+            void'(key_queue.pop_front());
+            head_wait = 0;
+            return;
+        end
         if (entry.drain && expect_queue.size() > 0) begin
             last_key_cycle = cycle;
             return;
@@ -214,7 +231,7 @@
             credit_starved++;
             if (credit_starved > max_credit_starved)
                 max_credit_starved = credit_starved;
-            if (overflow_armed && credits == 0 && credit_starved == OVERFLOW_AFTER && credits_arriving == 0
+            if (overflow_armed && credits == 0 && credit_starved == overflow_after && credits_arriving == 0
                 && !key_credit) begin
                 overflow_armed  = 1'b0;
                 overflow_active = 1'b1;
@@ -268,7 +285,7 @@
         logic [15:0] tag;
 
         last_key_cycle = cycle;
-        if (overflow_replacing >= OVERFLOW_TAKEN || overflow_offers >= OVERFLOW_LIMIT)
+        if (overflow_replacing >= overflow_taken || overflow_offers >= overflow_limit)
             return;
         tag = 16'hB000 + 16'(overflow_offers);
         overflow_offers++;
@@ -294,6 +311,7 @@
             accepted = fifo_waiting < CREDITS || left;
             if (!accepted) begin
                 overflow_dropped++;
+                keys_dropped++;
             end else begin
                 if (fifo_waiting < CREDITS)
                     overflow_roomy++;
@@ -311,8 +329,22 @@
         if (fifo_waiting < 0)
             fail("a credit returned with no key in the ingress FIFO");
         if (overflow_offered.size() == 0
-            && (overflow_replacing >= OVERFLOW_TAKEN || overflow_offers >= OVERFLOW_LIMIT))
+            && (overflow_replacing >= overflow_taken || overflow_offers >= overflow_limit))
             overflow_active = 1'b0;
+    endtask
+
+    // A new window of keys without credits, opened once a key has waited
+    // for a credit for the given cycles
+    static task overflow_arm(input key_entry_t offered, input int after, input int taken, input int limit);
+        overflow_template  = offered;
+        overflow_after     = after;
+        overflow_taken     = taken;
+        overflow_limit     = limit;
+        overflow_offers    = 0;
+        overflow_dropped   = 0;
+        overflow_replacing = 0;
+        overflow_roomy     = 0;
+        overflow_armed     = 1'b1;
     endtask
 
     // ------------------------------------------------------------------------
@@ -330,5 +362,5 @@
     static task queue_key(input logic [47:0] key, input logic [66:0] result, input int steps,
                           input int gap, input bit drain, input int index);
         key_queue.push_back('{key: key, result: result, steps: steps, gap: gap,
-                              drain: drain, no_credit: 1'b0, index: index});
+                              drain: drain, no_credit: 1'b0, first_edge: 1'b0, index: index});
     endtask

@@ -94,6 +94,7 @@
             snap_misses.push_back(0);
             snap_cycles.push_back(0);
             snap_writes.push_back(0);
+            snap_drops.push_back(0);
         end
 
         ring_cycle++;
@@ -109,6 +110,7 @@
         snap_misses.push_back(misses_returned);
         snap_cycles.push_back(cycles_out_of_reset);
         snap_writes.push_back(writes_committed);
+        snap_drops.push_back(keys_dropped);
     endtask
 
     static task ring_mid_cycle();
@@ -309,6 +311,7 @@
                 1:       count = snap_hits[sample];
                 2:       count = snap_misses[sample];
                 3:       count = snap_writes[sample];
+                6:       count = snap_drops[sample];
                 default: count = snap_cycles[sample];
             endcase
             if (count < low)
@@ -318,7 +321,7 @@
         end
 
         case (counter)
-            0, 1, 2, 3: begin
+            0, 1, 2, 3, 6: begin
                 if (counter == 3 && !writes_exact)
                     return;
                 if (value < low || value > high)

@@ -6,6 +6,7 @@
     // Datasheet figures
     // ------------------------------------------------------------------------
     localparam int CREDITS              = 16;   // ingress entries
+    localparam int PARTITION_CREDITS    = 10;   // CONTEXTS + 4 of each partition
     localparam int REORDER_SLOTS        = 64;
     localparam int ONE_STEP_LATENCY     = 13;
     localparam int STEP_CYCLES          = 4;
@@ -51,6 +52,7 @@
     localparam int ONE_STEP_RUN         = 32;   // one-step keys in a row for the rate check
 
     int unsigned seed;
+    bit          seed_given;
     int unsigned random_state;
     bit          failed        = 1'b0;
     bit          background_on = 1'b0;
@@ -65,6 +67,7 @@
         int          gap;        // idle cycles before this key
         bit          drain;      // wait until every result is back
         bit          no_credit;  // driven while in reset, never answered
+        bit          first_edge; // driven without a credit at the first edge after a core reset
         int          index;      // position in the case, -1 for own keys
     } key_entry_t;
 
@@ -90,6 +93,7 @@
 
     // Counts that the status counters are checked against
     longint keys_accepted       = 0;
+    longint keys_dropped        = 0;
     longint hits_returned       = 0;
     longint misses_returned     = 0;
     longint cycles_out_of_reset = 0;
@@ -135,6 +139,9 @@
     localparam int OVERFLOW_AFTER       = 64;     // cycles without credits before the first
     localparam int OVERFLOW_TAKEN       = 4;      // keys to see take a leaving key's place
     localparam int OVERFLOW_LIMIT       = 8000;   // cycles of offers at most
+    int            overflow_after     = OVERFLOW_AFTER;
+    int            overflow_taken     = OVERFLOW_TAKEN;
+    int            overflow_limit     = OVERFLOW_LIMIT;
     bit            overflow_armed     = 1'b0;
     bit            overflow_active    = 1'b0;
     int            overflow_offers    = 0;
@@ -192,6 +199,7 @@
     longint snap_misses[$];
     longint snap_cycles[$];
     longint snap_writes[$];
+    longint snap_drops[$];
 
     longint writes_committed = 0;
     bit     writes_exact     = 1'b1;
@@ -221,6 +229,9 @@
     localparam logic [7:0] LABEL_E = 8'h77;   // long walk in field 0
     localparam int         LONG_START = 100;  // code address of label E's walk
     localparam int         LONG_WALK  = 24;   // codes of the walk before rule 2047
+    localparam logic [7:0] LABEL_F = 8'h99;   // longer walk in field 0
+    localparam int         DROP_START = 200;  // code address of label F's walk
+    localparam int         DROP_WALK  = 200;  // codes of the walk before rule 2047
 
     logic [31:0] own_descriptor [4][256];
     logic [63:0] own_code       [4][512];

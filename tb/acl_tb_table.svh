@@ -183,6 +183,31 @@
         end
     endtask
 
+    // Label F: a walk of DROP_WALK + 1 codes in field 0 to rule 2047
+    static task own_drop_walk_setup();
+        for (int offset = 0; offset < DROP_WALK; offset++)
+            own_code_write(0, DROP_START + offset, sparse_code(1, 10 * offset, 0, 0, 0));
+        own_code_write(0, DROP_START + DROP_WALK, sparse_code(1, 2047, 0, 0, 0));
+        own_descriptor_write(0, LABEL_F, DROP_START, DROP_WALK + 1);
+        for (int field = 1; field < 4; field++) begin
+            own_code_write(field, DROP_START, sparse_code(1, 2047, 0, 0, 0));
+            own_descriptor_write(field, LABEL_F, DROP_START, 1);
+        end
+        if (!own_action_set[2047])
+            own_action_write(2047, {7'(next_random()), 32'(next_random())});
+        ring_flush();
+    endtask
+
+    static task own_drop_walks(input int count);
+        logic [47:0] key;
+
+        for (int index = 0; index < count; index++) begin
+            next_tag++;
+            key = {LABEL_F, LABEL_F, LABEL_F, LABEL_F, next_tag};
+            queue_key(key, own_result(key), DROP_WALK + 1, 0, 1'b0, -1);
+        end
+    endtask
+
     // Keys of random labels, with random gaps
     static task own_traffic(input int count, input int longest_gap);
         logic [47:0] key;

@@ -8,8 +8,7 @@ Sign-off writes each level's netlist (OUT/layout/final.v) and extracts its
 parasitics at SS, TT and FF (OUT/parasitics/CORNER.spef). The kit has one
 set of extraction rules, so the three are alike, and each equals the flow's
 6_final.spef but for its date line. A level given as LEVEL=CONFIGURATION
-is looked up in that configuration's sign-off folder (the top of release
-1.1 in acl_top_eco1's). Fails on any other difference, or a missing file.
+is looked up in that configuration's sign-off folder. Fails on any other difference, or a missing file.
 """
 
 import sys
