@@ -19,6 +19,7 @@ stitched partition with one SI pin disconnected (chain 1 broken after 295
 flops, 128 scan flops on no chain).
 """
 
+import fnmatch
 import json
 import os
 import re
@@ -50,6 +51,7 @@ LAYERS = {
     "acl_top":  ("M2", "M7", "M9"),
 }
 SETTINGS = ["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"]
+LEVEL_SETTINGS = {"acl_part": [], "acl_top": ["NORTH_CHANNEL_UNITS"]}
 
 # The flops of a reset synchronizer keep their asynchronous clear
 RESET_SYNC = "acl_reset_sync"
@@ -91,14 +93,14 @@ def read_block(path):
 def flow_settings(level):
     command = ["make", "--no-print-directory", "-C", FLOW_HOME,
                f"DESIGN_CONFIG={ROOT / 'flow' / level / 'config.mk'}",
-               f"WORK_HOME={ROOT / 'build' / level}"] + [f"print-{name}" for name in SETTINGS]
+               f"WORK_HOME={ROOT / 'build' / level}"] + [f"print-{name}" for name in SETTINGS + LEVEL_SETTINGS[level]]
     result = subprocess.run(command, capture_output=True, text=True, timeout=300)
     values = {}
     for line in result.stdout.splitlines():
         found = re.fullmatch(r"(\w+): (.*)", line.strip())
-        if found and found.group(1) in SETTINGS:
+        if found and found.group(1) in SETTINGS + LEVEL_SETTINGS[level]:
             values[found.group(1)] = found.group(2).strip()
-    missing = [name for name in SETTINGS if not values.get(name)]
+    missing = [name for name in SETTINGS + LEVEL_SETTINGS[level] if not values.get(name)]
     if result.returncode or missing:
         raise RuntimeError(f"flow settings {' '.join(missing)} not read (make exit {result.returncode})")
     return values
@@ -431,6 +433,49 @@ def check_part(report, placed, floorplan, settings):
 # Top
 # ============================================================================
 
+def registers_of(block, patterns, skip):
+    found = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        name = inst.getName()
+        if not master.isSequential() or master.isBlock() or master.getName().startswith("ICG"):
+            continue
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns) and not \
+                any(fnmatch.fnmatchcase(name, pattern) for pattern in skip):
+            found.append(inst)
+    return found
+
+
+def check_regions(report, placed, box, spine_low, spine_high, settings):
+    # Units moved north: every register in the channel between the north
+    # partitions, above the spine
+    patterns = settings["NORTH_CHANNEL_UNITS"].split()
+    moved = registers_of(placed, patterns, ["u_status.event_*"])
+    if not moved:
+        raise RuntimeError(f"no register matches {' '.join(patterns)}")
+    west, east = box["u_part0"].xMax(), box["u_part1"].xMin()
+    outside = []
+    for inst in moved:
+        cell = inst.getBBox()
+        if cell.xMin() < west or cell.xMax() > east or cell.yMin() < spine_high:
+            outside.append(f"{inst.getName()} at ({um(cell.xMin()):.1f}, {um(cell.yMin()):.1f}) um")
+    report.item("regions: moved units in the north channel", not outside,
+                f"{len(moved) - len(outside)} of {len(moved)} registers", outside)
+
+    # Units kept in the spine's west half, for their one-cycle paths into it
+    middle = (box["u_part0"].xMax() + box["u_part1"].xMin()) / 2
+    kept = registers_of(placed, ["u_config.*", "u_status.event_*"], [])
+    if not kept:
+        raise RuntimeError("no register of u_config or the status events")
+    outside = []
+    for inst in kept:
+        cell = inst.getBBox()
+        if cell.xMax() > middle or cell.yMin() < spine_low or cell.yMax() > spine_high:
+            outside.append(f"{inst.getName()} at ({um(cell.xMin()):.1f}, {um(cell.yMin()):.1f}) um")
+    report.item("regions: configuration and status events in the spine's west half", not outside,
+                f"{len(kept) - len(outside)} of {len(kept)} registers", outside)
+
+
 def check_top(report, placed, settings):
     check_keepouts(report, placed, settings)
 
@@ -508,6 +553,8 @@ def check_top(report, placed, settings):
     check_pins(report, placed, "pins: clocks, resets, test south, channel",
                r"clk|ring_clk|rst_n|ring_rst_n|scan_.*|test_mode", "south", south)
     check_pins(report, placed, "pins: clk south, centre", r"clk", "south", (0.45 * die.dx(), 0.55 * die.dx()))
+
+    check_regions(report, placed, box, spine_low, spine_high, settings)
 
     passed = {4 + 4 * index + pin: (name, pin) for index, name in enumerate(sorted(parts)) for pin in range(4)}
     check_scan(report, placed, "acl_top", [(None, 20)] + [(name, 4) for name in sorted(parts)], [[0], [1, 2, 3]],

@@ -90,6 +90,147 @@ proc ::centre_clock_leaves {reach} {
     return $moved
 }
 
+proc ::split_clock_leaf {name count} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "clock_leaves: no net $name in the database"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        puts "clock_leaves: $name has no driving cell, left as it is"
+        return 0
+    }
+    set inst   [$driver getInst]
+    set master [$inst getMaster]
+    set input  ""
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal]} {
+            lappend input $term
+        }
+    }
+    if {[llength $input] != 1 || ![string match BUF* [$master getName]]} {
+        puts "clock_leaves: $name is driven by [$inst getName] ([$master getName]), not a buffer; left as it is"
+        return 0
+    }
+    set above [[lindex $input 0] getNet]
+
+    # Sinks by place, along the longer side of their spread
+    set sinks {}
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            lassign [[$term getInst] getLocation] x y
+            lappend sinks [list $x $y $term]
+        }
+    }
+    if {[llength $sinks] < 2} {
+        return 0
+    }
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                    >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set cut 1
+    set widest -1
+    for {set i 1} {$i < [llength $sinks]} {incr i} {
+        set gap [expr {[lindex $sinks $i $axis] - [lindex $sinks [expr {$i - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $i
+        }
+    }
+    # Evenly spread registers have no gap to speak of: halve them instead
+    if {$widest < 5000} {
+        set cut [expr {[llength $sinks] / 2}]
+    }
+    set first  [lrange $sinks 0 [expr {$cut - 1}]]
+    set second [lrange $sinks $cut end]
+
+    # The group further from the leaf's buffer moves
+    lassign [$inst getLocation] bx by
+    proc ::group_centre {group} {
+        set n [llength $group]
+        set sx 0
+        set sy 0
+        foreach sink $group {
+            incr sx [lindex $sink 0]
+            incr sy [lindex $sink 1]
+        }
+        return [list [expr {$sx / $n}] [expr {$sy / $n}]]
+    }
+    lassign [::group_centre $first] fx fy
+    lassign [::group_centre $second] sx sy
+    if {abs($fx - $bx) + abs($fy - $by) > abs($sx - $bx) + abs($sy - $by)} {
+        set moved $first
+        lassign [list $fx $fy] cx cy
+    } else {
+        set moved $second
+        lassign [list $sx $sy] cx cy
+    }
+
+    set buffer [odb::dbInst_create $block $master clkbuf_leaf_split_$count]
+    set output [odb::dbNet_create $block clknet_leaf_split_$count]
+    $output setSigType CLOCK
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {min(max([$core xMin], $cx), [$core xMax] - [$master getWidth])}] \
+        [expr {min(max([$core yMin], $cy), [$core yMax] - [$master getHeight])}]
+    $buffer setPlacementStatus PLACED
+    foreach term [$buffer getITerms] {
+        if {[$term isInputSignal]} {
+            $term connect $above
+        } elseif {[$term isOutputSignal]} {
+            $term connect $output
+        }
+    }
+    foreach sink $moved {
+        set term [lindex $sink 2]
+        $term disconnect
+        $term connect $output
+    }
+    puts [format "clock_leaves: %s split, %d of %d registers moved to %s at (%.1f, %.1f) um, gap %.1f um" \
+        $name [llength $moved] [llength $sinks] [$buffer getName] [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] \
+        [expr {$widest / 1000.0}]]
+    return 1
+}
+
+proc ::spread_clock_leaves {reach} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] bx by
+        set far 0
+        set other 0
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                continue
+            }
+            set sink   [$term getInst]
+            set master [$sink getMaster]
+            if {[string match clkload* [$sink getName]]} {
+                continue
+            }
+            if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+                set other 1
+                break
+            }
+            lassign [$sink getLocation] x y
+            set far [expr {max($far, abs($x - $bx) + abs($y - $by))}]
+        }
+        if {!$other && $far > $reach} {
+            lappend found [$net getName]
+        }
+    }
+    return $found
+}
+
 proc ::split_clock_leaves {limit} {
     set block [ord::get_db_block]
     set_propagated_clock [all_clocks]
@@ -114,104 +255,33 @@ proc ::split_clock_leaves {limit} {
 
     set count 0
     foreach name $leaves {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "clock_leaves: no net $name in the database"
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            puts "clock_leaves: $name has no driving cell, left as it is"
-            continue
-        }
-        set inst   [$driver getInst]
-        set master [$inst getMaster]
-        set input  ""
-        foreach term [$inst getITerms] {
-            if {[$term isInputSignal]} {
-                lappend input $term
-            }
-        }
-        if {[llength $input] != 1 || ![string match BUF* [$master getName]]} {
-            puts "clock_leaves: $name is driven by [$inst getName] ([$master getName]), not a buffer; left as it is"
-            continue
-        }
-        set above [[lindex $input 0] getNet]
-
-        # Sinks by place, along the longer side of their spread
-        set sinks {}
-        foreach term [$net getITerms] {
-            if {[$term isInputSignal]} {
-                lassign [[$term getInst] getLocation] x y
-                lappend sinks [list $x $y $term]
-            }
-        }
-        if {[llength $sinks] < 2} {
-            continue
-        }
-        set xs [lmap sink $sinks {lindex $sink 0}]
-        set ys [lmap sink $sinks {lindex $sink 1}]
-        set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
-                        >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
-        set sinks [lsort -integer -index $axis $sinks]
-        set cut 1
-        set widest -1
-        for {set i 1} {$i < [llength $sinks]} {incr i} {
-            set gap [expr {[lindex $sinks $i $axis] - [lindex $sinks [expr {$i - 1}] $axis]}]
-            if {$gap > $widest} {
-                set widest $gap
-                set cut $i
-            }
-        }
-        set first  [lrange $sinks 0 [expr {$cut - 1}]]
-        set second [lrange $sinks $cut end]
-
-        # The group further from the leaf's buffer moves
-        lassign [$inst getLocation] bx by
-        proc ::group_centre {group} {
-            set n [llength $group]
-            set sx 0
-            set sy 0
-            foreach sink $group {
-                incr sx [lindex $sink 0]
-                incr sy [lindex $sink 1]
-            }
-            return [list [expr {$sx / $n}] [expr {$sy / $n}]]
-        }
-        lassign [::group_centre $first] fx fy
-        lassign [::group_centre $second] sx sy
-        if {abs($fx - $bx) + abs($fy - $by) > abs($sx - $bx) + abs($sy - $by)} {
-            set moved $first
-            lassign [list $fx $fy] cx cy
-        } else {
-            set moved $second
-            lassign [list $sx $sy] cx cy
-        }
-
-        set buffer [odb::dbInst_create $block $master clkbuf_leaf_split_$count]
-        set output [odb::dbNet_create $block clknet_leaf_split_$count]
-        $output setSigType CLOCK
-        set core [$block getCoreArea]
-        $buffer setLocation [expr {min(max([$core xMin], $cx), [$core xMax] - [$master getWidth])}] \
-            [expr {min(max([$core yMin], $cy), [$core yMax] - [$master getHeight])}]
-        $buffer setPlacementStatus PLACED
-        foreach term [$buffer getITerms] {
-            if {[$term isInputSignal]} {
-                $term connect $above
-            } elseif {[$term isOutputSignal]} {
-                $term connect $output
-            }
-        }
-        foreach sink $moved {
-            set term [lindex $sink 2]
-            $term disconnect
-            $term connect $output
-        }
-        puts [format "clock_leaves: %s split, %d of %d registers moved to %s at (%.1f, %.1f) um, gap %.1f um" \
-            $name [llength $moved] [llength $sinks] [$buffer getName] [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] \
-            [expr {$widest / 1000.0}]]
-        incr count
+        incr count [::split_clock_leaf $name $count]
     }
     puts "clock_leaves: $count of [llength $leaves] leaves over $limit ps split"
+
+    # Leaves whose registers lie further than CLOCK_LEAF_SPREAD um from their
+    # buffer are split too, by place alone, until none is left. The slew
+    # estimate read under 55 ps for a leaf whose registers stood 80 um apart,
+    # and the final stage then had to move them to nearer leaves and route
+    # the whole top again.
+    set reach [expr {int($::env(CLOCK_LEAF_SPREAD) * [$block getDbUnitsPerMicron])}]
+    for {set round 1} {$round <= 4} {incr round} {
+        if {[::centre_clock_leaves $::env(CLOCK_LEAF_REACH)]} {
+            detailed_placement
+        }
+        set spread [::spread_clock_leaves $reach]
+        if {![llength $spread]} {
+            break
+        }
+        set before $count
+        foreach name $spread {
+            incr count [::split_clock_leaf $name $count]
+        }
+        puts "clock_leaves: round $round, [expr {$count - $before}] of [llength $spread] leaves with registers over $::env(CLOCK_LEAF_SPREAD) um from their buffer split"
+    }
+    if {[llength [::spread_clock_leaves $reach]]} {
+        puts "clock_leaves: leaves with registers over $::env(CLOCK_LEAF_SPREAD) um from their buffer remain after four rounds, for the final stage's leaf ECO"
+    }
     # The session's own estimate of the split nets is not refreshed here (it
     # still read 74.6 ps after the split); read from the written tree on the
     # first end-to-end layout's placement, the worst register clock slew

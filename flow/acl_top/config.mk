@@ -80,6 +80,14 @@ export SCAN_CHAINS         = ring_clk:0 clk:1,2,3
 # Its margin is 12 ps: the last run lost 16 ps of hold from its global-route
 # estimate to the extracted route at FF.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/acl_top/place_hook.tcl
+
+# Units without a one-cycle path to the partitions' pins or the dispatch are
+# held in the channel between the north partitions during global placement
+# (flow/acl_top/regions.tcl): the ring stop with its synchronizers, its
+# shadow, and the status counters with their snapshot. The status block's
+# event registers stay in the spine.
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/acl_top/regions.tcl
+export NORTH_CHANNEL_UNITS   = u_ring.* u_ring_reset_sync.* u_status.*
 export PLACE_DENSITY       = 0.40
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
@@ -91,6 +99,12 @@ export HOLD_SLACK_MARGIN   = 12
 # extracted route put 22 pins up to 10% over what repair had estimated.
 export SKIP_BUFFER_REMOVAL = 1
 export SLEW_MARGIN         = 20
+
+# Repair buffers long wires along their straight line, over the partitions
+# too, where the scan chains hop from the west column to the east one. The
+# legalizer's default reach (500 sites, 100 rows) left a buffer 30 um inside
+# u_part3 unplaced (DPL-0036); this reach covers the middle of a partition.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1100 260}
 
 # ============================================================================
 # Routing
@@ -118,6 +132,10 @@ export CLOCK_LEAF_SLEW       = 55
 # Leaf buffers further than this from their registers' centre move to it
 # first (in um; flow/acl_top/clock_leaves.tcl)
 export CLOCK_LEAF_REACH      = 10
+# Leaves with registers further than this from their buffer are split by
+# place (in um, Manhattan; flow/acl_top/clock_leaves.tcl), inside the final
+# stage's reach of 40 um, so that the final stage has no leaf to mend
+export CLOCK_LEAF_SPREAD     = 30
 export MACRO_CLOCK_BUFFER_AT = pin
 # Memories from 35 ps before the flop mean to 10 ps after it, as the tree
 # builder estimates them. With -65 to -15, a descriptor memory was clocked

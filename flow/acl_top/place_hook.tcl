@@ -1,16 +1,23 @@
 # ----------------------------------------------------------------------------
-# place_hook.tcl    Reset synchronizers, then scan stitching
+# place_hook.tcl    Region removal, reset synchronizers, scan stitching
 # ----------------------------------------------------------------------------
 
-# Each reset synchronizer is moved into the channel between the west and
-# east partitions where its clock's trunk runs: the ring's at the north
-# edge of the spine, below the ring pins, the core's at its south edge,
-# above the clock pin. Left where global placement put them, both sat
-# beside their reset pins at the south edge, and the ring tree's leaf
-# reached its synchronizer 150 um from the ring's other flops with a clock
-# slew of 157 ps. A placement region held them as well, but the detailed
-# placer crashed on it with cell padding set.
+# The north channel's region (regions.tcl) has done its work once global
+# placement has ended, and goes before the detailed placer sees it
 set block [ord::get_db_block]
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+
+# The core's reset synchronizer stands in the channel between the south
+# partitions, at the south edge of the spine, above the clock pin, where its
+# clock's trunk runs. Left where global placement put it, it sat beside its
+# reset pin at the south edge. The ring's is held with the ring stop by the
+# region: left beside its pin, the ring tree's leaf reached it 150 um from
+# the ring's other flops with a clock slew of 157 ps.
 set north_west [[$block findInst u_part0] getBBox]
 set north_east [[$block findInst u_part1] getBBox]
 set south_west [[$block findInst u_part2] getBBox]
@@ -31,14 +38,15 @@ proc move_cells {pattern x y} {
     }
     puts "place_hook: $count cells of $pattern moved to ($x, $y)"
 }
-move_cells u_ring_reset_sync.* $channel_middle [expr {[$north_west yMin] - 8 * $row_height}]
 move_cells u_core_reset_sync.* $channel_middle [expr {[$south_west yMax] + 8 * $row_height}]
 
-# A buffer halfway up each reset's wire. From the reset pin's input buffer
-# (BUFx2) at the south edge to the core's synchronizer is some 137 um, and
-# the build of commit 0c49ee9 brought 358 ps of slew to its RESETN pins at
-# SS (limit 320), where repair had estimated less.
+# Buffers evenly along each reset's wire, one every 80 um or less. From the
+# reset pin's input buffer (BUFx2) at the south edge to the core's
+# synchronizer is some 137 um, and the build of commit 0c49ee9 brought 358 ps
+# of slew to its RESETN pins at SS (limit 320), where repair had estimated
+# less. The ring's synchronizer lies about twice as far.
 set reset_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set spacing [expr {80 * [$block getDbUnitsPerMicron]}]
 foreach {port pattern} {rst_n u_core_reset_sync.* ring_rst_n u_ring_reset_sync.*} {
     set bterm [$block findBTerm $port]
     set input_buffer ""
@@ -48,29 +56,52 @@ foreach {port pattern} {rst_n u_core_reset_sync.* ring_rst_n u_ring_reset_sync.*
     if {$input_buffer eq "" || [llength [[$bterm getNet] getITerms]] != 1} {
         error "place_hook: $port does not drive one input buffer"
     }
+    # Timing-driven placement may have buffered the wire already: follow
+    # its buffers to the net that reaches the synchronizer
     set reset_net [[$input_buffer findITerm Y] getNet]
+    set driver_cell $input_buffer
     set loads {}
-    foreach term [$reset_net getITerms] {
-        if {[$term isInputSignal] && [string match $pattern [[$term getInst] getName]]} {
-            lappend loads $term
+    for {set depth 0} {$depth < 8 && ![llength $loads]} {incr depth} {
+        set next ""
+        foreach term [$reset_net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set cell [$term getInst]
+            if {[string match $pattern [$cell getName]]} {
+                lappend loads $term
+            } elseif {[string match BUF* [[$cell getMaster] getName]]} {
+                set next $cell
+            }
+        }
+        if {![llength $loads] && $next ne ""} {
+            set driver_cell $next
+            set reset_net [[$next findITerm Y] getNet]
         }
     }
     if {![llength $loads]} {
         error "place_hook: $port reaches no cell of $pattern"
     }
-    lassign [$input_buffer getLocation] px py
+    lassign [$driver_cell getLocation] px py
     lassign [[[lindex $loads 0] getInst] getLocation] sx sy
-    set buffer [odb::dbInst_create $block $reset_buffer ${port}_halfway]
-    set output [odb::dbNet_create $block ${port}_halfway_net]
-    [$buffer findITerm A] connect $reset_net
-    [$buffer findITerm Y] connect $output
+    set steps [expr {int(ceil((abs($sx - $px) + abs($sy - $py)) / double($spacing)))}]
+    set steps [expr {max($steps, 2)}]
+    set driver $reset_net
+    for {set step 1} {$step < $steps} {incr step} {
+        set suffix [expr {$step == 1 ? "" : "_$step"}]
+        set buffer [odb::dbInst_create $block $reset_buffer ${port}_halfway$suffix]
+        set output [odb::dbNet_create $block ${port}_halfway_net$suffix]
+        [$buffer findITerm A] connect $driver
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {$px + ($sx - $px) * $step / $steps}] [expr {$py + ($sy - $py) * $step / $steps}]
+        $buffer setPlacementStatus PLACED
+        set driver $output
+    }
     foreach term $loads {
         $term disconnect
-        $term connect $output
+        $term connect $driver
     }
-    $buffer setLocation [expr {($px + $sx) / 2}] [expr {($py + $sy) / 2}]
-    $buffer setPlacementStatus PLACED
-    puts "place_hook: $port buffered halfway to its [llength $loads] synchronizer pins"
+    puts "place_hook: $port buffered [expr {$steps - 1}] times on its way to its [llength $loads] synchronizer pins"
 }
 
 source $::env(FLOW_DIR)/common/global_place_hook.tcl
