@@ -11,7 +11,7 @@ CHECKS_ODB      = openroad -python -no_init -no_splash -exit
 CHECK_STAGE    ?= 3_place
 
 .PHONY: check-floorplan-part check-floorplan-top check-slvt-part check-slvt-top check-fourstate \
-        check-literal-low check-scan-part check-scan-top
+        check-literal-low check-reorder-equiv check-reorder-equiv-bad check-scan-part check-scan-top
 
 # ============================================================================
 # Floorplan and scan targets
@@ -85,6 +85,44 @@ check-literal-low: $(LITERAL_LOW_FILES)
 	@yosys -q -l $(LITERAL_LOW_DIR)/literal_low.log -s tests/formal/literal_low.ys > /dev/null 2>&1; \
 	  status=$$?; grep -E 'SAT proof finished|ERROR' $(LITERAL_LOW_DIR)/literal_low.log; \
 	  test $$status -eq 0 && grep -q 'no model found: SUCCESS' $(LITERAL_LOW_DIR)/literal_low.log
+
+# ============================================================================
+# Reorder buffer against release 1.1
+# ============================================================================
+
+# The reorder buffer registers each entry's write select beside the
+# response, where release 1.1 decoded it from the registered slot. eqy
+# proves the unit sequentially equivalent to release 1.1's, which git
+# writes to the build folder. Both read a clock gate model that is open and
+# keeps its enable, since the proof clocks every register in every step
+# and compares each gate's enable on its own. The proof takes about 30 s on
+# four jobs, and an unknown or timed-out partition fails it. Besides the
+# crossed copy below, it was seen to fail on a copy whose write selects
+# were not reset (all 64 entries) and on one with a result gate's enable
+# changed alone (that entry and the done flags).
+REORDER_EQUIV_DIR    = $(CHECKS_DIR)/reorder_equiv
+REORDER_GOLD_COMMIT := 855a55f31696dabcecc727dc984cd1648db3e595
+REORDER_EQUIV_FILES := scripts/reorder_equiv.py rtl/acl_pkg.sv rtl/acl_reorder.sv tests/formal/acl_clock_gate_enable.sv
+REORDER_EQUIV        = $(PYTHON) scripts/reorder_equiv.py $(REORDER_EQUIV_DIR)/acl_reorder_gold.sv
+
+$(REORDER_EQUIV_DIR)/acl_reorder_gold.sv: FORCE
+	@mkdir -p $(@D)
+	@git show $(REORDER_GOLD_COMMIT):rtl/acl_reorder.sv > $@.new && mv $@.new $@
+
+check-reorder-equiv: $(REORDER_EQUIV_FILES) $(REORDER_EQUIV_DIR)/acl_reorder_gold.sv
+	$(REORDER_EQUIV) rtl/acl_reorder.sv $(REORDER_EQUIV_DIR)/good --jobs 4 --timeout 1800
+
+# A copy with the write selects of entries 5 and 6 of partition 2 crossed
+# must fail in those two entries' partitions alone, each not equivalent.
+REORDER_CROSSED = select[partition] = response_select[partition][partition == 2 \&\& entry == 5 ? 6 : \
+                  partition == 2 \&\& entry == 6 ? 5 : entry];
+check-reorder-equiv-bad: $(REORDER_EQUIV_FILES) $(REORDER_EQUIV_DIR)/acl_reorder_gold.sv
+	@sed 's/select\[partition\] = response_select\[partition\]\[entry\];/$(REORDER_CROSSED)/' rtl/acl_reorder.sv \
+	  > $(REORDER_EQUIV_DIR)/acl_reorder_crossed.sv
+	@if cmp -s rtl/acl_reorder.sv $(REORDER_EQUIV_DIR)/acl_reorder_crossed.sv; then \
+	  echo "FAIL  crossed: the copy is not changed"; exit 1; fi
+	$(REORDER_EQUIV) $(REORDER_EQUIV_DIR)/acl_reorder_crossed.sv $(REORDER_EQUIV_DIR)/crossed --jobs 4 --timeout 1800 \
+	  --expect-fail entry_5 entry_6
 
 # ============================================================================
 # Scan shift through every chain

@@ -192,7 +192,8 @@ Edge  Unit        Event
 7     partition   S2 ends, decode registered
 8     partition   S3 ends, result registered
 9     partition   response registered at the partition pins
-10    reorder     response registered near the reorder buffer
+10    reorder     response registered near the reorder buffer, with its
+                  write select of the 64 entries
 11    reorder     entry written, head retires, action memory captures the rule
 12    action      action registered
 13    result      ``res_valid`` and ``res_data`` launched
@@ -367,6 +368,15 @@ queue never overflows.
 
 6.2 Reorder buffer
 ------------------
+
+The reorder buffer holds a tag and a result in each of its 64 entries. At
+edge 10 each partition's response is registered together with a one-hot
+write select of the entries, which is decoded from the response's slot on
+its way from the partition pins. At edge 11 an entry whose select bit is set
+takes that response, so its clock-gate enable and its result input are each
+one AND-OR level behind registers. The head retires in the same edge, and a
+response for the head's own slot is passed straight from the response
+register.
 
 A lookup of L steps holds its reorder slot from dispatch until it retires at
 the head. Its key-to-result latency is 4L + 9 cycles (section 3.3), and with

@@ -38,6 +38,7 @@ module acl_reorder
     logic [SLOT_WIDTH-1:0]                   tag_slot;
     logic [15:0]                             tag_value;
     logic [PARTITIONS-1:0][SLOT_WIDTH-1:0]   response_slot;
+    logic [PARTITIONS-1:0][SLOTS-1:0]        response_select;
     logic [PARTITIONS-1:0][RESULT_WIDTH-1:0] response_result;
     logic [SLOTS-1:0]                        written;
     logic [SLOTS-1:0]                        done;
@@ -67,11 +68,18 @@ module acl_reorder
     end
 
     // Responses registered
+    // Each entry's write select is decoded from the partition pins and
+    // registered beside the response, so that no slot compare lies between
+    // these registers and the entries' clock-gate enables and result muxes.
     always_ff @(posedge clk) begin
-        if (!rst_n)
-            response_valid <= '0;
-        else
+        if (!rst_n) begin
+            response_valid  <= '0;
+            response_select <= '0;
+        end else begin
             response_valid <= rsp_valid;
+            for (int partition = 0; partition < PARTITIONS; partition++)
+                response_select[partition] <= {SLOTS{rsp_valid[partition]}} & (SLOTS'(1) << rsp_slot[partition]);
+        end
     end
 
     always_ff @(posedge clk) begin
@@ -79,6 +87,12 @@ module acl_reorder
             response_slot[partition]   <= rsp_slot[partition];
             response_result[partition] <= {rsp_hit[partition], rsp_rule[partition]};
         end
+    end
+
+    // Write selects against the slots
+    for (genvar partition = 0; partition < PARTITIONS; partition++) begin : g_response
+        select_decoded : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+            response_select[partition] == (response_valid[partition] ? SLOTS'(1) << response_slot[partition] : '0));
     end
 
     // Entries
@@ -91,12 +105,14 @@ module acl_reorder
         logic [15:0]             tag;
         logic [RESULT_WIDTH-1:0] result;
 
+        for (genvar partition = 0; partition < PARTITIONS; partition++) begin : g_select
+            assign select[partition] = response_select[partition][entry];
+        end
+
         always_comb begin
             result_in = '0;
-            for (int partition = 0; partition < PARTITIONS; partition++) begin
-                select[partition] = response_valid[partition] && response_slot[partition] == SLOT_WIDTH'(entry);
-                result_in         = result_in | ({RESULT_WIDTH{select[partition]}} & response_result[partition]);
-            end
+            for (int partition = 0; partition < PARTITIONS; partition++)
+                result_in = result_in | ({RESULT_WIDTH{select[partition]}} & response_result[partition]);
         end
 
         assign written[entry] = |select;
