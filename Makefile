@@ -291,7 +291,8 @@ place-top:     build/acl_top/stamps/place.sha
 CI_TOP      := function-top
 CI_PART     := function-part
 CI_FLOW     := gpl-part place-part early-part early-top check-floorplan-part check-slvt-part check-fourstate \
-               check-literal-low check-reorder-equiv check-reorder-equiv-bad check-scan-part check-spef-merge-bad
+               check-literal-low check-reorder-equiv check-reorder-equiv-bad check-status-counters \
+               check-status-counters-bad check-ring-unused check-ring-unused-bad check-scan-part check-spef-merge-bad
 
 ci:
 	$(PYTHON) scripts/ci_steps.py --group "$(CI_TOP)" --group "$(CI_PART)" --group "$(CI_FLOW)"

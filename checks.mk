@@ -125,6 +125,104 @@ check-reorder-equiv-bad: $(REORDER_EQUIV_FILES) $(REORDER_EQUIV_DIR)/acl_reorder
 	  --expect-fail entry_5 entry_6
 
 # ============================================================================
+# Status counters
+# ============================================================================
+
+# From any state of the status unit, each of the seven counters must add
+# the event that it counts from two cycles before, modulo 2^32, or clear
+# after a core reset, and the snapshot must take all of them at one edge
+# or hold. Bench runs never reach the upper counter bits (2^26 key drops
+# for survivor 91 of the top's draw), and this proof covers every bit. It
+# was also seen to fail on RTL copies with a counter bit stuck at 1, hits
+# and misses exchanged, counter 3 without its reset, the cycle event
+# dropped, counters that saturate, a snapshot bit stuck at 0, a snapshot
+# that ignores the acknowledge, and one that leaves counter 0 behind.
+STATUS_FILES := tests/formal/status_counters.ys tests/formal/acl_status_counters_check.sv rtl/acl_pkg.sv \
+                rtl/acl_sync.sv rtl/acl_clock_gate.sv rtl/acl_status.sv
+STATUS_DIR    = $(CHECKS_DIR)/formal
+STATUS_READ   = read_slang --top acl_status -j 1 --single-unit --ignore-assertions rtl/acl_pkg.sv rtl/acl_sync.sv \
+                rtl/acl_clock_gate.sv rtl/acl_status.sv
+
+.PHONY: check-status-counters check-status-counters-bad
+check-status-counters: $(STATUS_FILES)
+	@mkdir -p $(STATUS_DIR)
+	@yosys -q -l $(STATUS_DIR)/status_counters.log -s tests/formal/status_counters.ys > /dev/null 2>&1; \
+	  status=$$?; grep -E 'SAT proof finished|ERROR' $(STATUS_DIR)/status_counters.log; \
+	  test $$status -eq 0 && grep -q 'no model found: SUCCESS' $(STATUS_DIR)/status_counters.log
+
+# The same proof on a netlist copy of the unit with bit 26 of counter 6
+# (key_drops) stuck at 0 must find a trace in which counter 6 alone is wrong
+check-status-counters-bad: $(STATUS_FILES)
+	@mkdir -p $(STATUS_DIR)
+	@yosys -q -l $(STATUS_DIR)/status_stuck_copy.log -p "$(STATUS_READ); proc; cd acl_status; \
+	  connect -set counter[218] 1'b0; cd ..; select acl_status; \
+	  write_verilog -noattr -selected $(STATUS_DIR)/acl_status_stuck.v" > /dev/null 2>&1 && \
+	  grep -q "assign counter\[218\] = 1'h0;" $(STATUS_DIR)/acl_status_stuck.v || { echo "FAIL  stuck copy not written"; exit 1; }
+	@sed 's#rtl/acl_status.sv#$(STATUS_DIR)/acl_status_stuck.v#' tests/formal/status_counters.ys \
+	  > $(STATUS_DIR)/status_counters_stuck.ys
+	@log=$(STATUS_DIR)/status_counters_stuck.log; \
+	if cmp -s tests/formal/status_counters.ys $(STATUS_DIR)/status_counters_stuck.ys; then \
+	  echo "FAIL  the proof script copy reads the RTL"; exit 1; \
+	fi; \
+	yosys -q -l $$log -s $(STATUS_DIR)/status_counters_stuck.ys > /dev/null 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'model found: FAIL' $$log \
+	   && ! grep 'ERROR' $$log | grep -qv 'Called with -verify and proof did fail' \
+	   && grep -Eq '^ +4 \\counter_wrong +64 +40 +1000000$$' $$log \
+	   && grep -Eq '^ +4 \\snapshot_wrong +0 +0 +0$$' $$log; then \
+	  echo "PASS  counter[218] stuck at 0: counter 6 found wrong after the second edge"; \
+	else \
+	  echo "FAIL  counter[218] stuck at 0: exit $$status, expected a trace with counter 6 wrong"; \
+	  grep -E 'SAT proof finished|ERROR' $$log; exit 1; \
+	fi
+
+# ============================================================================
+# Unused ring write bits
+# ============================================================================
+
+# Bits 47 to 61 of a code are written as 0 and ignored by every code type,
+# and descriptor and action writes carry none of them (datasheet, sections
+# 2.3 and 4.1), so bit 15 of write word 4 and bits 0 to 13 of word 5 are
+# held for nothing. In the top's gate netlist, with each memory column read only
+# from its own write bit, no output may lie in the fan-out cone of those
+# ring register bits, and every other bit of words 2 to 5 must reach one.
+# The cones hold the configuration and partition pin registers and 32
+# code memory columns, so a stuck-at on any of them (survivor 27 of
+# release 1.1's draw, word 5 bit 7) changes no output. The check was also
+# seen to fail on an RTL copy whose decoder marks a code with bit 55 set
+# malformed, and with the code memories followed as whole cells.
+RING_MACROS  := fakeram_256x64 fakeram7_256x32 fakeram7_2048x39
+RING_MODELS  := $(foreach macro,$(RING_MACROS),tests/fourstate/models/$(macro).v)
+RING_DIR      = $(CHECKS_DIR)/formal
+RING_NETLIST  = $(RING_DIR)/acl_top_gates.json
+RING_CONE     = $(PYTHON) scripts/output_cone.py $(RING_NETLIST) --top acl_top \
+                $(foreach word,2 3 4 5,--register 'u_ring.g_word[$(word)].g_data.value') \
+                $(foreach macro,$(RING_MACROS),--memory $(macro))
+RING_UNUSED  := --unused 'u_ring.g_word[4].g_data.value[15]' --unused 'u_ring.g_word[5].g_data.value[13:0]'
+
+$(RING_NETLIST): $(TOP_RTL) designs/acl_top.json $(RING_MODELS) tests/formal/ring_unused.ys
+	@mkdir -p $(RING_DIR)
+	@yosys -q -l $(RING_DIR)/ring_unused.log -p "read_verilog -lib $(RING_MODELS); \
+	  read_slang --top acl_top -j 1 --single-unit --ignore-assertions $(TOP_RTL); \
+	  script tests/formal/ring_unused.ys; write_json $@.new" > /dev/null 2>&1 || { \
+	  grep ERROR $(RING_DIR)/ring_unused.log; echo "FAIL  gate netlist of the top"; exit 1; }
+	@mv $@.new $@
+
+.PHONY: check-ring-unused check-ring-unused-bad
+check-ring-unused: $(RING_NETLIST) scripts/output_cone.py
+	@$(RING_CONE) $(RING_UNUSED)
+
+# Bit 14 of word 5, a code type bit, listed as unused must fail
+check-ring-unused-bad: $(RING_NETLIST) scripts/output_cone.py
+	@log=$(RING_DIR)/ring_unused_bad.log; \
+	$(RING_CONE) $(RING_UNUSED) --unused 'u_ring.g_word[5].g_data.value[14]' > $$log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL  u_ring.g_word\[5\].g_data.value\[14\]: listed unused, reaches' $$log \
+	   && grep -q '^63 passed, 1 failed$$' $$log; then \
+	  echo "PASS  word 5 bit 14 listed unused: failed, $$(grep '^FAIL' $$log | sed 's/.*listed unused, //')"; \
+	else \
+	  echo "FAIL  word 5 bit 14 listed unused: exit $$status"; cat $$log; exit 1; \
+	fi
+
+# ============================================================================
 # Scan shift through every chain
 # ============================================================================
 
