@@ -332,3 +332,51 @@ an added term, so the header logic is kept; timing repair uses the released
 final stage's swap lists, which choose swaps in a session of their own and
 make them in one that extracts nothing; and the hand-off views of release
 1.1 come from the ECO's database.
+
+5. Review of release 2.0
+========================
+
+Release 2.0 is a new base layout of the top with the function of release
+1.1 and the same outline, pins, supplies and partitions. The plan of the
+respin was reviewed before it was built by a reviewer who read the
+requirements, the plan and the released design and recomputed paths and
+figures from the RTL, the run records and the kit's Liberty. The area of
+the free regions, the partition's unchanged sources and the locked bench
+held. The faults lay in what the plan moved out of the spine, in the
+reorder buffer's change and in the timing model target.
+
+====  ==================================  ========  ==================================  ========================
+Case  Failing case                        Severity  Fix                                 Covered by
+====  ==================================  ========  ==================================  ========================
+S1    The configuration's write strobes   serious   The configuration block and the     top setup at placement
+      are decoded without a register and            status event registers are held     and sign-off, floorplan
+      stop the dispatch's pop and the               in the spine's west half; only the  check's region items
+      reorder buffer's retire in the                ring stop with its synchronizers,
+      same cycle. Moved to the north                the shadow, and the counters with
+      channel mouth, that path needs 185            their snapshot move north.
+      um of wire instead of under 60,
+      60 to 90 ps more at SS.
+S2    One clock-to-output arc moves its   serious   A late and an early model per       hand-off port
+      setup and hold slack by equal and             corner, scaled by sign-off's        comparison at every port
+      opposite amounts, so no single                derates after the model is          of both levels, seen to
+      model reads at most sign-off's                written; setup is judged on the     fail on the release 1.1
+      slack in both; the models also                late model and hold on the early    models
+      read above the underated block by             one, and the gap to the underated
+      up to 12 ps.                                  block is covered.
+S3    Decoding the reorder slot after     serious   Each entry's one-hot write select   eqy proof against the
+      its register is what the worst                is registered at edge 10 beside     1.1 unit (seen to fail on
+      path already has (112 loads                   the response, decoded on the        a crossed select), locked
+      behind one buffer into an entry's             arrival path from the partition     bench on RTL and
+      clock-gate enable).                           pins; 256 scan flops join chains    netlists, scan shift
+                                                    1 to 3.                             through every chain
+S4    A placement region crashed the      minor     Regions act in global placement     floorplan check's region
+      detailed placer in its padding                only and are removed by the         items, clock slew at
+      check, and the ring synchronizer              placement hook before               sign-off
+      would stand 115 to 135 um from a              legalisation; the ring
+      ring stop at the north mouth.                 synchronizer is held with the ring
+                                                    stop.
+S5    Partition views with on-chip        minor     The flow's partition views stay     flat timing against top
+      variation would be derated again              without derates; only the hand-off  sign-off at the response
+      by the top's constraints, 9 to 10             copies carry them.                  registers
+      ps of hold lost at FF.
+====  ==================================  ========  ==================================  ========================

@@ -51,7 +51,7 @@ LAYERS = {
     "acl_top":  ("M2", "M7", "M9"),
 }
 SETTINGS = ["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"]
-LEVEL_SETTINGS = {"acl_part": [], "acl_top": ["NORTH_CHANNEL_UNITS"]}
+LEVEL_SETTINGS = {"acl_part": [], "acl_top": ["CHANNEL_UNITS", "NORTH_WEST_UNITS"]}
 
 # The flops of a reset synchronizer keep their asynchronous clear
 RESET_SYNC = "acl_reset_sync"
@@ -447,20 +447,29 @@ def registers_of(block, patterns, skip):
 
 
 def check_regions(report, placed, box, spine_low, spine_high, settings):
-    # Units moved north: every register in the channel between the north
-    # partitions, above the spine
-    patterns = settings["NORTH_CHANNEL_UNITS"].split()
-    moved = registers_of(placed, patterns, ["u_status.event_*"])
-    if not moved:
-        raise RuntimeError(f"no register matches {' '.join(patterns)}")
-    west, east = box["u_part0"].xMax(), box["u_part1"].xMin()
-    outside = []
-    for inst in moved:
-        cell = inst.getBBox()
-        if cell.xMin() < west or cell.xMax() > east or cell.yMin() < spine_high:
-            outside.append(f"{inst.getName()} at ({um(cell.xMin()):.1f}, {um(cell.yMin()):.1f}) um")
-    report.item("regions: moved units in the north channel", not outside,
-                f"{len(moved) - len(outside)} of {len(moved)} registers", outside)
+    # Each register's centre is judged, as global placement holds it
+    # Units moved north: the counters, their snapshot and the ring's shadow
+    # in the west column above the descriptor memories, the rest of the
+    # ring stop in the channel between the north partitions
+    memory_top = max(inst.getBBox().yMax() for inst in macros_of(placed, "fakeram7_256x32"))
+    core = placed.getCoreArea()
+    north_west = settings["NORTH_WEST_UNITS"].split()
+    areas = [("counters, snapshot and shadow north of the descriptor memories", north_west, [],
+              (core.xMin(), memory_top, box["u_part0"].xMin(), core.yMax())),
+             ("ring stop in the north channel", settings["CHANNEL_UNITS"].split(), north_west,
+              (box["u_part0"].xMax(), spine_high, box["u_part1"].xMin(), core.yMax()))]
+    for title, patterns, skip, (left, bottom, right, top) in areas:
+        moved = registers_of(placed, patterns, ["u_status.event_*"] + skip)
+        if not moved:
+            raise RuntimeError(f"no register matches {' '.join(patterns)}")
+        outside = []
+        for inst in moved:
+            cell = inst.getBBox()
+            x, y = (cell.xMin() + cell.xMax()) / 2, (cell.yMin() + cell.yMax()) / 2
+            if not (left <= x <= right and bottom <= y <= top):
+                outside.append(f"{inst.getName()} at ({um(cell.xMin()):.1f}, {um(cell.yMin()):.1f}) um")
+        report.item(f"regions: {title}", not outside, f"{len(moved) - len(outside)} of {len(moved)} registers",
+                    outside)
 
     # Units kept in the spine's west half, for their one-cycle paths into it
     middle = (box["u_part0"].xMax() + box["u_part1"].xMin()) / 2
@@ -470,7 +479,8 @@ def check_regions(report, placed, box, spine_low, spine_high, settings):
     outside = []
     for inst in kept:
         cell = inst.getBBox()
-        if cell.xMax() > middle or cell.yMin() < spine_low or cell.yMax() > spine_high:
+        x, y = (cell.xMin() + cell.xMax()) / 2, (cell.yMin() + cell.yMax()) / 2
+        if x > middle or not spine_low <= y <= spine_high:
             outside.append(f"{inst.getName()} at ({um(cell.xMin()):.1f}, {um(cell.yMin()):.1f}) um")
     report.item("regions: configuration and status events in the spine's west half", not outside,
                 f"{len(kept) - len(outside)} of {len(kept)} registers", outside)

@@ -81,13 +81,17 @@ export SCAN_CHAINS         = ring_clk:0 clk:1,2,3
 # estimate to the extracted route at FF.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/acl_top/place_hook.tcl
 
-# Units without a one-cycle path to the partitions' pins or the dispatch are
-# held in the channel between the north partitions during global placement
-# (flow/acl_top/regions.tcl): the ring stop with its synchronizers, its
-# shadow, and the status counters with their snapshot. The status block's
-# event registers stay in the spine.
+# Units without a one-cycle path to the partitions' pins or the dispatch
+# are held north of the spine during global placement
+# (flow/acl_top/regions.tcl): the status counters with their snapshot and
+# the ring's shadow in the west column above the descriptor memories, and
+# the rest of the ring stop with its synchronizers in the channel between
+# the north partitions. The status block's event registers stay in the
+# spine's west half with the configuration block.
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/acl_top/regions.tcl
-export NORTH_CHANNEL_UNITS   = u_ring.* u_ring_reset_sync.* u_status.*
+export NORTH_WEST_UNITS      = u_status.* u_ring.shadow* u_ring.u_shadow_gate*
+export CHANNEL_UNITS         = u_ring.* u_ring_reset_sync.*
+export SPINE_WEST_UNITS      = u_config.* u_status.event_*
 export PLACE_DENSITY       = 0.40
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
@@ -103,8 +107,11 @@ export SLEW_MARGIN         = 20
 # Repair buffers long wires along their straight line, over the partitions
 # too, where the scan chains hop from the west column to the east one. The
 # legalizer's default reach (500 sites, 100 rows) left a buffer 30 um inside
-# u_part3 unplaced (DPL-0036); this reach covers the middle of a partition.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {1100 260}
+# u_part3 unplaced (DPL-0036); this reach, in sites and rows, covers the
+# middle of a partition. The tree and global-route stages legalize with it
+# too (flow/acl_top/hold_cells.tcl).
+export LEGALIZER_REACH       = 1100 260
+export DETAIL_PLACEMENT_ARGS = -max_displacement {$(LEGALIZER_REACH)}
 
 # ============================================================================
 # Routing

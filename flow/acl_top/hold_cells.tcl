@@ -14,3 +14,17 @@ if {[llength $hold_cells] == 0} {
 }
 unset_dont_use $hold_cells
 puts "hold_cells: [llength $hold_cells] hold buffers freed"
+
+# Repair buffers long wires along their straight line, over the partitions
+# too, and the stock steps legalize with the default reach of 500 sites and
+# 100 rows, which left buffers inside u_part0 unplaced (DPL-0036). Every
+# legalization of these stages gets the placement stage's reach.
+if {[info commands ::detailed_placement_stock] eq ""} {
+    rename detailed_placement ::detailed_placement_stock
+    proc ::detailed_placement {args} {
+        if {[lsearch -exact $args -max_displacement] < 0} {
+            lappend args -max_displacement $::env(LEGALIZER_REACH)
+        }
+        ::detailed_placement_stock {*}$args
+    }
+}
