@@ -65,10 +65,11 @@ hold_in_region north_channel \
           [expr {[$north_east xMin] - $halo}] [$core yMax]] \
     $::env(CHANNEL_UNITS)
 
-# The region ends 2 um short of the spine's middle, since the legalizer
-# nudged cells held against its edge by up to a cell width
+# The region ends 2 um short of the spine's middle and of its north edge,
+# since the legalizer nudged cells held against its edge by up to a cell
+# width, into the east half and into the channel's mouth
 set south_west [[$block findInst u_part2] getBBox]
 hold_in_region spine_west \
     [list [$north_west xMin] [$south_west yMax] \
-          [expr {([$north_west xMax] + [$north_east xMin]) / 2 - 2 * $halo}] [$north_west yMin]] \
+          [expr {([$north_west xMax] + [$north_east xMin]) / 2 - 2 * $halo}] [expr {[$north_west yMin] - 2 * $halo}]] \
     $::env(SPINE_WEST_UNITS) ""
