@@ -319,13 +319,16 @@ early-top: synth-top
 
 # Views of both levels for the chip, from the final databases as they stand
 # (make signoff brings them up to date), into build/handoff, with a manifest.
-# The port check compares the top's slow timing model with sign-off's port
+# The port check compares both levels' timing models with sign-off's port
 # slack, so sign-off of both levels must have run (HANDOFF_SIGNOFF). Each
 # job runs on one thread, four at a time.
 HANDOFF_DIR     := build/handoff
+HANDOFF_WORK    := build/handoff_work
 HANDOFF_TOP_RESULTS ?= $(acl_top_RESULTS)
-HANDOFF_TOP_ORFS     = $(acl_top_ORFS)
+# The top's sessions read the database that HANDOFF_TOP_RESULTS names
+HANDOFF_TOP_ORFS     = $(acl_top_ORFS) RESULTS_DIR=$(HANDOFF_TOP_RESULTS)
 HANDOFF_TOP_LOGS    := build/acl_top/logs/asap7/acl_top/base
+HANDOFF_PART_LOGS   := build/acl_part/logs/asap7/acl_part/base
 HANDOFF_TOP_CONFIG  := acl_top
 HANDOFF_RESULTS_acl_top  = $(HANDOFF_TOP_RESULTS)
 HANDOFF_RESULTS_acl_part = $(acl_part_RESULTS)
@@ -339,14 +342,18 @@ HANDOFF_RUN      = NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/flow/handoff
 # The top's flow has no typical corner of its own
 HANDOFF_TYPICAL  = 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(MEMORY_LIBS) $$(PART_VIEWS)/acl_part_typical.lib'
 HANDOFF_EMPTY   := fakeram_256x64 fakeram7_256x32 fakeram7_2048x39
+# Sign-off's derates on cells and nets, early and late
+HANDOFF_DERATES := --early 0.95 --late 1.05
 
 # Pin order and partition budgets, which sign-off's rebuilt check compares
 # with their committed copies, so make signoff writes them first
 HANDOFF_VIEWS := $(HANDOFF_DIR)/pins/acl_top_pins.tsv $(HANDOFF_DIR)/pins/acl_part_pins.tsv \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/budgets/partition_budgets_$(mode).tsv)
-HANDOFF_FILES := $(HANDOFF_VIEWS) \
+HANDOFF_MODELS := $(foreach level,acl_top acl_part,$(foreach corner,$(HANDOFF_CORNERS), \
+                    $(addprefix $(HANDOFF_DIR)/$(level)/$(level)_$(corner),_late.lib _early.lib _clocks.tsv) \
+                    $(HANDOFF_DIR)/check/$(level)_$(corner)_figures.tsv))
+HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_MODELS) \
                  $(foreach level,acl_top acl_part,$(addprefix $(HANDOFF_DIR)/$(level)/$(level),.gds .v .spef .lef)) \
-                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/acl_top_$(corner).lib $(HANDOFF_PART)/acl_part_$(corner).lib) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/acl_top_$(mode).sdc) \
                  $(HANDOFF_DIR)/check/gds_check.txt $(HANDOFF_DIR)/check/signoff_match.txt \
                  $(HANDOFF_DIR)/check/port_comparison.tsv
@@ -355,7 +362,7 @@ HANDOFF_FILES := $(HANDOFF_VIEWS) \
 # the check folder)
 .PHONY: handoff handoff-files handoff-views handoff-docs
 handoff:
-	rm -rf $(HANDOFF_DIR)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-files
 	$(PYTHON) flow/handoff/manifest.py $(HANDOFF_DIR) acl_top=$(HANDOFF_TOP_RESULTS:$(CURDIR)/%=%)/6_final.odb \
 	  acl_part=$(acl_part_RESULTS:$(CURDIR)/%=%)/6_final.odb
@@ -423,9 +430,8 @@ $(HANDOFF_DIR)/check/signoff_match.txt: $(HANDOFF_TOP)/acl_top.v $(HANDOFF_TOP)/
 # Abstracts and timing models
 # ----------------------------------------------------------------------------
 
-# The partition's, from its abstract stage
-$(HANDOFF_PART)/acl_part.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PART)/acl_part_$(corner).lib): \
-        $(HANDOFF_PART)/%: build/acl_part/views/%
+# The partition's abstract, from its abstract stage
+$(HANDOFF_PART)/acl_part.lef: build/acl_part/views/acl_part.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -435,12 +441,36 @@ $(HANDOFF_TOP)/acl_top.lef: $(HANDOFF_TOP_ODB) flow/handoff/top_abstract.py
 	@mkdir -p $(@D)
 	openroad -python -no_init -no_splash -threads 1 -exit flow/handoff/top_abstract.py $< $@
 
-# One session a corner, since with several corners loaded the fast model
-# would get the slow delays
-$(HANDOFF_TOP)/acl_top_%.lib: $(HANDOFF_TOP_ODB) flow/handoff/timing_model.tcl $(acl_top_SCRIPTS)
-	$(HANDOFF_TOP_ORFS) $(HANDOFF_RUN)/timing_model.tcl $(HANDOFF_TYPICAL) CORNERS=$* \
-	  HANDOFF_DIR=$(CURDIR)/$(@D) RUN_LOG_NAME_STEM=handoff_model_$* run > /dev/null || \
-	  { tail -20 $(HANDOFF_TOP_LOGS)/handoff_model_$*.log; exit 1; }
+# A late and an early model of each level at each corner. write_timing_model
+# leaves the derates out, so a second session takes every port's figures
+# with sign-off's derates and drivers, and flow/handoff/model_derate.py sets
+# them into the written model (integration notes, section 7.2). One session
+# a corner, since with several corners loaded the fast model would get the
+# slow delays. The flow's own partition views stay without derates, since
+# the top's constraints derate the partition cell again.
+# $(1) level, $(2) its ORFS command, $(3) its database, $(4) its logs, $(5) extra settings
+define handoff_models
+$(HANDOFF_WORK)/$(1)_%.lib: $(3) flow/handoff/timing_model.tcl $$($(1)_SCRIPTS)
+	$(2) $(HANDOFF_RUN)/timing_model.tcl $(5) CORNERS=$$* HANDOFF_WORK=$(CURDIR)/$(HANDOFF_WORK) \
+	  RUN_LOG_NAME_STEM=handoff_model_$$* run > /dev/null || \
+	  { tail -20 $(4)/handoff_model_$$*.log; exit 1; }
+
+$(HANDOFF_DIR)/check/$(1)_%_figures.tsv $(HANDOFF_DIR)/$(1)/$(1)_%_clocks.tsv: $(3) flow/handoff/model_figures.tcl \
+                                                                            $$($(1)_SCRIPTS)
+	$(2) $(HANDOFF_RUN)/model_figures.tcl $(5) CORNERS=$$* HANDOFF_CHECK_DIR=$(CURDIR)/$(HANDOFF_DIR)/check \
+	  HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR)/$(1) RUN_LOG_NAME_STEM=handoff_figures_$$* run > /dev/null || \
+	  { tail -20 $(4)/handoff_figures_$$*.log; exit 1; }
+
+$(HANDOFF_DIR)/$(1)/$(1)_%_late.lib $(HANDOFF_DIR)/$(1)/$(1)_%_early.lib: $(HANDOFF_WORK)/$(1)_%.lib \
+        $(HANDOFF_DIR)/check/$(1)_%_figures.tsv flow/handoff/model_derate.py flow/common/pin_limits.py
+	$(PYTHON) flow/handoff/model_derate.py --model $$< --figures $$(word 2,$$^) $(HANDOFF_DERATES) \
+	  --out-late $(HANDOFF_DIR)/$(1)/$(1)_$$*_late.lib --out-early $(HANDOFF_DIR)/$(1)/$(1)_$$*_early.lib
+	$(if $(filter acl_part,$(1)),$(PYTHON) flow/common/pin_limits.py 320 \
+	  $(HANDOFF_DIR)/$(1)/$(1)_$$*_late.lib $(HANDOFF_DIR)/$(1)/$(1)_$$*_early.lib)
+endef
+.SECONDARY: $(foreach level,acl_top acl_part,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level)_$(corner).lib))
+$(eval $(call handoff_models,acl_top,$$(HANDOFF_TOP_ORFS),$$(HANDOFF_TOP_ODB),$$(HANDOFF_TOP_LOGS),$$(HANDOFF_TYPICAL)))
+$(eval $(call handoff_models,acl_part,$$(acl_part_ORFS),$$(acl_part_RESULTS)/6_final.odb,$$(HANDOFF_PART_LOGS),))
 
 # ----------------------------------------------------------------------------
 # Constraints of each mode, pin order and partition budgets
@@ -448,15 +478,14 @@ $(HANDOFF_TOP)/acl_top_%.lib: $(HANDOFF_TOP_ODB) flow/handoff/timing_model.tcl $
 
 $(HANDOFF_TOP)/acl_top_%.sdc: $(HANDOFF_TOP_ODB) flow/handoff/mode_sdc.tcl $(acl_top_SCRIPTS)
 	$(HANDOFF_TOP_ORFS) $(HANDOFF_RUN)/mode_sdc.tcl $(HANDOFF_TYPICAL) CORNERS="$(HANDOFF_CORNERS)" SIGNOFF_MODE=$* \
-	  HANDOFF_DIR=$(CURDIR)/$(@D) HANDOFF_CHECK_DIR=$(CURDIR)/$(HANDOFF_DIR)/check \
-	  RUN_LOG_NAME_STEM=handoff_sdc_$* run > /dev/null || \
+	  HANDOFF_DIR=$(CURDIR)/$(@D) RUN_LOG_NAME_STEM=handoff_sdc_$* run > /dev/null || \
 	  { tail -20 $(HANDOFF_TOP_LOGS)/handoff_sdc_$*.log; exit 1; }
 
 $(HANDOFF_DIR)/budgets/partition_budgets_%.tsv: $(acl_part_RESULTS)/6_final.odb flow/handoff/partition_budgets.tcl \
                                                 $(acl_part_SCRIPTS)
 	$(acl_part_ORFS) $(HANDOFF_RUN)/partition_budgets.tcl CORNERS="$(HANDOFF_CORNERS)" SIGNOFF_MODE=$* \
 	  HANDOFF_DIR=$(CURDIR)/$(@D) RUN_LOG_NAME_STEM=handoff_budgets_$* run > /dev/null || \
-	  { tail -20 build/acl_part/logs/asap7/acl_part/base/handoff_budgets_$*.log; exit 1; }
+	  { tail -20 $(HANDOFF_PART_LOGS)/handoff_budgets_$*.log; exit 1; }
 
 # The func mode's SDC read alone, to be compared with sign-off's slack. The
 # shift mode is left out: the kit's clock gates pass no rising clock edge
@@ -475,22 +504,22 @@ handoff-docs:
 	cp $(HANDOFF_DIR)/pins/*.tsv $(HANDOFF_DIR)/budgets/*.tsv $(HANDOFF_DIR)/budgets/*.sdc $(HANDOFF_DOCS)/
 
 # ----------------------------------------------------------------------------
-# Port check of the top's timing model
+# Port check of the timing models
 # ----------------------------------------------------------------------------
 
-# It judges no bound on the differences and fails only where it can't run: it
-# was seen to fail without sign-off's report. The written SDC's read-back is
-# to equal sign-off's slack.
-
-$(HANDOFF_DIR)/check/port_comparison.tsv: $(HANDOFF_TOP)/acl_top_slow.lib $(HANDOFF_TOP)/acl_top.v \
-        $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/acl_top_$(mode).sdc) $(HANDOFF_DIR)/check/sdc_readback_func.tsv \
-        flow/handoff/port_check.py flow/handoff/wrapper_timing.tcl signoff/$(HANDOFF_TOP_CONFIG).toml \
-        signoff/$(HANDOFF_TOP_CONFIG).limits.toml
-	libs=$$($(acl_top_ORFS) print-SLOW_LIB_FILES | sed -n 's/^[A-Z_]*: //p' | tr ' ' '\n' | grep -v '/acl_part_' | tr '\n' ' '); \
-	  test -n "$$libs" || { echo "handoff: no Liberty list for the slow corner"; exit 1; }; \
-	  $(PYTHON) flow/handoff/port_check.py --model $< --arrivals $(HANDOFF_TOP)/acl_top_slow_clocks.tsv \
-	    --netlist $(HANDOFF_TOP)/acl_top.v --config signoff/$(HANDOFF_TOP_CONFIG).toml --block-sdc $(HANDOFF_TOP) \
-	    --block-slack $(HANDOFF_DIR)/check --signoff $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_CONFIG) --libs $$libs --out $(@D) > /dev/null
+# Every port of both levels, in both modes and at every corner, setup on the
+# late model and hold on the early one, at most sign-off's slack. Seen to
+# fail on the models of release 1.1 in all 48 rows (integration notes,
+# section 7.2), without sign-off's report, and on figures that name another
+# register at the mean than sign-off's. The written SDC's read-back is to
+# equal sign-off's slack.
+$(HANDOFF_DIR)/check/port_comparison.tsv: $(HANDOFF_MODELS) $(HANDOFF_TOP)/acl_top.v $(HANDOFF_PART)/acl_part.v \
+        $(HANDOFF_DIR)/check/sdc_readback_func.tsv flow/handoff/port_check.py flow/handoff/wrapper_timing.tcl
+	$(PYTHON) flow/handoff/port_check.py --handoff $(HANDOFF_DIR) --figures $(@D) --signoff $(HANDOFF_SIGNOFF) \
+	  --out $(@D)/port --level acl_top=$(HANDOFF_TOP_CONFIG) --level acl_part --corners $(HANDOFF_CORNERS) \
+	  --modes $(HANDOFF_MODES) --readback $(@D)/sdc_readback_func.tsv > /dev/null || \
+	  { tail -20 $(@D)/port/port_comparison.tsv; exit 1; }
+	mv $(@D)/port/port_comparison.tsv $@
 
 # The project's own checks beside sign-off
 include checks.mk

@@ -437,24 +437,16 @@ def readback_figures():
 
 def port_check_figures():
     relative = "handoff/check/port_comparison.tsv"
-    rows = {}
-    columns = None
-    for line in lines_of(relative):
-        cells = line.split("\t")
-        if cells[0] == "mode":
-            columns = cells
-        elif columns and cells[0] == "func":
-            rows[(cells[1], cells[2])] = dict(zip(columns, cells))
+    lines = lines_of(relative)
+    rows = [line.split("\t") for line in lines if line and not line.startswith(("#", "level\t"))]
+    add("port_check.rows", str(len(rows)), source(relative))
     for kind in ("input", "output"):
         for check in ("setup", "hold"):
-            if (kind, check) not in rows:
-                raise Unreadable(f"{source(relative)} has no row func {kind} {check}")
-            for column, name in (("model_ps", "model"), ("underated_ps", "block_underated"),
-                                 ("signoff_ps", "signoff"), ("model_minus_signoff_ps", "model_less_signoff")):
-                value = rows[(kind, check)].get(column, "-")
-                if not re.fullmatch(r"[+-]?[\d.]+", value):
-                    raise Unreadable(f"{source(relative)}: func {kind} {check} has '{value}' as {column}")
-                add(f"port_check.{kind}_{check}.{name}_ps", f"{float(value):+.1f}", f"{source(relative)} {column}")
+            match = find(rf"^# {kind} {check}: model less sign-off at most ([-+][\d.]+) ps .*"
+                         rf"most pessimistic ([-+][\d.]+) ps", relative, lines)
+            add(f"port_check.{kind}_{check}.highest_ps", match.group(1), source(relative))
+            add(f"port_check.{kind}_{check}.most_pessimistic_ps", match.group(2), source(relative))
+    add("port_check.verdict", find(r"^# port_check: (PASS|FAIL)", relative, lines).group(1), source(relative))
 
 
 # ============================================================================

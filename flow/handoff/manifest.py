@@ -22,7 +22,8 @@ LEVEL = r"(?P<level>acl_top|acl_part)"
 KINDS = [
     (rf"{LEVEL}/(?P=level)\.gds", "gds", None),
     (rf"{LEVEL}/(?P=level)\.lef", "lef", None),
-    (rf"{LEVEL}/(?P=level)_{CORNER}\.lib", "liberty", None),
+    (rf"{LEVEL}/(?P=level)_{CORNER}_late\.lib", "liberty_late", None),
+    (rf"{LEVEL}/(?P=level)_{CORNER}_early\.lib", "liberty_early", None),
     (rf"{LEVEL}/(?P=level)_{CORNER}_clocks\.tsv", "clock_arrival", None),
     (rf"{LEVEL}/(?P=level)\.v", "netlist", None),
     (rf"{LEVEL}/(?P=level)\.spef", "spef", None),
@@ -32,10 +33,11 @@ KINDS = [
     (rf"budgets/u_part[0-3]_{MODE}\.sdc", "partition_budget_sdc", "acl_part"),
     (r"check/gds_check\.txt", "check", "acl_top"),
     (r"check/signoff_match\.txt", "check", None),
-    (r"check/wrapper\.v", "check", "acl_top"),
-    (rf"check/wrapper_{MODE}\.sdc", "check", "acl_top"),
-    (rf"check/(?:model|block)_{MODE}_slow(?:_underated)?\.(?:tsv|log)", "check", "acl_top"),
-    (r"check/port_comparison\.tsv", "check", "acl_top"),
+    (rf"check/{LEVEL}_{CORNER}_figures\.tsv", "check", None),
+    (rf"check/port/wrapper_{LEVEL}\.v", "check", None),
+    (rf"check/port/{LEVEL}_{MODE}_{CORNER}\.sdc", "check", None),
+    (rf"check/port/{LEVEL}_{MODE}_{CORNER}_(?:late|early)\.(?:tsv|log)", "check", None),
+    (r"check/port_comparison\.tsv", "check", None),
     (rf"check/sdc_readback_{MODE}\.tsv", "check", "acl_top"),
 ]
 
