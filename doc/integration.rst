@@ -434,14 +434,12 @@ File                           How it is made
                                between the straps (section 2) and gives the M9 and M8
                                straps as the supply pins. The written file is read back
                                and compared with the intended shapes.
-``acl_top_CORNER.lib``         A timing model at the slow, typical and fast corner, each
-                               written by ``flow/handoff/timing_model.tcl`` in a session
-                               of its own on the routed top with its parasitics. The
-                               constraints are read without ``set_driving_cell`` and
-                               without the flow's margins at the partitions, with
-                               propagated clocks and no source latency.
+``acl_top_CORNER_late.lib``    The late timing model at the slow, typical and fast
+                               corner, with sign-off's derates, for setup (section 7.2).
+``acl_top_CORNER_early.lib``   The early timing model at each corner, for hold.
 ``acl_top_CORNER_clocks.tsv``  The mean clock arrival at the registers after each clock
-                               pin, from the same session.
+                               pin, and the early and late arrival under the derates
+                               that the port budgets count from (section 7.2).
 ``acl_top.v``                  The final netlist, equal to sign-off's.
 ``acl_top.spef``               The final extraction, which serves every corner, since the
                                kit has one set of rules. It equals sign-off's SS, TT and
@@ -456,7 +454,7 @@ File                           How it is made
                                sha256.
 =============================  ============================================================
 
-Each model is written in a session of its own, because with several
+Each corner's models come from sessions of their own, because with several
 corners loaded every model would get the slow clock-to-output. The
 partition's GDS, LEF, Liberty, netlist and SPEF are handed off beside the
 top's (section 9.3), with the pin order of both levels and the partition
@@ -489,36 +487,114 @@ func SDC read alone, setup and hold at SS              +17.5 and +11.2 ps, sign-
                                                        +17.5 and +11.3 ps
 =====================================================  ==================================
 
-7.2 Timing model and sign-off
------------------------------
+7.2 Timing models and sign-off
+------------------------------
 
-``write_timing_model`` leaves the on-chip variation derates out of the
-Liberty models, so the model's port slack is mostly higher than sign-off's.
-The hand-off's port check (``check/port_comparison.tsv``) times the slow
-model in a wrapper at the port budgets of section 5 and sets its worst port
-slack of each kind beside the block's own. The figures of the func mode at
-SS are as follows.
+Each level is handed off with two Liberty models at each corner, a late one
+for setup and an early one for hold, which carry sign-off's derates of 5%
+on cells and nets and 10% on the memories. The chip times setup on
+``LEVEL_CORNER_late.lib`` and hold on ``LEVEL_CORNER_early.lib``. One model
+can't serve both checks, because at an output the setup and hold slack move
+by equal and opposite amounts with the one clock-to-output arc. The port
+budgets of section 5 count from the registers' mean clock arrival, and
+sign-off times them from the late arrival for the latest change and from
+the early arrival for the earliest. The chip does the same with the early
+and late arrivals of ``LEVEL_CORNER_clocks.tsv``, which at SS are 325.0 and
+375.0 ps after ``clk`` and 214.8 and 249.2 ps after ``ring_clk``.
 
-=============  ==========  ================  =========  ================
-Check          Model       Block without     Sign-off   Model less
-                           derates                      sign-off
-=============  ==========  ================  =========  ================
-input setup    +114.5 ps   +102.5 ps         +65.5 ps   +49.0 ps
-input hold     +45.1 ps    +38.9 ps          +11.3 ps   +33.8 ps
-output setup   +85.2 ps    +89.5 ps          +70.5 ps   +14.7 ps
-output hold    +70.9 ps    +59.0 ps          +57.2 ps   +13.7 ps
-=============  ==========  ================  =========  ================
+``write_timing_model`` leaves the derates out, so the models are made in
+three steps. ``flow/handoff/timing_model.tcl`` writes the model as
+``write_timing_model`` gives it. ``flow/handoff/model_figures.tcl`` then
+takes, in a session of its own, every port's figures with the derates in
+force and with sign-off's driver (``BUFx2_ASAP7_75t_L``) at every input and
+clock pin, less that driver's own delay. ``flow/handoff/model_derate.py``
+sets the figures into the written model. Each table is treated as follows.
 
-All figures are from the hand-off run of the build of commit a0afbcd. Port
-by port, the model's slack less sign-off's lies between +35.4 and +219.2 ps
-for input setup, +30.3 and +53.5 ps for input hold, -4.2 and +15.0 ps for
-output setup and +9.9 and +29.6 ps for output hold. The model's output
-setup slack is thus below sign-off's at some ``res_data`` ports, by up to
-4.2 ps at ``res_data[16]``. The chip's timing should derate the
-model's arcs as sign-off derates the block's cells, or keep the
-port-by-port differences as margin. A Liberty model holds no
-``set_max_delay``, so the bound on the reset pins of section 4.4 is not in
-the models and rests on the block's sign-off alone.
+=========================  ==============================================
+Table                      Late and early model
+=========================  ==============================================
+clock to output            late: the latest arrival with the derates,
+                           early: the earliest, each at the load of
+                           section 5. The table's change with load is
+                           scaled by 1.05 and 0.95. At every output of
+                           both levels the arrival with the derates is
+                           exactly 1.05 and 0.95 times that without,
+                           since no memory lies on an output path.
+output transition          as written, since derates leave slews alone
+setup constraint           the same in both: data delay times 1.05, less
+                           capture latency times 0.95, plus the setup
+                           time
+hold constraint            the same in both: capture latency times 1.05,
+                           less data delay times 0.95, plus the hold time
+clock tree path            minimum times 0.95, maximum times 1.05
+=========================  ==============================================
+
+A constraint is a data delay less a clock latency, so it can't be scaled by
+one factor. At ``key_data[0]`` (rising, SS) the setup constraint is
+-166.8 ps without the derates and -140.2 ps with them, where 1.05 times the
+first would give -175.2 ps. Over the top's inputs at SS the derates raise
+the setup constraints by 7.2 to 30.2 ps and the hold constraints by 11.0 to
+30.6 ps. The top's setup arcs of ``rst_n`` and ``ring_rst_n`` hold their
+data delay and setup time without clock latency, as the bound of section
+4.4 counts, so that a ``set_max_delay -ignore_clock_latency`` at the chip
+reads them as sign-off does. The top's hold arcs of ``scan_en`` and
+``test_mode`` at ``ring_clk``, which its constraints leave untimed across
+the clock crossing, are left out.
+
+The models of release 1.1 read above the block timed without derates by up
+to 12 ps as well, which adding the derates would not have removed. The
+causes were these, given for the top at SS in the func mode.
+
+=====================  ==============================  ======================  ==============================
+Cause                  Release 1.1                     Size, without derates   Cover
+=====================  ==============================  ======================  ==============================
+register at the mean   budgets counted from the mean   register at 340.9 ps    early and late arrivals in the
+                       (344.9 ps), where sign-off      early and 358.2 ps      clock file, and the port check
+                       counts from its register's      late, from the kit's    counts from sign-off's
+                       early or late arrival           pin capacitance ranges  register
+edge at the pins       the model written with an       clock latencies 4.7 ps  figures taken with sign-off's
+                       ideal edge at every pin, where  short (mean 349.6 ps    driver at every pin
+                       sign-off's driver gives 25 ps   with the driver)
+                       at ``clk``
+one output arc         hold at an output read the      19.9 ps at              the early model holds the
+                       latest path                     ``res_data[16]``        earliest path
+                                                       (410.7 against
+                                                       430.6 ps)
+clock pin's driver     missing from the port check     9.0 ps early, 9.7 ps    the port check reaches the
+                                                       late                    clock pin after it
+budgets                the specification's, where      0.5 ps at ``scan_in``   the port check reads sign-off's
+                       the SDC sets 471 ps             [19:1]                  constraints
+=====================  ==============================  ======================  ==============================
+
+The hand-off's port check (``flow/handoff/port_check.py``,
+``check/port_comparison.tsv``) times each level's models in a wrapper with
+sign-off's constraints, at every corner and in both modes, and compares
+every port's slack with sign-off's. It fails unless at every port the
+model's slack is at most sign-off's, to 0.01 ps. A budget that counts from
+sign-off's reference register counts from the model's clock pin plus that
+register's arrival after the pin, and the clock pin and every input are
+reached after the driver's delay, both from the figures' session, so that
+the check judges the models' arcs. Sign-off's report gives an output a
+figure of its own and an input one where some endpoint's worst path starts
+at it, which leaves out two of the partition's inputs for setup.
+
+The check was run on the databases and sign-off of release 1.1 (build of
+commit b52752e). The models of release 1.1, one per corner for both
+checks, fail in all 48 rows (two levels, two modes, three corners, four
+kinds). The models written by the scripts of this revision from the same
+databases pass in all 48, equal to sign-off's slack at every port within
+0.01 ps but for ``rst_n``, whose sign-off figure in the func mode covers
+only its recovery checks. The largest and most pessimistic figure of each
+kind, model less sign-off, are as follows.
+
+=============  ====================  =====================================
+Check          Release 1.1 models    Models of this revision
+=============  ====================  =====================================
+input setup    +5.4 to +357.5 ps     -139.9 to 0.0 ps (``rst_n``, func, SS)
+input hold     +6.5 to +30.0 ps      0.0 ps
+output setup   +6.8 to +45.7 ps      0.0 ps
+output hold    +15.1 to +50.5 ps     0.0 ps
+=============  ====================  =====================================
 
 8. Estimates
 ============
@@ -664,6 +740,13 @@ View                      How it is made
                           slew limit of 320 ps, the kit's limit on the
                           cells behind the pins.
 ========================  ==============================================
+
+These views, which the top's flow reads, carry no derates, because the
+top's constraints derate the partition cell by 5% like every other cell.
+The hand-off carries the partition's late and early models at each corner
+instead (``acl_part_CORNER_late.lib``, ``acl_part_CORNER_early.lib``), made
+as the top's (section 7.2) and with the same slew limit, and its clock
+arrivals (``acl_part_CORNER_clocks.tsv``).
 
 The partition routes its signals on M2 to M5 and brings out its supplies on
 M5 straps 0.12 um wide, 0.072 um apart, every 2.976 um. The top's M6 straps

@@ -271,9 +271,10 @@ setup +17.5 / +156.7 / +207.4 ps and hold +11.3 / +13.3 / +9.6 ps at the
 top (SS / TT / FF), +44.3 / +194.7 / +235.6 ps and +11.3 / +12.3 / +11.2
 ps in the partition, flat skew 85.1 ps, port skew 36.9 ps, clock slew
 42.8 ps, 245.5 mW at TT, and 59,483 placed cells. The top's slow Liberty
-model, timed in a wrapper at the specification's port budgets, reads its
+model, timed in a wrapper at the specification's port budgets, read its
 worst port slack of each kind 13.7 to 49.0 ps above sign-off's, since the
-model carries no on-chip variation (integration notes, section 7.2).
+model carried no on-chip variation. The hand-off now carries a late and an
+early model of each level (integration notes, section 7.2).
 
 What stays open is listed under the open items above. The release runs used
 the build folder of the signed-off build in a clean clone rather than an
@@ -362,16 +363,21 @@ and shift modes at SS and FF (`make report-flat` writes the full report).
 `make picture-overview` draws the picture above from the final databases.
 
 `make handoff`, after `make signoff`, writes what chip integration needs of
-both levels into `build/handoff/`, the top's from the ECO's database of
-release 1.1, in about two minutes on four threads:
-GDS, abstract LEF, Liberty timing models at the slow, typical and fast
-corners, final netlists, SPEF, the top's SDC of each mode, the pin order,
-the partition budgets and `MANIFEST.tsv` with every file's level, kind,
-corner, mode, source database and sha256. It also times the top's slow
-model in a wrapper at the specification's port budgets and prints its port
-slack beside sign-off's (`check/port_comparison.tsv`). The model carries no
-on-chip variation, since `write_timing_model` leaves the derates out, so its
-worst port slack of each kind (input or output, setup or hold) is 13.7 to
-49.0 ps above sign-off's in the build of commit a0afbcd. `make handoff-docs` copies
+both levels into `build/handoff/`, in under five minutes with three jobs at
+a time on the databases of release 1.1: GDS, abstract LEF, a late and an
+early Liberty model of each level at the slow, typical and fast corners
+with the clock arrivals beside them, final netlists, SPEF, the top's SDC of
+each mode, the pin order, the partition budgets and `MANIFEST.tsv` with
+every file's level, kind, corner, mode, source database and sha256. The
+models carry sign-off's derates, which `write_timing_model` leaves out, and
+the chip times setup on the late model and hold on the early one
+(integration notes, section 7.2). The port check times both levels' models
+in a wrapper with sign-off's constraints, at every corner and in both
+modes, and fails unless every port's slack is at most sign-off's
+(`check/port_comparison.tsv`). On the databases of release 1.1 the models
+of that release fail it in all 48 rows, by up to 357.5 ps at `rst_n` and
+50.5 ps at the outputs, and the models of the present scripts pass, equal
+to sign-off's slack within 0.01 ps at every port but `rst_n`, which they
+read up to 139.9 ps lower. `make handoff-docs` copies
 the pin order and budgets into `doc/handoff/`, and sign-off's rebuilt check
 compares the two.
