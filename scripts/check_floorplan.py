@@ -14,7 +14,10 @@ setting that cannot be read.
 Seen to fail on the copy of the partition's 3_place.odb that
 scripts/doctor_floorplan.py writes: 7 of 23 items failed (rows and cells in
 a halo, request pins, orientation, pins facing west, columns, non-scan
-flops), with exit status 1. The chain trace failed on a copy of the
+flops), with exit status 1. The top's region items failed on the copy
+that scripts/doctor_regions.py writes, with a status counter register in
+the spine and a configuration register in the spine's east half. The chain
+trace failed on a copy of the
 stitched partition with one SI pin disconnected (chain 1 broken after 295
 flops, 128 scan flops on no chain).
 """
@@ -39,6 +42,8 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 UTILIZATION    = (49.0, 55.0)     # percent, partition at the floorplan
 ASPECT         = (1.2, 1.4)       # partition height over width
 CHANNEL_MAX    = 12.0             # um between partitions
+PART_ORIGINS   = {"u_part0": (29.088, 166.86), "u_part1": (145.872, 166.86),
+                  "u_part2": (29.088, 1.08), "u_part3": (145.872, 1.08)}
 SPINE          = (25.0, 35.0)     # um between the rows of partitions
 # um on the pin side of a memory column: the plan's 6 um at least, widened
 # to share the core's free width (design review, finding B6), and no wider
@@ -504,6 +509,13 @@ def check_top(report, placed, settings):
                 and box["u_part2"].xMax() <= box["u_part3"].xMin())
     report.item("partitions: 0 north-west, 1 north-east", arranged,
                 " ".join(f"{name} ({um(box[name].xMin()):.1f}, {um(box[name].yMin()):.1f})" for name in sorted(box)))
+    # The chip places the top 32 times, so every partition stays where
+    # release 1.0 put it (lower-left corner, um)
+    moved = [f"{name} at ({um(box[name].xMin()):.3f}, {um(box[name].yMin()):.3f})" for name in sorted(box)
+             if (round(um(box[name].xMin()), 3), round(um(box[name].yMin()), 3)) != PART_ORIGINS[name]]
+    report.item("partitions: released positions", not moved,
+                " ".join(f"{name} ({um(box[name].xMin()):.3f}, {um(box[name].yMin()):.3f})" for name in sorted(box)),
+                moved)
     facing = [f"{name} pins face {' '.join(sorted(pin_sides(inst)))}" for name, inst in sorted(parts.items())
               if pin_sides(inst) != {"south" if wanted[name] == "R0" else "north"}]
     report.item("partitions: pins face the spine", not facing, f"{4 - len(facing)} of 4", facing)
