@@ -751,14 +751,22 @@ Pins                                     Edge    Span
 ``scan_out``                             south   x 141.6 to 145.5
 =======================================  ======  ==================
 
-The spine carries dispatch, the request and response registers of the four
-partitions and the reorder buffer. In the placement run the ingress FIFO
-lies at the west end of the spine beside the key pins, dispatch along the
-west half of the spine, the reorder buffer in its east half (x 167 to 243),
-and the result registers between the action memory and the result pins. The
-ring interface and the status counters lie in the north channel, between the
-ring pins and the spine, and the reset synchronizers stand beside their pins
-on the south edge. Top signals cross the partitions on M6 and M7.
+The spine carries what has a one-cycle path to the partitions' pins or the
+dispatch: dispatch with the request registers, the response registers, the
+reorder buffer, and in its west half the configuration block and the status
+event registers, whose decoded write strobes and events reach dispatch and
+the reorder buffer in the same cycle. The ingress FIFO lies at the west end
+of the spine and in the west column beside the key pins, the reorder buffer
+in the spine's east half, and the result registers between the action memory
+and the result pins. From release 2.0 the units without such a path stand
+north of the spine. The ring stop with its synchronizers lies in the channel
+between the north partitions, below the ring pins. The status counters with
+their snapshot, and the ring's shadow, lie in the west column above the
+descriptor memories, so that only the shadow's read word crosses u_part0.
+Global placement holds these units in regions, which are removed before
+legalisation, and the floorplan check holds each in its area. The core's
+reset synchronizer stands at the south edge of the spine, above the clock
+pin. Top signals cross the partitions on M6 and M7.
 
 9.3 Placement run
 -----------------
