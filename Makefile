@@ -16,6 +16,12 @@ DONT_USE_COMMON := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 SYNTH_DONT_USE  := $(DONT_USE_COMMON) SDF* *_ASAP7_75t_SL
 PLACE_DONT_USE  := $(DONT_USE_COMMON)
 
+# The top bars the AND-OR and OR-AND cells whose four to seven inputs stand
+# on neighbouring M1 columns, where two pin vias one column apart break M2's
+# end-of-line rule (runs/top-route-cause-2026-12-24.rst)
+acl_top_DONT_USE := AO221x1_ASAP7* AO32x1_ASAP7* OA22x2_ASAP7* OA211x2_ASAP7* OA222x2_ASAP7* AO33x2_ASAP7* \
+                    OA33x2_ASAP7*
+
 PART_RTL ?= $(shell $(PYTHON) flow/common/design_files.py designs/acl_part.json)
 TOP_RTL  ?= $(shell $(PYTHON) flow/common/design_files.py designs/acl_top.json)
 
@@ -37,8 +43,8 @@ $(1)_SCRIPTS := flow/$(1)/config.mk flow/$(1)/$(1).sdc flow/common/stages.mk
 $(1)_MAKE     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                 DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
                 NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(2))"
-$(1)_SYNTH    = $$($(1)_MAKE) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
-$(1)_ORFS     = $$($(1)_MAKE) DONT_USE_CELLS="$(PLACE_DONT_USE)"
+$(1)_SYNTH    = $$($(1)_MAKE) DONT_USE_CELLS="$$(strip $(SYNTH_DONT_USE) $$($(1)_DONT_USE))"
+$(1)_ORFS     = $$($(1)_MAKE) DONT_USE_CELLS="$$(strip $(PLACE_DONT_USE) $$($(1)_DONT_USE))"
 $(1)_RUN      = $$($(1)_ORFS) RUN_SCRIPT=$(CURDIR)/flow/common
 endef
 $(eval $(call orfs,acl_part,$(PART_RTL)))
