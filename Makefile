@@ -262,6 +262,47 @@ signoff-top: final-top
 
 .PHONY: cts-top grt-top route-top final-top gds-top signoff-top
 
+# ----------------------------------------------------------------------------
+# First pass of the top's detailed router
+# ----------------------------------------------------------------------------
+
+# The router's first pass alone on the global route (about 45 minutes on 3
+# cores, beside other work), then its markers by type, layer, area of the
+# floorplan and 10 um bin, drawn over the cells' density, and the density
+# alone. The pictures go to FIRST_PASS_PICTURES, named by FIRST_PASS_TAG
+# (FIRST_PASS_PICTURES=runs FIRST_PASS_TAG=after gives
+# runs/top-first-pass-after.png and runs/top-density-after.png).
+# first-pass-markers redoes the counts and pictures from the last report.
+FIRST_PASS_CORES    ?= 3
+FIRST_PASS_PICTURES ?= build/acl_top
+FIRST_PASS_TAG      ?= latest
+FIRST_PASS_REPORT   ?= $(acl_top_REPORTS:$(CURDIR)/%=%)/5_2_first_pass_drc.rpt
+FIRST_PASS_BINS      = build/acl_top/first_pass_bins.tsv
+FIRST_PASS_SUMMARY   = build/acl_top/first_pass_markers.txt
+
+.PHONY: first-pass-top first-pass-markers density-top
+first-pass-top: build/acl_top/stamps/grt.sha
+	$(acl_top_RUN)/first_pass.tcl NUM_CORES=$(FIRST_PASS_CORES) RUN_LOG_NAME_STEM=5_2_first_pass run
+	$(MAKE) --no-print-directory first-pass-markers
+
+first-pass-markers:
+	rm -f $(FIRST_PASS_SUMMARY)
+	openroad -python -no_init -no_splash -threads 1 -exit scripts/density_bins.py \
+	  $(acl_top_RESULTS:$(CURDIR)/%=%)/5_1_grt.odb $(FIRST_PASS_BINS)
+	mkdir -p $(FIRST_PASS_PICTURES)
+	$(PYTHON_EXE) scripts/route_markers.py markers $(FIRST_PASS_REPORT) $(FIRST_PASS_BINS) \
+	  $(FIRST_PASS_PICTURES)/top-first-pass-$(FIRST_PASS_TAG).png > $(FIRST_PASS_SUMMARY).log; \
+	  status=$$?; cat $(FIRST_PASS_SUMMARY).log; test $$status -eq 0 && mv $(FIRST_PASS_SUMMARY).log $(FIRST_PASS_SUMMARY)
+	$(PYTHON_EXE) scripts/route_markers.py density $(FIRST_PASS_BINS) \
+	  $(FIRST_PASS_PICTURES)/top-density-$(FIRST_PASS_TAG).png
+
+# The cells' density alone, of any of the top's databases
+DENSITY_ODB     ?= $(acl_top_RESULTS:$(CURDIR)/%=%)/3_place.odb
+DENSITY_PICTURE ?= build/acl_top/top-density.png
+density-top: $(DENSITY_ODB)
+	openroad -python -no_init -no_splash -threads 1 -exit scripts/density_bins.py $< build/acl_top/density_bins.tsv
+	$(PYTHON_EXE) scripts/route_markers.py density build/acl_top/density_bins.tsv $(DENSITY_PICTURE)
+
 # ============================================================================
 # Sign-off of both levels
 # ============================================================================

@@ -61,6 +61,7 @@ build-2026-12-24, top 10 ECO       sign-off       +17.5 / +207.4       0        
 release-1.1-2026-12-25, 4ec7ec2    final stage    -289.0 / +194.5      -273.3        -28.9 / -42.2      --        1,574    +318 cells
 release-1.1-2026-12-25, 96b3fe1    sign-off       +17.2 / +194.7 *     0             +11.2 / +2.2 *     --        1,032    +378 cells
 release-1.1-2026-12-25, b52752e    sign-off       +17.2 / +207.0       0             +10.7 / +4.2       --        1,090    +387 cells
+top-first-pass-2026-12-25, before  first pass     --                   --            --                 0         9,046    density 0.40
 =================================  =============  ===================  ============  =================  ========  =======  ===============
 
 The figure marked * is the count at 90% of the first pass, when the run was
@@ -105,3 +106,8 @@ ECO's window, and the area column gives the cells added. Commit 4ec7ec2
 missed setup by 289.0 ps at SS on counter 6's ripple carry and hold at the
 new scan hops; commit 96b3fe1 failed only on the slew of scan enable pins;
 commit b52752e ended SIGNOFF PASS at all three configurations.
+
+The first-pass row (top-first-pass-2026-12-25) is the router's first pass
+alone, on 3 threads, on the global route of the release 1.1 base build. It
+gives that pass by type, layer, area and bin, with pictures, as the
+reference for the next spin of the top.
