@@ -13,22 +13,20 @@ on M2 to M7 and carries its supply mesh on M8 and M9, whose straps are its
 supply pins. Its function, ports and protocols are those of the SWANSEA-ACL
 datasheet and the interface description.
 
-The limits, budgets and rules below are those of the committed constraints
-and flow scripts. Release 1.1 adds status counter 6 (``key_drops``) to the
-top by an ECO on the released layout of release 1.0, and leaves the
-partition, the ports, the pins and the outline as they were. The scan
-table of section 6 is that of release 1.1. Other measured figures are from
-the build of commit a0afbcd, release 1.0, which ended SIGNOFF PASS at both
-levels, and each table of them names that build. That build is the clean
-build of commit 07fe936 with the top's final stage redone at commit
-a0afbcd, so the partition and everything of the top up to its routed
-database are the same in both. The figures of the hand-off run in section
-7 are from the same build, on which ``make handoff`` ran after sign-off.
-The ECO changed only the top's own logic, by the status and ring logic,
-and its sign-off figures, listed in the README's Release 1.1 section,
-replace the top's there.
-``flow/handoff/integration_figures.py`` prints every measured figure of
-these notes from a build folder, each with its source.
+Release 2.0 is a new layout of the top with the function of release 1.1,
+which added status counter 6 (``key_drops``) by an ECO on the layout of
+release 1.0. The partition is unchanged, and the top keeps its outline,
+pins, supplies and partition positions (section 10). The limits, budgets
+and rules below are those of the committed constraints and flow scripts.
+The scan table of section 6 is that of release 1.1. Other measured figures
+are from the build of commit a0afbcd, release 1.0, which ended SIGNOFF
+PASS at both levels, and each table of them names that build. That build
+is the clean build of commit 07fe936 with the top's final stage redone at
+commit a0afbcd, so the partition and everything of the top up to its
+routed database are the same in both. The figures of the hand-off run in
+section 7 are from the same build, on which ``make handoff`` ran after
+sign-off. ``flow/handoff/integration_figures.py`` prints every measured
+figure of these notes from a build folder, each with its source.
 
 1. Outline and pins
 ===================
@@ -777,3 +775,48 @@ Pins, in order of offset                                        Count  Offset, u
 The partition's die is 104.814 x 135.810 um, fixed at RTL freeze. Its pin
 centres lie on the same track grid as the top's, 0.012 um plus a multiple
 of 0.048 um from its south-west corner, which the MX copies keep.
+
+10. What is unchanged for the chip
+==================================
+
+Release 2.0 places and routes the top's own logic anew, but a chip that
+has placed release 1.1 keeps its floorplan, its supply connection and its
+wiring to the pins. The items below are the same in both releases, each
+held by the check given.
+
+============================  ============================  ============================  ==================================
+Item                          Release 1.1                   Release 2.0                   Check that holds it
+============================  ============================  ============================  ==================================
+outline                       die 297.810 x 304.020 um      the same                      sign-off's goal on
+                              (90,540.2 um²)                                              ``die_area_um2`` in the top's
+                                                                                          limits, 90,535 to 90,545 um²
+signal pins and their order   198 pins on M4 and M5, with   the same                      sign-off's rebuilt check of
+                              the edges, order and offsets                                ``doc/handoff/acl_top_pins.tsv``
+                              of ``acl_top_pins.tsv``                                     against the pin order of the
+                              (section 1.2)                                               final database, and the floorplan
+                                                                                          check's pin items
+supplies                      ``VDD`` and ``VSS``, M9 and   the same                      sign-off's grid and IR checks
+                              M8 straps as supply pins
+                              (section 3.1)
+bump feed points              180 ``VDD`` and 270 ``VSS``   the same                      the top's ``[power]`` feed points
+                              points on M9 under the                                      in ``signoff/acl_top.toml``, at
+                              assumed array (section 3.2)                                 which sign-off's IR check feeds
+                                                                                          the mesh
+partition positions           lower-left corners of         the same                      floorplan check, item
+                              section 9.1                                                 "partitions: released positions"
+partition orientations        ``u_part0`` and ``u_part1``   the same                      floorplan check, item
+                              R0, ``u_part2`` and                                         "partitions: u_part0 and 1 R0,
+                              ``u_part3`` MX                                              u_part2 and 3 MX"
+channels between partitions   11.970 um                     the same                      floorplan check, item "channels
+                                                                                          between partitions" (at most
+                                                                                          12 um), with the positions above
+partition                     ``acl_part`` of release 1.0,  the same sources, flow        the partition's own sign-off, with
+                              die 104.814 x 135.810 um      settings and stage commands   its goal on the die area and its
+                                                                                          rebuilt checks of the pin order
+                                                                                          and budgets
+============================  ============================  ============================  ==================================
+
+The floorplan check judges the placed top. It runs beside sign-off in
+``make signoff``, and alone as ``make check-floorplan-top`` as soon as the
+top is placed, ahead of the route. Sign-off's checks judge the final
+layout.

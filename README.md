@@ -19,12 +19,100 @@ spine and beside the memories. Wires and the supply mesh are left out. The
 partition alone, with its signal pins on the south edge, is pictured in
 runs/acl_part_routed.png by `make picture-part`.
 
-**Status: release 1.1 (below), built at commit b52752e.** Release 1.1 adds
-status counter 6 (`key_drops`, keys dropped at a full ingress FIFO) to the
-top by an ECO on the routed layout of release 1.0; the partition, the top's
-ports, pins and outline are those of release 1.0. `make signoff` in a clean
-clone with an empty build folder rebuilt both released levels, applied the
-ECO and ended `10 passed, 0 failed`, with SIGNOFF PASS for `acl_part`, the released `acl_top` and the changed top `acl_top_eco1`, and every own check passing on the changed top with the released partition (runs/release-1.1-2026-12-25.rst).
+**Status: release 1.1 (below) is the latest release, built at commit
+b52752e.** The sources hold release 2.0, a new layout of the top with the
+function of release 1.1.
+
+## Release 2.0
+
+Release 2.0 is a new base layout of the top with the function of release
+1.1, which had added status counter 6 (`key_drops`) by an ECO on the
+routed top of release 1.0. That change is now part of `rtl/` and
+`model/`, `tb/` is the locked bench of release 1.1, and the top is built
+from its RTL through the whole flow with no ECO stage. Sign-off, the own
+checks and the hand-off judge the top's own build with the partition. Both
+design files name the bench's twelve runs, and to stay within them the
+bench runs both random cases in one `test=random` run. The partition's
+RTL, flow settings and stage commands are those of release 1.0.
+
+The reorder buffer registers each entry's one-hot write select at edge 10,
+beside the partition's response, decoded from `rsp_valid` and `rsp_slot`
+on the arrival path from the partition pins (256 flops with the response's
+synchronous reset). Each entry's clock-gate enable and result multiplexer
+start at these registers through one AND-OR level, so the registered slot
+no longer fans out through a slot compare to all 64 entries. The assertion
+`select_decoded` ties the select registers to the registered slot. `make
+check-reorder-equiv` proves the unit sequentially equivalent to that of
+release 1.1 with eqy, and `make check-reorder-equiv-bad` must find exactly
+entries 5 and 6 not equivalent on a copy that crosses their selects in
+partition 2.
+
+The units that have no one-cycle path to the partitions' pins or the
+dispatch now stand north of the spine. During global placement
+(`flow/acl_top/regions.tcl`), the ring stop with its reset synchronizer is
+held in the channel between `u_part0` and `u_part1`, below the ring pins,
+and the status counters with their snapshot and the ring's shadow in the
+west column above the descriptor memories, so that only the shadow's read
+word crosses `u_part0`. The configuration block and the status event
+registers are held in the spine's west half, because their decoded write
+strobes and events reach the dispatch and the reorder buffer in the same
+cycle (design review, section 5). The placement hook removes the regions
+before legalisation, since the detailed placer crashed on a region with
+cell padding set. The floorplan check's region items judge each register's
+centre against its area. They were seen to fail on the copy of the placed
+top that `scripts/doctor_regions.py` writes, with a status counter
+register in the spine and a configuration register in its east half.
+
+Each reset's wire from its input buffer to its synchronizer takes a buffer
+every 80 um or less, since the ring's synchronizer now lies about twice as
+far from its pin as the core's. The tree stage splits each clock leaf
+whose registers lie more than 30 um (Manhattan) from its buffer by their
+places, inside the final stage's reach of 40 um, so that the final
+stage's leaf ECO should find no leaf to mend. Repair buffers long wires
+along their straight line, over the partitions too, and the legalizer's
+default reach left such buffers unplaced (DPL-0036). Detailed placement
+and every legalization of the tree and global-route stages therefore
+reach 1,100 sites and 260 rows, which covers the middle of a partition.
+The top's synthesis and repair bar the seven AND-OR and OR-AND masters
+whose inputs stand on neighbouring M1 columns (AO221x1, AO32x1, OA22x2,
+OA211x2, OA222x2, AO33x2 and OA33x2), where two pin vias one column apart
+break M2's end-of-line rule (runs/top-route-cause-2026-12-24.rst). The
+partition's list of barred cells is unchanged.
+
+The hand-off carries a late and an early Liberty model of each level at
+every corner, with sign-off's derates, and the chip times setup on the
+late model and hold on the early one. Its port check times both levels'
+models with sign-off's constraints and fails at any port whose slack is
+above sign-off's (integration notes, section 7.2). Two own checks answer
+the top's surviving mutants, `make check-status-counters` and `make
+check-ring-unused` (open items below). The scripts of release 1.1's ECO
+are kept in general form in `flow/common/` (`eco_logic.tcl`,
+`eco_place.py` and `eco_route.tcl`), which read the tap table, register
+names, scan chains and limits from a JSON description of each change. On
+release 1.1's description and database they give the same 387 new cells,
+places, connections and scan chain lengths as that release's ECO, and on
+two threads the same wires on all 15,292 nets. `make first-pass-top` runs
+the top's detailed router's first pass alone on the global route and
+counts its markers by type, layer, floorplan area and 10 um bin, drawn
+over the cells' density. Its run on the global route of release 1.1
+(runs/top-first-pass-2026-12-25.rst) is the reference for the new layout.
+
+Release 2.0 keeps what the chip's floorplan depends on. The outline stays 297.810 x
+304.020 um, held by sign-off's goal on `die_area_um2` in the top's limits
+(90,535 to 90,545 um²). The signal pins, their order and their offsets
+stay those of release 1.1, held by sign-off's rebuilt check, which
+compares `doc/handoff/acl_top_pins.tsv` with the pin order written from
+the final database, and by the floorplan check's pin items. The supplies,
+with the M9 and M8 straps as supply pins, and the feed points of the
+assumed bump array stay as they were, held by the top's `[power]` feed
+points in `signoff/acl_top.toml` and by sign-off's grid and IR checks. The
+partitions keep their positions and orientations (`u_part0` and `u_part1`
+R0, `u_part2` and `u_part3` MX), held by the floorplan check's items
+"partitions: released positions" and "partitions: u_part0 and 1 R0,
+u_part2 and 3 MX". The channels between them stay 11.970 um, which
+follows from those positions and which the item "channels between
+partitions" holds to at most 12 um. The integration notes list the same
+items for the chip (section 10).
 
 ## Targets and measured results
 
@@ -108,22 +196,10 @@ The items below are known and not yet fixed.
   of its router passes sweeps the whole routed top (48 minutes in all on
   8 threads); a split by the registers' spread would catch them at the
   tree.
-- Release 1.1's ECO leaves each new flop where no released M2 wire of an
-  untouched net crosses its M2 shapes, by blocking such places and
-  legalising again (11 rounds in the release build); the router could not
-  move those wires, whose nets reach out of the route window. Its scan
-  insertion joins 31 hops between clock roots, each with a hold buffer,
-  and chain 1's 22 new flops sit 153 um of added wire from their insertion
-  point.
-- The ECO configuration's mutant draw of release 1.1 fell only in the
-  changed units. Its survivors 27 (bit 7 of ring write word 5 stuck at 0) and 90 (bit 26
-  of counter 6 stuck at 0, which needs 2^26 drops) have no bench test and
-  are answered by the two checks below. A copy in which counter 6 lags
-  the others by less than the 24 ring-cycle age bound cannot be seen at
-  the pins, and counter 6's wrap is tested in the model only. Inside the
-  status unit both are ruled out by `make check-status-counters`, but the
-  ring side's shadow is not covered. To stay within twelve bench runs, the
-  ECO bench runs both random cases in one `test=random` run.
+- A copy in which counter 6 lags the others by less than the 24
+  ring-cycle age bound cannot be seen at the pins, and counter 6's wrap is
+  tested in the model only. Inside the status unit both are ruled out by
+  `make check-status-counters`, but the ring side's shadow is not covered.
 - The top's detailed route leaves about 9,000 violations after its first
   pass and takes 81 minutes. Seven in ten of its M2 end-of-line keep-outs
   lie inside AO221x1, AO32x1 and OA22x2 cells of the reorder buffer's
@@ -176,45 +252,35 @@ The items below are known and not yet fixed.
 
 Release 1.1 counts the keys that the block drops: a key that the key port
 samples while the core is out of reset and that finds no room in the
-ingress FIFO now increments status counter 6, `key_drops` (interface
+ingress FIFO increments status counter 6, `key_drops` (interface
 description, sections 2 and 5.4; datasheet, section 4.3). The snapshot and
 the ring-side shadow hold seven counters, taken in one core cycle. The
-change is a functional ECO on the routed top of release 1.0: `rtl/` and
-`tb/` stay as released, the RTL, model and bench changes are patches in
-`eco/` that `make` applies to a copy under `build/acl_top_eco1/source`,
-and the ECO is a scripted stage on the released top's database
-(`eco.mk`, `flow/acl_top_eco1/`). Its sign-off configuration,
-`signoff/acl_top_eco1.toml`, judges the patched RTL, bench and model, and
-holds the layout to the released one by a `[frozen]` table (ports, pins,
-pin order, outline, placement, clock tree, and V7 to M9) with the 97 new
-sinks listed.
+change was a functional ECO on the routed top of release 1.0, with the
+partition, the top's ports, pins and outline left as released. The added
+logic was mapped alone and placed where fillers stood, with every released
+cell locked, and its new flops joined existing clock leaves and scan
+chains. Only the touched nets were routed again, in a window of the die
+(runs/eco1-route-2026-12-24.rst). In the release build the ECO added 387
+cells, moved no released cell and changed the wires of 461 nets, and its
+detailed route took 8.5 minutes on 12 threads.
 
-The ECO maps the added logic alone (`eco_logic.v`, the drop event, counter
-6, its snapshot and shadow flops, and the read word ORed into the ring's
-output flops), places each new cell beside its logic where fillers stood,
-with every released cell locked and each new flop clear of released M2
-wires, joins the new flops to existing clock leaves and scan chains, and
-routes only the touched nets in their window of the die
-(runs/eco1-route-2026-12-24.rst). Its figures in the release build are as
-follows.
+The build of commit b52752e ended `10 passed, 0 failed`, with SIGNOFF PASS
+for `acl_part`, the released `acl_top` and the changed top
+`acl_top_eco1`, and every own check passing on the changed top with the
+released partition. `signoff run --release` at commit b4083b4, which adds
+the record, gave SIGNOFF PASS for `acl_part` (30 checks) and
+`acl_top_eco1` (32 checks), and `make handoff` wrote the views of release
+1.1 from the ECO's database (runs/release-1.1-2026-12-25.rst). The
+release's survivors 27 (bit 7 of ring write word 5 stuck at 0) and 90
+(bit 26 of counter 6 stuck at 0) are answered by `make check-ring-unused`
+and `make check-status-counters`.
 
-| ECO figure | Release build |
-|---|---|
-| Cells added | 387: 347 of the added logic (97 flops, 2 tap buffers), 9 scan enable buffers, 31 hold buffers on scan hops between clock roots |
-| Fillers removed, added | 462 removed where new cells stand, 941 new in the gaps |
-| Released cells moved | 0 |
-| Nets touched, rerouted | 458 touched, 461 (3 released neighbours among them) with changed wires (sign-off's `nets_rerouted`) |
-| Detailed route | 8.5 min on 12 threads, in a window of 33 to 151 um by 128 to 251 um: 1,090, 34, 13 and 0 violations |
-| Farthest new sink from its leaf buffer | 16.0 um (limit 40) |
-| Scan chains 0 to 3 | 355, 1,271, 1,271, 1,270 flops (323 and 1,249 before) |
-
-Sign-off figures of the top before and after the change are compared
-below, both from the release build (commit b52752e): the released top as
-rebuilt, whose figures equal those of release 1.0, and the ECO's top. Flat
-figures are from `check-flat` on each top with the released partition
-(release 1.0's from its own build). The worst hold at FF after the change,
-+4.2 ps, is a new scan hop from a snapshot flop into a counter flop behind
-its hold buffer.
+The top's sign-off figures of release 1.1 are compared below with those of
+release 1.0, both from the release build of commit b52752e. Flat figures
+are from `check-flat` on each top with the released partition (release
+1.0's from its own build). The worst hold at FF after the change, +4.2 ps,
+is a new scan hop from a snapshot flop into a counter flop behind its hold
+buffer.
 
 | Figure | Release 1.0 top | Release 1.1 top |
 |---|---|---|
@@ -229,22 +295,15 @@ its hold buffer.
 | IR drop, VDD / VSS | 1.29% / 1.10% | 1.29% / 1.10% |
 | Placed cells | 14,827 | 15,214 |
 
-`signoff run --release` in the clone of the release build, at commit
-b4083b4 which adds the record, gave SIGNOFF PASS for `acl_part` (30
-checks) and `acl_top_eco1` (32 checks), each with the lock and the record
-compared, and `make handoff` wrote the views of release 1.1 into
-`build/handoff/`: the top's from the ECO's database, its GDS with each
-shape once and its abstract with M8 and M9 obstructed between the straps,
-and the partition's as released. The build folder of that clone was empty
-when its base build began at commit dd0b891; the ECO, sign-off and
-hand-off ran at later commits whose inputs to the released levels' stages
-are the same, so no single run went from an empty folder at the release
-commit (runs/release-1.1-2026-12-25.rst). The same `make signoff` at
-commit 279c360 (release 1.0's documents), run once in a clean clone with an
-empty build folder on this machine, ended `10 passed, 0 failed` with
-every sign-off and flat timing figure equal to release 1.0's, in 3 h 48
-min, of which the top's detailed route took 85.7 minutes and its final
-stage with the leaf ECO 54.6 minutes.
+Release 1.1 rebuilds from its release commit 679ecb0. In a clean clone
+with an empty build folder, `git checkout 679ecb0` and then `make signoff`
+rebuild both layouts of release 1.0, apply the ECO and sign off
+`acl_part`, `acl_top` and `acl_top_eco1`, and `make handoff` then writes
+the views of release 1.1. That commit applies the ECO's patches with
+`patch`, which must be installed beside the tools below. The release's own
+build did not run in one go from an empty folder: its base build began at
+commit dd0b891, and the ECO, sign-off and hand-off ran at later commits
+whose inputs to the released levels' stages are the same.
 
 ## Release 1.0
 
@@ -276,6 +335,13 @@ worst port slack of each kind 13.7 to 49.0 ps above sign-off's, since the
 model carried no on-chip variation. The hand-off now carries a late and an
 early model of each level (integration notes, section 7.2).
 
+Release 1.0 rebuilds from commit 279c360, which holds its documents.
+`make signoff` there, run once in a clean clone with an empty build
+folder on this machine, ended `10 passed, 0 failed` with every sign-off and
+flat timing figure equal to release 1.0's, in 3 h 48 min, of which the
+top's detailed route took 85.7 minutes and its final stage with the leaf
+ECO 54.6 minutes.
+
 What stays open is listed under the open items above. The release runs used
 the build folder of the signed-off build in a clean clone rather than an
 empty one, and that build reached commit a0afbcd by redoing the top's final
@@ -283,9 +349,11 @@ stage on the routed database of commit 07fe936.
 
 ## RTL freeze
 
-The RTL was frozen at commit f0a39db. It has changed once since, at commit
-5017cb8, for finding B1 of the design review (the status acknowledge lost
-its reset). The
+The RTL was frozen at commit f0a39db. Since then the top's RTL has changed
+at commit 5017cb8, for finding B1 of the design review (the status
+acknowledge lost its reset), at commit 855a55f, which takes in release
+1.1's key drop counter, and at commit 323f8c0, for the reorder buffer's
+registered write select. The partition's RTL is as frozen. The
 partition's outline is fixed with it: die 104.814 x 135.810 um (14,234.9
 um²), core 102.654 x 133.650 um, 51.9% utilization from the synthesized
 cells and memories (52% targeted), aspect 1.296 (height over width). The
@@ -296,18 +364,28 @@ failing test, and its commit message names it.
 
 ## Layout of the repository
 
-| Folder | Contents |
+| Folder or file | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of both levels as released in 1.0, one module per file |
-| `tb/` | the self-checking top-level bench as released in 1.0 |
-| `eco/` | release 1.1's RTL, model and bench changes as patches, applied by `eco.mk` to a copy |
+| `rtl/` | SystemVerilog of both levels, one module per file: the partition as released in 1.0, the top with release 1.1's key drop counter and release 2.0's reorder buffer |
+| `tb/` | the self-checking top-level bench, which is the locked bench of release 1.1 |
 | `model/` | reference model, workload and vector generator |
 | `tests/cases/` | vectors generated by `model/gen_cases.py` |
-| `tests/fourstate/` | four-state Icarus check after reset |
-| `tests/formal/` | proofs that literal low bounds decide no result and that the status counters follow their events, and the gate netlist script of the ring bit cone check |
 | `tests/cases/flat_merge/` | a small netlist and SPEF pair for the flat SPEF merge |
-| `flow/` | constraints, ORFS settings and the project's hooks for each level; `flow/acl_top_eco1/` the ECO of release 1.1; `flow/handoff/` writes the hand-off to chip integration |
+| `tests/fourstate/` | four-state Icarus check after reset, with the memories' simulation models |
+| `tests/scan/` | scan shift bench of the own scan check |
+| `tests/formal/literal_low.ys`, `acl_literal_low_miter.sv` | proof that literal low bounds decide no result |
+| `tests/formal/status_counters.ys`, `acl_status_counters_check.sv` | proof that the status counters and their snapshot follow their events |
+| `tests/formal/ring_unused.ys` | gate netlist of the top for the unused ring bit check |
+| `tests/formal/acl_clock_gate_open.sv`, `acl_clock_gate_enable.sv` | clock gate models for the proofs: always open, and open with its enable kept for the reorder buffer's equivalence |
+| `flow/` | constraints, ORFS settings and the project's hooks for each level; `flow/handoff/` writes the hand-off to chip integration |
+| `flow/acl_top/regions.tcl` | the top's regions during global placement |
+| `flow/common/eco_logic.tcl`, `eco_place.py`, `eco_route.tcl` | a functional ECO on the routed top from a JSON description of the change: mapping of the added logic, placement and connection of the new cells, route of the touched nets |
+| `flow/common/first_pass.tcl` | the detailed router's first pass alone on the top's global route, markers only |
 | `scripts/` | the project's own checks beside sign-off |
+| `scripts/reorder_equiv.py` | eqy proof of the reorder buffer against that of release 1.1 |
+| `scripts/output_cone.py` | outputs reached from chosen register bits in the top's gate netlist |
+| `scripts/doctor_regions.py` | faulty copy of the placed top for the floorplan check's region items |
+| `scripts/route_markers.py`, `density_bins.py` | router markers by type, layer, area and bin, and cell density per 10 um bin, with pictures |
 | `signoff/` | sign-off configurations and locked limits |
 | `doc/` | datasheet, interface description and design review; `doc/handoff/` holds the generated pin order of both levels and the partition budgets |
 | `runs/` | run records and report excerpts |
@@ -315,7 +393,8 @@ failing test, and its commit message names it.
 ## Tools
 
 The flow needs OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
-`read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog and Python 3. The
+`read_slang`, eqy, OpenROAD, OpenSTA, Verilator, Icarus Verilog, git and
+Python 3, and the marker pictures need KLayout's Python module. The
 sign-off command `signoff` is required: it is the project's sign-off, and only
 its SIGNOFF PASS counts as signed off.
 
@@ -329,38 +408,48 @@ It runs, side by side, the function sign-off of each level (lock, design,
 bench and mutants, with coverage at the top), and the partition's flow
 through global placement with its gate, detailed placement with the scan
 stitch, the early sign-off of both levels, and the project's own floorplan,
-SLVT, four-state, literal bound, status counter, unused ring bit and scan
-shift checks. The status counter and ring bit checks and the flat SPEF
-merge also run on bad inputs, where they must fail. It closes with a line
-`N passed, N failed`.
-
-`make ci` also runs the function sign-off of release 1.1's configuration
-(`make function-eco1`) on the patched copy.
+SLVT, four-state, literal bound, reorder buffer equivalence, status
+counter, unused ring bit and scan shift checks. The reorder buffer, status
+counter and ring bit checks and the flat SPEF merge also run on bad
+inputs, where they must fail (`make check-reorder-equiv-bad`, `make
+check-status-counters-bad`, `make check-ring-unused-bad`, `make
+check-spef-merge-bad`). It closes with a line `N passed, N failed`.
 
 Other targets: `make place-part`, `make abstract-part`, `make place-top`,
 `make early`, `make check-floorplan-top`, `make check-slvt-top`,
-`make check-scan-top`, `make picture-top`, `make check-flat`, and for the
-later stages `make cts-part`, `make route-part`, `make final-part`,
-`make signoff-part`, `make final-top` and `make signoff-top`. `make signoff`
-rebuilds both released levels to GDS, applies release 1.1's ECO to the top
-(`make eco1-final`, with `eco1-source`, `eco1-logic`, `eco1-place` and
-`eco1-route` before it), then runs sign-off of the partition, the released
-top and the changed top, and the own flat timing, scan shift, SLVT,
-floorplan and four-state checks on the changed top with the released
-partition, and closes with a line `N passed, N failed`. At commit b52752e,
-on a build folder that held both released levels, it took 47 minutes
-(runs/release-1.1-2026-12-25.rst). Results go under `build/`, which is not
-committed, and each stage is redone when the content of its inputs changes.
-On this machine (15 cores), in a clean clone with an empty build folder,
-both levels took 2 h 8 min from RTL to GDS, most of it in the top's
-detailed route (82 minutes on 12 threads), and the hand-off views,
-sign-offs and own checks 32 minutes more (runs/build-2026-12-24.rst). The
-top's final stage now also routes the nets of its leaf ECO again, which
-adds about 20 minutes a router pass. `make signoff` writes the pin order and the
-partition budgets into `build/handoff/` before sign-off, whose rebuilt
-check compares them with `doc/handoff/`, and flat timing judges the func
-and shift modes at SS and FF (`make report-flat` writes the full report).
+`make check-scan-top`, `make picture-top`, `make check-flat`, the own
+checks `make check-reorder-equiv`, `make check-status-counters` and `make
+check-ring-unused` alone, and for the later stages `make cts-part`, `make
+route-part`, `make final-part`, `make signoff-part`, `make final-top` and
+`make signoff-top`. `make signoff` rebuilds both levels to GDS and writes the pin order and
+the partition budgets into `build/handoff/`, which sign-off's rebuilt
+check compares with their committed copies in `doc/handoff/`. It then runs
+sign-off of the partition and the top, the own flat timing, scan shift,
+SLVT and floorplan checks on the final layouts of both levels and the
+four-state check, and closes with a line `N passed, N failed`. Flat
+timing judges the func and shift modes at SS and FF (`make report-flat`
+writes the full report). Results go under `build/`, which is not
+committed, and each stage is redone when the content of its inputs
+changes. On this machine (15 cores), in a clean clone with an empty build
+folder, both levels of release 1.0 took 2 h 8 min from RTL to GDS, most of
+it in the top's detailed route (82 minutes on 12 threads), and the
+hand-off views, sign-offs and own checks 32 minutes more
+(runs/build-2026-12-24.rst). The top's final stage now also routes the
+nets of its leaf ECO again, which adds about 20 minutes a router pass.
 `make picture-overview` draws the picture above from the final databases.
+
+`make first-pass-top` builds the top up to its global route where needed
+and runs the detailed router's first pass alone on it, on 3 threads by
+default (`FIRST_PASS_CORES`) and in about 45 minutes, with no database
+written. It
+then counts the markers by type, layer, area of the floorplan and 10 um
+bin, and draws them over the cells' density. `FIRST_PASS_PICTURES` and
+`FIRST_PASS_TAG` name the pictures, so that `FIRST_PASS_PICTURES=runs
+FIRST_PASS_TAG=after` gives `runs/top-first-pass-after.png` and
+`runs/top-density-after.png`. `make first-pass-markers` redoes the counts
+and pictures from the last report, and `make density-top` draws the
+cells' density of any of the top's databases (`DENSITY_ODB`, the placed
+one by default).
 
 `make handoff`, after `make signoff`, writes what chip integration needs of
 both levels into `build/handoff/`, in under five minutes with three jobs at
