@@ -315,7 +315,7 @@ density-top: $(DENSITY_ODB)
 # Each own check is a group of its own, since none needs another and a
 # failing one must not keep the rest from running. Ends with a line
 # `N passed, N failed`.
-SIGNOFF_CHECKS := check-scan-part check-slvt-part check-floorplan-part \
+SIGNOFF_CHECKS := check-scan-part check-slvt-part check-floorplan-part check-part-layout \
                   check-flat check-scan-top check-slvt-top check-floorplan-top check-fourstate
 .PHONY: signoff
 signoff:

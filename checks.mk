@@ -379,3 +379,25 @@ check-spef-merge-bad: $(SPEF_MERGE_FILES) scripts/spef_merge.py
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# ============================================================================
+# Partition layout against release 1.0
+# ============================================================================
+
+# The partition's sources and flow are release 1.0's, so its final layout
+# must be the same. The DEF written from the final database is compared,
+# since the GDS carries the time it was written. Releases 1.0 (build of
+# commit 07fe936) and 1.1 (build of commit b52752e) both gave this checksum.
+# Seen to fail with one digit of the expected checksum changed.
+PART_DEF_SHA256 ?= 6ab8281c53f3d8551e3c0d5fdf7db0f4c03aeebfb9d255ee5a3fa466008b5f8c
+PART_DEF         = $(CHECKS_DIR)/acl_part_final.def
+
+.PHONY: check-part-layout
+check-part-layout: $(CHECKS_PART)/6_final.odb
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(PART_DEF)
+	@ODB_IN=$< DEF_OUT=$(PART_DEF) openroad -no_init -no_splash -threads 1 -exit scripts/write_def.tcl > /dev/null
+	@test -s $(PART_DEF) || { echo "FAIL  no DEF written from $<"; exit 1; }
+	@sum=$$(sha256sum $(PART_DEF) | cut -d' ' -f1); \
+	  if [ "$$sum" = "$(PART_DEF_SHA256)" ]; then echo "PASS  partition DEF $$sum, as release 1.0"; \
+	  else echo "FAIL  partition DEF $$sum, release 1.0 gave $(PART_DEF_SHA256)"; exit 1; fi
