@@ -56,7 +56,7 @@ LAYERS = {
     "acl_top":  ("M2", "M7", "M9"),
 }
 SETTINGS = ["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"]
-LEVEL_SETTINGS = {"acl_part": [], "acl_top": ["CHANNEL_UNITS", "NORTH_WEST_UNITS"]}
+LEVEL_SETTINGS = {"acl_part": [], "acl_top": ["CHANNEL_UNITS", "NORTH_WEST_UNITS", "SPINE_WEST_UNITS"]}
 
 # The flops of a reset synchronizer keep their asynchronous clear
 RESET_SYNC = "acl_reset_sync"
@@ -478,9 +478,9 @@ def check_regions(report, placed, box, spine_low, spine_high, settings):
 
     # Units kept in the spine's west half, for their one-cycle paths into it
     middle = (box["u_part0"].xMax() + box["u_part1"].xMin()) / 2
-    kept = registers_of(placed, ["u_config.*", "u_status.event_*"], [])
+    kept = registers_of(placed, settings["SPINE_WEST_UNITS"].split(), [])
     if not kept:
-        raise RuntimeError("no register of u_config or the status events")
+        raise RuntimeError(f"no register matches {settings['SPINE_WEST_UNITS']}")
     outside = []
     for inst in kept:
         cell = inst.getBBox()
