@@ -1,0 +1,67 @@
+Reorder buffer: registered write select
+=======================================
+
+The worst setup path of release 1.1's top (+17.2 ps at SS) ran from the
+registered response slot, ``u_reorder.response_slot``, through one buffer
+of 112 loads and the slot compare of every entry, to an entry's clock-gate
+enable. The compare sat after the register that the cycle count fixes, so
+moving it elsewhere behind that register could not shorten the path.
+
+Change
+------
+
+At edge 10 the response registers now also take each entry's one-hot
+write select, ``response_select[p][entry]``, decoded from ``rsp_valid`` and
+``rsp_slot`` on the arrival path from the partition pins, where the top
+uses 365.4 ps of its 550 ps share at SS. The 256 select flops share the
+response's synchronous reset. An entry's clock-gate enable is now the OR of
+its four select bits, and its result mux one AND-OR level from registers.
+``response_slot`` stays, for the head compare only, which now drives 24
+bits instead of 64 entries. Ports and cycle behaviour are unchanged. A new
+assertion, ``select_decoded``, ties each select register to the registered
+valid and slot.
+
+================================  ===============  ===============
+Figure                            Release 1.1      Release 2.0
+================================  ===============  ===============
+Flops of the top (synthesis)      4,171            4,427
+Flops of the reorder buffer       2,025            2,281
+Clock gates                       154              154
+================================  ===============  ===============
+
+Proof
+-----
+
+``make check-reorder-equiv`` proves the new unit sequentially equivalent
+to the unit of release 1.1 (``rtl/acl_reorder.sv`` at commit 855a55f,
+written to the build folder by git) with eqy, in 101 partitions, each
+entry's clock-gate enable compared on its own through an open clock-gate
+model (``tests/formal/acl_clock_gate_enable.sv``). An unknown or
+timed-out partition fails it. The first cycle after power-up is not
+compared, since the 1.1 side's register copies start unknown there. On
+commit 1efa434::
+
+    eqy PASS in 25 s on 4 jobs, 101 partitions: 101 PASS
+
+``make check-reorder-equiv-bad`` crosses the selects of entries 5 and 6 of
+partition 2 in a copy, and passes only if exactly those two partitions are
+found not equivalent; it did so in 26 s. The proof was also seen to fail
+on a copy whose select registers had no reset (all 64 entries) and on one
+with a single result gate's enable changed (that entry and the done flags).
+Both targets run in ``make ci``.
+
+The locked bench passed on the new RTL (12 runs, 0.7722 keys per cycle,
+13 cycles uncontended), as did ``make check-fourstate``. The bench on the
+netlists and scan shift through every chain are judged in the release
+build's sign-off (runs/release-2.0-2026-12-25.rst).
+
+Effect on the layout
+--------------------
+
+At global route the reorder buffer left the list of endpoints under 30 ps
+at SS, where release 1.1's worst path had been. The select registers reach
+the result registers behind their clock gates through one AND-OR level,
+where release 1.1's decode gave those paths more depth. The top's hold
+buffers at global route rose from 713 to about 1,000 in the same runs, in
+which the clock tree also grew deeper (runs/top-regions-2026-12-25.rst);
+how much of the rise each cause brings was not measured.
