@@ -336,6 +336,61 @@ report-flat: $(FLAT_DIR)/sessions.done scripts/flat_report.py
 	$(PYTHON) scripts/flat_report.py $(FLAT_REPORTS) --output $(FLAT_DIR)/flat_report.txt
 
 # ============================================================================
+# Response registers, flat against the top alone
+# ============================================================================
+
+# The top's sign-off times each partition through its flow view, which
+# carries no derate and takes the top's 5% like any cell. This report gives
+# the worst slack at the D pins of the reorder buffer's response registers,
+# which take the partitions' response ports, from a flat session and from
+# one of the top alone that reads what the top's sign-off reads. Setup is
+# read at SS and hold at FF, in the func mode, and no bound is judged. The
+# flat sessions read the Liberty lists and merged SPEF of check-flat, whose
+# sessions run first when out of date. The top's list trades the
+# partition's code memory for the flow's partition view of the corner.
+# Seen to fail with RESPONSE_REGISTERS='u_reorder.reply_*', which matches no
+# register. The table was seen to fail on copies of the reports with one
+# pin untimed, a garbled line, a register left out, a pin count changed,
+# and a slow report in the place of a fast one.
+RESPONSE_DIR        = $(CHECKS_DIR)/response
+RESPONSE_REGISTERS ?= u_reorder.response_*
+RESPONSE_REPORTS    = $(foreach level,flat top,$(RESPONSE_DIR)/$(level)_slow.rpt $(RESPONSE_DIR)/$(level)_fast.rpt)
+
+.PHONY: report-response
+report-response: $(FLAT_DIR)/sessions.done scripts/response_timing.tcl scripts/response_table.py
+	@rm -f $(RESPONSE_REPORTS) $(RESPONSE_REPORTS:.rpt=.status)
+	@mkdir -p $(RESPONSE_DIR)
+	@for corner in slow fast; do \
+	  upper=$$(echo $$corner | tr a-z A-Z); \
+	  view=$$($(acl_top_ORFS) print-$${upper}_LIB_FILES | sed -n 's/^[A-Z_]*: //p' | tr ' ' '\n' | grep '/acl_part_'); \
+	  test $$(echo $$view | wc -w) -eq 1 || { echo "report-response: no single partition view at $$corner"; exit 1; }; \
+	  echo $$(cat $(FLAT_DIR)/libs_$$corner.txt | tr ' ' '\n' | grep -vxF $(FLAT_MEMORY)) $$view \
+	    > $(RESPONSE_DIR)/libs_top_$$corner.txt; \
+	done
+	@for level in flat top; do \
+	  if [ $$level = flat ]; then \
+	    netlists="$(CHECKS_PART)/6_final.v $(CHECKS_TOP)/6_final.v"; spef=$(FLAT_SPEF); libs=$(FLAT_DIR)/libs; \
+	  else \
+	    netlists="$(CHECKS_TOP)/6_final.v"; spef=$(CHECKS_TOP)/6_final.spef; libs=$(RESPONSE_DIR)/libs_top; \
+	  fi; \
+	  for corner in slow fast; do \
+	    ( RESPONSE_LEVEL=$$level RESPONSE_CORNER=$$corner RESPONSE_LIBS="$$(cat $${libs}_$$corner.txt)" \
+	      RESPONSE_NETLISTS="$$netlists" RESPONSE_SPEF=$$spef RESPONSE_REGISTERS='$(RESPONSE_REGISTERS)' \
+	      RESPONSE_REPORT=$(RESPONSE_DIR)/$${level}_$$corner.rpt \
+	      sta -no_init -no_splash -exit scripts/response_timing.tcl > $(RESPONSE_DIR)/$${level}_$$corner.log 2>&1; \
+	      echo $$? > $(RESPONSE_DIR)/$${level}_$$corner.status ) & \
+	  done; wait; \
+	done
+	@for level in flat top; do \
+	  for corner in slow fast; do \
+	    test "$$(cat $(RESPONSE_DIR)/$${level}_$$corner.status)" = 0 || { \
+	      grep '^Error' $(RESPONSE_DIR)/$${level}_$$corner.log || tail -n 5 $(RESPONSE_DIR)/$${level}_$$corner.log; \
+	      echo "report-response: the $$level session at $$corner failed"; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON) scripts/response_table.py $(RESPONSE_REPORTS) --output $(RESPONSE_DIR)/response_table.txt
+
+# ============================================================================
 # SPEF merge on bad inputs
 # ============================================================================
 
