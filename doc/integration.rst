@@ -386,18 +386,18 @@ as the interface description (sections 2 and 3) states.
 Every functional flop is a scan flop, and no chain crosses a clock domain.
 The four flops of the two reset synchronizers that clear asynchronously are
 on no chain. The chains are on ``scan_in`` and ``scan_out`` [19:0] as
-follows, as stitched in release 1.1. Its change added 32 flops to chain 0,
-22 to chains 1 and 2 and 21 to chain 3, so chain 3 now returns its input
-as sent. In release 1.0 chain 0 held 323 flops and chains 1 to 3 held 1,249
-each, all inverting.
+follows, as stitched in release 2.0 (``scan_chains.txt`` of the release
+build). The reorder buffer's 256 write select flops join chains 1 to 3,
+which stay within one flop of each other. Chains 1 to 3 now hold an even
+number of flops and return their input as sent. In release 1.1 chain 0
+held 355 flops, chains 1 and 2 held 1,271 and chain 3 held 1,270.
 
 ================  ========  ==============================  ===========  =============  =========
 Chains            Clock     Contents                        Flops a      Load at 10 ns  Output
                                                             chain
 ================  ========  ==============================  ===========  =============  =========
 0                 ring_clk  the top's ring-domain flops     355          3.55 us        inverted
-1 and 2           clk       the top's core-domain flops     1,271        12.71 us       inverted
-3                 clk       the top's core-domain flops     1,270        12.70 us       as sent
+1 to 3            clk       the top's core-domain flops     1,356        13.56 us       as sent
 4 + 4p to 7 + 4p  clk       the four chains of partition p  423          4.23 us        inverted
 ================  ========  ==============================  ===========  =============  =========
 

@@ -118,5 +118,61 @@ The parser was seen to fail on a copy of the report with one garbled line
 wrote neither a picture nor a summary. It failed the same way on a missing
 report, an empty one and one cut off after a marker's sources. An empty
 report fails by design, so a first pass without violations must be judged
-from the router's log. No run after a change to the layout was made, and
-the after pictures are still to come.
+from the router's log.
+
+After: release 2.0
+------------------
+
+The first pass ran the same way, on 10 threads, on the global route of
+attempt F of runs/top-regions-2026-12-25.rst, whose flow is that of the
+release build of commit 1efa434. The release build's own global route
+writes the same DEF (SHA-256 f08c318b...), and its route stage's first
+iteration on 12 threads gave the same count in 15.2 minutes::
+
+    [INFO DRT-0199]   Number of violations = 7086.
+
+Its markers by type and layer are as follows.
+
+=======================  =====  =====  =====  =====  =====  =====  =====  =====  ======
+Type                     M1     M2     M3     M4     M5     M6     M7     Vias   Total
+=======================  =====  =====  =====  =====  =====  =====  =====  =====  ======
+End-of-line keep-out     0      895    310    257    78     57     0      0      1,597
+Recheck                  5      1,092  645    219    95     22     1      0      2,079
+Short                    0      666    271    218    101    154    9      0      1,419
+Metal spacing            293    152    158    279    142    77     12     0      1,113
+End-of-line spacing      0      158    77     59     16     12     0      0      322
+Cut spacing              0      0      0      0      0      0      0      423    423
+Cut short                0      0      0      0      0      0      0      89     89
+Rectangle only           0      0      0      0      0      31     13     0      44
+All types                298    2,963  1,461  1,032  432    353    35     512    7,086
+=======================  =====  =====  =====  =====  =====  =====  =====  =====  ======
+
+The markers by area compare with the release layout as follows.
+
+====================  ==========  ==========  ======================  ======================
+Area                  Before      After       M2 end-of-line          M2 end-of-line
+                                              keep-outs, before       keep-outs, after
+====================  ==========  ==========  ======================  ======================
+Spine, west half      909         404         246                     15
+Spine, east half      4,725       3,046       1,695                   433
+North channel         301         171         81                      3
+South channel         16          10          3                       0
+West column           908         1,766       165                     264
+East column           2,099       1,674       990                     180
+Partitions            88          15          0                       0
+Total                 9,046       7,086       3,180                   895
+====================  ==========  ==========  ======================  ======================
+
+The M2 end-of-line keep-outs fell by seven in ten, since the registered
+write select and the barred masters leave no AO221x1, AO32x1 or OA22x2
+cell. The west column gained markers, as the status counters, their
+snapshot and the ring's shadow now stand above the descriptor memories.
+The largest groups left are the router's recheck markers (2,079) and the
+scan flops' pins: under SDFHx1 cells lie 1,332 M2 markers, a share that
+release 1.1's scan flops had too (1,249). The worst bins lie at x = 170 to
+200 um, y = 140 to 160 um, over the reorder buffer's tag and result
+registers, where M4 spacing and end-of-line keep-outs lead.
+
+``top-first-pass-after.png`` and ``top-density-after.png`` are drawn the
+same way from the release 2.0 global route. The target of at most 4,500
+markers is not met; runs/top-regions-2026-12-25.rst gives the attempts.
