@@ -18,9 +18,11 @@ which added status counter 6 (``key_drops``) by an ECO on the layout of
 release 1.0. The partition is unchanged, and the top keeps its outline,
 pins, supplies and partition positions (section 10). The limits, budgets
 and rules below are those of the committed constraints and flow scripts.
-The scan table of section 6 is that of release 1.1. Other measured figures
-are from the build of commit a0afbcd, release 1.0, which ended SIGNOFF
-PASS at both levels, and each table of them names that build. That build
+The scan table of section 6 is that of release 2.0's first build, at
+commit 1efa434. That build has not signed off (the README's status), so
+the other measured figures stay those of the build of commit a0afbcd,
+release 1.0, which ended SIGNOFF PASS at both levels, and each table of
+them names that build. That build
 is the clean build of commit 07fe936 with the top's final stage redone at
 commit a0afbcd, so the partition and everything of the top up to its
 routed database are the same in both. The figures of the hand-off run in

@@ -21,7 +21,12 @@ runs/acl_part_routed.png by `make picture-part`.
 
 **Status: release 1.1 (below) is the latest release, built at commit
 b52752e.** The sources hold release 2.0, a new layout of the top with the
-function of release 1.1.
+function of release 1.1. Its first build from an empty folder, at commit
+1efa434, gave SIGNOFF PASS for the partition, whose layout is release
+1.0's, but not for the top, which misses hold at its ring inputs by 10.5 ps
+at SS, and flat timing misses hold, the 100 ps skew bound and the
+partitions' output budget (runs/release-2.0-2026-12-25.rst). Release 2.0
+is not made yet.
 
 ## Release 2.0
 
@@ -189,25 +194,25 @@ build of commit a0afbcd.
 
 The items below are known and not yet fixed.
 
-- The tree stage's split of long clock leaves judges the placement
-  estimate of the slew, which read under 55 ps for a leaf whose registers
-  stood 80 um apart (63.0 ps at TT in sign-off at commit 07fe936). The
-  final stage's leaf ECO mends such leaves on the routed layout, but each
-  of its router passes sweeps the whole routed top (48 minutes in all on
-  8 threads); a split by the registers' spread would catch them at the
-  tree.
+- Release 2.0's first build (commit 1efa434) misses hold at the ring
+  inputs (`ring_in_data` to `u_ring.in_data`, -10.5 ps at SS, -7.5 ps at
+  FF), since the ring stop's input registers are clocked about 75 ps after
+  the ring clock's mean arrival, and the final stage's hold ECO changes
+  flavours only. Flat timing also finds the core clock's skew at 116 ps
+  (limit 100) and the partitions' `rsp_slot` outputs taking up to 717 ps
+  of the cycle at the top (budget 550), through the registered write
+  select's 6-to-64 decode on the arrival path.
+- Release 2.0's respin targets that its first build misses: first-pass
+  router violations 7,086 (target 4,500; the scan flops' pin access and the
+  router's recheck markers in the spine's east half remain), detailed route
+  66.6 minutes on 12 threads (target 45), hold buffers 1,058 in the final
+  layout (no more than 744), after the clock tree grew one level deeper
+  and the write select's paths to the result registers shortened
+  (runs/top-regions-2026-12-25.rst, runs/reorder-select-2026-12-25.rst).
 - A copy in which counter 6 lags the others by less than the 24
   ring-cycle age bound cannot be seen at the pins, and counter 6's wrap is
   tested in the model only. Inside the status unit both are ruled out by
   `make check-status-counters`, but the ring side's shadow is not covered.
-- The top's detailed route leaves about 9,000 violations after its first
-  pass and takes 81 minutes. Seven in ten of its M2 end-of-line keep-outs
-  lie inside AO221x1, AO32x1 and OA22x2 cells of the reorder buffer's
-  result write select, whose inputs stand on neighbouring M1 columns
-  (runs/top-route-cause-2026-12-24.rst). Barring those masters cut the
-  first pass to 6,651 in a trial but left no setup margin at global
-  route, so it is not taken. A second group of markers over the reorder
-  buffer's tag registers, where scan enable nets are named, is not studied.
 - Scan hops between clock leaves remain where a chain must change leaf
   (229 in the partition, 766 at the top) and take hold buffers; no
   lock-up latches are used.
@@ -215,8 +220,9 @@ The items below are known and not yet fixed.
   of its constraints, since the partitions' views give only what their own
   paths need (integration notes, section 9.2).
 - Mutant 27 is caught only in test mode, and only by the reorder buffer's
-  `done_free` assertion. Mutant 29 of the top's draw survives, since it
-  changes no output; `make check-literal-low` proves that.
+  `done_free` assertion. Mutant 28 of the top's draw (29 before the fold)
+  survives, since it changes no output; `make check-literal-low` proves
+  that.
 - Survivor 91 of the top's draw, bit 26 of counter 6 (`key_drops`) stuck
   at 0, needs 2^26 drops, which no bench run reaches.
   `make check-status-counters` proves, from any state of the status unit,
@@ -425,17 +431,23 @@ route-part`, `make final-part`, `make signoff-part`, `make final-top` and
 the partition budgets into `build/handoff/`, which sign-off's rebuilt
 check compares with their committed copies in `doc/handoff/`. It then runs
 sign-off of the partition and the top, the own flat timing, scan shift,
-SLVT and floorplan checks on the final layouts of both levels and the
-four-state check, and closes with a line `N passed, N failed`. Flat
+SLVT and floorplan checks on the final layouts of both levels, the
+four-state check and the partition's layout check, which compares the DEF
+of its final database with release 1.0's checksum, and closes with a line
+`N passed, N failed`. Flat
 timing judges the func and shift modes at SS and FF (`make report-flat`
-writes the full report). Results go under `build/`, which is not
+writes the full report; `make report-response` compares the response
+registers' slack in flat timing with the top's own, `RESPONSE_REGISTERS`
+naming them). Results go under `build/`, which is not
 committed, and each stage is redone when the content of its inputs
 changes. On this machine (15 cores), in a clean clone with an empty build
 folder, both levels of release 1.0 took 2 h 8 min from RTL to GDS, most of
 it in the top's detailed route (82 minutes on 12 threads), and the
 hand-off views, sign-offs and own checks 32 minutes more
-(runs/build-2026-12-24.rst). The top's final stage now also routes the
-nets of its leaf ECO again, which adds about 20 minutes a router pass.
+(runs/build-2026-12-24.rst). In the first build of release 2.0 the
+partition took 30 minutes, the top's detailed route 66.6 minutes and its
+final stage 5.6 minutes, with no leaf to mend
+(runs/release-2.0-2026-12-25.rst).
 `make picture-overview` draws the picture above from the final databases.
 
 `make first-pass-top` builds the top up to its global route where needed
