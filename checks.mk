@@ -90,16 +90,20 @@ check-literal-low: $(LITERAL_LOW_FILES)
 # Reorder buffer against release 1.1
 # ============================================================================
 
-# The reorder buffer registers each entry's write select beside the
-# response, where release 1.1 decoded it from the registered slot. eqy
+# The reorder buffer registers each response's slot predecoded in two
+# one-hot groups of eight, which give each entry's write select through an
+# AND2, where release 1.1 decoded the select from the registered slot. eqy
 # proves the unit sequentially equivalent to release 1.1's, which git
 # writes to the build folder. Both read a clock gate model that is open and
 # keeps its enable, since the proof clocks every register in every step
-# and compares each gate's enable on its own. The proof takes about 30 s on
+# and compares each gate's enable on its own. The proof takes about 20 s on
 # four jobs, and an unknown or timed-out partition fails it. Besides the
-# crossed copy below, it was seen to fail on a copy whose write selects
-# were not reset (all 64 entries) and on one with a result gate's enable
-# changed alone (that entry and the done flags).
+# crossed copy below, it was seen to fail on a copy whose predecode
+# registers were not reset (all 64 entries), on one with a result gate's
+# enable changed alone (that entry and the done flags), on one with bits 1
+# and 2 of every partition's high group crossed (entries 8 to 23) and on
+# one with bits 3 and 4 of partition 1's low group crossed (entries 3 and 4
+# of each group of eight).
 REORDER_EQUIV_DIR    = $(CHECKS_DIR)/reorder_equiv
 REORDER_GOLD_COMMIT := 855a55f31696dabcecc727dc984cd1648db3e595
 REORDER_EQUIV_FILES := scripts/reorder_equiv.py rtl/acl_pkg.sv rtl/acl_reorder.sv tests/formal/acl_clock_gate_enable.sv
@@ -114,11 +118,11 @@ check-reorder-equiv: $(REORDER_EQUIV_FILES) $(REORDER_EQUIV_DIR)/acl_reorder_gol
 
 # A copy with the write selects of entries 5 and 6 of partition 2 crossed
 # must fail in those two entries' partitions alone, each not equivalent.
-REORDER_CROSSED = select[partition] = response_select[partition][partition == 2 \&\& entry == 5 ? 6 : \
-                  partition == 2 \&\& entry == 6 ? 5 : entry];
+REORDER_CROSSED = select[partition] = slot_high[partition][entry / 8] \& slot_low[partition][partition == 2 \&\& entry == 5 ? 6 : \
+                  partition == 2 \&\& entry == 6 ? 5 : entry % 8];
 check-reorder-equiv-bad: $(REORDER_EQUIV_FILES) $(REORDER_EQUIV_DIR)/acl_reorder_gold.sv
-	@sed 's/select\[partition\] = response_select\[partition\]\[entry\];/$(REORDER_CROSSED)/' rtl/acl_reorder.sv \
-	  > $(REORDER_EQUIV_DIR)/acl_reorder_crossed.sv
+	@sed 's|select\[partition\] = slot_high\[partition\]\[entry / 8\] & slot_low\[partition\]\[entry % 8\];|$(REORDER_CROSSED)|' \
+	  rtl/acl_reorder.sv > $(REORDER_EQUIV_DIR)/acl_reorder_crossed.sv
 	@if cmp -s rtl/acl_reorder.sv $(REORDER_EQUIV_DIR)/acl_reorder_crossed.sv; then \
 	  echo "FAIL  crossed: the copy is not changed"; exit 1; fi
 	$(REORDER_EQUIV) $(REORDER_EQUIV_DIR)/acl_reorder_crossed.sv $(REORDER_EQUIV_DIR)/crossed --jobs 4 --timeout 1800 \

@@ -193,7 +193,7 @@ Edge  Unit        Event
 8     partition   S3 ends, result registered
 9     partition   response registered at the partition pins
 10    reorder     response registered near the reorder buffer, with its
-                  write select of the 64 entries
+                  slot predecoded for the write select of the 64 entries
 11    reorder     entry written, head retires, action memory captures the rule
 12    action      action registered
 13    result      ``res_valid`` and ``res_data`` launched
@@ -370,13 +370,27 @@ queue never overflows.
 ------------------
 
 The reorder buffer holds a tag and a result in each of its 64 entries. At
-edge 10 each partition's response is registered together with a one-hot
-write select of the entries, which is decoded from the response's slot on
-its way from the partition pins. At edge 11 an entry whose select bit is set
-takes that response, so its clock-gate enable and its result input are each
-one AND-OR level behind registers. The head retires in the same edge, and a
-response for the head's own slot is passed straight from the response
-register.
+edge 10 each partition's response is registered together with its slot,
+predecoded on the way from the partition pins into two one-hot groups of
+eight that are cleared when the response is not valid. The write select of
+an entry is the AND of one bit from each group. Each partition has the
+following two predecode registers, which share the response's synchronous
+reset.
+
+===============  =====  =================================================
+Register         Bits   Contents
+===============  =====  =================================================
+``slot_low``     8      one-hot of ``rsp_slot[2:0]``, zero when not valid
+``slot_high``    8      one-hot of ``rsp_slot[5:3]``, zero when not valid
+===============  =====  =================================================
+
+The arrival path from the pins thus holds a 3-to-8 decode with a fan-out
+of 8, where a select decoded in full would put a 6-to-64 decode with a
+fan-out of 256 into the top's 550 ps share of the response ports (section
+11). At edge 11 an entry whose select bit is set takes that response, so its
+clock-gate enable and its result input are an AND2 and one AND-OR level
+behind registers. The head retires in the same edge, and a response for the
+head's own slot is passed straight from the response register.
 
 A lookup of L steps holds its reorder slot from dispatch until it retires at
 the head. Its key-to-result latency is 4L + 9 cycles (section 3.3), and with

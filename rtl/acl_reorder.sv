@@ -38,7 +38,8 @@ module acl_reorder
     logic [SLOT_WIDTH-1:0]                   tag_slot;
     logic [15:0]                             tag_value;
     logic [PARTITIONS-1:0][SLOT_WIDTH-1:0]   response_slot;
-    logic [PARTITIONS-1:0][SLOTS-1:0]        response_select;
+    logic [PARTITIONS-1:0][7:0]              slot_low;
+    logic [PARTITIONS-1:0][7:0]              slot_high;
     logic [PARTITIONS-1:0][RESULT_WIDTH-1:0] response_result;
     logic [SLOTS-1:0]                        written;
     logic [SLOTS-1:0]                        done;
@@ -68,17 +69,21 @@ module acl_reorder
     end
 
     // Responses registered
-    // Each entry's write select is decoded from the partition pins and
-    // registered beside the response, so that no slot compare lies between
-    // these registers and the entries' clock-gate enables and result muxes.
+    // The slot is predecoded into two one-hot groups of eight and registered
+    // beside the response, so that the arrival path from the partition pins
+    // holds only a 3-to-8 decode and each entry's write select is one AND2
+    // behind these registers.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            response_valid  <= '0;
-            response_select <= '0;
+            response_valid <= '0;
+            slot_low       <= '0;
+            slot_high      <= '0;
         end else begin
             response_valid <= rsp_valid;
-            for (int partition = 0; partition < PARTITIONS; partition++)
-                response_select[partition] <= {SLOTS{rsp_valid[partition]}} & (SLOTS'(1) << rsp_slot[partition]);
+            for (int partition = 0; partition < PARTITIONS; partition++) begin
+                slot_low[partition]  <= {8{rsp_valid[partition]}} & (8'(1) << rsp_slot[partition] % 8);
+                slot_high[partition] <= {8{rsp_valid[partition]}} & (8'(1) << rsp_slot[partition] / 8);
+            end
         end
     end
 
@@ -89,10 +94,11 @@ module acl_reorder
         end
     end
 
-    // Write selects against the slots
+    // Predecoded slots against the slots
     for (genvar partition = 0; partition < PARTITIONS; partition++) begin : g_response
         select_decoded : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
-            response_select[partition] == (response_valid[partition] ? SLOTS'(1) << response_slot[partition] : '0));
+            slot_low[partition]  == (response_valid[partition] ? 8'(1) << response_slot[partition] % 8 : '0) &&
+            slot_high[partition] == (response_valid[partition] ? 8'(1) << response_slot[partition] / 8 : '0));
     end
 
     // Entries
@@ -106,7 +112,7 @@ module acl_reorder
         logic [RESULT_WIDTH-1:0] result;
 
         for (genvar partition = 0; partition < PARTITIONS; partition++) begin : g_select
-            assign select[partition] = response_select[partition][entry];
+            assign select[partition] = slot_high[partition][entry / 8] & slot_low[partition][entry % 8];
         end
 
         always_comb begin

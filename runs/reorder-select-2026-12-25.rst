@@ -65,3 +65,52 @@ where release 1.1's decode gave those paths more depth. The top's hold
 buffers at global route rose from 713 to about 1,000 in the same runs, in
 which the clock tree also grew deeper (runs/top-regions-2026-12-25.rst);
 how much of the rise each cause brings was not measured.
+
+Predecode
+---------
+
+In the release build's flat timing the partitions' ``rsp_slot`` outputs
+used up to 717 ps of the cycle at SS before the top's registers, against
+the 550 ps budget of the datasheet (SWANSEA-ACL lookup engine: datasheet,
+section 11), where the top had used 365 ps before the select was
+registered. Each slot bit fanned out to a full 6-to-64 decode of 256 select
+flops on the arrival path.
+
+The response registers now take the slot predecoded instead, in two one-hot
+groups of eight per partition, ``slot_low`` from ``rsp_slot[2:0]`` and
+``slot_high`` from ``rsp_slot[5:3]``, each cleared when ``rsp_valid`` is
+low and both with the response's synchronous reset. An entry's select for
+a partition is ``slot_high[p][entry / 8] & slot_low[p][entry % 8]``, one
+AND2 ahead of the existing AND-OR level, and the arrival path holds a 3-to-8
+decode with a fan-out of 8. ``select_decoded`` now ties both groups to the
+registered valid and slot. Ports and cycle behaviour are unchanged.
+
+The synthesis of the top (``make synth-top``) gives the following figures.
+
+================================  ===============  ===============
+Figure                            Full select      Predecode
+================================  ===============  ===============
+Flops of the top (synthesis)      4,427            4,235
+Flops of the reorder buffer       2,281            2,089
+Cells of the top                  13,793           12,978
+Cell area of the top              7,008.5 um2      6,902.9 um2
+Clock gates                       154              154
+================================  ===============  ===============
+
+The proof passed on the new unit, and the crossed copy, now made from the
+AND2 line, failed in entries 5 and 6 alone::
+
+    eqy PASS in 20 s on 4 jobs, 101 partitions: 101 PASS
+    eqy FAIL in 21 s on 4 jobs, 101 partitions: 2 FAIL, 99 PASS
+
+It also failed on copies with bits 1 and 2 of every partition's high group
+crossed (entries 8 to 23), with bits 3 and 4 of partition 1's low group
+crossed (the 16 entries 3 and 4 of each group of eight) and with the
+predecode registers not reset (all 64 entries). The sign-off's lock,
+design, bench (12 runs, 0.7722 keys per cycle, 13 cycles uncontended),
+coverage and mutants items passed, and so did ``make check-fourstate``. The
+two mutants that survive lie in the partition's literal decode and the
+status counters, outside the reorder buffer.
+
+The arrival time at the new registers was not measured, because the top was
+not placed and routed again with this change.

@@ -40,13 +40,16 @@ design files name the bench's twelve runs, and to stay within them the
 bench runs both random cases in one `test=random` run. The partition's
 RTL, flow settings and stage commands are those of release 1.0.
 
-The reorder buffer registers each entry's one-hot write select at edge 10,
-beside the partition's response, decoded from `rsp_valid` and `rsp_slot`
-on the arrival path from the partition pins (256 flops with the response's
-synchronous reset). Each entry's clock-gate enable and result multiplexer
-start at these registers through one AND-OR level, so the registered slot
-no longer fans out through a slot compare to all 64 entries. The assertion
-`select_decoded` ties the select registers to the registered slot. `make
+The reorder buffer registers each partition's slot at edge 10, beside the
+response, predecoded into two one-hot groups of eight (`slot_low` from
+`rsp_slot[2:0]`, `slot_high` from `rsp_slot[5:3]`, both cleared when
+`rsp_valid` is low), 64 flops with the response's synchronous reset. The
+arrival path from the partition pins holds only a 3-to-8 decode. Each
+entry's write select is the AND of one bit of each group, and its
+clock-gate enable and result multiplexer follow through one AND-OR level,
+so the registered slot no longer fans out through a slot compare to all 64
+entries. The assertion `select_decoded` ties both groups to the registered
+slot. `make
 check-reorder-equiv` proves the unit sequentially equivalent to that of
 release 1.1 with eqy, and `make check-reorder-equiv-bad` must find exactly
 entries 5 and 6 not equivalent on a copy that crosses their selects in
