@@ -161,7 +161,8 @@ The next build needs three changes, each at its cause: hold buffers on
 the ring inputs ahead of their registers (or the ring's input registers
 clocked from the same leaf level as the rest of the ring stop), a
 predecode of the write select on the arrival path so that the slot bits
-load eight gates and the outputs' share falls back under 550 ps, and a
+load eight gates and the outputs' share falls back under 550 ps (in the
+sources from commit 37f7f21, proved and benched, not yet laid out), and a
 tree for the registers above the descriptor memories that does not delay
 the rest of the core clock. The release runs, ``signoff run --release``
 and ``make handoff`` were not run on this build, since it did not sign

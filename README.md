@@ -49,11 +49,14 @@ entry's write select is the AND of one bit of each group, and its
 clock-gate enable and result multiplexer follow through one AND-OR level,
 so the registered slot no longer fans out through a slot compare to all 64
 entries. The assertion `select_decoded` ties both groups to the registered
-slot. `make
-check-reorder-equiv` proves the unit sequentially equivalent to that of
-release 1.1 with eqy, and `make check-reorder-equiv-bad` must find exactly
-entries 5 and 6 not equivalent on a copy that crosses their selects in
-partition 2.
+slot. `make check-reorder-equiv` proves the unit sequentially
+equivalent to that of release 1.1 with eqy, and `make
+check-reorder-equiv-bad` must find exactly entries 5 and 6 not equivalent
+on a copy that crosses their selects in partition 2. The first build of
+release 2.0 (commit 1efa434) registered the full one-hot select instead,
+256 flops behind a 6-to-64 decode on the arrival path, which took up to
+717 ps of the partitions' 550 ps output budget; the predecode follows from
+that build (commit 37f7f21) and has not been through the layout yet.
 
 The units that have no one-cycle path to the partitions' pins or the
 dispatch now stand north of the spine. During global placement
