@@ -62,7 +62,19 @@ release-1.1-2026-12-25, 4ec7ec2    final stage    -289.0 / +194.5      -273.3   
 release-1.1-2026-12-25, 96b3fe1    sign-off       +17.2 / +194.7 *     0             +11.2 / +2.2 *     --        1,032    +378 cells
 release-1.1-2026-12-25, b52752e    sign-off       +17.2 / +207.0       0             +10.7 / +4.2       --        1,090    +387 cells
 top-first-pass-2026-12-25, before  first pass     --                   --            --                 0         9,046    density 0.40
+top-regions-2026-12-25, A          place          -55.2                0             --                 --        --       density 0.40
+top-regions-2026-12-25, E          first pass     +0.2 (grt)           0             +12.0 (grt)        0         8,239    1,024 hold buf.
+top-regions-2026-12-25, F          first pass     +0.0 (grt)           0             +11.8 (grt)        0         7,086    1,058 hold buf.
+top-regions-2026-12-25, G          first pass     +0.2 (grt)           0             +12.0 (grt)        0         6,926    density 0.32
+top-regions-2026-12-25, H          global route   +13.4 (place)        --            --                 overflow  --       density 0.40
+release-2.0-2026-12-25, 1efa434    sign-off       +10.2 / +207.8       0             -10.5 / -7.5       0         7,086    16,750 cells
 =================================  =============  ===================  ============  =================  ========  =======  ===============
+
+The region rows (top-regions-2026-12-25) give setup and hold at SS and FF
+on the global route's parasitics, or setup at placement where the run
+stopped there, and DRC is the count of the router's first pass run alone.
+The release-2.0 row is the first build of release 2.0 from an empty
+folder, with sign-off's figures (SS / FF) and the first pass of its route.
 
 The figure marked * is the count at 90% of the first pass, when the run was
 stopped; on top 5 it is the router's own count, while sign-off found about
