@@ -152,7 +152,30 @@ Flat setup WNS, SS, func                        +13.9 ps          at least +25 p
 Top hold WNS, FF                                +4.2 ps           at least +9.6 ps    -7.5 ps
 Top hold buffers, final layout                  744               no more             1,058
 Power at TT, workload, with the partitions      245.6 mW          no more             246.8 mW
+Model less sign-off slack, worst port of each   +49.0 ps          at most 0           +0.00 ps; most
+kind                                                                                  pessimistic -70.87
 ==============================================  ================  ==================  ==================
+
+Hand-off views
+--------------
+
+``make handoff`` ran on the same build after sign-off, in 3.2 minutes on
+four one-thread jobs, and wrote 116 files and the manifest. The GDS check
+found no cell with repeated shapes, and the netlists and parasitics equal
+sign-off's. The port check compared the late model of each corner with
+sign-off's setup slack and the early model with its hold slack, at every
+port of both levels in both modes, and passed on 48 rows with no port
+where a model reads more slack than sign-off::
+
+    # input setup: model less sign-off at most +0.00 ps (scan_in[9]), most pessimistic -70.87 ps (ring_rst_n, acl_top func slow input setup)
+    # input hold: model less sign-off at most +0.00 ps (scan_in[9]), most pessimistic +0.00 ps (cfg_addr[0], acl_part func fast input hold)
+    # output setup: model less sign-off at most +0.00 ps (scan_out[9]), most pessimistic +0.00 ps (key_credit, acl_top func fast output setup)
+    # output hold: model less sign-off at most +0.00 ps (scan_out[9]), most pessimistic +0.00 ps (key_credit, acl_top func fast output hold)
+    # port_check: PASS, 48 rows, 0 failures
+
+The same check fails on release 1.1's models, on all 48 rows
+(runs/handoff-models-2026-12-25.rst). The views of this build are not a
+release, since its top did not sign off.
 
 What follows
 ------------
@@ -164,6 +187,5 @@ predecode of the write select on the arrival path so that the slot bits
 load eight gates and the outputs' share falls back under 550 ps (in the
 sources from commit 37f7f21, proved and benched, not yet laid out), and a
 tree for the registers above the descriptor memories that does not delay
-the rest of the core clock. The release runs, ``signoff run --release``
-and ``make handoff`` were not run on this build, since it did not sign
-off.
+the rest of the core clock. ``signoff run --release`` was not run on this
+build, since it did not sign off.
