@@ -125,6 +125,27 @@ follows from those positions and which the item "channels between
 partitions" holds to at most 12 um. The integration notes list the same
 items for the chip (section 10).
 
+The first build of release 2.0 from an empty folder, at commit 1efa434,
+measured the respin's targets as follows (runs/release-2.0-2026-12-25.rst).
+The partition signed off with release 1.0's layout, and every held item
+above passed; the top's sign-off failed on hold at its ring inputs, and
+flat timing on hold, skew and the partitions' output budget, so release
+2.0 is not made from that build.
+
+| Figure | Release 1.1 | Target | Build of 1efa434 |
+|---|---|---|---|
+| First-pass router violations, top | 9,046 | at most 4,500 | 7,086 |
+| Top detailed route, 12 threads | 81 to 86 min | at most 45 min, 0 at the end, no overflow | 66.6 min, 0, no overflow |
+| Top final stage | 55 min | at most 15 min, no whole-top router pass | 5.6 min, no router pass |
+| Top setup WNS, SS | +17.2 ps | at least +30 ps | +10.2 ps |
+| Flat setup WNS, SS, func | +13.9 ps | at least +25 ps | +0.6 ps |
+| Top hold WNS, FF | +4.2 ps | at least +9.6 ps | -7.5 ps (-10.5 ps at SS) |
+| Top hold buffers, final layout | 744 | no more | 1,058 |
+| Power at TT, workload, with the partitions | 245.6 mW | no more | 246.8 mW |
+| Model less sign-off slack, worst port of each kind | +49.0 ps | at most 0 | +0.00 ps; most pessimistic -70.87 ps |
+| Flat skew across the hierarchy, SS | 85.1 ps | at most 100 ps | 116.0 ps |
+| Partitions' outputs' share at the top, SS | 365.4 ps | at most 550 ps | 717.1 ps |
+
 ## Targets and measured results
 
 The table compares each target of the hand-off sheet with the measured
