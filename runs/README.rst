@@ -67,6 +67,7 @@ top-regions-2026-12-25, E          first pass     +0.2 (grt)           0        
 top-regions-2026-12-25, F          first pass     +0.0 (grt)           0             +11.8 (grt)        0         7,086    1,058 hold buf.
 top-regions-2026-12-25, G          first pass     +0.2 (grt)           0             +12.0 (grt)        0         6,926    density 0.32
 top-regions-2026-12-25, H          global route   +13.4 (place)        --            --                 overflow  --       density 0.40
+top-regions-2026-12-25, I          global route   +1.5 (grt)           0             +12.1 (grt)        0         --       1,032 hold buf.
 release-2.0-2026-12-25, 1efa434    sign-off       +10.2 / +207.8       0             -10.5 / -7.5       0         7,086    16,750 cells
 =================================  =============  ===================  ============  =================  ========  =======  ===============
 

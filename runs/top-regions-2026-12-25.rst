@@ -37,6 +37,8 @@ F     E, seven AND-OR and OR-AND masters barred   +8.4        +0.0        1,058 
 G     F, placement density 0.32 (0.40)            +8.7        +0.2        1,002     6,926
 H     F, reorder tag registers held in the        +13.4       overflow    --        --
       spine's west half
+I     F, with the predecoded write select         +24.3       +1.5        1,032     --
+      (commit 37f7f21)
 ====  ==========================================  ==========  ==========  ========  ===========
 
 In A the counters' carry logic was strung along 130 um of the 12 um
@@ -81,6 +83,14 @@ descriptor memories: at global route the core clock's latency spans 332 to
 530 ps at SS against 313 to 491 ps in release 1.1, and the ingress
 registers, now the latest, stand 73 ps later than before, which took
 hold buffers on the key inputs.
+
+I ran after the release build (runs/release-2.0-2026-12-25.rst), on the
+predecoded write select that follows from that build's output budget: 64
+select flops in place of 256, and 13,458 placed cells against 14,483. It
+placed at +24.3 ps and reached +1.5 ps at global route without overflow,
+where the key inputs' registers (``u_ingress.port_key``, 36 of the
+endpoints under 30 ps) now limit setup: their clock comes late, and their
+hold buffers on the key inputs take the margin. Its first pass was not run.
 
 Decision
 --------
