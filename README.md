@@ -465,7 +465,8 @@ of its final database with release 1.0's checksum, and closes with a line
 timing judges the func and shift modes at SS and FF (`make report-flat`
 writes the full report; `make report-response` compares the response
 registers' slack in flat timing with the top's own, `RESPONSE_REGISTERS`
-naming them). Results go under `build/`, which is not
+naming them, one pattern a run: `u_reorder.response_*` by default, and
+`u_reorder.slot_*` for the predecoded write select). Results go under `build/`, which is not
 committed, and each stage is redone when the content of its inputs
 changes. On this machine (15 cores), in a clean clone with an empty build
 folder, both levels of release 1.0 took 2 h 8 min from RTL to GDS, most of
