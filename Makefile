@@ -207,7 +207,7 @@ acl_top_LATE = $(acl_top_ORFS) NUM_CORES=$(TOP_ROUTE_CORES)
 
 build/acl_top/stamps/cts.sha: build/acl_top/stamps/place.sha FORCE
 	$(STAGE) $@ --outputs $(acl_top_RESULTS)/4_cts.odb $(acl_top_RESULTS)/4_cts.sdc \
-	  --inputs $< $(acl_top_SCRIPTS) flow/common/cts_prepare.tcl flow/common/cts_repair.tcl flow/acl_top/cts_hold.tcl flow/acl_top/hold_cells.tcl flow/acl_top/clock_leaves.tcl flow/acl_top/clock_ndr.tcl flow/common/scan_leaves.tcl \
+	  --inputs $< $(acl_top_SCRIPTS) flow/common/cts_prepare.tcl flow/common/cts_repair.tcl flow/acl_top/cts_hold.tcl flow/acl_top/hold_cells.tcl flow/acl_top/clock_leaves.tcl flow/acl_top/gate_clocks.tcl flow/acl_top/clock_ndr.tcl flow/common/scan_leaves.tcl \
 	  flow/common/hold_classes.tcl \
 	  -- $(acl_top_LATE) do-4_1_cts do-4_cts
 

@@ -143,6 +143,13 @@ export CLOCK_LEAF_REACH      = 10
 # place (in um, Manhattan; flow/acl_top/clock_leaves.tcl), inside the final
 # stage's reach of 40 um, so that the final stage has no leaf to mend
 export CLOCK_LEAF_SPREAD     = 30
+# Delay buffers of the tree builder's latency balancing whose registers all
+# stand more than this after the registers' mean (in ps, slow corner,
+# placement estimate) are bypassed (flow/acl_top/gate_clocks.tcl)
+export GATE_CLOCK_LATE       = 20
+# Clock gates whose registers' mean stands more than this before the
+# registers' mean (in ps, as above) get a buffer in front of their clock pin
+export GATE_CLOCK_EARLY      = 35
 export MACRO_CLOCK_BUFFER_AT = pin
 # Memories from 35 ps before the flop mean to 10 ps after it, as the tree
 # builder estimates them. With -65 to -15, a descriptor memory was clocked

@@ -13,5 +13,6 @@ proc repair_timing_helper {args} {
 }
 source [file join [file dirname [file normalize [info script]]] hold_cells.tcl]
 source [file join [file dirname [file normalize [info script]]] clock_leaves.tcl]
+source [file join [file dirname [file normalize [info script]]] gate_clocks.tcl]
 source [file join [file dirname [file normalize [info script]]] .. common cts_repair.tcl]
 source [file join [file dirname [file normalize [info script]]] clock_ndr.tcl]
