@@ -223,14 +223,19 @@ build/acl_top/stamps/route.sha: build/acl_top/stamps/grt.sha FORCE
 
 # First, registers over 40 um from their clock leaf's buffer move to a
 # nearer leaf of the same clock, and only those nets are routed again
-# (flow/common/eco_leaves.tcl). Then three ECOs by threshold swaps, which
+# (flow/common/eco_leaves.tcl). Then four ECOs by threshold swaps, which
 # need no new wire. First the clock (flow/common/eco_clock.tcl, slow corner): memories
 # clocked outside 35 to 5 ps before the flops' mean get slower or faster
 # buffers, leaves whose registers come over 40 ps after the flops' mean
 # faster ones, leaves whose registers come over 40 ps before it slower ones,
 # and the buffers above port registers over 28 ps after it faster ones too.
-# Then setup (flow/common/eco_setup.tcl): faster flavours on the worst paths
-# of endpoints under 15 ps at SS, where hold at FF keeps 6 ps. Then hold
+# Then slew (flow/common/eco_slew.tcl): drivers over 305 ps at SS, as in
+# the partition. Then setup (flow/common/eco_setup.tcl): faster flavours on
+# the worst paths of endpoints under 40 ps at SS, where hold at FF keeps
+# 6 ps. In the build of commit 1a90528 the final report read key_data[8]
+# at -0.2 ps, where the setup ECO's session had read at least +16.7 ps,
+# and flat timing read it 9.9 ps lower still, so the margin is wider than
+# the partition's. Then hold
 # (flow/common/eco_hold.tcl): misses left after the route, to 6 ps above
 # the flow's extraction and only where setup keeps 40 ps. Each ECO's swaps
 # are chosen in one session and made in another that extracts nothing
@@ -238,12 +243,14 @@ build/acl_top/stamps/route.sha: build/acl_top/stamps/grt.sha FORCE
 build/acl_top/stamps/final.sha: build/acl_top/stamps/route.sha FORCE
 	$(STAGE) $@ --outputs $(acl_top_RESULTS)/6_final.odb $(acl_top_RESULTS)/6_final.gds \
 	  --inputs $< $(acl_top_SCRIPTS) flow/common/report_final.tcl flow/acl_top/final_rc.tcl \
-	  flow/common/eco_leaves.tcl flow/common/eco_clock.tcl flow/common/eco_setup.tcl flow/common/eco_hold.tcl flow/common/eco_apply.tcl \
+	  flow/common/eco_leaves.tcl flow/common/eco_clock.tcl flow/common/eco_slew.tcl flow/common/eco_setup.tcl flow/common/eco_hold.tcl flow/common/eco_apply.tcl \
 	  -- sh -c '$(acl_top_LATE) do-6_1_fill do-6_1_fill.sdc && \
 	            $(acl_top_RUN)/eco_leaves.tcl ECO_LEAF_REACH=40 RUN_LOG_NAME_STEM=6_eco_leaves run && \
 	            $(acl_top_RUN)/eco_clock.tcl CORNERS=slow ECO_MEMORY_WINDOW="-35.0 -5.0" ECO_CLOCK_LATE=40 ECO_CLOCK_EARLY=40 ECO_PORT_LATE=28 RUN_LOG_NAME_STEM=6_eco_clock run && \
 	            $(acl_top_RUN)/eco_apply.tcl ECO_SWAPS=6_eco_clock_swaps.txt RUN_LOG_NAME_STEM=6_eco_clock_apply run && \
-	            $(acl_top_RUN)/eco_setup.tcl ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=6 RUN_LOG_NAME_STEM=6_eco_setup run && \
+	            $(acl_top_RUN)/eco_slew.tcl ECO_SLEW_LIMIT=305 ECO_HOLD_MARGIN=6 RUN_LOG_NAME_STEM=6_eco_slew run && \
+	            $(acl_top_RUN)/eco_apply.tcl ECO_SWAPS=6_eco_slew_swaps.txt RUN_LOG_NAME_STEM=6_eco_slew_apply run && \
+	            $(acl_top_RUN)/eco_setup.tcl ECO_SETUP_MARGIN=40 ECO_HOLD_MARGIN=6 RUN_LOG_NAME_STEM=6_eco_setup run && \
 	            $(acl_top_RUN)/eco_apply.tcl ECO_SWAPS=6_eco_setup_swaps.txt RUN_LOG_NAME_STEM=6_eco_setup_apply run && \
 	            $(acl_top_RUN)/eco_hold.tcl ECO_HOLD_MARGIN=6 ECO_SETUP_FLOOR=40 RUN_LOG_NAME_STEM=6_eco run && \
 	            $(acl_top_RUN)/eco_apply.tcl ECO_SWAPS=6_eco_swaps.txt RUN_LOG_NAME_STEM=6_eco_apply run && \
