@@ -221,9 +221,13 @@ build/acl_top/stamps/route.sha: build/acl_top/stamps/grt.sha FORCE
 	  --inputs $< $(acl_top_SCRIPTS) \
 	  -- $(acl_top_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# First, registers over 40 um from their clock leaf's buffer move to a
+# First, registers over 20 um from their clock leaf's buffer move to a
 # nearer leaf of the same clock, and only those nets are routed again
-# (flow/common/eco_leaves.tcl). Then four ECOs by threshold swaps, which
+# (flow/common/eco_leaves.tcl). In the build of commit 439aa20 a register
+# of a reorder entry's gated result clock stood 24.4 um from its leaf's
+# buffer, 5.4 um from another leaf of the same gate, and saw 69.1 ps of
+# clock slew at TT in sign-off (limit 60), where the tree stage's split by
+# spread (30 um) had not reached it. Then four ECOs by threshold swaps, which
 # need no new wire. First the clock (flow/common/eco_clock.tcl, slow corner): memories
 # clocked outside 35 to 5 ps before the flops' mean get slower or faster
 # buffers, leaves whose registers come over 40 ps after the flops' mean
@@ -245,7 +249,7 @@ build/acl_top/stamps/final.sha: build/acl_top/stamps/route.sha FORCE
 	  --inputs $< $(acl_top_SCRIPTS) flow/common/report_final.tcl flow/acl_top/final_rc.tcl \
 	  flow/common/eco_leaves.tcl flow/common/eco_clock.tcl flow/common/eco_slew.tcl flow/common/eco_setup.tcl flow/common/eco_hold.tcl flow/common/eco_apply.tcl \
 	  -- sh -c '$(acl_top_LATE) do-6_1_fill do-6_1_fill.sdc && \
-	            $(acl_top_RUN)/eco_leaves.tcl ECO_LEAF_REACH=40 RUN_LOG_NAME_STEM=6_eco_leaves run && \
+	            $(acl_top_RUN)/eco_leaves.tcl ECO_LEAF_REACH=20 RUN_LOG_NAME_STEM=6_eco_leaves run && \
 	            $(acl_top_RUN)/eco_clock.tcl CORNERS=slow ECO_MEMORY_WINDOW="-35.0 -5.0" ECO_CLOCK_LATE=40 ECO_CLOCK_EARLY=40 ECO_PORT_LATE=28 RUN_LOG_NAME_STEM=6_eco_clock run && \
 	            $(acl_top_RUN)/eco_apply.tcl ECO_SWAPS=6_eco_clock_swaps.txt RUN_LOG_NAME_STEM=6_eco_clock_apply run && \
 	            $(acl_top_RUN)/eco_slew.tcl ECO_SLEW_LIMIT=305 ECO_HOLD_MARGIN=6 RUN_LOG_NAME_STEM=6_eco_slew run && \

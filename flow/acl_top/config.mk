@@ -140,8 +140,8 @@ export CLOCK_LEAF_SLEW       = 55
 # first (in um; flow/acl_top/clock_leaves.tcl)
 export CLOCK_LEAF_REACH      = 10
 # Leaves with registers further than this from their buffer are split by
-# place (in um, Manhattan; flow/acl_top/clock_leaves.tcl), inside the final
-# stage's reach of 40 um, so that the final stage has no leaf to mend
+# place (in um, Manhattan; flow/acl_top/clock_leaves.tcl). The final stage
+# moves registers left over 20 um from their leaf's buffer to a nearer leaf.
 export CLOCK_LEAF_SPREAD     = 30
 # Delay buffers of the tree builder's latency balancing whose registers all
 # stand more than this after the registers' mean (in ps, slow corner,
