@@ -221,13 +221,15 @@ build/acl_top/stamps/route.sha: build/acl_top/stamps/grt.sha FORCE
 	  --inputs $< $(acl_top_SCRIPTS) \
 	  -- $(acl_top_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# First, registers over 20 um from their clock leaf's buffer move to a
-# nearer leaf of the same clock, and only those nets are routed again
+# First, registers over 25.5 um (Manhattan) from their clock leaf's buffer
+# move to a nearer leaf of the same clock, and only those nets are routed
+# again, in a window, one group of nearby moves a session
 # (flow/common/eco_leaves.tcl). In the build of commit 439aa20 a register
-# of a reorder entry's gated result clock stood 24.4 um from its leaf's
-# buffer, 5.4 um from another leaf of the same gate, and saw 69.1 ps of
-# clock slew at TT in sign-off (limit 60), where the tree stage's split by
-# spread (30 um) had not reached it. Then four ECOs by threshold swaps, which
+# of a reorder entry's gated result clock stood 26 um from its leaf's
+# buffer, 8 um from another leaf of the same gate, and saw 69.1 ps of clock
+# slew at TT in sign-off (limit 60), where the tree stage's split by spread
+# (30 um) had not reached it; every register nearer its leaf stayed under
+# 60 ps. Then four ECOs by threshold swaps, which
 # need no new wire. First the clock (flow/common/eco_clock.tcl, slow corner): memories
 # clocked outside 35 to 5 ps before the flops' mean get slower or faster
 # buffers, leaves whose registers come over 40 ps after the flops' mean
@@ -247,9 +249,13 @@ build/acl_top/stamps/route.sha: build/acl_top/stamps/grt.sha FORCE
 build/acl_top/stamps/final.sha: build/acl_top/stamps/route.sha FORCE
 	$(STAGE) $@ --outputs $(acl_top_RESULTS)/6_final.odb $(acl_top_RESULTS)/6_final.gds \
 	  --inputs $< $(acl_top_SCRIPTS) flow/common/report_final.tcl flow/acl_top/final_rc.tcl \
-	  flow/common/eco_leaves.tcl flow/common/eco_clock.tcl flow/common/eco_slew.tcl flow/common/eco_setup.tcl flow/common/eco_hold.tcl flow/common/eco_apply.tcl \
+	  flow/common/eco_leaves.tcl flow/common/eco_window.tcl flow/common/eco_clock.tcl flow/common/eco_slew.tcl flow/common/eco_setup.tcl flow/common/eco_hold.tcl flow/common/eco_apply.tcl \
 	  -- sh -c '$(acl_top_LATE) do-6_1_fill do-6_1_fill.sdc && \
-	            $(acl_top_RUN)/eco_leaves.tcl ECO_LEAF_REACH=20 RUN_LOG_NAME_STEM=6_eco_leaves run && \
+	            rm -f $(CURDIR)/build/acl_top/reports/asap7/acl_top/base/6_eco_leaves.rpt && \
+	            for session in 1 2 3 4; do \
+	              $(acl_top_RUN)/eco_leaves.tcl ECO_LEAF_REACH=25.5 ECO_LEAF_MARGIN=6 RUN_LOG_NAME_STEM=6_eco_leaves_$$session run || exit 1; \
+	              grep "moves left" $(CURDIR)/build/acl_top/reports/asap7/acl_top/base/6_eco_leaves.rpt | tail -n 1 | grep -q " 0 moves left" && break; \
+	            done; \
 	            $(acl_top_RUN)/eco_clock.tcl CORNERS=slow ECO_MEMORY_WINDOW="-35.0 -5.0" ECO_CLOCK_LATE=40 ECO_CLOCK_EARLY=40 ECO_PORT_LATE=28 RUN_LOG_NAME_STEM=6_eco_clock run && \
 	            $(acl_top_RUN)/eco_apply.tcl ECO_SWAPS=6_eco_clock_swaps.txt RUN_LOG_NAME_STEM=6_eco_clock_apply run && \
 	            $(acl_top_RUN)/eco_slew.tcl ECO_SLEW_LIMIT=305 ECO_HOLD_MARGIN=6 RUN_LOG_NAME_STEM=6_eco_slew run && \

@@ -18,7 +18,7 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set reach [expr {$::env(ECO_LEAF_REACH) * $dbu}]
-set report [open $::env(REPORTS_DIR)/6_eco_leaves.rpt w]
+set report [open $::env(REPORTS_DIR)/6_eco_leaves.rpt a]
 
 proc note {text} {
     puts "eco_leaves: $text"
@@ -98,8 +98,7 @@ note "[dict size $leaves] leaf buffers"
 # Far registers onto the nearest leaf of the same root
 # ============================================================================
 
-set touched {}
-set moves 0
+set candidates {}
 dict for {name leaf} $leaves {
     lassign $leaf inst net root place
     foreach term [$net getITerms] {
@@ -131,6 +130,77 @@ dict for {name leaf} $leaves {
             continue
         }
         set target [lindex [dict get $leaves $best] 1]
+        lappend candidates [list $term $net $target [format "%s: from %s (%.1f um) to %s (%.1f um)" \
+            [$register getName] $name [expr {$far / $dbu}] $best [expr {$nearest / $dbu}]]]
+    }
+}
+
+# ============================================================================
+# Routing of the touched nets
+# ============================================================================
+
+# The stock detailed route sweeps the whole die in every pass (about 18
+# min a pass on 8 threads for the 19 nets of 12 moved registers in the
+# build of commit 44eb5ab), so the moves are routed in a window
+# (eco_window.tcl). A second windowed route in the same session stopped
+# on DRT-0406 at the first window's edge, so a session makes only the
+# moves whose leaf nets lie within ECO_LEAF_MARGIN um of the first one's,
+# and the final stage runs this script again while moves are left.
+proc net_box {net} {
+    set box {}
+    foreach term [$net getITerms] {
+        set bbox [[$term getInst] getBBox]
+        if {![llength $box]} {
+            set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+        } else {
+            lassign $box x0 y0 x1 y1
+            set box [list [expr {min($x0, [$bbox xMin])}] [expr {min($y0, [$bbox yMin])}] \
+                          [expr {max($x1, [$bbox xMax])}] [expr {max($y1, [$bbox yMax])}]]
+        }
+    }
+    return $box
+}
+
+proc boxes_meet {first second gap} {
+    lassign $first a0 b0 a1 b1
+    lassign $second c0 d0 c1 d1
+    return [expr {$a0 <= $c1 + $gap && $c0 <= $a1 + $gap && $b0 <= $d1 + $gap && $d0 <= $b1 + $gap}]
+}
+
+proc merge_boxes {first second} {
+    lassign $first a0 b0 a1 b1
+    lassign $second c0 d0 c1 d1
+    return [list [expr {min($a0, $c0)}] [expr {min($b0, $d0)}] [expr {max($a1, $c1)}] [expr {max($b1, $d1)}]]
+}
+
+# Moves of this session
+set margin $::env(ECO_LEAF_MARGIN)
+set gap [expr {round($margin * $dbu)}]
+set touched {}
+set moves 0
+set left 0
+if {[llength $candidates]} {
+    lassign [lindex $candidates 0] term net target
+    set box [merge_boxes [net_box $net] [net_box $target]]
+    set chosen {}
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach candidate $candidates {
+            if {[lsearch -exact $chosen $candidate] >= 0} {
+                continue
+            }
+            lassign $candidate term net target
+            set reach_box [merge_boxes [net_box $net] [net_box $target]]
+            if {[boxes_meet $box $reach_box $gap]} {
+                lappend chosen $candidate
+                set box [merge_boxes $box $reach_box]
+                set grown 1
+            }
+        }
+    }
+    foreach candidate $chosen {
+        lassign $candidate term net target text
         $term disconnect
         $term connect $target
         foreach moved [list $net $target] {
@@ -139,16 +209,12 @@ dict for {name leaf} $leaves {
             }
         }
         incr moves
-        note [format "%s: from %s (%.1f um) to %s (%.1f um)" [$register getName] $name \
-            [expr {$far / $dbu}] $best [expr {$nearest / $dbu}]]
+        note $text
     }
+    set left [expr {[llength $candidates] - $moves}]
 }
-note "$moves registers moved, [llength $touched] nets to route again"
+note "$moves registers moved, [llength $touched] nets to route again, $left moves left for another session"
 close $report
-
-# ============================================================================
-# Routing of the touched nets
-# ============================================================================
 
 if {$moves} {
     if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
@@ -156,6 +222,10 @@ if {$moves} {
     } else {
         set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     }
+    source $::env(FLOW_DIR)/common/eco_window.tcl
+    set_thread_count $::env(NUM_CORES)
+    set_propagated_clock [all_clocks]
+    set start [clock seconds]
     global_route -start_incremental
     foreach net $touched {
         set wire [$net getWire]
@@ -164,10 +234,15 @@ if {$moves} {
         }
     }
     global_route -end_incremental
-    set_propagated_clock [all_clocks]
+    eco_window_open $margin
     detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_leaves_drc.rpt -or_seed 1 -verbose 1
+    eco_window_close
     if {![design_is_routed]} {
         error "eco_leaves: unrouted nets after the ECO's route"
     }
+    set report [open $::env(REPORTS_DIR)/6_eco_leaves.rpt a]
+    note [format "%d nets routed in %.1f min on %d threads" [llength $touched] \
+        [expr {([clock seconds] - $start) / 60.0}] $::env(NUM_CORES)]
+    close $report
 }
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -60,7 +60,8 @@ on a copy that crosses their selects in partition 2. The first build of
 release 2.0 (commit 1efa434) registered the full one-hot select instead,
 256 flops behind a 6-to-64 decode on the arrival path, which took up to
 717 ps of the partitions' 550 ps output budget; the predecode follows from
-that build (commit 37f7f21) and has not been through the layout yet.
+that build (commit 37f7f21), and the release build's flat timing puts the
+outputs' share at 399.3 ps at most.
 
 The units that have no one-cycle path to the partitions' pins or the
 dispatch now stand north of the spine. During global placement
@@ -78,12 +79,27 @@ centre against its area. They were seen to fail on the copy of the placed
 top that `scripts/doctor_regions.py` writes, with a status counter
 register in the spine and a configuration register in its east half.
 
+The tree stage corrects the tree builder's latency balancing where it
+left gated registers far from the core clock's mean
+(`flow/acl_top/gate_clocks.tcl`, runs/top-gate-clocks-2026-12-25.rst). On
+the placement estimate right after the tree, a delay buffer of the
+balancer whose registers all stand over 20 ps after the mean is bypassed,
+and a clock gate whose registers stand over 35 ps before it gets a buffer
+in front of its clock pin. In the release build it bypassed 4 delay
+buffers and delayed 23 gates, and flat skew across both levels fell from
+116.0 to 84.7 ps at SS. The ring inputs' hold is repaired in the flow
+against 60 ps more than sign-off asks (`acl_top.sdc`, flow only), since the
+ring stop's input registers are clocked after the ring clock's mean. The
+top's final stage runs the partition's slew ECO too, a setup ECO with a
+40 ps margin, which swaps the key inputs' hold buffers to LVT, and a leaf
+ECO that moves registers over 25.5 um from their leaf's buffer and routes
+only the touched nets in a window around them.
+
 Each reset's wire from its input buffer to its synchronizer takes a buffer
 every 80 um or less, since the ring's synchronizer now lies about twice as
 far from its pin as the core's. The tree stage splits each clock leaf
 whose registers lie more than 30 um (Manhattan) from its buffer by their
-places, inside the final stage's reach of 40 um, so that the final
-stage's leaf ECO should find no leaf to mend. Repair buffers long wires
+places. Repair buffers long wires
 along their straight line, over the partitions too, and the legalizer's
 default reach left such buffers unplaced (DPL-0036). Detailed placement
 and every legalization of the tree and global-route stages therefore
