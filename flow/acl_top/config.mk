@@ -141,7 +141,7 @@ export CLOCK_LEAF_SLEW       = 55
 export CLOCK_LEAF_REACH      = 10
 # Leaves with registers further than this from their buffer are split by
 # place (in um, Manhattan; flow/acl_top/clock_leaves.tcl). The final stage
-# moves registers left over 25.5 um from their leaf's buffer to a nearer leaf.
+# moves registers left over 20 um from their leaf's buffer to a nearer leaf.
 export CLOCK_LEAF_SPREAD     = 30
 # Delay buffers of the tree builder's latency balancing whose registers all
 # stand more than this after the registers' mean (in ps, slow corner,
