@@ -18,17 +18,15 @@ which added status counter 6 (``key_drops``) by an ECO on the layout of
 release 1.0. The partition is unchanged, and the top keeps its outline,
 pins, supplies and partition positions (section 10). The limits, budgets
 and rules below are those of the committed constraints and flow scripts.
-The scan table of section 6 is that of release 2.0's first build, at
-commit 1efa434. That build has not signed off (the README's status), so
-the other measured figures stay those of the build of commit a0afbcd,
-release 1.0, which ended SIGNOFF PASS at both levels, and each table of
-them names that build. That build
-is the clean build of commit 07fe936 with the top's final stage redone at
-commit a0afbcd, so the partition and everything of the top up to its
-routed database are the same in both. The figures of the hand-off run in
-section 7 are from the same build, on which ``make handoff`` ran after
-sign-off. ``flow/handoff/integration_figures.py`` prints every measured
-figure of these notes from a build folder, each with its source.
+
+The measured figures below are those of the release build of release
+2.0, the build of commit ed82b9d, in which the partition is the layout of
+release 1.0 and the top is laid out anew. Both levels ended SIGNOFF PASS
+in that build, and ``make handoff`` ran on it after sign-off. Each table
+of measured figures names that build. ``flow/handoff/integration_figures.py``
+prints most of them from a build folder, each with its source. The GDS and
+LEF shape counts, the clock arrivals of the models and the figures of the
+port comparison come from the hand-off's own logs and check files.
 
 1. Outline and pins
 ===================
@@ -37,7 +35,7 @@ figure of these notes from a build folder, each with its source.
 -----------
 
 The outline is as follows in the final layout of the build of commit
-a0afbcd. Coordinates are in um from the die's south-west corner in the
+ed82b9d. Coordinates are in um from the die's south-west corner in the
 block's own R0 orientation.
 
 ==========================  ==================================================
@@ -81,7 +79,7 @@ order with bit 0 nearest the south-west corner.
 
 =====  =====  ==========================  =====  ============================
 Edge   Layer  Pins, in order of offset    Count  Offset, um, build of commit
-                                                 a0afbcd
+                                                 ed82b9d
 =====  =====  ==========================  =====  ============================
 west   M4     ``key_valid``               1      132.300
 west   M4     ``key_data`` [47:0]         48     133.068 to 170.700
@@ -149,7 +147,7 @@ and the 1.25 um between pairs. A wire across the straps on the same layer
 would short them, and a stub shorter than 1.8 um in a gap reaches nothing,
 since M7 below is obstructed. The abstract thus obstructs every gap from the
 first strap to the last and the strips beyond the straps' ends, in 193
-rectangles on M8 and 95 on M9 in the build of commit a0afbcd. The script
+rectangles on M8 and 95 on M9 in the build of commit ed82b9d. The script
 fails if any gap between neighbouring straps is wide enough for a wire by
 the kit's spacing table, and it reads the written LEF back and compares its
 obstructions and supply pins with those intended.
@@ -170,7 +168,7 @@ beyond the edge. No chip route over the block has been tried.
 
 The block has one supply, ``VDD`` and ``VSS``. M8 and M9 each carry pairs
 of straps at the layer's greatest width, VDD and then VSS. They stand as
-follows in the final layout of the build of commit a0afbcd.
+follows in the final layout of the build of commit ed82b9d.
 
 =========================  ===================================================
 Item                       Value
@@ -222,12 +220,12 @@ shared between the partition and the top. The shares and the measured drop
 are as follows.
 
 ===========  ======  =======  ==================================
-Level        Share   Drop     Measured, build of commit a0afbcd
+Level        Share   Drop     Measured, build of commit ed82b9d
 ===========  ======  =======  ==================================
 partition    1%      6.3 mV   0.26%
-top          2%      12.6 mV  1.29%, with the partitions' power
-total        3%      18.9 mV  at most 1.55%
-unused                        at least 1.45% (9.1 mV)
+top          2%      12.6 mV  1.43%, with the partitions' power
+total        3%      18.9 mV  at most 1.69%
+unused                        at least 1.31% (8.3 mV)
 ===========  ======  =======  ==================================
 
 The analysis holds every feed point at the supply, so the whole 3% lies
@@ -240,9 +238,9 @@ its own analysis of the block on the chip's bump array.
 The power of one copy is as follows.
 
 ==========================================  ==================================
-Item                                        Build of commit a0afbcd
+Item                                        Build of commit ed82b9d
 ==========================================  ==================================
-block with its partitions, at TT            245.5 mW
+block with its partitions, at TT            246.0 mW
 one partition, at TT                        53.0 mW, of which 51.9 mW memories
 ==========================================  ==================================
 
@@ -281,11 +279,11 @@ and late arrival with the 5% derates. Flat timing runs at the slow and fast
 corners only, and the typical Liberty model carries the typical figures.
 
 =================================================  ==============  =========  ==============
-Figure, build of commit a0afbcd                    SS, ps          TT, ps     FF, ps
+Figure, build of commit ed82b9d                    SS, ps          TT, ps     FF, ps
 =================================================  ==============  =========  ==============
-mean arrival at the top's registers                358.9           not timed  222.4
-mean arrival at the partitions' registers          366.6 to 368.3  not timed  225.6 to 231.1
-earliest and latest mean arrival                   318.0 to 403.1  not timed  194.3 to 258.9
+mean arrival at the top's registers                369.7           not timed  231.8
+mean arrival at the partitions' registers          372.9 to 392.1  not timed  232.1 to 242.0
+earliest and latest mean arrival                   324.3 to 409.0  not timed  203.7 to 268.3
 =================================================  ==============  =========  ==============
 
 The partitions' figures are the means of each of the four instances. The
@@ -294,13 +292,13 @@ against them are as follows. Port skew is the distance of the registers at
 the ports from the mean arrival.
 
 ==================================  ==================  ==================================
-Item                                Limit               Build of commit a0afbcd
+Item                                Limit               Build of commit ed82b9d
 ==================================  ==================  ==================================
-insertion, latest arrival, flat     595 ps              431.4 ps at SS, 275.7 ps at FF
-skew across both levels, flat       100 ps              85.1 ps at SS, 64.6 ps at FF
-port skew                           47.05 ps, 5% of     36.91 ps at SS
+insertion, latest arrival, flat     595 ps              438.5 ps at SS, 286.9 ps at FF
+skew across both levels, flat       100 ps              84.7 ps at SS, 64.6 ps at FF
+port skew                           47.05 ps, 5% of     32.19 ps at FF
                                     the period
-clock slew at the registers         60 ps               42.8 ps at TT
+clock slew at the registers         60 ps               39.3 ps at TT
 ==================================  ==================  ==================================
 
 The limits on insertion and skew are those of the datasheet (section 10).
@@ -322,10 +320,10 @@ clock's latency to its earliest and latest register in the flow's final
 report, with the derates, is as follows.
 
 ==========  ==================================
-Corner      Build of commit a0afbcd
+Corner      Build of commit ed82b9d
 ==========  ==================================
-SS          218.5 to 269.5 ps
-FF          134.7 to 169.1 ps
+SS          293.8 to 359.0 ps
+FF          181.3 to 221.7 ps
 ==========  ==================================
 
 4.4 Resets
@@ -388,18 +386,19 @@ as the interface description (sections 2 and 3) states.
 Every functional flop is a scan flop, and no chain crosses a clock domain.
 The four flops of the two reset synchronizers that clear asynchronously are
 on no chain. The chains are on ``scan_in`` and ``scan_out`` [19:0] as
-follows, as stitched in release 2.0 (``scan_chains.txt`` of the release
-build). The reorder buffer's 256 write select flops join chains 1 to 3,
-which stay within one flop of each other. Chains 1 to 3 now hold an even
-number of flops and return their input as sent. In release 1.1 chain 0
-held 355 flops, chains 1 and 2 held 1,271 and chain 3 held 1,270.
+follows, as stitched in the build of commit ed82b9d (``scan_chains.txt`` of
+both levels). The reorder buffer's 64 write select flops, two one-hot
+groups of eight for each partition, join chains 1 to 3, which stay within
+one flop of each other. Chains 1 to 3 now hold an even number of flops and
+return their input as sent. In release 1.1 chain 0 held 355 flops, chains 1
+and 2 held 1,271 and chain 3 held 1,270.
 
 ================  ========  ==============================  ===========  =============  =========
 Chains            Clock     Contents                        Flops a      Load at 10 ns  Output
                                                             chain
 ================  ========  ==============================  ===========  =============  =========
 0                 ring_clk  the top's ring-domain flops     355          3.55 us        inverted
-1 to 3            clk       the top's core-domain flops     1,356        13.56 us       as sent
+1 to 3            clk       the top's core-domain flops     1,292        12.92 us       as sent
 4 + 4p to 7 + 4p  clk       the four chains of partition p  423          4.23 us        inverted
 ================  ========  ==============================  ===========  =============  =========
 
@@ -459,32 +458,34 @@ corners loaded every model would get the slow clock-to-output. The
 partition's GDS, LEF, Liberty, netlist and SPEF are handed off beside the
 top's (section 9.3), with the pin order of both levels and the partition
 budgets. The top's func SDC is read back alone on the routed top at SS, and
-its worst slack is to equal sign-off's. The shift SDC is not read back, because the kit's clock
+its worst slack is printed beside sign-off's. In the build of commit
+ed82b9d the written SDC read setup 1.0 ps above sign-off and hold equal to
+it, so sign-off's figure is the one to use. The shift SDC is not read back, because the kit's clock
 gates pass no rising clock edge to the registers behind them under the
 shift mode's constants in that session.
 
 The flow's merge reads the partition's GDS into a layout that holds the
 kit's cells already, and adds the partition's copy of each such cell to the
-kit's. In the final GDS of the build of commit a0afbcd, 149 cells hold every
+kit's. In the final GDS of the build of commit ed82b9d, 149 cells hold every
 shape twice in this way, and 33 cells repeat shapes within one copy (kit
 cells and the routed cells ``acl_top`` and ``acl_part``). The hand-off's
-GDS holds each distinct shape once, 394,038 shapes against 410,796, and
+GDS holds each distinct shape once, 399,704 shapes against 416,457, and
 ``gds_unique.py`` fails rather than write it where a shared cell holds
 anything but one or two copies of the partition's. Every removed shape lies
 exactly on a kept one, so each layer's merged geometry is unchanged. Sign-off
 reads the final GDS, not this one. The partition's own GDS is handed off as
 the flow wrote it, repeats included.
 
-The figures of the hand-off run of the build of commit a0afbcd are as
+The figures of the hand-off run of the build of commit ed82b9d are as
 follows.
 
 =====================================================  ==================================
-Figure                                                 Build of commit a0afbcd
+Figure                                                 Build of commit ed82b9d
 =====================================================  ==================================
-files in the manifest                                  44
+files in the manifest                                  112
 cells under ``acl_part`` compared in the top's GDS     152, in four instances
-func SDC read alone, setup and hold at SS              +17.5 and +11.2 ps, sign-off
-                                                       +17.5 and +11.3 ps
+func SDC read alone, setup and hold at SS              +23.7 and +15.8 ps, sign-off
+                                                       +22.7 and +15.8 ps
 =====================================================  ==================================
 
 7.2 Timing models and sign-off
@@ -499,8 +500,9 @@ by equal and opposite amounts with the one clock-to-output arc. The port
 budgets of section 5 count from the registers' mean clock arrival, and
 sign-off times them from the late arrival for the latest change and from
 the early arrival for the earliest. The chip does the same with the early
-and late arrivals of ``LEVEL_CORNER_clocks.tsv``, which at SS are 325.0 and
-375.0 ps after ``clk`` and 214.8 and 249.2 ps after ``ring_clk``.
+and late arrivals of ``LEVEL_CORNER_clocks.tsv``, which for the top at SS
+in the build of commit ed82b9d are 335.9 and 387.3 ps after ``clk`` and
+278.2 and 320.8 ps after ``ring_clk``.
 
 ``write_timing_model`` leaves the derates out, so the models are made in
 three steps. ``flow/handoff/timing_model.tcl`` writes the model as
@@ -530,16 +532,17 @@ clock tree path            minimum times 0.95, maximum times 1.05
 =========================  ==============================================
 
 A constraint is a data delay less a clock latency, so it can't be scaled by
-one factor. At ``key_data[0]`` (rising, SS) the setup constraint is
--166.8 ps without the derates and -140.2 ps with them, where 1.05 times the
-first would give -175.2 ps. Over the top's inputs at SS the derates raise
-the setup constraints by 7.2 to 30.2 ps and the hold constraints by 11.0 to
-30.6 ps. The top's setup arcs of ``rst_n`` and ``ring_rst_n`` hold their
-data delay and setup time without clock latency, as the bound of section
-4.4 counts, so that a ``set_max_delay -ignore_clock_latency`` at the chip
-reads them as sign-off does. The top's hold arcs of ``scan_en`` and
-``test_mode`` at ``ring_clk``, which its constraints leave untimed across
-the clock crossing, are left out.
+one factor. In the build of commit ed82b9d, at ``key_data[0]`` (rising, SS)
+the setup constraint is -82.6 ps without the derates and -50.7 ps with
+them, where 1.05 times the first would give -86.7 ps. Over the top's inputs
+at SS the derates raise the setup constraints by 4.9 to 36.0 ps and the
+hold constraints by 11.7 to 36.2 ps. The top's setup arcs of ``rst_n`` and
+``ring_rst_n`` hold their data delay and setup time without clock latency,
+as the bound of section 4.4 counts, so that a
+``set_max_delay -ignore_clock_latency`` at the chip reads them as sign-off
+does. The top's hold arcs of ``scan_en`` and ``test_mode`` at ``ring_clk``,
+which its constraints leave untimed across the clock crossing, are left
+out.
 
 The models of release 1.1 read above the block timed without derates by up
 to 12 ps as well, which adding the derates would not have removed. The
@@ -576,25 +579,28 @@ register's arrival after the pin, and the clock pin and every input are
 reached after the driver's delay, both from the figures' session, so that
 the check judges the models' arcs. Sign-off's report gives an output a
 figure of its own and an input one where some endpoint's worst path starts
-at it, which leaves out two of the partition's inputs for setup.
+at it, which in the build of commit ed82b9d leaves out two of the
+partition's inputs for setup and the top's ``ring_in_frame`` for hold.
 
-The check was run on the databases and sign-off of release 1.1 (build of
-commit b52752e). The models of release 1.1, one per corner for both
-checks, fail in all 48 rows (two levels, two modes, three corners, four
-kinds). The models written by the scripts of this revision from the same
-databases pass in all 48, equal to sign-off's slack at every port within
+The check was first run on the databases and sign-off of release 1.1
+(build of commit b52752e). There the models of release 1.1, one per corner
+for both checks, fail in all 48 rows (two levels, two modes, three corners,
+four kinds), and the models written by the present scripts from the same
+databases pass in all 48. In the build of commit ed82b9d the models pass in
+all 48 rows as well, equal to sign-off's slack at every port within
 0.01 ps but for ``rst_n``, whose sign-off figure in the func mode covers
 only its recovery checks. The largest and most pessimistic figure of each
 kind, model less sign-off, are as follows.
 
-=============  ====================  =====================================
-Check          Release 1.1 models    Models of this revision
-=============  ====================  =====================================
-input setup    +5.4 to +357.5 ps     -139.9 to 0.0 ps (``rst_n``, func, SS)
-input hold     +6.5 to +30.0 ps      0.0 ps
-output setup   +6.8 to +45.7 ps      0.0 ps
-output hold    +15.1 to +50.5 ps     0.0 ps
-=============  ====================  =====================================
+=============  ==========================  ======================================
+Check          Release 1.1 models, build   Build of commit ed82b9d
+               of commit b52752e
+=============  ==========================  ======================================
+input setup    +5.4 to +357.5 ps           -83.1 to 0.0 ps (``rst_n``, func, SS)
+input hold     +6.5 to +30.0 ps            0.0 ps
+output setup   +6.8 to +45.7 ps            0.0 ps
+output hold    +15.1 to +50.5 ps           0.0 ps
+=============  ==========================  ======================================
 
 8. Estimates
 ============
@@ -640,7 +646,7 @@ partitions or on the M4 track pitch (0.048 um) for the memories
 ============================  ======================  ===========  ========================
 Instance                      Lower-left corner, um,  Orientation  Pins facing
                               build of commit
-                              a0afbcd
+                              ed82b9d
 ============================  ======================  ===========  ========================
 ``u_part0``                   (29.088, 166.860)       R0           south, onto the spine
 ``u_part1``                   (145.872, 166.860)      R0           south, onto the spine
@@ -656,7 +662,7 @@ Instance                      Lower-left corner, um,  Orientation  Pins facing
 The space that these positions leave between the partitions is as follows.
 
 ========================================  ==================================
-Space                                     Build of commit a0afbcd
+Space                                     Build of commit ed82b9d
 ========================================  ==================================
 channel between west and east partitions  11.970 um (at most 12 um)
 spine between south and north partitions  29.970 um
@@ -691,13 +697,13 @@ budgets of each mode by port group, and as an SDC for each instance in the
 top's terms, relative to its clock pin. ``make handoff-docs`` copies them
 into ``doc/handoff``, and sign-off compares the committed copies with those
 of the build. The committed copies hold the budgets above and equal those of
-the build of commit a0afbcd.
+the build of commit ed82b9d.
 
 The mean clock arrival at the partition's registers after its clock pin is
 as follows. The top drives each partition's clock pin early by it.
 
 ==========  ==================================
-Corner      Build of commit a0afbcd
+Corner      Build of commit ed82b9d
 ==========  ==================================
 SS          205.1 ps
 TT          152.0 ps
@@ -761,7 +767,7 @@ stand as follows, in x from the partition's south-west corner.
 
 ==============================================================  =====  ============================
 Pins, in order of offset                                        Count  Offset, um, build of commit
-                                                                       a0afbcd
+                                                                       ed82b9d
 ==============================================================  =====  ============================
 ``req_valid``, ``req_slot``, ``req_start``, ``req_count``       83     2.268 to 33.372
 ``cfg_valid``, ``cfg_field``, ``cfg_addr``                      12     33.708 to 37.500

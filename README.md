@@ -11,26 +11,25 @@ register ring on its own 100 MHz clock.
 
 ![Routed top level](runs/acl_top_overview.png)
 
-The routed top level (build of commit a0afbcd), drawn from both levels'
-final databases by `make picture-overview`: the four partitions with their
-eight code memories each, the descriptor memories in the west column, the
-action memory in the east column, and the top's standard cells in the
-spine and beside the memories. Wires and the supply mesh are left out. The
-partition alone, with its signal pins on the south edge, is pictured in
+The routed top level of release 2.0 (build of commit ed82b9d), drawn from
+both levels' final databases by `make picture-overview`: the four
+partitions with their eight code memories each, the descriptor memories in
+the west column, the action memory in the east column, and the top's
+standard cells in the spine, in the north channel and above the
+descriptor memories. Wires and the supply mesh are left out. The partition
+alone, with its signal pins on the south edge, is pictured in
 runs/acl_part_routed.png by `make picture-part`.
 
-**Status: release 1.1 (below) is the latest release, built at commit
-b52752e.** The sources hold release 2.0, a new layout of the top with the
-function of release 1.1. Its first build from an empty folder, at commit
-1efa434, gave SIGNOFF PASS for the partition, whose layout is release
-1.0's, but not for the top, which misses hold at its ring inputs by 10.5 ps
-at SS, and flat timing misses hold, the 100 ps skew bound and the
-partitions' output budget (runs/release-2.0-2026-12-25.rst). A second
-build, at commit 8997260, took the small gated clock trees down one level
-to close the skew, which doubled the detailed router's first pass; its
-route was stopped after 194 minutes with 304 violations left, and that
-step is out of the flow again (runs/release-2.0-second-build-2026-12-25.rst).
-Release 2.0 is not made yet.
+**Status: release 2.0 is the latest release, built at commit ed82b9d.**
+`make signoff` in a clean clone with an empty build folder ended `11
+passed, 0 failed`, with SIGNOFF PASS for `acl_part` and `acl_top` and
+every own check passing, flat timing among them
+(runs/release-2.0-build-2026-12-25.rst). The partition's layout is
+release 1.0's. The top keeps release 1.1's function, outline, pins,
+supplies and partition positions. The build ran from commit 44eb5ab up
+to the top's detailed route, and its final stage and checks ran at commit
+ed82b9d, whose inputs to every earlier stage are the same, as the stages'
+content digests showed. Release 1.1 (below) rebuilds from its own commit.
 
 ## Release 2.0
 
@@ -145,34 +144,47 @@ follows from those positions and which the item "channels between
 partitions" holds to at most 12 um. The integration notes list the same
 items for the chip (section 10).
 
-The first build of release 2.0 from an empty folder, at commit 1efa434,
-measured the respin's targets as follows (runs/release-2.0-2026-12-25.rst).
-The partition signed off with release 1.0's layout, and every held item
-above passed; the top's sign-off failed on hold at its ring inputs, and
-flat timing on hold, skew and the partitions' output budget, so release
-2.0 is not made from that build.
+The release build measured the respin's targets as follows. Three
+of them are met, and the misses stay open in `signoff/pending` with their
+best figures and what limits them (open items below). The first build
+(commit 1efa434) is in runs/release-2.0-2026-12-25.rst.
 
-| Figure | Release 1.1 | Target | Build of 1efa434 |
+| Figure | Release 1.1 | Target | Release 2.0 |
 |---|---|---|---|
-| First-pass router violations, top | 9,046 | at most 4,500 | 7,086 |
-| Top detailed route, 12 threads | 81 to 86 min | at most 45 min, 0 at the end, no overflow | 66.6 min, 0, no overflow |
-| Top final stage | 55 min | at most 15 min, no whole-top router pass | 5.6 min, no router pass |
-| Top setup WNS, SS | +17.2 ps | at least +30 ps | +10.2 ps |
-| Flat setup WNS, SS, func | +13.9 ps | at least +25 ps | +0.6 ps |
-| Top hold WNS, FF | +4.2 ps | at least +9.6 ps | -7.5 ps (-10.5 ps at SS) |
-| Top hold buffers, final layout | 744 | no more | 1,058 |
-| Power at TT, workload, with the partitions | 245.6 mW | no more | 246.8 mW |
-| Model less sign-off slack, worst port of each kind | +49.0 ps | at most 0 | +0.00 ps; most pessimistic -70.87 ps |
-| Flat skew across the hierarchy, SS | 85.1 ps | at most 100 ps | 116.0 ps |
-| Partitions' outputs' share at the top, SS | 365.4 ps | at most 550 ps | 717.1 ps |
+| First-pass router violations, top | 9,046 | at most 4,500 | 8,295 (7,086 in the first build) |
+| Top detailed route, 12 threads | 81 to 86 min | at most 45 min, 0 at the end, no overflow | 79.2 min, 0, no overflow |
+| Top final stage | 55 min | at most 15 min, no whole-top router pass | 13.6 min, two windowed routes of 2 nets |
+| Top setup WNS, SS | +17.2 ps | at least +30 ps | +22.7 ps |
+| Flat setup WNS, SS, func | +13.9 ps | at least +25 ps | +13.7 ps |
+| Top hold WNS, FF | +4.2 ps | at least +9.6 ps | +6.1 ps |
+| Top hold buffers, final layout | 744 | no more | 904 |
+| Power at TT, workload, with the partitions | 245.6 mW | no more | 246.0 mW |
+| Model less sign-off slack, worst port of each kind | +49.0 ps | at most 0 | +0.00 ps; most pessimistic -83.09 ps |
+
+Sign-off figures of the top, release 1.1 against release 2.0, both with
+the released partition:
+
+| Figure | Release 1.1 | Release 2.0 |
+|---|---|---|
+| Setup WNS, SS / TT / FF | +17.2 / +156.3 / +207.0 ps | +22.7 / +144.4 / +191.7 ps |
+| Hold WNS, SS / TT / FF | +10.7 / +13.1 / +4.2 ps | +15.8 / +11.1 / +6.1 ps |
+| Port skew (limit 47.05 ps) | 37.3 ps at SS | 32.2 ps at FF |
+| Clock slew at TT (limit 60 ps) | 42.8 ps | 39.3 ps |
+| Flat skew, SS / FF (limit 100 ps) | 85.1 / 64.8 ps | 84.7 / 64.6 ps |
+| Flat insertion delay, SS / FF (limit 595 ps) | 431.4 / 275.9 ps | 438.5 / 286.9 ps |
+| Flat setup and hold, func, SS / FF | +13.9 / +174.1 ps, +10.7 / +4.2 ps | +13.7 / +188.2 ps, +15.8 / +6.1 ps |
+| Partitions' outputs' share at the top, SS (limit 550 ps) | 365.4 ps | 399.3 ps |
+| Power at TT, workload | 245.6 mW | 246.0 mW |
+| IR drop, VDD / VSS | 1.29% / 1.10% | 1.43% / 1.41% |
+| Placed cells | 15,214 | 15,568 |
 
 ## Targets and measured results
 
 The table compares each target of the hand-off sheet with the measured
-figure and the run that gave it, for release 1.1. Every figure is from the
-release build of commit b52752e (runs/release-1.1-2026-12-25.rst), "build"
-below: the partition as released and rebuilt unchanged, and the top after
-the change's ECO (`acl_top_eco1`).
+figure and the run that gave it, for release 2.0. Every figure is from the
+release build of commit ed82b9d (runs/release-2.0-build-2026-12-25.rst),
+"build" below: the partition as released and rebuilt unchanged, and the
+top. Release 1.1's figures are in runs/release-1.1-2026-12-25.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -186,23 +198,23 @@ the change's ECO (`acl_top_eco1`).
 | Partition power, IR drop | see the datasheet | 53.0 mW (memories an estimate from their Liberty), 0.20% VDD, 0.26% VSS | partition sign-off, build |
 | Partition outline | 14,230 to 14,240 um² | 14,234.8 um² (104.814 x 135.810 um) | partition sign-off (goals), build |
 | Partition cells (ceiling 21,000) | corrected by `CONTEXTS` | 10,382 after synthesis at `CONTEXTS` = 6, 11,164 placed | partition sign-off, build |
-| SLVT share | at most 25% | 0.5% (partition), 1.9% (top), final layouts | `check-slvt-part`, `eco1-check-slvt-top`, build |
+| SLVT share | at most 25% | 0.5% (partition), 2.0% (top), final layouts | `check-slvt-part`, `check-slvt-top`, build |
 | Partition utilization and aspect | 52%, near 1:1.3 | 52.0%, 1:1.296 | `check-floorplan-part`, build |
 | Memory channels in the partition | 6 um at least, at most 12 um | 9.018, 8.930, 8.876, 8.930 um | `check-floorplan-part`, build |
-| Channels between partitions | at most 12 um | 11.970 um | `eco1-check-floorplan-top`, build |
+| Channels between partitions | at most 12 um | 11.970 um | `check-floorplan-top`, build |
 | Mutants caught in the partition (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | partition sign-off, build |
 | RTL coverage, lines and branches | 90% | 100%, 100% | partition sign-off, build |
-| Scan chains flushed | every chain | 4 of 4 on the partition's final netlist; 20 of 20 on the changed top's final netlist | `check-scan-part`, `eco1-check-scan-top`, build |
-| Top setup WNS, extracted, SS / TT / FF, 5% OCV | 0 or better | +17.2 / +156.3 / +207.0 ps | ECO top sign-off, build |
-| Top hold WNS, extracted, SS / TT / FF | 0 or better | +10.7 / +13.1 / +4.2 ps | ECO top sign-off, build |
-| Flat setup and hold, func and shift, SS / FF | 0 or better | setup +13.9 / +174.1 ps, hold +10.7 / +4.2 ps in func; shift setup +682.7 / +799.7 ps, hold +10.7 / +4.2 ps | `eco1-check-flat`, build |
-| Insertion delay from `clk`, flat | at most 595 ps | 431.4 ps at SS, 275.9 ps at FF | `eco1-check-flat`, build |
-| Skew across the hierarchy, flat | at most 100 ps | 85.1 ps at SS, 64.8 ps at FF | `eco1-check-flat`, build |
-| Partition budgets in the four instances, flat, both modes | datasheet, section 11 | met: inputs late up to 445.5 ps (550), change from 76.5 ps at SS and 39.6 ps at FF (30); outputs' share up to 365.4 ps (550), hold to -42.8 ps (-10); shift scan ports up to 4,235.0 and 4,281.3 ps (4,500), from 34.0 ps (30) | `eco1-check-flat`, build |
-| Top router violations, DRC, LVS | none | 0, 0 (beyond stock rules), clean | ECO top sign-off, build |
-| Top power, with the partitions | see the datasheet | 245.6 mW on the workload at TT | ECO top sign-off, build |
-| Top IR drop with the partitions' power | 2% at the top | 1.29% (VDD), 1.10% (VSS) | ECO top sign-off, build |
-| Top port skew, clock slew | 5% of the period (47.05 ps); clock slew 60 ps | port skew 37.3 ps at SS; clock slew 42.8 ps at TT | ECO top sign-off, build |
+| Scan chains flushed | every chain | 4 of 4 on the partition's final netlist; 20 of 20 on the top's final netlist | `check-scan-part`, `check-scan-top`, build |
+| Top setup WNS, extracted, SS / TT / FF, 5% OCV | 0 or better | +22.7 / +144.4 / +191.7 ps | top sign-off, build |
+| Top hold WNS, extracted, SS / TT / FF | 0 or better | +15.8 / +11.1 / +6.1 ps | top sign-off, build |
+| Flat setup and hold, func and shift, SS / FF | 0 or better | setup +13.7 / +188.2 ps, hold +15.8 / +6.1 ps in func; shift setup +626.3 / +762.5 ps, hold +15.8 / +6.1 ps | `check-flat`, build |
+| Insertion delay from `clk`, flat | at most 595 ps | 438.5 ps at SS, 286.9 ps at FF | `check-flat`, build |
+| Skew across the hierarchy, flat | at most 100 ps | 84.7 ps at SS, 64.6 ps at FF | `check-flat`, build |
+| Partition budgets in the four instances, flat, both modes | datasheet, section 11 | met: inputs late up to 496.1 ps (550), change from 60.3 ps at SS and 34.1 ps at FF (30); outputs' share up to 399.3 ps (550), hold to -49.0 ps (-10); shift scan ports up to 4,225.7 and 4,211.5 ps (4,500), from 34.4 ps (30) | `check-flat`, build |
+| Top router violations, DRC, LVS | none | 0, 0 (beyond stock rules), clean | top sign-off, build |
+| Top power, with the partitions | see the datasheet | 246.0 mW on the workload at TT | top sign-off, build |
+| Top IR drop with the partitions' power | 2% at the top | 1.43% (VDD), 1.41% (VSS) | top sign-off, build |
+| Top port skew, clock slew | 5% of the period (47.05 ps); clock slew 60 ps | port skew 32.2 ps at FF; clock slew 39.3 ps at TT | top sign-off, build |
 
 Notes:
 
@@ -210,8 +222,8 @@ Notes:
    (12.006 um). The macro script now rounds down.
 2. The cell estimates of the hand-off sheet (22,000 per partition, 12,000 for
    the top's own logic, about 100,000 in all) were high. `CONTEXTS` is at the
-   top of its range, and nothing was padded: the design holds about 59,900
-   cells (15,214 at the top after the change).
+   top of its range, and nothing was padded: the design holds about 60,200
+   cells (15,568 at the top in release 2.0).
 3. Setup and hold pass at every corner in both modes; the table gives the
    func mode. The shift mode's worst hold slack is the same at both levels.
 4. Figures of sign-off's clocks check. The partition's clock arrives at its
@@ -241,27 +253,28 @@ build of commit a0afbcd.
 
 The items below are known and not yet fixed.
 
-- Release 2.0's first build (commit 1efa434) misses hold at the ring
-  inputs (`ring_in_data` to `u_ring.in_data`, -10.5 ps at SS, -7.5 ps at
-  FF), since the ring stop's input registers are clocked about 75 ps after
-  the ring clock's mean arrival, and the final stage's hold ECO changes
-  flavours only. Flat timing also finds the core clock's skew at 116 ps
-  (limit 100) and the partitions' `rsp_slot` outputs taking up to 717 ps
-  of the cycle at the top (budget 550), through the registered write
-  select's 6-to-64 decode on the arrival path. The flow now repairs the
-  ring inputs' hold against 60 ps more than sign-off asks (`acl_top.sdc`),
-  and the write select is predecoded, but neither has been through a
-  finished build. The skew is still open: hanging the small gated trees'
-  registers on the buffer under the gate, or letting the gate drive the
-  leaves, each cost more than it gained
-  (runs/release-2.0-second-build-2026-12-25.rst).
-- Release 2.0's respin targets that its first build misses: first-pass
-  router violations 7,086 (target 4,500; the scan flops' pin access and the
-  router's recheck markers in the spine's east half remain), detailed route
-  66.6 minutes on 12 threads (target 45), hold buffers 1,058 in the final
-  layout (no more than 744), after the clock tree grew one level deeper
-  and the write select's paths to the result registers shortened
-  (runs/top-regions-2026-12-25.rst, runs/reorder-select-2026-12-25.rst).
+- Release 2.0's respin targets that the release build misses, each kept
+  in `signoff/pending` with its figure: the router's first pass at the top
+  (8,295 markers, target 4,500; the scan flops' pin access and the
+  router's recheck markers in the spine's east half remain, and the
+  regions and write select attempts of runs/top-regions-2026-12-25.rst
+  brought it to 6,926 at best), the top's detailed route (79.2 minutes on
+  12 threads, target 45), top setup (+22.7 ps at SS, target +30) and flat
+  setup (+13.7 ps, target +25), both set by the key inputs, whose three
+  hold buffers a bit the tree stage adds against a placement estimate that
+  reads the ingress port registers 20 to 28 ps late
+  (runs/top-gate-clocks-2026-12-25.rst), top hold at FF (+6.1 ps, target
+  +9.6), hold buffers in the final layout (904, target 744) and power
+  (246.0 mW, target 245.6).
+- The flow repairs the ring inputs' hold against 60 ps more than sign-off
+  asks (`acl_top.sdc`, flow only), because the ring stop's input registers
+  are clocked after the ring clock's mean. The flow's own final report
+  therefore reads -6.8 ps of hold at FF on `ring_in_data[10]`, which is
+  +53 ps against sign-off's constraint.
+- The top's flow settings (`flow/acl_top/config.mk`) say the final stage's
+  leaf ECO reaches 20 um, while the final stage in the Makefile moves
+  registers over 25.5 um. The file is an input of every stage, so its
+  comment stays as built until the next spin.
 - A copy in which counter 6 lags the others by less than the 24
   ring-cycle age bound cannot be seen at the pins, and counter 6's wrap is
   tested in the model only. Inside the status unit both are ruled out by
@@ -384,7 +397,7 @@ them is committed.
 | SDC per mode | partition budgets per instance, func and shift | `acl_top_func.sdc`, `acl_top_shift.sdc` |
 | Pin order | `acl_part_pins.tsv` | `acl_top_pins.tsv` |
 
-The main figures of the release are those of the targets table above:
+The main figures of the release, from its build record:
 setup +17.5 / +156.7 / +207.4 ps and hold +11.3 / +13.3 / +9.6 ps at the
 top (SS / TT / FF), +44.3 / +194.7 / +235.6 ps and +11.3 / +12.3 / +11.2
 ps in the partition, flat skew 85.1 ps, port skew 36.9 ps, clock slew
