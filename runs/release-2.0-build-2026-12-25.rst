@@ -122,7 +122,13 @@ than sign-off::
 
 ``signoff run --release`` then ran at commit f423f78 for the partition and
 then the top, each with its own ``--out`` (``build/release/acl_part`` and
-``build/release/acl_top``); their verdicts are in the README.
+``build/release/acl_top``), with the lock and the record compared::
+
+    SIGNOFF PASS acl_part: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS acl_top: 31 passed; not applicable: frozen, antenna, faults
+
+CI (``.ci/run``) passed 18 of 18 steps on a clean clone of commit a8afa14,
+which adds this record, in about 7 minutes.
 
 Respin targets
 --------------

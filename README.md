@@ -29,7 +29,12 @@ release 1.0's. The top keeps release 1.1's function, outline, pins,
 supplies and partition positions. The build ran from commit 44eb5ab up
 to the top's detailed route, and its final stage and checks ran at commit
 ed82b9d, whose inputs to every earlier stage are the same, as the stages'
-content digests showed. Release 1.1 (below) rebuilds from its own commit.
+content digests showed. `signoff run --release` at commit f423f78, which
+adds the record, gave SIGNOFF PASS for `acl_part` (30 checks) and
+`acl_top` (31 checks) with the lock and the record compared, and `make
+handoff` wrote the 112 files of the release's views with their manifest
+(integration notes, section 7). Release 1.1 (below) rebuilds from its own
+commit.
 
 ## Release 2.0
 
