@@ -60,7 +60,7 @@ build/$(1)/stamps/gpl.sha: build/$(1)/stamps/floorplan.sha FORCE
 	$$(STAGE) $$@ --outputs $$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_RESULTS)/scan_chains.txt \
 	  --inputs $$< $$($(1)_SCRIPTS) flow/common/connect_supplies.tcl flow/common/global_place_hook.tcl \
 	  $$(wildcard flow/$(1)/place_hook.tcl flow/$(1)/regions.tcl) \
-	  flow/common/scan_stitch.tcl \
+	  flow/common/scan_stitch.tcl flow/common/spare_cells.tcl flow/common/spare_sites.py \
 	  -- $$($(1)_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # The CI gate fails on a constraint that matches nothing, an unconstrained

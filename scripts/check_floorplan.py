@@ -2,7 +2,9 @@
 # check_floorplan.py    Floorplan and scan targets of one level
 # ----------------------------------------------------------------------------
 """Usage: openroad -python -no_init -exit scripts/check_floorplan.py acl_part PLACED.odb FLOORPLAN.odb
-       openroad -python -no_init -exit scripts/check_floorplan.py acl_top PLACED.odb
+                 --spares FINAL.odb --sites SITES
+       openroad -python -no_init -exit scripts/check_floorplan.py acl_top PLACED.odb --spares FINAL.odb --sites SITES
+       (--spares-only judges the spare groups alone)
 
 PLACED must be legalized (3_place.odb), since global placement leaves cells
 in the macro halos. The partition's utilization is judged on FLOORPLAN
@@ -22,6 +24,7 @@ stitched partition with one SI pin disconnected (chain 1 broken after 295
 flops, 128 scan flops on no chain).
 """
 
+import argparse
 import fnmatch
 import json
 import os
@@ -57,6 +60,21 @@ LAYERS = {
 }
 SETTINGS = ["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"]
 LEVEL_SETTINGS = {"acl_part": [], "acl_top": ["CHANNEL_UNITS", "NORTH_WEST_UNITS", "SPINE_WEST_UNITS"]}
+
+# Spare groups: kind, master and count, the fewest groups, and the
+# greatest distance from a logic cell to a group's centre (um, Manhattan)
+SPARE_KINDS = {"inv": ("INVx2_ASAP7_75t_L", 2), "nand": ("NAND2x1_ASAP7_75t_L", 2),
+               "nor": ("NOR2x1_ASAP7_75t_L", 2), "aoi": ("AOI22x1_ASAP7_75t_L", 1),
+               "oai": ("OAI22x1_ASAP7_75t_L", 1), "xor": ("XOR2x1_ASAP7_75t_L", 1),
+               "buf": ("BUFx4_ASAP7_75t_L", 1), "flop": ("SDFHx1_ASAP7_75t_L", 2),
+               "tie": ("TIELOx1_ASAP7_75t_L", 1)}
+SPARES      = {"acl_part": (12, 20.0), "acl_top": (24, 30.0)}
+SPARE_SHARE = (1.0, 3.0)          # percent of the level's placed cells
+SPARE_NAME  = re.compile(r"spare_(\d+)_([a-z]+)_(\d+)")
+PHYSICAL    = re.compile(r"(TAP|FILL|DECAP)")
+# Logic cells are the synthesized function's: buffers, ties and clock gates
+# are left out, since the tree stage moves clock gates to their registers
+NOT_LOGIC   = re.compile(r"(BUF|HB|TIE|ICG|TAP|FILL|DECAP)")
 
 # The flops of a reset synchronizer keep their asynchronous clear
 RESET_SYNC = "acl_reset_sync"
@@ -230,13 +248,18 @@ def check_scan(report, block, level, chains, groups, passed=None):
         return pin is not None and from_enable(pin.getNet())
 
     exempt = reset_syncs(level)
+    # Spare flops whose inputs are all on their group's tie stay off the chains
+    tied = tied_spares(block)
     flops = []
     plain = []
     kept = 0
+    spare = 0
     gates = []
     for inst in block.getInsts():
         master = inst.getMaster().getName()
-        if master.startswith("ICG"):
+        if inst.getName() in tied:
+            spare += master.startswith("SDF")
+        elif master.startswith("ICG"):
             gates.append(inst)
         elif master.startswith("SDF"):
             flops.append(inst)
@@ -247,7 +270,8 @@ def check_scan(report, block, level, chains, groups, passed=None):
                 plain.append(f"{inst.getName()} ({master})")
 
     report.item("scan: every flop a scan flop", not plain,
-                f"{len(flops)} scan, {len(plain)} non-scan, {kept} in reset synchronizers", plain)
+                f"{len(flops)} scan, {len(plain)} non-scan, {kept} in reset synchronizers, "
+                f"{spare} tied spares left out", plain)
     loose = [f"{inst.getName()} SE not from scan_en" for inst in flops if not enabled(inst)]
     report.item("scan: SE of scan flops on scan_en", bool(flops) and not loose,
                 f"{len(flops) - len(loose)} of {len(flops)}", loose)
@@ -333,6 +357,123 @@ def check_chains(report, block, flops, groups, passed):
             faults.append(f"port scan_out[{chain}] not from {owner} scan_out[{pin}]")
     if passed:
         report.item("scan: partitions' chains on the top's ports", not faults, f"{len(passed)} chains", faults)
+
+
+def tied_spares(block):
+    """Spare cells whose every input is on their own group's tie"""
+    tied = set()
+    for inst in block.getInsts():
+        found = SPARE_NAME.fullmatch(inst.getName())
+        if not found or found[2] == "tie":
+            continue
+        tie = block.findInst(f"spare_{found[1]}_tie_0")
+        low = tie.findITerm("L").getNet() if tie else None
+        inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+        if low and inputs and all(iterm.getNet() and iterm.getNet().getId() == low.getId() for iterm in inputs):
+            tied.add(inst.getName())
+    return tied
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def check_spares(report, block, level, sites_path):
+    """Spare groups of the final layout against the placement's record"""
+    fewest, reach = SPARES[level]
+    recorded = set()
+    for line in Path(sites_path).read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 3 or not all(field.lstrip("-").isdigit() for field in fields):
+            raise RuntimeError(f"unparsed line in {sites_path}: {line}")
+        recorded.add(int(fields[0]))
+    if not recorded:
+        raise RuntimeError(f"no spare group in {sites_path}")
+
+    groups = {}
+    faults = []
+    placed = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or PHYSICAL.match(master.getName()):
+            continue
+        placed += 1
+        if not inst.getName().startswith("spare"):
+            continue
+        found = SPARE_NAME.fullmatch(inst.getName())
+        if not found or found[2] not in SPARE_KINDS:
+            faults.append(f"{inst.getName()} is not a spare cell's name")
+            continue
+        groups.setdefault(int(found[1]), []).append(inst)
+    wanted = sorted((kind, master, index) for kind, (master, count) in SPARE_KINDS.items() for index in range(count))
+    for group in sorted(recorded | set(groups)):
+        if group not in recorded:
+            faults.append(f"group {group} is not in the placement's record")
+        cells = sorted((SPARE_NAME.fullmatch(inst.getName())[2], inst.getMaster().getName(),
+                        int(SPARE_NAME.fullmatch(inst.getName())[3])) for inst in groups.get(group, []))
+        if not cells:
+            faults.append(f"group {group} has no cell")
+        elif cells != wanted:
+            missing = [" ".join(map(str, cell)) for cell in wanted if cell not in cells]
+            extra = [" ".join(map(str, cell)) for cell in cells if cell not in wanted]
+            faults.append(f"group {group}: " + "; ".join(
+                ([f"lacks {', '.join(missing)}"] if missing else []) + ([f"adds {', '.join(extra)}"] if extra else [])))
+    count = sum(len(cells) for cells in groups.values())
+    share = 100.0 * count / placed if placed else 0.0
+    if len(groups) < fewest:
+        faults.append(f"{len(groups)} groups, {fewest} at least")
+    if not SPARE_SHARE[0] <= share <= SPARE_SHARE[1]:
+        faults.append(f"spares are {share:.2f} % of the placed cells, 1 to 3 % wanted")
+    report.item("spares: every recorded group, 13 cells each", not faults,
+                f"{len(groups)} groups of {len(recorded)} recorded, {count} cells, {share:.2f} % of {placed}", faults)
+
+    # Every input on the group's tie, outputs open, the tie for its group alone
+    faults = []
+    inputs = 0
+    untied = 0
+    for group, cells in sorted(groups.items()):
+        tie = block.findInst(f"spare_{group}_tie_0")
+        low = tie.findITerm("L").getNet() if tie else None
+        for inst in cells:
+            if inst.getName().endswith("_tie_0"):
+                low = inst.findITerm("L").getNet()
+                strangers = [] if low is None else [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+                                                    for iterm in low.getITerms() if iterm.getInst() not in cells]
+                if low is None or strangers or low.getBTerms():
+                    faults.append(f"{inst.getName()} drives {'nothing' if low is None else 'outside its group'} "
+                                  + " ".join(strangers[:3]))
+                continue
+            for iterm in inst.getITerms():
+                if iterm.isInputSignal():
+                    inputs += 1
+                    if low is None or iterm.getNet() is None or iterm.getNet().getId() != low.getId():
+                        untied += 1
+                        faults.append(f"{inst.getName()}/{iterm.getMTerm().getName()} on "
+                                      f"{iterm.getNet().getName() if iterm.getNet() else 'no net'}")
+                elif iterm.isOutputSignal() and iterm.getNet() is not None:
+                    faults.append(f"{inst.getName()}/{iterm.getMTerm().getName()} drives {iterm.getNet().getName()}")
+    report.item("spares: every input on its tie, outputs open", bool(groups) and not faults,
+                f"{inputs - untied} of {inputs} inputs tied", faults)
+
+    # Distance from each logic cell to the nearest group's centre
+    centres = []
+    for cells in groups.values():
+        points = [centre(inst) for inst in cells]
+        centres.append((sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
+    worst, farthest = 0.0, None
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or NOT_LOGIC.match(master.getName()) or inst.getName().startswith(("clkload", "spare")):
+            continue
+        x, y = centre(inst)
+        distance = min((abs(x - cx) + abs(y - cy) for cx, cy in centres), default=float("inf"))
+        if distance > worst:
+            worst, farthest = distance, inst
+    faults = [f"{farthest.getName()} at ({um(centre(farthest)[0]):.1f}, {um(centre(farthest)[1]):.1f}) um"] \
+        if farthest is not None and um(worst) > reach else []
+    report.item(f"spares: a group within {reach:.0f} um of each logic cell", bool(centres) and not faults,
+                f"{um(worst):.1f} um at most", faults)
 
 
 def check_layers(report, block, level, settings):
@@ -585,24 +726,33 @@ def check_top(report, placed, settings):
 
 
 def main():
-    if len(sys.argv) not in (3, 4) or sys.argv[1] not in LAYERS:
-        sys.exit(__doc__)
-    level, placed_path = sys.argv[1], sys.argv[2]
-    floorplan_path = sys.argv[3] if len(sys.argv) == 4 else None
+    parser = argparse.ArgumentParser(usage=__doc__)
+    parser.add_argument("level", choices=sorted(LAYERS))
+    parser.add_argument("placed")
+    parser.add_argument("floorplan", nargs="?")
+    parser.add_argument("--spares", help="database whose spare groups are judged")
+    parser.add_argument("--sites", help="the placement's record of spare groups")
+    parser.add_argument("--spares-only", action="store_true")
+    args = parser.parse_args()
 
     report = Report()
-    print(f"check_floorplan: {level} on {placed_path}")
+    print(f"check_floorplan: {args.level} on {args.placed}")
     try:
-        settings = flow_settings(level)
-        placed = read_block(placed_path)
-        if level == "acl_part":
-            if floorplan_path is None:
-                raise RuntimeError("the partition needs its floorplan database")
-            check_part(report, placed, read_block(floorplan_path), settings)
-        else:
-            if floorplan_path is not None:
-                raise RuntimeError("the top has no target at the floorplan")
-            check_top(report, placed, settings)
+        if not args.spares_only:
+            settings = flow_settings(args.level)
+            placed = read_block(args.placed)
+            if args.level == "acl_part":
+                if args.floorplan is None:
+                    raise RuntimeError("the partition needs its floorplan database")
+                check_part(report, placed, read_block(args.floorplan), settings)
+            else:
+                if args.floorplan is not None:
+                    raise RuntimeError("the top has no target at the floorplan")
+                check_top(report, placed, settings)
+        if args.spares is None or args.sites is None:
+            raise RuntimeError("the spare items need --spares and --sites")
+        print(f"check_floorplan: spare groups on {args.spares}")
+        check_spares(report, read_block(args.spares), args.level, args.sites)
     except Exception as error:
         report.item("read the level", False, f"{type(error).__name__}: {error}")
     print(f"{report.passed} passed, {report.failed} failed")

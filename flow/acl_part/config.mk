@@ -68,6 +68,13 @@ export MACRO_ROWS_HALO_Y  = 1.0
 # Four chains over all scan flops (scan_stitch.tcl)
 export SCAN_CHAINS        = clk:0,1,2,3
 
+# Spare groups within 17 um of every logic cell at global placement,
+# 3 um inside the 20 um that the final layout must keep
+# (flow/common/spare_cells.tcl)
+export SPARE_RADIUS       = 17
+export SPARE_BIN          = 4
+export SPARE_MIN_GROUPS   = 12
+
 # ============================================================================
 # Routing
 # ============================================================================

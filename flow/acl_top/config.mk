@@ -92,6 +92,13 @@ export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/acl_top/regions.tcl
 export NORTH_WEST_UNITS      = u_status.* u_ring.shadow* u_ring.u_shadow_gate*
 export CHANNEL_UNITS         = u_ring.* u_ring_reset_sync.*
 export SPINE_WEST_UNITS      = u_config.* u_status.event_*
+
+# Spare groups within 27 um of every logic cell at global placement,
+# 3 um inside the 30 um that the final layout must keep
+# (flow/common/spare_cells.tcl)
+export SPARE_RADIUS          = 27
+export SPARE_BIN             = 6
+export SPARE_MIN_GROUPS      = 24
 export PLACE_DENSITY       = 0.40
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
@@ -141,7 +148,8 @@ export CLOCK_LEAF_SLEW       = 55
 export CLOCK_LEAF_REACH      = 10
 # Leaves with registers further than this from their buffer are split by
 # place (in um, Manhattan; flow/acl_top/clock_leaves.tcl). The final stage
-# moves registers left over 20 um from their leaf's buffer to a nearer leaf.
+# moves registers left over 25.5 um from their leaf's buffer to a nearer
+# leaf (ECO_LEAF_REACH in the Makefile).
 export CLOCK_LEAF_SPREAD     = 30
 # Delay buffers of the tree builder's latency balancing whose registers all
 # stand more than this after the registers' mean (in ps, slow corner,

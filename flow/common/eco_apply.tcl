@@ -6,7 +6,8 @@
 # after; from eco_clock.tcl, eco_hold.tcl or eco_slew.tcl) and writes the
 # database back. The flavours share their layout, so no wire
 # changes. Fails on a line it cannot parse, an instance it cannot find, an
-# instance whose master is not the one listed, or a master the kit lacks.
+# instance whose master is not the one listed, a spare cell, or a master the
+# kit lacks.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
@@ -29,6 +30,10 @@ foreach line [split [read $list] "\n"] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "eco_apply: no instance $name"
+    }
+    # A metal-only fix keeps every spare's master, and so its implants
+    if {[string match spare* $name]} {
+        error "eco_apply: $name is a spare cell, whose master stays as placed"
     }
     set current [[$inst getMaster] getName]
     if {$current ne $before} {

@@ -96,8 +96,11 @@ foreach entry $::env(SCAN_CHAINS) {
 
 set flops_of {}
 set roots {}
+# Spare flops (flow/common/spare_cells.tcl) stay off the chains until a fix
+# uses them
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare* [$inst getName]]} continue
     set clock_net [[$inst findITerm CLK] getNet]
     if {![dict exists $roots $clock_net]} {
         dict set roots $clock_net [scan_clock_root $clock_net]
