@@ -27,14 +27,67 @@ estimate_parasitics -placement
 # Inputs without an input delay are left out, because the asynchronous
 # resets have none on purpose, and a clocked input that lacks one leaves its paths
 # unconstrained, which is reported.
+sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
-    -generated_clocks > $folder/setup.rpt
+    -generated_clocks
+set findings [sta::redirect_string_end]
+
+# Spare flops have no clock while every input is on their group's tie
+# (spare_cells.tcl). Their pins are left out of the report by name, and
+# counted; a spare with any input off its tie stays in. Seen to fail with
+# the SE pin of one spare flop off its tie.
+set block [ord::get_db_block]
+set tied {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_flop_\d+$} [$inst getName] -> group]} continue
+    set tie [$block findInst spare_${group}_tie_0]
+    if {$tie eq "NULL" || [set low [[$tie findITerm L] getNet]] eq "NULL"} continue
+    set on_tie 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne $low} {
+            set on_tie 0
+        }
+    }
+    if {$on_tie} {
+        dict set tied [$inst getName] 1
+    }
+}
+set sections {}
+foreach line [split $findings "\n"] {
+    if {[regexp {^\s+(\S+)/\S+$} $line -> owner]} {
+        if {![llength $sections]} {
+            error "check_placed: pin line before any heading: $line"
+        }
+        if {[dict exists $tied $owner]} {
+            lset sections end 2 1
+        } else {
+            lset sections end 1 [concat [lindex $sections end 1] [list $line]]
+        }
+    } elseif {[string trim $line] ne ""} {
+        lappend sections [list $line {} 0]
+    }
+}
+set out [open $folder/setup.rpt w]
+foreach section $sections {
+    lassign $section heading lines thinned
+    if {$thinned && ![llength $lines]} continue
+    if {$thinned && ![regsub {\d+} $heading [llength $lines] heading]} {
+        error "check_placed: no count in '$heading'"
+    }
+    puts $out $heading
+    foreach line $lines {
+        puts $out $line
+    }
+}
+if {[dict size $tied]} {
+    puts $out "spare flops without a clock, inputs on their tie: [dict size $tied]"
+}
+close $out
 
 # ============================================================================
 # Macros
 # ============================================================================
 
-set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set grid  [[[ord::get_db] getTech] getManufacturingGrid]
 set out   [open $folder/macros.rpt w]

@@ -12,7 +12,7 @@ from pathlib import Path
 
 KNOWN = {
     "sdc.rpt": [],
-    "setup.rpt": [],
+    "setup.rpt": [r"spare flops without a clock, inputs on their tie: \d+"],
     "macros.rpt": [r"macro \S+ legal", r"macros \d+"],
     "supply.rpt": [r"net \S+ connected", r"unconnected supply pins 0"],
 }

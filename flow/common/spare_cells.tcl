@@ -97,6 +97,8 @@ exec python3 $::env(FLOW_DIR)/common/spare_sites.py $work/placement.txt $work/si
     >@ stdout 2>@ stderr
 
 # Groups
+set created {}
+set created_nets {}
 set spare_cells 0
 set groups 0
 set sites [open $work/sites.txt]
@@ -120,14 +122,23 @@ while {[gets $sites line] >= 0} {
         }
         $inst setLocation [expr {$origin_x + $dx}] [expr {$origin_y + $dy}]
         $inst setPlacementStatus PLACED
-        # A dont_touch flop stops the tree builder
-        if {$kind ne "flop"} {
-            $inst setDoNotTouch 1
-        }
+        lappend created $inst
         incr spare_cells
     }
-    $low setDoNotTouch 1
+    lappend created_nets $low
     incr groups
 }
 close $sites
+
+# global_connect passes over dont_touch cells, so the spares get their
+# supplies first. A dont_touch flop stops the tree builder.
+global_connect
+foreach inst $created {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+foreach net $created_nets {
+    $net setDoNotTouch 1
+}
 puts [format "spare_cells: %d groups, %d cells, beside %d logic cells" $groups $spare_cells $logic_cells]
