@@ -58,6 +58,7 @@ $(eval $(call orfs,acl_top,$(TOP_RTL)))
 define placement
 build/$(1)/stamps/gpl.sha: build/$(1)/stamps/floorplan.sha FORCE
 	$$(STAGE) $$@ --outputs $$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_RESULTS)/scan_chains.txt \
+	  $$($(1)_RESULTS)/spare_sites/sites.txt \
 	  --inputs $$< $$($(1)_SCRIPTS) flow/common/connect_supplies.tcl flow/common/global_place_hook.tcl \
 	  $$(wildcard flow/$(1)/place_hook.tcl flow/$(1)/regions.tcl) \
 	  flow/common/scan_stitch.tcl flow/common/spare_cells.tcl flow/common/spare_sites.py \
@@ -356,7 +357,8 @@ CI_TOP      := function-top
 CI_PART     := function-part
 CI_FLOW     := gpl-part place-part early-part early-top check-floorplan-part check-slvt-part check-fourstate \
                check-literal-low check-reorder-equiv check-reorder-equiv-bad check-status-counters \
-               check-status-counters-bad check-ring-unused check-ring-unused-bad check-scan-part check-spef-merge-bad
+               check-status-counters-bad check-ring-unused check-ring-unused-bad check-scan-part check-spef-merge-bad \
+               check-spares-bad
 
 ci:
 	$(PYTHON) scripts/ci_steps.py --group "$(CI_TOP)" --group "$(CI_PART)" --group "$(CI_FLOW)"

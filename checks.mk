@@ -11,7 +11,8 @@ CHECKS_ODB      = openroad -python -no_init -no_splash -exit
 CHECK_STAGE    ?= 3_place
 
 .PHONY: check-floorplan-part check-floorplan-top check-slvt-part check-slvt-top check-fourstate \
-        check-literal-low check-reorder-equiv check-reorder-equiv-bad check-scan-part check-scan-top
+        check-literal-low check-reorder-equiv check-reorder-equiv-bad check-scan-part check-scan-top \
+        check-spares-bad
 
 # ============================================================================
 # Floorplan and scan targets
@@ -21,12 +22,42 @@ CHECK_STAGE    ?= 3_place
 CHECK_PART_PLACED ?= $(CHECKS_PART)/3_place.odb
 CHECK_TOP_PLACED  ?= $(CHECKS_TOP)/3_place.odb
 
+# Spare groups on the final layout under make signoff, on the placed one in
+# CI, against the record of global placement
+SPARES_PART ?= $(CHECKS_PART)/$(CHECK_STAGE).odb --sites $(CHECKS_PART)/spare_sites/sites.txt
+SPARES_TOP  ?= $(CHECKS_TOP)/$(CHECK_STAGE).odb --sites $(CHECKS_TOP)/spare_sites/sites.txt
+
 check-floorplan-part: $(CHECK_PART_PLACED) $(CHECKS_PART)/2_floorplan.odb scripts/check_floorplan.py \
                       flow/acl_part/config.mk
-	$(CHECKS_ODB) scripts/check_floorplan.py acl_part $(CHECK_PART_PLACED) $(CHECKS_PART)/2_floorplan.odb
+	$(CHECKS_ODB) scripts/check_floorplan.py acl_part $(CHECK_PART_PLACED) $(CHECKS_PART)/2_floorplan.odb \
+	  --spares $(SPARES_PART)
 
 check-floorplan-top: $(CHECK_TOP_PLACED) scripts/check_floorplan.py flow/acl_top/config.mk
-	$(CHECKS_ODB) scripts/check_floorplan.py acl_top $(CHECK_TOP_PLACED)
+	$(CHECKS_ODB) scripts/check_floorplan.py acl_top $(CHECK_TOP_PLACED) --spares $(SPARES_TOP)
+
+# The spare items must fail on a copy of the placed partition without the
+# group that leaves a logic cell farthest from the rest, and on one with an
+# input off its tie
+SPARES_BAD_DIR = $(CHECKS_DIR)/spares_bad
+
+.PHONY: check-spares-bad
+check-spares-bad: $(CHECKS_PART)/3_place.odb scripts/doctor_spares.py scripts/check_floorplan.py
+	@rm -rf $(SPARES_BAD_DIR) && mkdir -p $(SPARES_BAD_DIR)
+	$(CHECKS_ODB) scripts/doctor_spares.py acl_part $< $(SPARES_BAD_DIR)
+	@failed=0; \
+	for fault in "removed:every recorded group:within 20 um" "untied:every input on its tie:"; do \
+	  copy=$${fault%%:*}; rest=$${fault#*:}; first=$${rest%%:*}; second=$${rest#*:}; \
+	  log=$(SPARES_BAD_DIR)/$$copy.log; \
+	  if $(CHECKS_ODB) scripts/check_floorplan.py acl_part $(SPARES_BAD_DIR)/$$copy.odb --spares-only \
+	       --spares $(SPARES_BAD_DIR)/$$copy.odb --sites $(CHECKS_PART)/spare_sites/sites.txt > $$log 2>&1; then \
+	    echo "FAIL  $$copy copy passed the spare items"; failed=1; \
+	  elif ! grep -q "^FAIL  spares: .*$$first" $$log || { [ -n "$$second" ] && ! grep -q "^FAIL  spares: .*$$second" $$log; }; then \
+	    echo "FAIL  $$copy copy failed for another reason"; cat $$log; failed=1; \
+	  else \
+	    echo "PASS  $$copy copy fails the spare items"; sed -n "s/^FAIL  /        as expected: /p" $$log; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
 
 # ============================================================================
 # SLVT share

@@ -67,7 +67,16 @@ def read_chains(path):
 
 
 def scan_flops(netlist):
-    return len(re.findall(r"^\s*SDFH\w+\s", netlist, re.MULTILINE))
+    """Scan flops, less the spares whose inputs are all on their group's tie"""
+    ties = dict(re.findall(r"^\s*TIELO\w+\s+spare_(\d+)_tie_0\s*\(\s*\.L\(([^()\s]+)\)\s*\);",
+                           netlist, re.MULTILINE))
+    tied = 0
+    for group, pins in re.findall(r"^\s*SDFH\w+\s+spare_(\d+)_flop_\d+\s*\((.*?)\);", netlist,
+                                  re.MULTILINE | re.DOTALL):
+        nets = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", pins)}
+        if group in ties and all(nets.get(pin) == ties[group] for pin in ("CLK", "D", "SE", "SI")):
+            tied += 1
+    return len(re.findall(r"^\s*SDFH\w+\s", netlist, re.MULTILINE)) - tied, tied
 
 
 def partition_model(netlist, lengths, path):
@@ -110,9 +119,10 @@ def main():
     # Every scan flop of the netlist must be in a chain
     lengths = read_chains(options.chains)
     netlist = options.netlist.read_text()
-    flops = scan_flops(netlist)
+    flops, spares = scan_flops(netlist)
     if flops != sum(lengths.values()):
         fail(f"the netlist has {flops} scan flops, the chains {sum(lengths.values())}")
+    print(f"scan_shift: {flops} scan flops on the chains, {spares} spare flops with inputs tied left out")
     models = list(options.models)
     defines = [f"-DSCAN_TOP={options.top}"]
 
@@ -120,7 +130,7 @@ def main():
     if options.part_netlist:
         part_lengths = read_chains(options.part_chains)
         part_netlist = options.part_netlist.read_text()
-        if scan_flops(part_netlist) != sum(part_lengths.values()):
+        if scan_flops(part_netlist)[0] != sum(part_lengths.values()):
             fail("the partition's record misses some of its scan flops")
         model = options.work / "partition_model.v"
         name = partition_model(part_netlist, part_lengths, model)
