@@ -71,6 +71,7 @@ top-regions-2026-12-25, I          global route   +1.5 (grt)           0        
 release-2.0-2026-12-25, 1efa434    sign-off       +10.2 / +207.8       0             -10.5 / -7.5       0         7,086    16,750 cells
 release-2.0-second-build, 8997260  detailed       +0.1 (tree)          0             +11.7 (tree)       0         14,413   959 hold buf.
 release-2.0-build, ed82b9d         sign-off       +22.7 / +191.7       0             +15.8 / +6.1       0         8,295    15,568 cells
+top-partition-margins-2026-12-26   constraints    --                   --            --                 --        --       --
 =================================  =============  ===================  ============  =================  ========  =======  ===============
 
 The region rows (top-regions-2026-12-25) give setup and hold at SS and FF
@@ -84,6 +85,10 @@ detailed route with 304 violations left after six iterations. The
 release build (release-2.0-build-2026-12-25) gives sign-off's figures
 (SS / FF) and the first pass of its route; its clock tree step is recorded
 in top-gate-clocks-2026-12-25.
+
+The partition margins row (top-partition-margins-2026-12-26) is no run of
+its own. It records the margins that the top's flow alone keeps at the
+partitions' pins, with the figures of the runs that it names.
 
 The figure marked * is the count at 90% of the first pass, when the run was
 stopped; on top 5 it is the router's own count, while sign-off found about

@@ -160,42 +160,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # ============================================================================
 # Partition budgets (flow only)
 # ============================================================================
-# The partitions are built to the budgets of the datasheet (section 11):
-# every input changes from 30 ps to 550 ps after the mean clock at the
-# partition's registers, and the top may need an output held until at most
-# 10 ps before that mean. Their timing views give only what the partition's
-# own paths need, which is looser: at eda1d17 the inputs' setup arcs left
-# some 370 ps behind a 400 ps budget, and their hold arcs asked for about
-# 15 ps after the mean where the budget asks for 30. Flat timing of the
-# fifth top layout, built to the views alone, had inputs 0.4 ps before the
-# mean, others 413.4 ps after it, and outputs needed until 18.7 ps after
-# it. So the flow checks the partitions' inputs with wider margins at their
-# clock pins and times their outputs' early arcs faster than the views give:
-#   - 47 ps more hold uncertainty at the partitions' clock pins. At eda1d17
-#     it drew 205 of the top's hold buffers, and flat timing had the inputs
-#     change from 44.5 ps after the mean. It holds the partitions' scan
-#     inputs 47 ps above their need too, so the flow's own report reads hold
-#     misses there that sign-off and flat timing don't (-13.9 ps at
-#     u_part0/scan_in[0] in the flow, +45.7 ps flat, at eda1d17). A hold
-#     data check of 164 ps from each clock pin to each input, tried in its
-#     place at commit 0848448, drew no repair: 44 hold buffers on those
-#     paths, and flat timing had the inputs change from 7.8 ps before the
-#     mean;
-#   - early arcs at 50% (some 90 ps earlier on the fast view's 175 to 206
-#     ps clock to output; 110 hold buffers, outputs needed to -53.6 ps);
-#   - a setup data check from each partition's clock pin to each of its
-#     inputs but the scan ports (which have the shift mode's budgets). It
-#     compares with the same edge at the clock pin, so its setup time is
-#     negative: an input may come 805 ps after that edge, less the 48 ps of
-#     setup uncertainty. With the clock pin about 200 ps before the
-#     registers' mean at SS, that stands some 10 ps inside the 550 ps budget,
-#     so that hold repair cannot push an input past it, as three hold
-#     buffers did to u_part0/req_start[9] on the first end-to-end layout
-#     (17.3 ps over the 400 ps budget of then).
-# Sign-off and flat timing set SIGNOFF_MODE and judge the plain uncertainty
-# and derates, without the data check. The block's timing model leaves them
-# out too, since they are margins for the flow's repair and no property of
-# the layout.
+# The flow alone adds these margins at the partitions' pins for its repair.
+# Sign-off, flat timing and the timing models set SIGNOFF_MODE or
+# ABSTRACT_VIEW and leave them out (runs/top-partition-margins-2026-12-26.rst).
 if {![info exists ::env(SIGNOFF_MODE)] && ![info exists ::env(ABSTRACT_VIEW)]} {
     set partitions [get_cells -quiet {u_part*}]
     if {[llength $partitions]} {
