@@ -380,3 +380,86 @@ S5    Partition views with on-chip        minor     The flow's partition views s
       by the top's constraints, 9 to 10             copies carry them.                  registers
       ps of hold lost at FF.
 ====  ==================================  ========  ==================================  ========================
+
+6. Review of release 2.1
+========================
+
+Release 2.1 designs spare cells into the base layers of both levels, so
+that later fixes can be made in metal alone. The spares are created by the
+flow and are not in the RTL. The review of the spare-cell plan found the
+faults below, where the spares meet the scan stitch, the supply
+connection, the final stage's ECOs and the checks of a later metal-only
+fix, and the plan was fixed as stated. Release 2.1 is not built yet, so
+none of the runs that cover these fixes has been made.
+
+====  ==================================  ========  ==================================  ========================
+Case  Failing case                        Severity  Fix                                 Covered by
+====  ==================================  ========  ==================================  ========================
+T1    A later metal-only fix keeps        serious   Spares stay under ``base_layers``   the later fix's frozen
+      ``base_layers`` in its frozen                 with no exception, and ``spare*``   check, and the floorplan
+      table with                                    may be excepted only under a keep   check's spare ties item
+      ``except = ["spare*"]``. A correct            that compares connections. The      on the final database,
+      fix rewires a spare but keeps its             final stage's ECOs                  where an ECO that
+      cell, master and place, so it                 (``flow/common/eco_slew.tcl``,      resized or rewired a
+      needs no exception, and the                   ``eco_setup.tcl``,                  spare would show
+      exception only hides a base-layer             ``eco_clock.tcl`` and
+      change. The final stage's slew ECO            ``eco_leaves.tcl``) skip every
+      could swap a spare that a fix has             ``spare*`` cell.
+      put to use to SLVT, as it took a
+      register's slew from 333.7 to
+      287.3 ps on release 2.0's route
+      (top-gate-clocks-2026-12-25). That
+      changes the implant masks while
+      the footprint stays the same.
+T2    The partition's global-placement    serious   Spares are created after the        the CI flow through the
+      hook runs the scan stitch and then            stitch and before the supplies are  partition's placement,
+      connects the supplies, and the                connected                           and the top's placement,
+      top's hook sources it. The                    (``flow/common/spare_cells.tcl``,   with spares
+      stitcher traces the clock net of              sourced from
+      every SDFH cell to a port, and a              ``global_place_hook.tcl``), and
+      spare flop is clocked from a tie              the stitcher
+      cell, so the build stops ("clocked            (``flow/common/scan_stitch.tcl``)
+      from '', which SCAN_CHAINS                    skips ``spare*``.
+      lacks"). Spares created after the
+      supplies are connected leave their
+      VDD pins unconnected, which fails
+      the CI gate.
+T3    A fix makes a spare flop a core     serious   A fix that uses a spare flop also   the scan shift
+      state bit while its SE and SI stay            connects its scan enable and puts   simulation through every
+      tied. The floorplan check's scan              it into the nearest hop of chain    chain (make targets
+      items and the scan shift count                1, 2 or 3 in metal, and the scan    ``check-scan-part`` and
+      skip it by its name, so every                 table is issued again. Only spares  ``check-scan-top``), and
+      check passes while chip test can              whose inputs are still tied are     the floorplan check's
+      neither load nor observe that bit.            excluded by name, a rule that the   count of tied spares
+                                                    integration notes are to give
+                                                    (section 6).
+T4    The floorplan check reads           minor     The spares and their ties are       those items in the
+      ``3_place.odb`` under                         counted on ``6_final.odb``          release build, which
+      ``make signoff`` too, so every                (``make check-spares-part``,        must fail on a copy with
+      spare of the final layout would be            ``check-spares-top``).              one group removed and on
+      judged before the tree, repair,                                                   a copy with one input
+      route and the final stage's ECOs.                                                 untied (make target
+                                                                                        ``check-spares-bad``)
+T5    ``check-part-layout`` compares the  minor     The checksum is taken from an       the release build's
+      partition's final DEF with a                  earlier full build with the same    ``check-part-layout``
+      checksum committed before the                 stage inputs and committed before
+      build. If the checksum is taken               the release build, which confirms
+      from the release build itself,                it.
+      that build still holds release
+      1.0's value and ends with one
+      failure, and committing it
+      afterwards breaks the rule of one
+      run at the release commit.
+T6    Release 2.0's top had 8,295         minor     Release 2.1's first-pass target is  ``make first-pass-top``
+      first-pass markers over 15,568                at most 8,600 markers. Release      on release 2.1's global
+      cells, 0.53 a cell (build of                  2.0's target of 4,500 stays         route
+      commit ed82b9d). About 312 spares             listed.
+      at that rate add some 166, mostly
+      in the spine's east half.
+T7    Cells named                         minor     Spares are named                    the floorplan check's
+      ``spare_<group>_<kind>`` collide,             ``spare_<group>_<kind>_<index>``,   spare count item
+      since each group holds two                    13 cells a group.
+      inverters, NAND2s, NOR2s and
+      flops, and the second instance of
+      a kind cannot be created.
+====  ==================================  ========  ==================================  ========================
