@@ -465,8 +465,9 @@ The partitions keep their positions and orientations (``u_part0`` and
 check's items "partitions: released positions" and "partitions: u_part0
 and 1 R0, u_part2 and 3 MX". The channels between them stay 11.970 um,
 which follows from those positions and which the item "channels between
-partitions" holds to at most 12 um. The integration notes list the same
-items for the chip (section 10).
+partitions" holds to at most 12 um. The first top placement rounded the
+channels to the nearest track (12.006 um), and the macro script now rounds
+down. The integration notes list the same items for the chip (section 10).
 
 5.8 Build and rebuild
 ---------------------
@@ -629,7 +630,8 @@ The items below are known and not yet fixed in release 2.0.
   latches are used.
 - The top's flow still holds the partitions' budgets in a flow-only block
   of its constraints, since the partitions' views give only what their own
-  paths need (integration notes, section 9.2).
+  paths need (integration notes, section 9.2, and
+  runs/top-partition-margins-2026-12-26.rst).
 - Mutant 27 is caught only in test mode, and only by the reorder buffer's
   ``done_free`` assertion. Mutant 28 of the top's draw (29 before the fold)
   survives, since it changes no output, and ``make check-literal-low``
