@@ -471,15 +471,18 @@ check-spef-merge-bad: $(SPEF_MERGE_FILES) scripts/spef_merge.py
 	test $$failed -eq 0
 
 # ============================================================================
-# Partition layout against release 1.0
+# Partition layout against its reference build
 # ============================================================================
 
-# The partition's sources and flow are release 1.0's, so its final layout
-# must be the same. The DEF written from the final database is compared,
-# since the GDS carries the time it was written. Releases 1.0 (build of
-# commit 07fe936) and 1.1 (build of commit b52752e) both gave this checksum.
-# Seen to fail with one digit of the expected checksum changed.
-PART_DEF_SHA256 ?= 6ab8281c53f3d8551e3c0d5fdf7db0f4c03aeebfb9d255ee5a3fa466008b5f8c
+# The partition's final layout must equal that of the reference build, so
+# that the top and the chip integrate the layout that was judged. The DEF
+# written from the final database is compared, since the GDS carries the
+# time it was written. Release 2.1 adds spare groups to the partition, so
+# its reference is the full build of the partition at commit 68795e1, whose
+# stage inputs are release 2.1's (runs/spares-2026-12-26.rst). Releases 1.0,
+# 1.1 and 2.0 had the partition of checksum 6ab8281c...5b8c. Seen to fail with one digit of
+# the expected checksum changed.
+PART_DEF_SHA256 ?= 3ef87949c1724cbe0bb3ea23760a37d5e0a004f9c41d7aaa66067df406ca4a0e
 PART_DEF         = $(CHECKS_DIR)/acl_part_final.def
 
 .PHONY: check-part-layout
@@ -489,5 +492,5 @@ check-part-layout: $(CHECKS_PART)/6_final.odb
 	@ODB_IN=$< DEF_OUT=$(PART_DEF) openroad -no_init -no_splash -threads 1 -exit scripts/write_def.tcl > /dev/null
 	@test -s $(PART_DEF) || { echo "FAIL  no DEF written from $<"; exit 1; }
 	@sum=$$(sha256sum $(PART_DEF) | cut -d' ' -f1); \
-	  if [ "$$sum" = "$(PART_DEF_SHA256)" ]; then echo "PASS  partition DEF $$sum, as release 1.0"; \
-	  else echo "FAIL  partition DEF $$sum, release 1.0 gave $(PART_DEF_SHA256)"; exit 1; fi
+	  if [ "$$sum" = "$(PART_DEF_SHA256)" ]; then echo "PASS  partition DEF $$sum, as the reference build"; \
+	  else echo "FAIL  partition DEF $$sum, the reference build gave $(PART_DEF_SHA256)"; exit 1; fi
