@@ -432,7 +432,8 @@ HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_MODELS) \
                  $(foreach level,acl_top acl_part,$(addprefix $(HANDOFF_DIR)/$(level)/$(level),.gds .v .spef .lef)) \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/acl_top_$(mode).sdc) \
                  $(HANDOFF_DIR)/check/gds_check.txt $(HANDOFF_DIR)/check/signoff_match.txt \
-                 $(HANDOFF_DIR)/check/port_comparison.tsv
+                 $(HANDOFF_DIR)/check/port_comparison.tsv \
+                 $(foreach level,acl_top acl_part,$(HANDOFF_DIR)/spares/$(level)_spares.tsv)
 
 # The manifest fails on a file of no known kind (seen with a stray file in
 # the check folder)
@@ -463,6 +464,10 @@ $(HANDOFF_DIR)/$(1)/$(1).spef: $$(HANDOFF_RESULTS_$(1))/6_final.spef
 
 $(HANDOFF_DIR)/pins/$(1)_pins.tsv: $$(HANDOFF_RESULTS_$(1))/6_final.odb flow/handoff/pin_order.py
 	openroad -python -no_init -no_splash -threads 1 -exit flow/handoff/pin_order.py $$< $$@
+
+$(HANDOFF_DIR)/spares/$(1)_spares.tsv: $$(HANDOFF_RESULTS_$(1))/6_final.odb flow/handoff/spare_table.py
+	@mkdir -p $$(@D)
+	openroad -python -no_init -no_splash -threads 1 -exit flow/handoff/spare_table.py $$< $$@
 endef
 $(eval $(call handoff_copies,acl_top))
 $(eval $(call handoff_copies,acl_part))

@@ -6,7 +6,8 @@
 
 TSV is written by overview_shapes.py. Runs in batch with the klayout module
 ($PYTHON_EXE), without a display. Partitions and memories are drawn as
-filled, labelled blocks and the standard cells as small dark boxes, with a
+filled, labelled blocks, the standard cells as small dark boxes and the
+spare cell groups as bright squares, with a
 scale bar and a legend under the die. Memories inside a partition instance
 are not labelled. Pins are drawn as marks on the die's edge, far larger
 than the pins themselves, and a pin off the die's edge fails (seen with a
@@ -36,6 +37,7 @@ STYLES = {
     "cell":        (5, "#2f6b35", "#2f6b35"),
     "ink":         (6, "#000000", "#000000"),
     "pin":         (7, "#b8312f", "#b8312f"),
+    "spare":       (8, "#e0139a", "#7a0a54"),
 }
 LEGEND = [
     ("partition",   "partition acl_part"),
@@ -43,6 +45,7 @@ LEGEND = [
     ("cell",        "standard cell"),
     ("part_memory", "partition memory"),
     ("pin",         "signal pin"),
+    ("spare",       "spare cell group"),
 ]
 
 
@@ -160,8 +163,9 @@ def main():
 
     bar = bar_length(die.width())
     pitch = 2.4 * size
-    rows = [die.bottom - 2 * size - pitch * (row + 1) for row in range(2)]
-    foot = rows[-1]
+    entries = [entry for entry in LEGEND if entry[0] in {kind for kind, _, _ in shapes}]
+    rows = [die.bottom - 2 * size - pitch * (row + 1) for row in range(max(2, (len(entries) + 1) // 2))]
+    foot = rows[1]
     bar_box = db.DBox(die.left, foot + 0.4 * size, die.left + bar, foot + 0.8 * size)
     ink.insert(bar_box)
     for end in (bar_box.left, bar_box.right - 0.2 * size):
@@ -170,8 +174,7 @@ def main():
 
     left = die.left + bar + 6 * size
     columns = [left, (left + die.right) / 2]
-    present = {kind for kind, _, _ in shapes}
-    for index, (kind, words) in enumerate(entry for entry in LEGEND if entry[0] in present):
+    for index, (kind, words) in enumerate(entries):
         x, y = columns[index % 2], rows[index // 2]
         swatch = db.DBox(x, y, x + 1.6 * size, y + 1.6 * size)
         top.shapes(layers[kind]).insert(swatch)

@@ -12,6 +12,7 @@ alone, it writes the partition's die, memories, standard cells and signal
 pins.
 """
 
+import re
 import sys
 
 import odb
@@ -61,8 +62,27 @@ def placed(box, inst):
     return (left + min(x0, x1), bottom + min(y0, y1), left + max(x0, x1), bottom + max(y0, y1))
 
 
+# Spare groups (flow/common/spare_cells.tcl): the box around each group's
+# cells, grown to 3 um at least so that it shows
+def spare_groups(block):
+    groups = {}
+    for inst in block.getInsts():
+        found = re.fullmatch(r"spare_(\d+)_[a-z]+_\d+", inst.getName())
+        if found:
+            box = corners(inst.getBBox())
+            old = groups.get(found[1], box)
+            groups[found[1]] = (min(old[0], box[0]), min(old[1], box[1]), max(old[2], box[2]), max(old[3], box[3]))
+    shown = {}
+    for group, (x0, y0, x1, y1) in groups.items():
+        grow_x = max(0, 3 * units - (x1 - x0)) // 2
+        grow_y = max(0, 3 * units - (y1 - y0)) // 2
+        shown[f"spare_{group}"] = (x0 - grow_x, y0 - grow_y, x1 + grow_x, y1 + grow_y)
+    return shown
+
+
 part = read_block(part_path)
 units = part.getDbUnitsPerMicron()
+part_spares = spare_groups(part)
 part_memories = [(inst.getName(), corners(inst.getBBox())) for inst in part.getInsts() if inst.getMaster().isBlock()]
 if not part_memories:
     sys.exit(f"overview_shapes: no memory in {part_path}")
@@ -77,8 +97,9 @@ if top_path:
     if top.getDbUnitsPerMicron() != units:
         sys.exit("overview_shapes: the partition and the top differ in database units")
     source = top_path
-    kinds = ("partition", "memory", "cell")
+    kinds = ("partition", "memory", "cell", "spare")
     shapes = [("die", top.getName(), corners(top.getDieArea()))]
+    shapes += [("spare", name, box) for name, box in spare_groups(top).items()]
     for inst in top.getInsts():
         master = inst.getMaster()
         box = corners(inst.getBBox())
@@ -86,6 +107,8 @@ if top_path:
             shapes.append(("partition", inst.getName(), box))
             for name, memory in part_memories:
                 shapes.append(("part_memory", f"{inst.getName()}/{name}", placed(memory, inst)))
+            for name, box in part_spares.items():
+                shapes.append(("spare", f"{inst.getName()}/{name}", placed(box, inst)))
         elif master.isBlock():
             shapes.append(("memory", inst.getName(), box))
         elif master.getType() not in left_out:
@@ -97,9 +120,10 @@ if top_path:
 
 if not top_path:
     source = part_path
-    kinds = ("part_memory", "cell", "pin")
+    kinds = ("part_memory", "cell", "pin", "spare")
     shapes = [("die", part.getName(), corners(part.getDieArea()))]
     shapes += [("part_memory", name, memory) for name, memory in part_memories]
+    shapes += [("spare", name, box) for name, box in part_spares.items()]
     for inst in part.getInsts():
         master = inst.getMaster()
         if not master.isBlock() and master.getType() not in left_out:

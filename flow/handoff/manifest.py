@@ -29,6 +29,7 @@ KINDS = [
     (rf"{LEVEL}/(?P=level)\.spef", "spef", None),
     (rf"{LEVEL}/(?P=level)_{MODE}\.sdc", "sdc", None),
     (rf"pins/{LEVEL}_pins\.tsv", "pin_order", None),
+    (rf"spares/{LEVEL}_spares\.tsv", "spare_groups", None),
     (rf"budgets/partition_budgets_{MODE}\.tsv", "partition_budgets", "acl_part"),
     (rf"budgets/u_part[0-3]_{MODE}\.sdc", "partition_budget_sdc", "acl_part"),
     (r"check/gds_check\.txt", "check", "acl_top"),
