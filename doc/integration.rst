@@ -828,3 +828,187 @@ The floorplan check judges the placed top. It runs beside sign-off in
 ``make signoff``, and alone as ``make check-floorplan-top`` as soon as the
 top is placed, ahead of the route. Sign-off's checks judge the final
 layout.
+
+11. Spare cells
+===============
+
+Both levels hold groups of spare cells in their base layers, so that a
+small functional fix can be made in the metal layers alone. The flow
+creates them after global placement (``flow/common/spare_cells.tcl``); they
+are not in the RTL and take no part in the function.
+
+11.1 Groups
+-----------
+
+Each group holds the 13 LVT cells below, named
+``spare_<group>_<kind>_<index>``.
+
+=========  ========================  =====  ==============================
+Kind       Cell                      Count  Use in a fix
+=========  ========================  =====  ==============================
+``inv``    ``INVx2_ASAP7_75t_L``     2      polarity, small buffer
+``nand``   ``NAND2x1_ASAP7_75t_L``   2      any small function
+``nor``    ``NOR2x1_ASAP7_75t_L``    2      any small function
+``aoi``    ``AOI22x1_ASAP7_75t_L``   1      two-way select, enable
+``oai``    ``OAI22x1_ASAP7_75t_L``   1      two-way select, enable
+``xor``    ``XOR2x1_ASAP7_75t_L``    1      compare, counter bit
+``buf``    ``BUFx4_ASAP7_75t_L``     1      long wire, slew fix
+``flop``   ``SDFHx1_ASAP7_75t_L``    2      state bit
+``tie``    ``TIELOx1_ASAP7_75t_L``   1      holds every input of the group
+=========  ========================  =====  ==============================
+
+Every input of a group, the flops' ``D``, ``SI``, ``SE`` and ``CLK`` among
+them, is on the net ``spare_<group>_low`` of the group's tie cell, and
+every output is open, so an unused spare draws leakage only and no clock
+reaches it. The gates, the tie cells and the tie nets are ``dont_touch``;
+the flops are not, because the tree builder stops on a ``dont_touch`` flop.
+The groups stand at the centres of the areas that hold each level's logic,
+found on a grid of bins over the core after global placement, in the
+emptiest rows near each centre, and are legalized with the other cells. No
+group lies in a partition's memory channels or in a macro's halo.
+
+The table gives the figures that the floorplan check holds, on each level's
+final database.
+
+=================================================  ===============  ==============
+Figure                                             Top              Partition
+=================================================  ===============  ==============
+groups                                             at least 24      at least 12
+spare cells, share of the level's placed cells     1 to 3%          1 to 3%
+greatest distance from a logic cell to a group's   30 um            20 um
+centre (Manhattan)
+=================================================  ===============  ==============
+
+A logic cell is a cell of the synthesized function. Buffers, ties, taps,
+fill and clock gates are left out, since the tree stage moves each clock
+gate to its registers.
+
+11.2 Partition groups
+---------------------
+
+The partition's groups in its development build at commit 68795e1, whose
+stage inputs are release 2.1's, are listed below in the partition's own
+coordinates. The last column names the units whose named cells have the
+group as their nearest. The table is written by
+``flow/handoff/spare_table.py``, which ``make handoff`` runs on each level's
+final database (``spares/acl_part_spares.tsv`` and
+``spares/acl_top_spares.tsv`` of the hand-off).
+
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 8 40
+
+   * - Group
+     - x (um)
+     - y (um)
+     - Cells
+     - Nearest logic of
+   * - ``spare_0``
+     - 63.6
+     - 27.4
+     - 13
+     - u_decode
+   * - ``spare_1``
+     - 35.1
+     - 19.3
+     - 13
+     - u_contexts, u_queue, u_decode
+   * - ``spare_2``
+     - 43.2
+     - 39.8
+     - 13
+     - u_bank_f0, u_bank_f1, u_sparse_select
+   * - ``spare_3``
+     - 59.0
+     - 11.1
+     - 13
+     - u_decode, u_merge, u_contexts
+   * - ``spare_4``
+     - 23.2
+     - 15.2
+     - 13
+     - u_queue, u_contexts
+   * - ``spare_5``
+     - 75.0
+     - 46.8
+     - 13
+     - u_bank_f3, u_bank_f2, u_sparse_select
+   * - ``spare_6``
+     - 19.0
+     - 39.7
+     - 13
+     - u_contexts, u_bank_f0
+   * - ``spare_7``
+     - 39.4
+     - 3.1
+     - 13
+     - u_contexts, u_queue, u_merge
+   * - ``spare_8``
+     - 74.3
+     - 12.3
+     - 13
+     - u_decode, u_merge
+   * - ``spare_9``
+     - 51.2
+     - 35.6
+     - 13
+     - u_bank_f1, u_sparse_select, u_decode
+   * - ``spare_10``
+     - 14.2
+     - 11.5
+     - 13
+     - u_queue
+   * - ``spare_11``
+     - 35.3
+     - 35.5
+     - 13
+     - u_contexts, u_bank_f1
+   * - ``spare_12``
+     - 14.9
+     - 46.8
+     - 13
+     - --
+   * - ``spare_13``
+     - 59.3
+     - 35.1
+     - 13
+     - u_bank_f2, u_sparse_select, u_decode
+   * - ``spare_14``
+     - 96.5
+     - 5.7
+     - 13
+     - --
+   * - ``spare_15``
+     - 75.6
+     - 38.7
+     - 13
+     - u_decode, u_bank_f3, u_sparse_select
+
+11.3 A metal-only fix
+---------------------
+
+A fix takes its cells from the group next to the logic that it changes,
+and from one or two neighbours for a larger change (about a dozen gates and
+two flops). It keeps every cell, master and place of the base layers and
+changes wires, vias and the tie connections only.
+
+* A used gate's inputs move from the group's tie net to the fix's nets, and
+  its output drives the fix's loads. An input that the fix leaves unused
+  stays on the tie.
+* A used flop's ``CLK`` goes to the nearest leaf buffer of its clock, its
+  ``SE`` to the ``scan_en`` tree, and its ``SI`` and ``QN`` into the
+  nearest hop of chain 1, 2 or 3, so that the design keeps full scan. The
+  scan table of section 6 and the stitch's record are then issued again
+  with the new chain lengths.
+* The fix's stages swap no spare's master, so that the implant masks stay
+  (``flow/common/eco_apply.tcl`` stops on a swap of a ``spare*`` cell).
+
+The fix's sign-off configuration keeps ``base_layers``, ``pins``,
+``pin_order`` and ``outline`` in its ``[frozen]`` table against release
+2.1's final database, with no exception for spares, since a used spare
+keeps its cell, master and place. ``spare*`` may be excepted only under a
+keep that compares connections. The scan check, the scan shift count, the
+floorplan check's scan items and the CI gate's endpoint report leave out by
+name only the spares whose inputs are all still on their tie, so a used
+spare flop is judged as any other scan flop.
