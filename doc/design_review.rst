@@ -403,10 +403,10 @@ T1    A later metal-only fix keeps        serious   Spares stay under ``base_lay
       cell, master and place, so it                 (``flow/common/eco_slew.tcl``,      resized or rewired a
       needs no exception, and the                   ``eco_setup.tcl``,                  spare would show
       exception only hides a base-layer             ``eco_clock.tcl`` and
-      change. The final stage's slew ECO            ``eco_leaves.tcl``) skip every
-      could swap a spare that a fix has             ``spare*`` cell.
-      put to use to SLVT, as it took a
-      register's slew from 333.7 to
+      change. The final stage's slew ECO            ``eco_hold.tcl``) make their
+      could swap a spare that a fix has             swaps through
+      put to use to SLVT, as it took a              ``flow/common/eco_apply.tcl``,
+      register's slew from 333.7 to                 which stops on a ``spare*`` cell.
       287.3 ps on release 2.0's route
       (top-gate-clocks-2026-12-25). That
       changes the implant masks while
@@ -430,15 +430,15 @@ T3    A fix makes a spare flop a core     serious   A fix that uses a spare flop
       items and the scan shift count                1, 2 or 3 in metal, and the scan    ``check-scan-part`` and
       skip it by its name, so every                 table is issued again. Only spares  ``check-scan-top``), and
       check passes while chip test can              whose inputs are still tied are     the floorplan check's
-      neither load nor observe that bit.            excluded by name, a rule that the   count of tied spares
-                                                    integration notes are to give
-                                                    (section 6).
+      neither load nor observe that bit.            excluded by name (integration       count of tied spares
+                                                    notes, section 11.3).
 T4    The floorplan check reads           minor     The spares and their ties are       those items in the
       ``3_place.odb`` under                         counted on ``6_final.odb``          release build, which
-      ``make signoff`` too, so every                (``make check-spares-part``,        must fail on a copy with
-      spare of the final layout would be            ``check-spares-top``).              one group removed and on
-      judged before the tree, repair,                                                   a copy with one input
-      route and the final stage's ECOs.                                                 untied (make target
+      ``make signoff`` too, so every                (the spare items of                 must fail on a copy with
+      spare of the final layout would be            ``check-floorplan-part`` and        one group removed and on
+      judged before the tree, repair,               ``check-floorplan-top``, which      a copy with one input
+      route and the final stage's ECOs.             read the final database under       untied (make target
+                                                    ``make signoff``).
                                                                                         ``check-spares-bad``)
 T5    ``check-part-layout`` compares the  minor     The checksum is taken from an       the release build's
       partition's final DEF with a                  earlier full build with the same    ``check-part-layout``
