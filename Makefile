@@ -230,12 +230,7 @@ build/acl_top/stamps/route.sha: build/acl_top/stamps/grt.sha FORCE
 # buffer, 8 um from another leaf of the same gate, and saw 69.1 ps of clock
 # slew at TT in sign-off (limit 60), where the tree stage's split by spread
 # (30 um) had not reached it; every register nearer its leaf stayed under
-# 60 ps. Then the key inputs shed hold buffers that extraction shows they
-# do not need, while setup is under 60 ps at SS and hold keeps 8 ps at FF,
-# and those nets are routed again in a window (flow/acl_top/eco_port_hold.tcl).
-# On these paths of the build of commit ed82b9d sign-off read hold 10.4 ps
-# higher than the flow's extraction at FF, and setup 17.9 ps lower at SS.
-# Then four ECOs by threshold swaps, which
+# 60 ps. Then four ECOs by threshold swaps, which
 # need no new wire. First the clock (flow/common/eco_clock.tcl, slow corner): memories
 # clocked outside 35 to 5 ps before the flops' mean get slower or faster
 # buffers, leaves whose registers come over 40 ps after the flops' mean
@@ -257,7 +252,7 @@ build/acl_top/stamps/route.sha: build/acl_top/stamps/grt.sha FORCE
 build/acl_top/stamps/final.sha: build/acl_top/stamps/route.sha FORCE
 	$(STAGE) $@ --outputs $(acl_top_RESULTS)/6_final.odb $(acl_top_RESULTS)/6_final.gds \
 	  --inputs $< $(acl_top_SCRIPTS) flow/common/report_final.tcl flow/acl_top/final_rc.tcl \
-	  flow/common/eco_leaves.tcl flow/common/eco_window.tcl flow/acl_top/eco_port_hold.tcl flow/common/eco_clock.tcl \
+	  flow/common/eco_leaves.tcl flow/common/eco_window.tcl flow/common/eco_clock.tcl \
 	  flow/common/eco_slew.tcl flow/common/eco_setup.tcl flow/common/eco_hold.tcl flow/common/eco_apply.tcl \
 	  -- sh -c '$(acl_top_LATE) do-6_1_fill do-6_1_fill.sdc && \
 	            rm -f $(CURDIR)/build/acl_top/reports/asap7/acl_top/base/6_eco_leaves.rpt && \
@@ -265,8 +260,6 @@ build/acl_top/stamps/final.sha: build/acl_top/stamps/route.sha FORCE
 	              $(acl_top_RUN)/eco_leaves.tcl ECO_LEAF_REACH=25.5 ECO_LEAF_MARGIN=6 RUN_LOG_NAME_STEM=6_eco_leaves_$$session run || exit 1; \
 	              grep "moves left" $(CURDIR)/build/acl_top/reports/asap7/acl_top/base/6_eco_leaves.rpt | tail -n 1 | grep -q " 0 moves left" && break; \
 	            done; \
-	            $(acl_top_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/acl_top/eco_port_hold.tcl \
-	              ECO_PORT_SETUP=60 ECO_PORT_HOLD=8 RUN_LOG_NAME_STEM=6_eco_port_hold run && \
 	            $(acl_top_RUN)/eco_clock.tcl CORNERS=slow ECO_MEMORY_WINDOW="-35.0 -5.0" ECO_CLOCK_LATE=40 ECO_CLOCK_EARLY=40 ECO_PORT_LATE=28 RUN_LOG_NAME_STEM=6_eco_clock run && \
 	            $(acl_top_RUN)/eco_apply.tcl ECO_SWAPS=6_eco_clock_swaps.txt RUN_LOG_NAME_STEM=6_eco_clock_apply run && \
 	            $(acl_top_RUN)/eco_slew.tcl ECO_SLEW_LIMIT=305 ECO_HOLD_MARGIN=6 RUN_LOG_NAME_STEM=6_eco_slew run && \
