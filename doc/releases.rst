@@ -40,7 +40,8 @@ The releases made so far are listed below.
        checks
      - commit ed82b9d
    * - 2.1
-     - Spare cells in both levels, in progress (section 6)
+     - Spare cells in both levels, in progress; development build only
+       (section 6)
      - none yet
      - none yet
 
@@ -671,6 +672,59 @@ The items below are known and not yet fixed in release 2.0.
 ==============
 
 Release 2.1 designs spare cells into the base layers of both levels, so
-that later fixes can be made in metal alone, and retries some of release
-2.0's setup and hold targets. It is in progress, and its layout has not
-been built, so it has no figures yet.
+that later fixes can be made in metal alone, and retries release 2.0's
+setup and hold targets at the key inputs. It is in progress: the flow, the
+checks and the documents have landed, and one development build has run
+(runs/spares-2026-12-26.rst), but the release build has not.
+
+The development build's figures are compared below with release 2.0's
+and with release 2.1's targets. It is not a release: its partition ran at
+commit 68795e1, and its top up to the route from commit 0b26ee5, with the
+final stage at commit 508d08a.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 2.0
+     - Development build
+     - Target of 2.1
+   * - spare groups, top / partition
+     - 0 / 0
+     - 28 / 16, every input tied
+     - at least 24 / 12
+   * - spare cells, share of placed cells, top / partition
+     - --
+     - 2.29% / 1.83%
+     - 1 to 3%
+   * - distance from a logic cell to a group, top / partition
+     - --
+     - 28.1 / 17.3 um
+     - at most 30 / 20 um
+   * - first-pass router violations, top
+     - 8,295
+     - 9,166
+     - at most 8,600
+   * - top detailed route, 12 threads
+     - 79.2 min
+     - 99.0 min, 0 at the end
+     - at most 85 min
+   * - flat setup WNS at SS, func
+     - +13.7 ps
+     - +15.6 ps
+     - at least +25 ps
+   * - flat hold WNS, SS / FF
+     - +15.8 / +6.1 ps
+     - +14.4 / +9.0 ps
+     - 0 or better
+   * - flat insertion, skew at SS
+     - 438.5 ps, 84.7 ps
+     - 483.4 ps, 85.7 ps
+     - at most 595 ps, 100 ps
+   * - hold buffers in the top's final layout
+     - 904
+     - 905
+     - at most 744 (release 2.0's target)
+
+TOP_SIGNOFF_PLACEHOLDER

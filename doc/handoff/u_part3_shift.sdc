@@ -4,7 +4,7 @@
 # corner of SIGNOFF_ROLE, or the slow corner where it is unset. The top's clock
 # uncertainty applies at these checks as at any other.
 
-set latency [dict get {slow 205.1 typical 152.0 fast 122.2} [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]]
+set latency [dict get {slow 206.2 typical 152.8 fast 122.8} [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]]
 set clock_pin [get_pins u_part3/clk]
 
 # data_in inputs: from 30 to 5000 ps after the partition's mean register clock

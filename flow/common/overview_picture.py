@@ -205,7 +205,7 @@ def main():
     view.max_hier()
 
     margin = size
-    frame = db.DBox(die.left - margin, foot - margin, die.right + margin, die.top + margin)
+    frame = db.DBox(die.left - margin, rows[-1] - margin, die.right + margin, die.top + margin)
     height = round(width * frame.height() / frame.width())
     view.save_image_with_options(png_path, width, height, 0, 3, 0, frame, False)
     note_generator(png_path, source)

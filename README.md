@@ -24,8 +24,14 @@ runs/acl_part_routed.png by `make picture-part`.
 `make signoff` in a clean clone with an empty build folder ended `11
 passed, 0 failed`, with SIGNOFF PASS for `acl_part` and `acl_top` and every
 own check passing (runs/release-2.0-build-2026-12-25.rst), and `signoff run
---release` at commit f423f78 gave SIGNOFF PASS for both levels. Release
-2.1, which adds spare cells to both levels, is in progress.
+--release` at commit f423f78 gave SIGNOFF PASS for both levels.
+
+Release 2.1, which adds spare cell groups to both levels for metal-only
+fixes, is in progress and not yet built as a release. Its flow, checks and
+documents have landed, and a development build placed 28 groups at the
+top and 16 in the partition, with every check of the floorplan, scan and
+flat timing passing (runs/spares-2026-12-26.rst). That build's partition
+layout is the reference of the partition layout check.
 
 ## Targets and measured results
 
@@ -90,9 +96,13 @@ row each (SWANSEA-ACL releases, section 5.11, gives each in full).
 | `respin_hold_buffers` | 904 hold buffers in the top's final layout | at most 744 |
 | `respin_power` | 246.0 mW at TT on the workload | at most 245.6 mW |
 
+Release 2.1's development build (runs/spares-2026-12-26.rst) misses its
+first-pass target (9,166 markers, at most 8,600) and its route time (99.0
+min, at most 85), and its attempt at the key inputs' hold buffers was
+taken out again, so `respin_setup` stays open.
+
 Also open, and given in full there: the flow's extra 60 ps of hold repair
-at the ring inputs, the leaf ECO's reach in the comment of
-`flow/acl_top/config.mk` (20 um, 25.5 um as built), the ring side's shadow,
+at the ring inputs, the ring side's shadow,
 scan hops between clock leaves, the partitions' flow-only budgets, mutants
 answered by proofs, the bench's input copies, the merged top GDS's repeated
 shapes and the abstract's M8 and M9 obstructions.
@@ -132,13 +142,15 @@ early sign-off of both levels and the own checks. The reorder buffer,
 status counter, ring bit and SPEF merge checks also run on bad inputs,
 where they must fail (`make check-reorder-equiv-bad`,
 `check-status-counters-bad`, `check-ring-unused-bad`,
-`check-spef-merge-bad`). It closes with a line `N passed, N failed`.
+`check-spef-merge-bad`), as do the floorplan check's spare items
+(`check-spares-bad`). It closes with a line `N passed, N failed`.
 
 `make signoff` rebuilds both levels to GDS, writes the pin order and the
 partition budgets into `build/handoff/` for sign-off's rebuilt check
 against `doc/handoff/`, runs sign-off of both levels and the own flat
 timing, scan shift, SLVT, floorplan, four-state and partition layout
-checks (the last against release 1.0's DEF checksum), and closes with the
+checks (the last against the DEF checksum of the partition's reference
+build), and closes with the
 same line. Results go under `build/`, and a stage is redone when the
 content of its inputs changes. Other targets are listed below.
 
