@@ -883,17 +883,169 @@ A logic cell is a cell of the synthesized function. Buffers, ties, taps,
 fill and clock gates are left out, since the tree stage moves each clock
 gate to its registers.
 
-11.2 Partition groups
----------------------
+11.2 Groups of the development build
+------------------------------------
 
-The partition's groups in its development build at commit 68795e1, whose
-stage inputs are release 2.1's, are listed below in the partition's own
-coordinates. The last column names the units whose named cells have the
-group as their nearest. The table is written by
-``flow/handoff/spare_table.py``, which ``make handoff`` runs on each level's
-final database (``spares/acl_part_spares.tsv`` and
-``spares/acl_top_spares.tsv`` of the hand-off).
+The groups of the development build of release 2.1 are listed below, the
+top's from its final database (top at commit 0b26ee5 to its route, final
+stage at commit 508d08a) in the top's coordinates, then the partition's
+(commit 68795e1) in the partition's own. The last column names the units
+whose named cells have the group as their nearest; ``--`` marks a group
+whose nearest cells are all numbered gates or port buffers. The tables are
+written by ``flow/handoff/spare_table.py``, which ``make handoff`` also
+runs on each level's final database (``spares/acl_top_spares.tsv`` and
+``spares/acl_part_spares.tsv`` of the hand-off). Release 2.1's own build
+gives the tables of the release.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 8 40
+
+   * - Group
+     - x (um)
+     - y (um)
+     - Cells
+     - Nearest logic of
+   * - ``spare_0``
+     - 230.9
+     - 154.2
+     - 13
+     - u_reorder
+   * - ``spare_1``
+     - 12.4
+     - 231.8
+     - 13
+     - u_status, u_ring
+   * - ``spare_2``
+     - 172.3
+     - 153.4
+     - 13
+     - u_reorder, u_dispatch
+   * - ``spare_3``
+     - 286.2
+     - 141.2
+     - 13
+     - u_reorder
+   * - ``spare_4``
+     - 10.5
+     - 148.9
+     - 13
+     - u_ingress, u_descriptor, u_dispatch
+   * - ``spare_5``
+     - 10.0
+     - 105.6
+     - 13
+     - u_ingress, u_descriptor
+   * - ``spare_6``
+     - 286.2
+     - 178.2
+     - 13
+     - u_reorder, u_result
+   * - ``spare_7``
+     - 202.1
+     - 147.6
+     - 13
+     - u_reorder
+   * - ``spare_8``
+     - 138.2
+     - 156.5
+     - 13
+     - u_config, u_dispatch, u_reorder
+   * - ``spare_9``
+     - 22.3
+     - 256.6
+     - 13
+     - u_status, u_ring
+   * - ``spare_10``
+     - 254.6
+     - 124.2
+     - 13
+     - u_reorder
+   * - ``spare_11``
+     - 25.8
+     - 178.0
+     - 13
+     - u_dispatch, u_descriptor, u_status
+   * - ``spare_12``
+     - 254.6
+     - 183.4
+     - 13
+     - u_reorder
+   * - ``spare_13``
+     - 292.4
+     - 111.3
+     - 13
+     - u_result, u_reorder
+   * - ``spare_14``
+     - 25.7
+     - 128.3
+     - 13
+     - u_ingress, u_dispatch, u_descriptor
+   * - ``spare_15``
+     - 12.3
+     - 207.7
+     - 13
+     - --
+   * - ``spare_16``
+     - 142.1
+     - 247.6
+     - 13
+     - u_ring
+   * - ``spare_17``
+     - 4.1
+     - 94.1
+     - 13
+     - u_ingress
+   * - ``spare_18``
+     - 52.4
+     - 157.2
+     - 13
+     - u_dispatch, u_status
+   * - ``spare_19``
+     - 12.5
+     - 166.2
+     - 13
+     - u_ingress
+   * - ``spare_20``
+     - 141.2
+     - 141.8
+     - 13
+     - u_reorder, u_dispatch, u_core_reset_sync
+   * - ``spare_21``
+     - 143.8
+     - 290.3
+     - 13
+     - --
+   * - ``spare_22``
+     - 58.3
+     - 138.9
+     - 13
+     - --
+   * - ``spare_23``
+     - 208.1
+     - 164.7
+     - 13
+     - u_reorder, u_result
+   * - ``spare_24``
+     - 109.3
+     - 164.5
+     - 13
+     - u_config
+   * - ``spare_25``
+     - 295.7
+     - 135.5
+     - 13
+     - u_reorder, u_result
+   * - ``spare_26``
+     - 137.0
+     - 172.6
+     - 13
+     - u_ring, u_config, u_ring_reset_sync
+   * - ``spare_27``
+     - 254.5
+     - 111.3
+     - 13
+     - u_reorder
 
 .. list-table::
    :header-rows: 1
