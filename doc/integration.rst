@@ -835,7 +835,10 @@ layout.
 Both levels hold groups of spare cells in their base layers, so that a
 small functional fix can be made in the metal layers alone. The flow
 creates them after global placement (``flow/common/spare_cells.tcl``); they
-are not in the RTL and take no part in the function.
+are not in the RTL and take no part in the function. The partition is laid
+out again with its spares but keeps its outline (104.814 x 135.810 um) and
+its pins and their order, which sign-off's rebuilt check holds against
+``doc/handoff/acl_part_pins.tsv``. Every item of section 10 stays.
 
 11.1 Groups
 -----------
