@@ -726,5 +726,19 @@ final stage at commit 508d08a.
      - 904
      - 905
      - at most 744 (release 2.0's target)
+   * - top setup WNS at SS / hold WNS at FF
+     - +22.7 / +6.1 ps
+     - +26.2 / +6.9 ps
+     - at least +30 / +9.6 ps
+   * - power at TT, workload, with the partitions
+     - 246.0 mW
+     - 246.25 mW
+     - at most 246.5 mW
+   * - sign-off, partition / top
+     - PASS / PASS
+     - PASS (30 checks) / PASS (31 checks), every own check passing
+     - PASS at both levels
 
-TOP_SIGNOFF_PLACEHOLDER
+The development build met the spare targets, power and every requirement,
+and missed the first-pass, route-time, setup and hold targets. The record
+gives the causes and what was tried.

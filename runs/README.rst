@@ -72,6 +72,7 @@ release-2.0-2026-12-25, 1efa434    sign-off       +10.2 / +207.8       0        
 release-2.0-second-build, 8997260  detailed       +0.1 (tree)          0             +11.7 (tree)       0         14,413   959 hold buf.
 release-2.0-build, ed82b9d         sign-off       +22.7 / +191.7       0             +15.8 / +6.1       0         8,295    15,568 cells
 top-partition-margins-2026-12-26   constraints    --                   --            --                 --        --       --
+spares-2026-12-26, 508d08a         sign-off       +26.2 / +200.7       0             +4.4 / +6.9        0         9,166    15,903 cells
 =================================  =============  ===================  ============  =================  ========  =======  ===============
 
 The region rows (top-regions-2026-12-25) give setup and hold at SS and FF
@@ -85,6 +86,11 @@ detailed route with 304 violations left after six iterations. The
 release build (release-2.0-build-2026-12-25) gives sign-off's figures
 (SS / FF) and the first pass of its route; its clock tree step is recorded
 in top-gate-clocks-2026-12-25.
+
+The spares row (spares-2026-12-26) is the development build of release
+2.1 with spare groups at both levels, partition and top: sign-off's
+figures of the top (SS / FF) and the first pass of its route. Its
+partition signed off at +34.3 ps of setup and +10.7 ps of hold at SS.
 
 The partition margins row (top-partition-margins-2026-12-26) is no run of
 its own. It records the margins that the top's flow alone keeps at the

@@ -71,7 +71,40 @@ cell 33.1 um from a group) and on a copy with ``spare_0_nand_0/A`` untied.
 The scan shift simulation passed on all four chains with the 32 tied spare
 flops left out of the count.
 
-SIGNOFF_PLACEHOLDER
+Sign-off of the whole build
+---------------------------
+
+``make signoff`` in the build's folder, after the final stage, with the
+partition budgets renewed from this build's layout (``doc/handoff``; the
+partition's clock pin to register mean is 206.2 ps at SS, was 205.1 ps):
+
+=====================================  ==========================  ==========================
+Figure                                 Release 2.0                 Development build
+=====================================  ==========================  ==========================
+sign-off, partition / top              PASS 30 / PASS 31 checks    PASS 30 / PASS 31 checks
+own checks                             all pass                    all pass, ``check-flat``
+                                                                   and the partition layout
+                                                                   among them
+top setup WNS, SS / TT / FF            +22.7 / +144.4 / +191.7 ps  +26.2 / +152.4 / +200.7 ps
+top hold WNS, SS / TT / FF             +15.8 / +11.1 / +6.1 ps     +4.4 / +8.7 / +6.9 ps
+flat setup, SS / FF (func)             +13.7 / +188.2 ps           +15.6 / +183.9 ps
+flat hold, SS / FF                     +15.8 / +6.1 ps             +14.4 / +9.0 ps
+flat insertion, SS / FF                438.5 / 286.9 ps            483.4 / 321.7 ps
+flat skew, SS / FF                     84.7 / 64.6 ps              85.7 / 73.9 ps
+port skew, worst corner (47.05 ps)     32.2 ps                     44.4 ps at FF
+clock slew at TT (60 ps)               39.3 ps                     31.5 ps
+power at TT, workload                  246.0 mW                    246.25 mW
+IR drop VDD / VSS                      1.43 / 1.41%                1.48 / 1.30%
+hold buffers, top                      904                         905
+partition setup / hold at SS           +44.3 / +11.3 ps            +34.3 / +10.7 ps
+=====================================  ==========================  ==========================
+
+The top's setup is still set by the key inputs (``key_data[41]``), and its
+hold by the scan hop from ``scan_in[2]`` to
+``u_reorder.g_entry[48].tag[10]`` (+4.4 ps at SS, +6.9 ps at FF), which the
+final stage's hold ECO read at -6.6 ps and could not mend by threshold
+swaps. The key registers' clock came 44.4 ps after the port registers'
+mean at FF, inside the limit of 47.05 ps with little to spare.
 
 Router
 ------
@@ -141,5 +174,7 @@ What is open
 - The key inputs' hold repair at the cause: the tree stage's estimate of
   the wide trunk wires, or a removal ECO whose route keeps crossing nets
   whole.
+- Top setup +26.2 ps at SS (target +30), flat setup +15.6 ps (target +25)
+  and top hold +6.9 ps at FF (target +9.6).
 - Release 2.1 itself: one ``make signoff`` from an empty folder at one
   commit, then the release runs and the hand-off.
