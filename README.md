@@ -29,8 +29,8 @@ own check passing (runs/release-2.0-build-2026-12-25.rst), and `signoff run
 Release 2.1, which adds spare cell groups to both levels for metal-only
 fixes, is in progress and not yet built as a release. Its flow, checks and
 documents have landed, and a development build placed 28 groups at the
-top and 16 in the partition, with every check of the floorplan, scan and
-flat timing passing (runs/spares-2026-12-26.rst). That build's partition
+top and 16 in the partition and ended with SIGNOFF PASS at both levels
+and every own check passing (runs/spares-2026-12-26.rst). That build's partition
 layout is the reference of the partition layout check.
 
 ## Targets and measured results
@@ -98,8 +98,10 @@ row each (SWANSEA-ACL releases, section 5.11, gives each in full).
 
 Release 2.1's development build (runs/spares-2026-12-26.rst) misses its
 first-pass target (9,166 markers, at most 8,600) and its route time (99.0
-min, at most 85), and its attempt at the key inputs' hold buffers was
-taken out again, so `respin_setup` stays open.
+min, at most 85), top setup (+26.2 ps) and top hold (+6.9 ps at FF), and
+its attempt at the key inputs' hold buffers was taken out again. Rows
+`spares_first_pass`, `spares_route_minutes` and `spares_key_setup` of
+`signoff/pending` give them.
 
 Also open, and given in full there: the flow's extra 60 ps of hold repair
 at the ring inputs, the ring side's shadow,
