@@ -73,6 +73,7 @@ release-2.0-second-build, 8997260  detailed       +0.1 (tree)          0        
 release-2.0-build, ed82b9d         sign-off       +22.7 / +191.7       0             +15.8 / +6.1       0         8,295    15,568 cells
 top-partition-margins-2026-12-26   constraints    --                   --            --                 --        --       --
 spares-2026-12-26, 508d08a         sign-off       +26.2 / +200.7       0             +4.4 / +6.9        0         9,166    15,903 cells
+top-clock-model-2026-12-26, M6     global route   -5.3 (grt)           -5.3          +12.1 (grt)        0         --       973 hold buf.
 =================================  =============  ===================  ============  =================  ========  =======  ===============
 
 The region rows (top-regions-2026-12-25) give setup and hold at SS and FF
@@ -91,6 +92,12 @@ The spares row (spares-2026-12-26) is the development build of release
 2.1 with spare groups at both levels, partition and top: sign-off's
 figures of the top (SS / FF) and the first pass of its route. Its
 partition signed off at +34.3 ps of setup and +10.7 ps of hold at SS.
+
+The clock model row (top-clock-model-2026-12-26) is a trial of the tree
+stage's hold repair with the clock wires estimated as M6, on the top
+placement of the spares development build, judged after global route's
+repair on that stage's estimate (the development build read +0.2 ps of
+setup there, with 905 hold buffers). It was not routed.
 
 The partition margins row (top-partition-margins-2026-12-26) is no run of
 its own. It records the margins that the top's flow alone keeps at the
