@@ -70,13 +70,35 @@ hold buffers on the 49 key inputs (probe)   195                   171
 The tree stage gave the key inputs 24 fewer hold buffers, but global
 route's repair, on its own estimate, then added 161 hold buffers (39
 before), some on the key inputs (``port_key[29]``, ``[4]``, ``[21]``
-among the endpoints of its log), and left setup at -5.3 ps. The two
-stages' estimates disagree at the key registers in opposite directions:
-on release 2.0's databases the global route's estimate read
-``port_key[5]``'s clock at 186.0 ps at FF, the tree stage's at 333.3 ps
-and sign-off at 281.3 ps. A model that agrees with sign-off at the tree
-stage alone moves the hold buffers to the next stage. The trial was not
-routed, so it has no sign-off figures.
+among the endpoints of its log), and left setup at -5.3 ps. The trial was
+not routed, so it has no sign-off figures.
+
+Global route's estimate
+-----------------------
+
+The same probe, with the build's tree stage database routed again by
+``global_route`` with the stage's arguments and read by
+``estimate_parasitics -global_routing``, reads the key registers +8.9 to
++15.5 ps late at FF (mean +12.2) and +15.4 to +32.6 ps at SS, against an
+rms of 4.6 ps over all registers: the same misread as the tree stage's M5
+model, so a model that agrees with sign-off at the tree stage alone moves
+the hold buffers to the next stage. With the resistance of M6 and M7 set
+to a third (the trunks' triple width) the key registers still read +11.7
+ps late on average at FF.
+
+Tracing the clock of ``port_key[5]`` and of a register at the mean
+(``u_reorder.g_entry[15].tag[10]``) pin by pin, global route's estimate
+reads the key register 47.3 ps later than sign-off at FF and the mean
+register 31.8 ps later. After the last pin the two paths share
+(``wire3947``'s output, 10.7 ps late in the estimate) it adds 21.1 ps on
+the mean register's path and 36.6 ps on the key register's: 6.5 ps over
+the five delay buffers ahead of ``clkbuf_regs_0_clk``, 12.3 ps over that
+buffer and the register tree's four levels below it, 8.1 ps on the trunk
+wire from ``clkbuf_3_0_0_clk_regs`` to ``wire3951`` (21.1 ps in sign-off,
+29.2 ps estimated), 3.4 ps on the trunk wire from there to the leaf
+buffer, and 6.3 ps in ``wire3951``, the leaf buffer and the leaf. The
+trunk nets have doubled spacing on M4 to M7 and triple width on M6 and M7,
+which neither estimate models.
 
 What is open
 ------------
