@@ -1,33 +1,33 @@
 name,figure,value
 acl_part,bench_keys_per_cycle,0.7722
 acl_part,bench_uncontended_latency_cycles,13
-acl_part,cell_area_um2,1635.99
+acl_part,cell_area_um2,1667.67
 acl_part,core_area_um2,13719.7
 acl_part,die_area_um2,14234.8
 acl_part,excepted_endpoints,0
 acl_part,exceptions,2
-acl_part,hold_slack_ns,0.011209
+acl_part,hold_slack_ns,0.010656
 acl_part,period_ns,0.941
-acl_part,power_mw,53.0331
-acl_part,setup_slack_ns,0.044275
+acl_part,power_mw,53.0598
+acl_part,setup_slack_ns,0.034342
 acl_part,synth_cells,10382
 acl_part,timed_endpoints,8084
-acl_part,wire_length_um,119382
+acl_part,wire_length_um,119512
 acl_top,bench_keys_per_cycle,0.7722
 acl_top,bench_uncontended_latency_cycles,13
-acl_top,cell_area_um2,2895.81
+acl_top,cell_area_um2,2944.43
 acl_top,core_area_um2,89244.9
 acl_top,die_area_um2,90540.2
 acl_top,excepted_endpoints,1244
 acl_top,exceptions,8
-acl_top,hold_slack_ns,0.006086
+acl_top,hold_slack_ns,0.004394
 acl_top,max_delays_ns,0.941
 acl_top,period_ns,0.941
-acl_top,power_mw,246.039
-acl_top,setup_slack_ns,0.02273
+acl_top,power_mw,246.252
+acl_top,setup_slack_ns,0.026198
 acl_top,synth_cells,12969
 acl_top,timed_endpoints,19210
-acl_top,wire_length_um,289329
+acl_top,wire_length_um,292752
 acl_top_eco1,bench_keys_per_cycle,0.7722
 acl_top_eco1,bench_uncontended_latency_cycles,13
 acl_top_eco1,cell_area_um2,2775.46
