@@ -389,8 +389,10 @@ that later fixes can be made in metal alone. The spares are created by the
 flow and are not in the RTL. The review of the spare-cell plan found the
 faults below, where the spares meet the scan stitch, the supply
 connection, the final stage's ECOs and the checks of a later metal-only
-fix, and the plan was fixed as stated. Release 2.1 is not built yet, so
-none of the runs that cover these fixes has been made.
+fix, and the plan was fixed as stated. The development build and the
+release build of release 2.1 ran the checks named below
+(runs/spares-2026-12-26.rst, runs/release-2.1-build-2026-12-26.rst); the
+frozen check of T1 runs only with the later metal-only fix.
 
 ====  ==================================  ========  ==================================  ========================
 Case  Failing case                        Severity  Fix                                 Covered by

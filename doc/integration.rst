@@ -13,16 +13,17 @@ on M2 to M7 and carries its supply mesh on M8 and M9, whose straps are its
 supply pins. Its function, ports and protocols are those of the SWANSEA-ACL
 datasheet and the interface description.
 
-Release 2.0 is a new layout of the top with the function of release 1.1,
-which added status counter 6 (``key_drops``) by an ECO on the layout of
-release 1.0. The partition is unchanged, and the top keeps its outline,
-pins, supplies and partition positions (section 10). The limits, budgets
-and rules below are those of the committed constraints and flow scripts.
+Release 2.1 adds spare cell groups to the base layers of both levels
+(section 11) to release 2.0, a new layout of the top with the function of
+release 1.1, which added status counter 6 (``key_drops``) by an ECO on the
+layout of release 1.0. Both levels are laid out again with their spares,
+and the top keeps its outline, pins, supplies and partition positions, and
+the partition its outline and pins (section 10). The limits, budgets and
+rules below are those of the committed constraints and flow scripts.
 
 The measured figures below are those of the release build of release
-2.0, the build of commit ed82b9d, in which the partition is the layout of
-release 1.0 and the top is laid out anew. Both levels ended SIGNOFF PASS
-in that build, and ``make handoff`` ran on it after sign-off. Each table
+2.1, the build of commit 6ac44af. Both levels ended SIGNOFF PASS in that
+build, and ``make handoff`` ran on it after sign-off. Each table
 of measured figures names that build. ``flow/handoff/integration_figures.py``
 prints most of them from a build folder, each with its source. The GDS and
 LEF shape counts, the clock arrivals of the models and the figures of the
@@ -35,7 +36,7 @@ port comparison come from the hand-off's own logs and check files.
 -----------
 
 The outline is as follows in the final layout of the build of commit
-ed82b9d. Coordinates are in um from the die's south-west corner in the
+6ac44af. Coordinates are in um from the die's south-west corner in the
 block's own R0 orientation.
 
 ==========================  ==================================================
@@ -79,7 +80,7 @@ order with bit 0 nearest the south-west corner.
 
 =====  =====  ==========================  =====  ============================
 Edge   Layer  Pins, in order of offset    Count  Offset, um, build of commit
-                                                 ed82b9d
+                                                 6ac44af
 =====  =====  ==========================  =====  ============================
 west   M4     ``key_valid``               1      132.300
 west   M4     ``key_data`` [47:0]         48     133.068 to 170.700
@@ -147,7 +148,7 @@ and the 1.25 um between pairs. A wire across the straps on the same layer
 would short them, and a stub shorter than 1.8 um in a gap reaches nothing,
 since M7 below is obstructed. The abstract thus obstructs every gap from the
 first strap to the last and the strips beyond the straps' ends, in 193
-rectangles on M8 and 95 on M9 in the build of commit ed82b9d. The script
+rectangles on M8 and 95 on M9 in the build of commit 6ac44af. The script
 fails if any gap between neighbouring straps is wide enough for a wire by
 the kit's spacing table, and it reads the written LEF back and compares its
 obstructions and supply pins with those intended.
@@ -168,7 +169,7 @@ beyond the edge. No chip route over the block has been tried.
 
 The block has one supply, ``VDD`` and ``VSS``. M8 and M9 each carry pairs
 of straps at the layer's greatest width, VDD and then VSS. They stand as
-follows in the final layout of the build of commit ed82b9d.
+follows in the final layout of the build of commit 6ac44af.
 
 =========================  ===================================================
 Item                       Value
@@ -220,12 +221,12 @@ shared between the partition and the top. The shares and the measured drop
 are as follows.
 
 ===========  ======  =======  ==================================
-Level        Share   Drop     Measured, build of commit ed82b9d
+Level        Share   Drop     Measured, build of commit 6ac44af
 ===========  ======  =======  ==================================
-partition    1%      6.3 mV   0.26%
-top          2%      12.6 mV  1.43%, with the partitions' power
-total        3%      18.9 mV  at most 1.69%
-unused                        at least 1.31% (8.3 mV)
+partition    1%      6.3 mV   0.23%
+top          2%      12.6 mV  1.48%, with the partitions' power
+total        3%      18.9 mV  at most 1.71%
+unused                        at least 1.29% (8.1 mV)
 ===========  ======  =======  ==================================
 
 The analysis holds every feed point at the supply, so the whole 3% lies
@@ -238,10 +239,10 @@ its own analysis of the block on the chip's bump array.
 The power of one copy is as follows.
 
 ==========================================  ==================================
-Item                                        Build of commit ed82b9d
+Item                                        Build of commit 6ac44af
 ==========================================  ==================================
-block with its partitions, at TT            246.0 mW
-one partition, at TT                        53.0 mW, of which 51.9 mW memories
+block with its partitions, at TT            246.3 mW
+one partition, at TT                        53.1 mW, of which 51.9 mW memories
 ==========================================  ==================================
 
 4. Clocks and resets
@@ -279,11 +280,11 @@ and late arrival with the 5% derates. Flat timing runs at the slow and fast
 corners only, and the typical Liberty model carries the typical figures.
 
 =================================================  ==============  =========  ==============
-Figure, build of commit ed82b9d                    SS, ps          TT, ps     FF, ps
+Figure, build of commit 6ac44af                    SS, ps          TT, ps     FF, ps
 =================================================  ==============  =========  ==============
-mean arrival at the top's registers                369.7           not timed  231.8
-mean arrival at the partitions' registers          372.9 to 392.1  not timed  232.1 to 242.0
-earliest and latest mean arrival                   324.3 to 409.0  not timed  203.7 to 268.3
+mean arrival at the top's registers                407.4           not timed  256.1
+mean arrival at the partitions' registers          418.4 to 437.2  not timed  255.3 to 269.0
+earliest and latest mean arrival                   366.1 to 451.8  not timed  226.9 to 300.8
 =================================================  ==============  =========  ==============
 
 The partitions' figures are the means of each of the four instances. The
@@ -292,13 +293,13 @@ against them are as follows. Port skew is the distance of the registers at
 the ports from the mean arrival.
 
 ==================================  ==================  ==================================
-Item                                Limit               Build of commit ed82b9d
+Item                                Limit               Build of commit 6ac44af
 ==================================  ==================  ==================================
-insertion, latest arrival, flat     595 ps              438.5 ps at SS, 286.9 ps at FF
-skew across both levels, flat       100 ps              84.7 ps at SS, 64.6 ps at FF
-port skew                           47.05 ps, 5% of     32.19 ps at FF
+insertion, latest arrival, flat     595 ps              483.4 ps at SS, 321.7 ps at FF
+skew across both levels, flat       100 ps              85.7 ps at SS, 73.9 ps at FF
+port skew                           47.05 ps, 5% of     44.40 ps at FF
                                     the period
-clock slew at the registers         60 ps               39.3 ps at TT
+clock slew at the registers         60 ps               31.5 ps at TT
 ==================================  ==================  ==================================
 
 The limits on insertion and skew are those of the datasheet (section 10).
@@ -320,10 +321,10 @@ clock's latency to its earliest and latest register in the flow's final
 report, with the derates, is as follows.
 
 ==========  ==================================
-Corner      Build of commit ed82b9d
+Corner      Build of commit 6ac44af
 ==========  ==================================
-SS          293.8 to 359.0 ps
-FF          181.3 to 221.7 ps
+SS          288.7 to 356.8 ps
+FF          176.9 to 220.6 ps
 ==========  ==================================
 
 4.4 Resets
@@ -386,7 +387,7 @@ as the interface description (sections 2 and 3) states.
 Every functional flop is a scan flop, and no chain crosses a clock domain.
 The four flops of the two reset synchronizers that clear asynchronously are
 on no chain. The chains are on ``scan_in`` and ``scan_out`` [19:0] as
-follows, as stitched in the build of commit ed82b9d (``scan_chains.txt`` of
+follows, as stitched in the build of commit 6ac44af (``scan_chains.txt`` of
 both levels). The reorder buffer's 64 write select flops, two one-hot
 groups of eight for each partition, join chains 1 to 3, which stay within
 one flop of each other. Chains 1 to 3 now hold an even number of flops and
@@ -459,33 +460,33 @@ partition's GDS, LEF, Liberty, netlist and SPEF are handed off beside the
 top's (section 9.3), with the pin order of both levels and the partition
 budgets. The top's func SDC is read back alone on the routed top at SS, and
 its worst slack is printed beside sign-off's. In the build of commit
-ed82b9d the written SDC read setup 1.0 ps above sign-off and hold equal to
-it, so sign-off's figure is the one to use. The shift SDC is not read back, because the kit's clock
+6ac44af the written SDC read setup 1.4 ps and hold 3.0 ps above sign-off,
+so sign-off's figure is the one to use. The shift SDC is not read back, because the kit's clock
 gates pass no rising clock edge to the registers behind them under the
 shift mode's constants in that session.
 
 The flow's merge reads the partition's GDS into a layout that holds the
 kit's cells already, and adds the partition's copy of each such cell to the
-kit's. In the final GDS of the build of commit ed82b9d, 149 cells hold every
+kit's. In the final GDS of the build of commit 6ac44af, 154 cells hold every
 shape twice in this way, and 33 cells repeat shapes within one copy (kit
 cells and the routed cells ``acl_top`` and ``acl_part``). The hand-off's
-GDS holds each distinct shape once, 399,704 shapes against 416,457, and
+GDS holds each distinct shape once, 404,175 shapes against 421,554, and
 ``gds_unique.py`` fails rather than write it where a shared cell holds
 anything but one or two copies of the partition's. Every removed shape lies
 exactly on a kept one, so each layer's merged geometry is unchanged. Sign-off
 reads the final GDS, not this one. The partition's own GDS is handed off as
 the flow wrote it, repeats included.
 
-The figures of the hand-off run of the build of commit ed82b9d are as
+The figures of the hand-off run of the build of commit 6ac44af are as
 follows.
 
 =====================================================  ==================================
-Figure                                                 Build of commit ed82b9d
+Figure                                                 Build of commit 6ac44af
 =====================================================  ==================================
-files in the manifest                                  112
-cells under ``acl_part`` compared in the top's GDS     152, in four instances
-func SDC read alone, setup and hold at SS              +23.7 and +15.8 ps, sign-off
-                                                       +22.7 and +15.8 ps
+files in the manifest                                  114
+cells under ``acl_part`` compared in the top's GDS     157, in four instances
+func SDC read alone, setup and hold at SS              +27.6 and +7.4 ps, sign-off
+                                                       +26.2 and +4.4 ps
 =====================================================  ==================================
 
 7.2 Timing models and sign-off
@@ -501,8 +502,8 @@ budgets of section 5 count from the registers' mean clock arrival, and
 sign-off times them from the late arrival for the latest change and from
 the early arrival for the earliest. The chip does the same with the early
 and late arrivals of ``LEVEL_CORNER_clocks.tsv``, which for the top at SS
-in the build of commit ed82b9d are 335.9 and 387.3 ps after ``clk`` and
-278.2 and 320.8 ps after ``ring_clk``.
+in the build of commit 6ac44af are 371.3 and 427.0 ps after ``clk`` and
+275.1 and 317.5 ps after ``ring_clk``.
 
 ``write_timing_model`` leaves the derates out, so the models are made in
 three steps. ``flow/handoff/timing_model.tcl`` writes the model as
@@ -532,7 +533,7 @@ clock tree path            minimum times 0.95, maximum times 1.05
 =========================  ==============================================
 
 A constraint is a data delay less a clock latency, so it can't be scaled by
-one factor. In the build of commit ed82b9d, at ``key_data[0]`` (rising, SS)
+one factor. In release 2.0's build (commit ed82b9d), at ``key_data[0]`` (rising, SS)
 the setup constraint is -82.6 ps without the derates and -50.7 ps with
 them, where 1.05 times the first would give -86.7 ps. Over the top's inputs
 at SS the derates raise the setup constraints by 4.9 to 36.0 ps and the
@@ -579,24 +580,25 @@ register's arrival after the pin, and the clock pin and every input are
 reached after the driver's delay, both from the figures' session, so that
 the check judges the models' arcs. Sign-off's report gives an output a
 figure of its own and an input one where some endpoint's worst path starts
-at it, which in the build of commit ed82b9d leaves out two of the
-partition's inputs for setup and the top's ``ring_in_frame`` for hold.
+at it, which in the build of commit 6ac44af leaves out two of the
+partition's inputs for setup and one of the top's inputs for hold, as in
+release 2.0's build, where that input was ``ring_in_frame``.
 
 The check was first run on the databases and sign-off of release 1.1
 (build of commit b52752e). There the models of release 1.1, one per corner
 for both checks, fail in all 48 rows (two levels, two modes, three corners,
 four kinds), and the models written by the present scripts from the same
-databases pass in all 48. In the build of commit ed82b9d the models pass in
+databases pass in all 48. In the build of commit 6ac44af the models pass in
 all 48 rows as well, equal to sign-off's slack at every port within
 0.01 ps but for ``rst_n``, whose sign-off figure in the func mode covers
 only its recovery checks. The largest and most pessimistic figure of each
 kind, model less sign-off, are as follows.
 
 =============  ==========================  ======================================
-Check          Release 1.1 models, build   Build of commit ed82b9d
+Check          Release 1.1 models, build   Build of commit 6ac44af
                of commit b52752e
 =============  ==========================  ======================================
-input setup    +5.4 to +357.5 ps           -83.1 to 0.0 ps (``rst_n``, func, SS)
+input setup    +5.4 to +357.5 ps           -68.5 to 0.0 ps (``rst_n``, func, SS)
 input hold     +6.5 to +30.0 ps            0.0 ps
 output setup   +6.8 to +45.7 ps            0.0 ps
 output hold    +15.1 to +50.5 ps           0.0 ps
@@ -646,7 +648,7 @@ partitions or on the M4 track pitch (0.048 um) for the memories
 ============================  ======================  ===========  ========================
 Instance                      Lower-left corner, um,  Orientation  Pins facing
                               build of commit
-                              ed82b9d
+                              6ac44af
 ============================  ======================  ===========  ========================
 ``u_part0``                   (29.088, 166.860)       R0           south, onto the spine
 ``u_part1``                   (145.872, 166.860)      R0           south, onto the spine
@@ -662,7 +664,7 @@ Instance                      Lower-left corner, um,  Orientation  Pins facing
 The space that these positions leave between the partitions is as follows.
 
 ========================================  ==================================
-Space                                     Build of commit ed82b9d
+Space                                     Build of commit 6ac44af
 ========================================  ==================================
 channel between west and east partitions  11.970 um (at most 12 um)
 spine between south and north partitions  29.970 um
@@ -697,17 +699,17 @@ budgets of each mode by port group, and as an SDC for each instance in the
 top's terms, relative to its clock pin. ``make handoff-docs`` copies them
 into ``doc/handoff``, and sign-off compares the committed copies with those
 of the build. The committed copies hold the budgets above and equal those of
-the build of commit ed82b9d.
+the build of commit 6ac44af.
 
 The mean clock arrival at the partition's registers after its clock pin is
 as follows. The top drives each partition's clock pin early by it.
 
 ==========  ==================================
-Corner      Build of commit ed82b9d
+Corner      Build of commit 6ac44af
 ==========  ==================================
-SS          205.1 ps
-TT          152.0 ps
-FF          122.2 ps
+SS          206.2 ps
+TT          152.8 ps
+FF          122.8 ps
 ==========  ==================================
 
 The partition's views give only what its own paths need, which is looser
@@ -718,9 +720,9 @@ uncertainty at the partitions' clock pins, times the partitions' early arcs
 at 50%, and places a setup data check from each partition's clock pin to
 each of its inputs but the scan ports. That check lets an input arrive no
 later than 805 ps after the clock pin, less 48 ps of setup uncertainty,
-that is 757 ps. The 550 ps budget ends 755.1 ps after the clock pin at SS,
-since the partition's registers are clocked 205.1 ps after it, so the check
-is about 2 ps looser than the budget, which flat timing judges. A hold data check of 164 ps from
+that is 757 ps. The 550 ps budget ends 756.2 ps after the clock pin at SS,
+since the partition's registers are clocked 206.2 ps after it, so the check
+is about 1 ps looser than the budget, which flat timing judges. A hold data check of 164 ps from
 each clock pin to each input stood in place of the 47 ps of hold
 uncertainty in the build of commit 0848448; it drew no repair there, and
 flat timing had the inputs change from 7.8 ps before the mean, so the
@@ -767,7 +769,7 @@ stand as follows, in x from the partition's south-west corner.
 
 ==============================================================  =====  ============================
 Pins, in order of offset                                        Count  Offset, um, build of commit
-                                                                       ed82b9d
+                                                                       6ac44af
 ==============================================================  =====  ============================
 ``req_valid``, ``req_slot``, ``req_start``, ``req_count``       83     2.268 to 33.372
 ``cfg_valid``, ``cfg_field``, ``cfg_addr``                      12     33.708 to 37.500
@@ -787,13 +789,14 @@ of 0.048 um from its south-west corner, which the MX copies keep.
 10. What is unchanged for the chip
 ==================================
 
-Release 2.0 places and routes the top's own logic anew, but a chip that
-has placed release 1.1 keeps its floorplan, its supply connection and its
-wiring to the pins. The items below are the same in both releases, each
-held by the check given.
+Release 2.0 places and routes the top's own logic anew, and release 2.1
+lays out both levels again with their spares, but a chip that has placed
+release 1.1 keeps its floorplan, its supply connection and its wiring to
+the pins. The items below are the same in all three releases, each held by
+the check given.
 
 ============================  ============================  ============================  ==================================
-Item                          Release 1.1                   Release 2.0                   Check that holds it
+Item                          Release 1.1                   Releases 2.0 and 2.1          Check that holds it
 ============================  ============================  ============================  ==================================
 outline                       die 297.810 x 304.020 um      the same                      sign-off's goal on
                               (90,540.2 um²)                                              ``die_area_um2`` in the top's
@@ -818,10 +821,10 @@ partition orientations        ``u_part0`` and ``u_part1``   the same            
 channels between partitions   11.970 um                     the same                      floorplan check, item "channels
                                                                                           between partitions" (at most
                                                                                           12 um), with the positions above
-partition                     ``acl_part`` of release 1.0,  the same sources, flow        the partition's own sign-off, with
-                              die 104.814 x 135.810 um      settings and stage commands   its goal on the die area and its
-                                                                                          rebuilt checks of the pin order
-                                                                                          and budgets
+partition                     ``acl_part`` of release 1.0,  in 2.0 the same layout; in    the partition's own sign-off, with
+                              die 104.814 x 135.810 um      2.1 laid out again with its   its goal on the die area and its
+                                                            spares, with the same die,    rebuilt checks of the pin order
+                                                            pins and pin order            and budgets
 ============================  ============================  ============================  ==================================
 
 The floorplan check judges the placed top. It runs beside sign-off in
@@ -886,19 +889,19 @@ A logic cell is a cell of the synthesized function. Buffers, ties, taps,
 fill and clock gates are left out, since the tree stage moves each clock
 gate to its registers.
 
-11.2 Groups of the development build
-------------------------------------
+11.2 Groups of release 2.1
+--------------------------
 
-The groups of the development build of release 2.1 are listed below, the
-top's from its final database (top at commit 0b26ee5 to its route, final
-stage at commit 508d08a) in the top's coordinates, then the partition's
-(commit 68795e1) in the partition's own. The last column names the units
-whose named cells have the group as their nearest; ``--`` marks a group
-whose nearest cells are all numbered gates or port buffers. The tables are
-written by ``flow/handoff/spare_table.py``, which ``make handoff`` also
-runs on each level's final database (``spares/acl_top_spares.tsv`` and
-``spares/acl_part_spares.tsv`` of the hand-off). Release 2.1's own build
-gives the tables of the release.
+The groups of release 2.1 are listed below, the top's from its final
+database in the top's coordinates, then the partition's in the
+partition's own, from the release build of commit 6ac44af. The last column
+names the units whose named cells have the group as their nearest; ``--``
+marks a group whose nearest cells are all numbered gates or port buffers.
+The tables are written by ``flow/handoff/spare_table.py``, which ``make
+handoff`` runs on each level's final database (``spares/acl_top_spares.tsv``
+and ``spares/acl_part_spares.tsv`` of the hand-off); those of the release
+build equal the tables below, which were first taken from the development
+build, whose layouts the release build reproduced.
 
 .. list-table::
    :header-rows: 1

@@ -40,10 +40,11 @@ The releases made so far are listed below.
        checks
      - commit ed82b9d
    * - 2.1
-     - Spare cells in both levels, in progress; development build only
-       (section 6)
-     - none yet
-     - none yet
+     - Spare cells in both levels, build of commit 6ac44af, sign-off record
+       at commit 90b291c (runs/release-2.1-build-2026-12-26.rst)
+     - SIGNOFF PASS at 90b291c, ``acl_part`` 30 checks, ``acl_top`` 31
+       checks
+     - commit 6ac44af
 
 2. Release 1.0
 ==============
@@ -671,16 +672,78 @@ The items below are known and not yet fixed in release 2.0.
 6. Release 2.1
 ==============
 
-Release 2.1 designs spare cells into the base layers of both levels, so
-that later fixes can be made in metal alone, and retries release 2.0's
-setup and hold targets at the key inputs. It is in progress: the flow, the
-checks and the documents have landed, and one development build has run
-(runs/spares-2026-12-26.rst), but the release build has not.
+6.1 Change
+----------
 
-The development build's figures are compared below with release 2.0's
-and with release 2.1's targets. It is not a release: its partition ran at
-commit 68795e1, and its top up to the route from commit 0b26ee5, with the
-final stage at commit 508d08a.
+Release 2.1 designs spare cells into the base layers of both levels, so
+that a later fix can be made in metal alone, and retries release 2.0's
+setup and hold targets at the key inputs. Everything that the chip sees
+stays as in release 2.0: die, pins and their order, straps and bump feed
+points, partition positions and orientations, and channels, each with its
+check.
+
+- Spare groups (``flow/common/spare_cells.tcl`` and ``spare_sites.py``)
+  are created in the global placement hook, after the scan stitch and
+  before the supplies are connected, at the centres of the areas that hold
+  the level's logic, and legalized with the other cells. Each holds 13 LVT
+  cells named ``spare_<group>_<kind>_<index>``, every input on the group's
+  tie-low cell and every output open. Gates, ties and tie nets are
+  ``dont_touch``; flops stay free for the tree builder (integration notes,
+  section 11).
+- The floorplan check has three spare items on each level's final
+  database (groups and cells, ties, distance from each logic cell), seen
+  to fail by ``make check-spares-bad``. Tied spares are left out by name
+  from the scan check, the scan shift count and the CI gate's endpoint
+  report, and ``eco_apply.tcl`` stops on a swap of a spare (design review,
+  section 6, T1 to T7).
+- ``make handoff`` writes each level's spare table, and the overview
+  pictures mark the groups.
+- The partition keeps its outline and pins, and its new layout is the
+  reference of ``check-part-layout`` (DEF checksum 3ef87949...), taken
+  from the development build before the release build, which reproduced
+  it.
+- The README was cut to its summary, with the histories in this document;
+  pending rows of the project's own figures use keys without a colon; the
+  top's configuration comment gives the leaf ECO's 25.5 um; and the top's
+  constraints keep two sentences on the partitions' flow-only margins, the
+  rest moved to runs/top-partition-margins-2026-12-26.rst.
+
+6.2 Setup and hold at the key inputs
+------------------------------------
+
+Top and flat setup are set by the key inputs, which carry three or four
+hold buffers a bit. The tree stage adds them against a placement estimate
+that reads the key registers' clock about 12 ps late at FF, relative to
+the other registers, where sign-off reads it; the misread builds up on the
+trunk wires of the register tree's west branch, which have doubled spacing
+and, on M6 and M7, triple width, which no estimate of the flow models.
+Two attempts were made at that cause, and neither is in the release:
+
+- A final-stage ECO that took off the key inputs' surplus hold buffers on
+  the flow's extraction (runs/spares-2026-12-26.rst). On release 2.0's
+  layout it took off 22 buffers and routed them clean; on the spare layout
+  its windowed route broke nets that cross the window's edge and crashed,
+  and it was taken out.
+- Estimating the clock wires as M6 in the tree stage's repair
+  (runs/top-clock-model-2026-12-26.rst). It read the key registers within
+  -1.2 to +6.2 ps of sign-off and cut the tree stage's hold buffers from
+  866 to 812, but global route's estimate reads the same 12 ps late and its
+  repair added 161 hold buffers (39 before), leaving setup at -5.3 ps
+  there. It was not routed.
+
+The targets of top setup (+30 ps), flat setup (+25 ps) and top hold at FF
+(+9.6 ps) stay open with the release's figures (section 6.3). Top hold at
+FF is set by a scan hop into the reorder buffer, which the final stage's
+hold ECO reads below its margin and cannot mend by threshold swaps.
+
+6.3 Figures
+-----------
+
+The release build's figures are compared below with release 2.0's and
+with the targets of release 2.1 (runs/release-2.1-build-2026-12-26.rst).
+The release build reproduced the development build's layouts at both
+levels (runs/spares-2026-12-26.rst), so every figure but the route's time
+equals that build's.
 
 .. list-table::
    :header-rows: 1
@@ -688,7 +751,7 @@ final stage at commit 508d08a.
 
    * - Figure
      - Release 2.0
-     - Development build
+     - Release 2.1
      - Target of 2.1
    * - spare groups, top / partition
      - 0 / 0
@@ -708,12 +771,24 @@ final stage at commit 508d08a.
      - at most 8,600
    * - top detailed route, 12 threads
      - 79.2 min
-     - 99.0 min, 0 at the end
+     - 96.3 min, 0 at the end, no overflow
      - at most 85 min
+   * - top setup WNS at SS
+     - +22.7 ps
+     - +26.2 ps
+     - at least +30 ps
    * - flat setup WNS at SS, func
      - +13.7 ps
      - +15.6 ps
      - at least +25 ps
+   * - top hold WNS at FF
+     - +6.1 ps
+     - +6.9 ps
+     - at least +9.6 ps
+   * - power at TT, workload, with the partitions
+     - 246.0 mW
+     - 246.25 mW
+     - at most 246.5 mW
    * - flat hold WNS, SS / FF
      - +15.8 / +6.1 ps
      - +14.4 / +9.0 ps
@@ -722,23 +797,68 @@ final stage at commit 508d08a.
      - 438.5 ps, 84.7 ps
      - 483.4 ps, 85.7 ps
      - at most 595 ps, 100 ps
+   * - port skew, worst corner; clock slew at TT
+     - 32.2 ps; 39.3 ps
+     - 44.4 ps at FF; 31.5 ps
+     - at most 47.05 ps; 60 ps
+   * - IR drop at the top, VDD / VSS
+     - 1.43 / 1.41%
+     - 1.48 / 1.30%
+     - at most 2%
    * - hold buffers in the top's final layout
      - 904
      - 905
      - at most 744 (release 2.0's target)
-   * - top setup WNS at SS / hold WNS at FF
-     - +22.7 / +6.1 ps
-     - +26.2 / +6.9 ps
-     - at least +30 / +9.6 ps
-   * - power at TT, workload, with the partitions
-     - 246.0 mW
-     - 246.25 mW
-     - at most 246.5 mW
+   * - partition setup / hold at SS
+     - +44.3 / +11.3 ps
+     - +34.3 / +10.7 ps
+     - 0 or better
    * - sign-off, partition / top
      - PASS / PASS
-     - PASS (30 checks) / PASS (31 checks), every own check passing
+     - PASS / PASS, every own check passing
      - PASS at both levels
 
-The development build met the spare targets, power and every requirement,
-and missed the first-pass, route-time, setup and hold targets. The record
-gives the causes and what was tried.
+Release 2.1 meets the spare targets, power and every target of the
+requirements, and misses the first pass, the route time, top and flat
+setup and top hold at FF. The last four of the route's markers took 31.6
+of its 96.3 minutes, two of its iterations on one thread.
+
+6.4 Build and rebuild
+---------------------
+
+Release 2.1 is the build of commit 6ac44af: one ``make signoff`` in a
+clean clone with an empty build folder, in one run at that commit, which
+ended ``11 passed, 0 failed`` with SIGNOFF PASS for ``acl_part`` and
+``acl_top`` and every own check passing, ``check-flat`` and
+``check-part-layout`` among them (runs/release-2.1-build-2026-12-26.rst).
+It took 2 hours 57 minutes: the partition 27 minutes, the top's detailed
+route 96.3 and its final stage 21.2. Commit 90b291c adds the build's
+sign-off record. ``make handoff`` then wrote the 114 files of the views
+with their manifest, the port check passing on 48 rows, and ``signoff run
+--release`` at commit 90b291c gave SIGNOFF PASS for ``acl_part`` (30
+checks) and ``acl_top`` (31 checks) with the lock and the record
+compared, each with its own ``--out``.
+
+Release 2.1 rebuilds from commit 6ac44af. In a clean clone with an empty
+build folder, ``git checkout 6ac44af`` and then ``make signoff`` build and
+sign off both levels, and ``make handoff`` then writes the views.
+
+6.5 Open items
+--------------
+
+The items below are known and not yet fixed in release 2.1.
+
+- Release 2.1's targets that its build misses, each kept in
+  ``signoff/pending``: the router's first pass at the top (9,166 markers,
+  target 8,600; ``spares_first_pass``), the top's detailed route (96.3
+  minutes, target 85; ``spares_route_minutes``), and top setup (+26.2 ps,
+  target +30), flat setup (+15.6 ps, target +25) and top hold at FF (+6.9
+  ps, target +9.6; ``spares_key_setup``), for the causes of section 6.2.
+  246 of the first pass's markers lie within 0.5 um of a spare cell, most
+  of them against other nets (runs/spares-2026-12-26.rst).
+- Release 2.0's respin targets stay listed as in section 5.11
+  (``respin_*`` rows): first pass at most 4,500, route at most 45 minutes,
+  top and flat setup, top hold, hold buffers at most 744 and power at most
+  245.6 mW.
+- Every other item of section 5.11 stands, but the top's configuration
+  comment on the leaf ECO's reach, which release 2.1 corrected.

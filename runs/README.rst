@@ -74,6 +74,7 @@ release-2.0-build, ed82b9d         sign-off       +22.7 / +191.7       0        
 top-partition-margins-2026-12-26   constraints    --                   --            --                 --        --       --
 spares-2026-12-26, 508d08a         sign-off       +26.2 / +200.7       0             +4.4 / +6.9        0         9,166    15,903 cells
 top-clock-model-2026-12-26, M6     global route   -5.3 (grt)           -5.3          +12.1 (grt)        0         --       973 hold buf.
+release-2.1-build, 6ac44af         sign-off       +26.2 / +200.7       0             +4.4 / +6.9        0         9,166    15,903 cells
 =================================  =============  ===================  ============  =================  ========  =======  ===============
 
 The region rows (top-regions-2026-12-25) give setup and hold at SS and FF
@@ -92,6 +93,12 @@ The spares row (spares-2026-12-26) is the development build of release
 2.1 with spare groups at both levels, partition and top: sign-off's
 figures of the top (SS / FF) and the first pass of its route. Its
 partition signed off at +34.3 ps of setup and +10.7 ps of hold at SS.
+
+The release 2.1 row (release-2.1-build-2026-12-26) is the release build
+of release 2.1, one ``make signoff`` from an empty folder at commit
+6ac44af: sign-off's figures of the top (SS / FF) and the first pass of its
+route. It reproduced the spares development build's layouts at both
+levels, so its figures equal that row's, and its route took 96.3 minutes.
 
 The clock model row (top-clock-model-2026-12-26) is a trial of the tree
 stage's hold repair with the clock wires estimated as M6, on the top

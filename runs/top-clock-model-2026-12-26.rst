@@ -60,7 +60,8 @@ hold buffers at the tree stage              866                   812
 of them on input ports to registers         179                   156
 of them top to partition                    162                   183
 of them scan hops / inside one level        256 / 183             240 / 153
-tree stage after repair, setup SS / hold FF -0.5 / +12.0 ps       +3.7 / +11.7 ps
+tree stage after repair, setup SS / hold    -0.5 / +12.0 ps       +3.7 / +11.7 ps
+FF
 hold buffers added at global route          39                    161
 hold buffers after global route             905                   973
 setup after global route's repair, SS       +0.2 ps               -5.3 ps (u_part0/scan_in[0])
