@@ -713,8 +713,8 @@ check.
 
 Top and flat setup are set by the key inputs, which carry three or four
 hold buffers a bit. The tree stage adds them against a placement estimate
-that reads the key registers' clock about 12 ps late at FF, relative to
-the other registers, where sign-off reads it; the misread builds up on the
+that reads the key registers' clock about 12 ps later at FF, relative to
+the other registers, than sign-off does; the misread builds up on the
 trunk wires of the register tree's west branch, which have doubled spacing
 and, on M6 and M7, triple width, which no estimate of the flow models.
 Two attempts were made at that cause, and neither is in the release:
@@ -860,5 +860,5 @@ The items below are known and not yet fixed in release 2.1.
   (``respin_*`` rows): first pass at most 4,500, route at most 45 minutes,
   top and flat setup, top hold, hold buffers at most 744 and power at most
   245.6 mW.
-- Every other item of section 5.11 stands, but the top's configuration
+- Every other item of section 5.11 stands, except the top's configuration
   comment on the leaf ECO's reach, which release 2.1 corrected.
