@@ -75,6 +75,7 @@ top-partition-margins-2026-12-26   constraints    --                   --       
 spares-2026-12-26, 508d08a         sign-off       +26.2 / +200.7       0             +4.4 / +6.9        0         9,166    15,903 cells
 top-clock-model-2026-12-26, M6     global route   -5.3 (grt)           -5.3          +12.1 (grt)        0         --       973 hold buf.
 release-2.1-build, 6ac44af         sign-off       +26.2 / +200.7       0             +4.4 / +6.9        0         9,166    15,903 cells
+top-clock-ndr-2026-12-26, 40 um    first pass     +0.1 (grt)           0             +12.1 (grt)        0         9,060    1,098 hold buf.
 =================================  =============  ===================  ============  =================  ========  =======  ===============
 
 The region rows (top-regions-2026-12-25) give setup and hold at SS and FF
@@ -99,6 +100,12 @@ of release 2.1, one ``make signoff`` from an empty folder at commit
 6ac44af: sign-off's figures of the top (SS / FF) and the first pass of its
 route. It reproduced the spares development build's layouts at both
 levels, so its figures equal that row's, and its route took 96.3 minutes.
+
+The clock trunk row (top-clock-ndr-2026-12-26) is a trial of the top's
+wide-wire clock rule on trunks of 40 um or more only, on release 2.1's
+top placement, judged after global route's repair and at the router's
+first pass run alone; its hold buffers are those after global route. It
+was not routed further.
 
 The clock model row (top-clock-model-2026-12-26) is a trial of the tree
 stage's hold repair with the clock wires estimated as M6, on the top
