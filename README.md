@@ -130,7 +130,9 @@ stage adds against estimates that read the ingress port registers' clock
 about 12 ps late at FF, on the wide trunk wires of the register tree's west
 branch; a trial that estimated the clock wires as M6 moved the buffers to
 the global route's repair (runs/top-clock-model-2026-12-26.rst). Top hold
-at FF is set by a scan hop into the reorder buffer.
+at FF is set by a scan hop into the reorder buffer. The first pass is not
+set by the clock trunks' wide-wire rule: kept on the long trunks alone, it
+gave 9,060 markers (runs/top-clock-ndr-2026-12-26.rst).
 
 Release 2.0's respin targets stay listed too (`respin_*` rows): first pass
 at most 4,500, route at most 45 min, hold buffers at most 744 and power at
