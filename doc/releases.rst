@@ -857,7 +857,8 @@ The items below are known and not yet fixed in release 2.1.
   246 of the first pass's markers lie within 0.5 um of a spare cell, most
   of them against other nets (runs/spares-2026-12-26.rst). The clock
   trunks' wide-wire rule does not set the count either: kept on the long
-  trunks alone, it gave 9,060 markers (runs/top-clock-ndr-2026-12-26.rst).
+  trunks alone, it gave 9,060 markers, and its detailed route was slower
+  than release 2.1's at every iteration (runs/top-clock-ndr-2026-12-26.rst).
 - Release 2.0's respin targets stay listed as in section 5.11
   (``respin_*`` rows): first pass at most 4,500, route at most 45 minutes,
   top and flat setup, top hold, hold buffers at most 744 and power at most

@@ -104,8 +104,9 @@ levels, so its figures equal that row's, and its route took 96.3 minutes.
 The clock trunk row (top-clock-ndr-2026-12-26) is a trial of the top's
 wide-wire clock rule on trunks of 40 um or more only, on release 2.1's
 top placement, judged after global route's repair and at the router's
-first pass run alone; its hold buffers are those after global route. It
-was not routed further.
+first pass run alone; its hold buffers are those after global route. Its
+detailed route, slower than release 2.1's at every iteration, was stopped
+in its fifth iteration with 91 markers left after 78.9 minutes.
 
 The clock model row (top-clock-model-2026-12-26) is a trial of the tree
 stage's hold repair with the clock wires estimated as M6, on the top

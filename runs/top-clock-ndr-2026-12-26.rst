@@ -8,8 +8,9 @@ first-pass router count, which misses its target (9,166 markers, target at
 most 8,600; runs/release-2.1-build-2026-12-26.rst). It ran on the release
 build's top placement (the development build's ``3_place.odb``, which is
 the same file), through the tree stage, global route and the router's first
-pass (``make first-pass-top`` with 12 threads), and was judged there. The
-flow is unchanged.
+pass (``make first-pass-top`` with 12 threads), and was judged there; its
+detailed route was started afterwards and stopped (below). The flow is
+unchanged.
 
 Cause looked at
 ---------------
@@ -54,6 +55,31 @@ markers where the spine's east half is crowded, with the rule or without
 it; release 2.0's first-pass record (runs/top-first-pass-2026-12-25.rst)
 found the router's recheck markers and the scan flops' M2 pins the
 largest groups there. Global route's repair also
-added 193 more hold buffers. The trial was not routed further, and the
-rule stays as in release 2.1, which port skew at the result registers
-needs (44.4 ps against 47.05).
+added 193 more hold buffers.
+
+Detailed route
+--------------
+
+The last two markers of release 2.1's route, which took its last three
+iterations, were M6 spacing markers of one net under the rule,
+``clknet_0_u_reorder.g_entry[36].tag_clk`` (20.7 um of half-perimeter),
+which the trial left on the default rule. The trial's detailed route
+(``do-5_2_route`` on 12 threads, alone on the machine) was therefore run
+to see whether the route's tail goes with it:
+
+=====================  ==================================  ==================================
+Iteration              Release 2.1: markers after, time    Trial: markers after, time
+=====================  ==================================  ==================================
+0 (first pass)         9,166, 14.8 min                     9,060, 17.0 min
+1                      1,560, 22.7 min                     1,812, 28.0 min
+2                      1,184, 15.3 min                     1,288, 17.7 min
+3                      61, 11.2 min                        91, 16.2 min
+total so far           64.0 min                            78.9 min
+=====================  ==================================  ==================================
+
+The trial was slower at every iteration and had more markers left after
+each. At 78.9 minutes with 91 markers left, against 64.0 minutes and 61
+markers for release 2.1, it could not end under the target of 85 minutes,
+so it was stopped in its fifth iteration. It gives no route time and no
+sign-off figures. The rule stays as in release 2.1, which port skew at the
+result registers needs (44.4 ps against 47.05).
