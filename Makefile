@@ -337,7 +337,7 @@ density-top: $(DENSITY_ODB)
 # failing one must not keep the rest from running. Ends with a line
 # `N passed, N failed`.
 SIGNOFF_CHECKS := check-scan-part check-slvt-part check-floorplan-part check-part-layout \
-                  check-flat check-scan-top check-slvt-top check-floorplan-top check-fourstate
+                  check-flat check-scan-top check-slvt-top check-floorplan-top check-fourstate check-status-age
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory final-part abstract-part final-top
@@ -361,7 +361,7 @@ CI_PART     := function-part
 CI_FLOW     := gpl-part place-part early-part early-top check-floorplan-part check-slvt-part check-fourstate \
                check-literal-low check-reorder-equiv check-reorder-equiv-bad check-status-counters \
                check-status-counters-bad check-ring-unused check-ring-unused-bad check-scan-part check-spef-merge-bad \
-               check-spares-bad
+               check-spares-bad check-status-age check-status-age-bad
 
 ci:
 	$(PYTHON) scripts/ci_steps.py --group "$(CI_TOP)" --group "$(CI_PART)" --group "$(CI_FLOW)"

@@ -95,6 +95,51 @@ check-fourstate: $(FOURSTATE_FILES) $(FOURSTATE_DESIGN)
 	  test $$status -eq 0 && grep -q '^[0-9]* passed, 0 failed$$' $(FOURSTATE_DIR)/acl_fourstate.log
 
 # ============================================================================
+# Age of the status copy after long read frames
+# ============================================================================
+
+# Reads of counter 5 after a read with 0 to 150 extra words, and after two
+# long reads, each judged against the bound of 24 ring cycles on the copy's
+# age (datasheet, section 4.3). The bad run builds the bench on a copy of
+# acl_ring.sv whose read frame holds the shadow to its last word, as the
+# ring stop did before release 2.2, and must fail on the read 1 low word
+# after a minimal read that follows a read with 20 extra words.
+STATUS_AGE_DESIGN ?= designs/acl_top.json
+STATUS_AGE_RTL    := $(shell python3 flow/common/design_files.py $(STATUS_AGE_DESIGN))
+STATUS_AGE_FILES  := tests/status/acl_status_age_tb.sv $(STATUS_AGE_RTL) $(wildcard tests/fourstate/models/*.v)
+STATUS_AGE_DIR     = $(CHECKS_DIR)/status_age
+STATUS_AGE_HOLD   := assign reading     = (frame_read \&\& in_frame \&\& position <= 3'"'"'d3) || read_start;
+STATUS_AGE_OLD    := assign reading     = (frame_read \& in_frame) | read_start;
+
+.PHONY: check-status-age check-status-age-bad
+check-status-age: $(STATUS_AGE_FILES)
+	@mkdir -p $(STATUS_AGE_DIR)
+	@iverilog -g2012 -gsupported-assertions -s acl_status_age_tb -o $(STATUS_AGE_DIR)/acl_status_age.vvp \
+	  $(STATUS_AGE_FILES) || { echo "FAIL  compile"; echo "0 passed, 1 failed"; exit 1; }
+	@vvp -n $(STATUS_AGE_DIR)/acl_status_age.vvp > $(STATUS_AGE_DIR)/acl_status_age.log 2>&1; \
+	  status=$$?; cat $(STATUS_AGE_DIR)/acl_status_age.log; \
+	  test $$status -eq 0 && grep -q '^[0-9]* passed, 0 failed$$' $(STATUS_AGE_DIR)/acl_status_age.log
+
+check-status-age-bad: $(STATUS_AGE_FILES)
+	@mkdir -p $(STATUS_AGE_DIR)
+	@sed 's/$(STATUS_AGE_HOLD)/$(STATUS_AGE_OLD)/' rtl/acl_ring.sv > $(STATUS_AGE_DIR)/acl_ring_frame_hold.sv
+	@if cmp -s rtl/acl_ring.sv $(STATUS_AGE_DIR)/acl_ring_frame_hold.sv; then \
+	  echo "FAIL  the copy of acl_ring.sv is unchanged"; exit 1; \
+	fi
+	@iverilog -g2012 -gsupported-assertions -s acl_status_age_tb -o $(STATUS_AGE_DIR)/acl_status_age_bad.vvp \
+	  tests/status/acl_status_age_tb.sv $(filter-out rtl/acl_ring.sv,$(STATUS_AGE_RTL)) \
+	  $(STATUS_AGE_DIR)/acl_ring_frame_hold.sv $(wildcard tests/fourstate/models/*.v) \
+	  || { echo "FAIL  compile"; exit 1; }
+	@log=$(STATUS_AGE_DIR)/acl_status_age_bad.log; \
+	vvp -n $(STATUS_AGE_DIR)/acl_status_age_bad.vvp > $$log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL  R 1 low words after M, L of 20 extra words ' $$log; then \
+	  echo "PASS  shadow held to the frame's end: $$(grep -c '^FAIL' $$log) reads too old, the read after a minimal one among them"; \
+	else \
+	  echo "FAIL  shadow held to the frame's end: exit $$status, expected the read after a minimal one to fail"; \
+	  tail -3 $$log; exit 1; \
+	fi
+
+# ============================================================================
 # Literal low bounds
 # ============================================================================
 

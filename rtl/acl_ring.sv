@@ -193,17 +193,17 @@ module acl_ring
     end
 
     // Shadow handshake
-    // The shadow is held from a taken read header to the end of its frame,
-    // so both halves of a counter come from one copy. The idle word after a
-    // frame does not hold it, so that reads one idle word apart still see a
-    // fresh copy.
+    // The shadow is held from a taken read header through word 3, the last
+    // word that carries the counter, so both halves come from one copy.
+    // Words after word 3 and the idle word after a frame do not hold it, so
+    // a long read frame delays no refresh beyond that of a minimal one.
     acl_sync u_status_ack_sync (
         .clk      (ring_clk),
         .async_in (status_ack),
         .sync_out (status_ack_seen)
     );
 
-    assign reading     = (frame_read & in_frame) | read_start;
+    assign reading     = (frame_read && in_frame && position <= 3'd3) || read_start;
     assign shadow_load = status_request & status_ack_seen & ~reading;
 
     always_ff @(posedge ring_clk) begin

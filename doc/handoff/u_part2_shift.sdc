@@ -3,13 +3,14 @@
 # at u_part2/clk, to which the partition's mean register arrival is added at the
 # corner of SIGNOFF_ROLE, or the slow corner where it is unset. The top's clock
 # uncertainty applies at these checks as at any other.
+# scan_en and test_mode are static within a mode and have no budget: their change is not timed.
 
 set latency [dict get {slow 206.2 typical 152.8 fast 122.8} [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]]
 set clock_pin [get_pins u_part2/clk]
 
 # data_in inputs: from 30 to 5000 ps after the partition's mean register clock
-set_output_delay -clock clk -reference_pin $clock_pin -max [expr {10000 - 5000 - $latency}] [get_pins {u_part2/cfg_addr[*] u_part2/cfg_data[*] u_part2/cfg_field[*] u_part2/cfg_valid u_part2/req_count[*] u_part2/req_slot[*] u_part2/req_start[*] u_part2/req_valid u_part2/rst_n u_part2/scan_en u_part2/test_mode}]
-set_output_delay -clock clk -reference_pin $clock_pin -min [expr {-30 - $latency}] [get_pins {u_part2/cfg_addr[*] u_part2/cfg_data[*] u_part2/cfg_field[*] u_part2/cfg_valid u_part2/req_count[*] u_part2/req_slot[*] u_part2/req_start[*] u_part2/req_valid u_part2/rst_n u_part2/scan_en u_part2/test_mode}]
+set_output_delay -clock clk -reference_pin $clock_pin -max [expr {10000 - 5000 - $latency}] [get_pins {u_part2/cfg_addr[*] u_part2/cfg_data[*] u_part2/cfg_field[*] u_part2/cfg_valid u_part2/req_count[*] u_part2/req_slot[*] u_part2/req_start[*] u_part2/req_valid u_part2/rst_n}]
+set_output_delay -clock clk -reference_pin $clock_pin -min [expr {-30 - $latency}] [get_pins {u_part2/cfg_addr[*] u_part2/cfg_data[*] u_part2/cfg_field[*] u_part2/cfg_valid u_part2/req_count[*] u_part2/req_slot[*] u_part2/req_start[*] u_part2/req_valid u_part2/rst_n}]
 
 # data_out outputs: the top takes up to 4500 ps of the cycle, and needs them held to 30 ps before the mean
 set_input_delay -clock clk -reference_pin $clock_pin -max [expr {10000 - 4500 + $latency}] [get_pins {u_part2/rsp_hit u_part2/rsp_rule[*] u_part2/rsp_slot[*] u_part2/rsp_valid}]

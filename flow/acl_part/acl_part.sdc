@@ -34,17 +34,20 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_256x64]
 # Test control
 # ============================================================================
 
-# The flow leaves scan_en and test_mode free, so that shift paths are timed
-# and get hold repair. Sign-off holds them in each mode.
+# scan_en and test_mode are static within a mode, 0 in func and 1 in shift,
+# and change only between modes. No run times their change, so they have no
+# budget (integration notes, sections 5 and 9). Sign-off holds them in each
+# mode. The flow leaves them free, so that shift paths through the scan
+# flops' SI pins are timed and get hold repair beside the functional paths.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-    # Scan enable and test mode are static within each mode
     set test_level [expr {$mode eq "func" ? 0 : 1}]
     set_case_analysis $test_level [get_ports scan_en]
     set_case_analysis $test_level [get_ports test_mode]
 } else {
-    # The flow alone cuts their setup paths. Both change only between modes,
-    # so setup is judged in the shift mode at 10 ns, and at 941 ps it would
-    # only draw repair.
+    # The flow cuts their setup paths, which no run judges, so that repair
+    # does not size their trees for a change within a cycle that never
+    # happens. The same holds for the timing views and models written from
+    # this file: they carry no setup arc for these pins.
     set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
@@ -52,7 +55,8 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # Ports
 # ============================================================================
 
-set data_inputs  [get_ports {req_* cfg_* rst_n scan_en test_mode}]
+set data_inputs  [get_ports {req_* cfg_* rst_n}]
+set test_inputs  [get_ports {scan_en test_mode}]
 set data_outputs [get_ports {rsp_*}]
 set scan_inputs  [get_ports {scan_in*}]
 set scan_outputs [get_ports {scan_out*}]
@@ -78,6 +82,12 @@ set limits [dict get $budget $mode]
 lassign [dict get $limits data_in] latest earliest
 set_input_delay  {*}$outside -max $latest   $data_inputs
 set_input_delay  {*}$outside -min $earliest $data_inputs
+
+# scan_en and test_mode have no budget (see Test control). They take the
+# data inputs' arrivals only to complete their constraint: the flow times
+# their hold from the earliest, and nothing reads the latest.
+set_input_delay  {*}$outside -max $latest   $test_inputs
+set_input_delay  {*}$outside -min $earliest $test_inputs
 
 lassign [dict get $limits data_out] latest earliest
 set_output_delay {*}$outside -max $latest   $data_outputs

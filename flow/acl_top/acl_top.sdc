@@ -36,17 +36,20 @@ set_timing_derate -cell_delay -late  1.10 $memories
 # Test control
 # ============================================================================
 
-# The flow leaves scan_en and test_mode free, so that shift paths are timed
-# and get hold repair. Sign-off holds them in each mode.
+# scan_en and test_mode are static within a mode, 0 in func and 1 in shift,
+# and change only between modes. No run times their change, so they have no
+# budget (integration notes, sections 5 and 9). Sign-off holds them in each
+# mode. The flow leaves them free, so that shift paths through the scan
+# flops' SI pins are timed and get hold repair beside the functional paths.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-    # Scan enable and test mode are static within each mode
     set test_level [expr {$mode eq "func" ? 0 : 1}]
     set_case_analysis $test_level [get_ports scan_en]
     set_case_analysis $test_level [get_ports test_mode]
 } else {
-    # The flow alone cuts their setup paths. Both change only between modes,
-    # so setup is judged in the shift mode at 10 ns, and at 941 ps it would
-    # only draw repair.
+    # The flow cuts their setup paths, which no run judges, so that repair
+    # does not size their trees for a change within a cycle that never
+    # happens. The same holds for the timing views and models written from
+    # this file: they carry no setup arc for these pins.
     set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
@@ -75,7 +78,6 @@ set ::port_budget [dict create \
     key_in      [list  470  5000] \
     key_credit  [list  470  4500] \
     res_out     [list  420  4500] \
-    test_in     [list  471  5000] \
     scan_in     [list  471  4000] \
     scan_out    [list  424  4000]]
 set ::port_column [expr {$mode eq "func" ? 0 : 1}]
@@ -93,8 +95,11 @@ set_output_delay {*}$core -min 0                   [get_ports key_credit]
 set_output_delay {*}$core -max [budget res_out]    [get_ports {res_valid res_data*}]
 set_output_delay {*}$core -min 0                   [get_ports {res_valid res_data*}]
 
-# South: test control and scan chains
-set_input_delay  {*}$core -max [budget test_in]    [get_ports {scan_en test_mode}]
+# South: test control and scan chains. scan_en and test_mode have no budget
+# (see Test control). Their arrivals only complete their constraint: the
+# flow times their hold from the earliest, and nothing reads the latest.
+set test_latest [expr {$mode eq "func" ? 471 : 5000}]
+set_input_delay  {*}$core -max $test_latest        [get_ports {scan_en test_mode}]
 set_input_delay  {*}$core -min 0                   [get_ports {scan_en test_mode}]
 set core_scan_in  {}
 set core_scan_out {}

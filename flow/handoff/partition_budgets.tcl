@@ -20,7 +20,7 @@ set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 
-foreach name {mode budget data_inputs data_outputs scan_inputs scan_outputs} {
+foreach name {mode budget data_inputs test_inputs data_outputs scan_inputs scan_outputs} {
     if {![info exists $name]} {
         error "partition_budgets: the partition's constraints set no $name"
     }
@@ -92,6 +92,7 @@ puts $table "# $generated"
 puts $table "# Partition budgets of the $mode mode (clock period [format %.0f $period] ps), counted from the mean clock"
 puts $table "# arrival at the partition's registers. That arrival lies after the partition's clock pin by"
 puts $table "# [join [lmap {corner time} $latency {format "%s ps at %s" $time $corner}] {, }]."
+puts $table "# [join [port_names $test_inputs] { and }] are static within a mode and have no budget: their change is not timed."
 puts $table "group\tdirection\tlatest_ps\tearliest_ps\tports\tnames"
 foreach group $groups {
     lassign $group name direction ports
@@ -111,6 +112,7 @@ foreach instance {u_part0 u_part1 u_part2 u_part3} {
     puts $sdc "# at $instance/clk, to which the partition's mean register arrival is added at the"
     puts $sdc "# corner of SIGNOFF_ROLE, or the slow corner where it is unset. The top's clock"
     puts $sdc "# uncertainty applies at these checks as at any other."
+    puts $sdc "# [join [port_names $test_inputs] { and }] are static within a mode and have no budget: their change is not timed."
     puts $sdc ""
     puts $sdc "set latency \[dict get {$latency} \[expr {\[info exists ::env(SIGNOFF_ROLE)\] ? \$::env(SIGNOFF_ROLE) : \"slow\"}\]\]"
     puts $sdc "set clock_pin \[get_pins $instance/clk\]"
