@@ -53,8 +53,8 @@ R7    A write accepted at its header is   serious   An accepted write stays pend
       ring cycles later, and the master             after it (sections 4.2, 5).
       holds a success mark.
 R8    A status read is torn: the low      serious   The shadow is held from a read      ``test=ring``
-      half of 0x0000FFFF is sent, the               header to the end of its frame
-      shadow refreshes to 0x0001002C,               (section 4.3).
+      half of 0x0000FFFF is sent, the               header through word 3 of its
+      shadow refreshes to 0x0001002C,               frame (section 4.3).
       and 0x0001FFFF is read.
 R9    The parser leaves reset a cycle     serious   The parser starts with no credits,  ``test=core_reset``
       before the block, sends a key that            and the block returns 16 credits

@@ -364,7 +364,8 @@ Ports                                        Clock     Latest, func    Latest, s
 ``key_valid``, ``key_data`` (in)             clk       470 ps          5.0 ns
 ``key_credit`` (out)                         clk       470 ps          4.5 ns
 ``res_valid``, ``res_data`` (out)            clk       420 ps          4.5 ns
-``scan_en``, ``test_mode`` (in)              clk       471 ps          5.0 ns
+``scan_en``, ``test_mode`` (in)              clk       none: static    none: static
+                                                       within a mode   within a mode
 ``scan_in`` [19:1] (in)                      clk       471 ps          4.0 ns
 ``scan_out`` [19:1] (out)                    clk       424 ps          4.0 ns
 ``scan_in`` [0] (in)                         ring_clk  5.0 ns          4.0 ns
@@ -376,7 +377,9 @@ Ports                                        Clock     Latest, func    Latest, s
 ===========================================  ========  ==============  ==============
 
 ``scan_en`` and ``test_mode`` are static within a mode, 0 in ``func`` and 1
-in ``shift``, and sign-off holds them constant in each. Every input and
+in ``shift``, and sign-off holds them constant in each. They have no budget:
+no run times their change between modes, and the timing models carry no
+setup arc for them. The chip changes them only between modes. Every input and
 output of the top is registered at the port (interface description, section
 1.1). The key port is credited and the result port has no back-pressure,
 as the interface description (sections 2 and 3) states.
@@ -673,25 +676,30 @@ spine between south and north partitions  29.970 um
 9.2 Budgets
 -----------
 
-Every partition pin but ``clk`` is budgeted against the partition clock,
-counted from the mean clock arrival at the partition's registers, as the
-datasheet (section 11) states. The budgets must be met in all four placed
+Every partition pin but ``clk``, ``scan_en`` and ``test_mode`` is budgeted
+against the partition clock, counted from the mean clock arrival at the
+partition's registers, as the datasheet (section 11) states. The budgets must be met in all four placed
 instances, and are as follows.
 
 ===========================================================  =====  =========  ======================
 Ports                                                        Mode   Latest     Earliest change
 ===========================================================  =====  =========  ======================
-inputs but ``scan_in``                                       func   550 ps     30 ps after the mean
+``req_*``, ``cfg_*``, ``rst_n``                              func   550 ps     30 ps after the mean
 ``scan_in``                                                  func   550 ps     10 ps after the mean
 ``rsp_*``, ``scan_out``                                      func   550 ps     10 ps before the
                                                                                mean
-``req_*``, ``cfg_*``, ``rst_n``, ``scan_en``, ``test_mode``  shift  5.0 ns     30 ps after the mean
+``req_*``, ``cfg_*``, ``rst_n``                              shift  5.0 ns     30 ps after the mean
 ``rsp_*``                                                    shift  4.5 ns     30 ps before the
                                                                                mean
 ``scan_in``                                                  shift  4.5 ns     30 ps after the mean
 ``scan_out``                                                 shift  4.5 ns     30 ps before the
                                                                                mean
+``scan_en``, ``test_mode``                                   both   none       none: static within
+                                                                               a mode
 ===========================================================  =====  =========  ======================
+
+``scan_en`` and ``test_mode`` have no budget: they are static within a mode,
+and no run times their change.
 
 For an output, the latest figure is the share of the period that the top
 takes after the pin. ``flow/handoff/partition_budgets.tcl`` writes the

@@ -74,6 +74,8 @@ Port              Dir  Width  Use
 ``scan_out``      out  4      scan chains
 ================  ===  =====  ===============================================
 
+A request or code write given while ``rst_n`` is low is ignored.
+
 Each request gives exactly one response, in completion order, not in
 request order. The partition has no ready output. The top sends a request
 only while it holds one of the partition's ``CONTEXTS`` + 4 credits, so the
@@ -87,7 +89,10 @@ the write is registered at its pins (datasheet, section 3.2).
 The parser holds credits, and sends a key (``key_valid`` high with
 ``key_data``) only while it holds one, spending one credit per key. Every
 pulse of ``key_credit`` (high for one cycle) gives back one credit. The
-parser starts with no credits after its own reset. The block returns 16
+parser starts with no credits after its own reset. The parser must be reset
+with the block's core: it counts no pulse launched at edges 1 and 2 after
+``rst_n`` falls, and counts every pulse from the one launched at edge 8
+after ``rst_n`` rises. The block returns 16
 credits after its core reset (section 4.1) and then one credit for every key
 that leaves its 16-entry ingress FIFO. A key leaves the FIFO at the edge at
 which the descriptor memories capture its labels, which is edge 1 of the
@@ -98,8 +103,9 @@ one pulse per cycle. A key can be sent in every cycle while credits last.
 
 A key sampled at edge n is accepted when it finds room in the ingress FIFO,
 whether or not the parser held a credit for it. It finds room when fewer
-than 16 keys are waiting in the FIFO at edge n, or when one of them leaves
-at edge n + 1, whose place the new key then takes. A key that finds no room
+than 16 keys are waiting in the FIFO just after edge n, so that a key
+leaving at edge n no longer counts, or when one of them leaves at edge
+n + 1, whose place the new key then takes. A key that finds no room
 is dropped. It gets no result and no credit, and status counter 0 does not
 count it. From release 1.1, status counter 6 counts it (section 5.4). A key
 offered while the core is in reset is ignored in the same way, and is
@@ -122,6 +128,10 @@ for a credit adds more.
 
 4. Resets
 =========
+
+A pulse on either reset pin that is shorter than the synchronizer still
+resets its domain in full, and the tables of the fall and of the rise both
+hold, each counted from its own edge 1.
 
 4.1 Core reset alone
 --------------------
@@ -172,8 +182,10 @@ first header that the block can take      sampled at edge 6, with
 Frames that arrive after edge 2 of the fall, and before the block has seen
 the frame flag low after the rise, are lost whole and forwarded as nothing. The
 block never takes part of a frame as a header. A write pending at a ring
-reset is withdrawn, and the core may or may not have performed it, so
-software repeats its writes after a ring reset.
+reset is withdrawn, and the core may or may not have performed it. If the
+core performs a withdrawn write, it does so before the block accepts its
+next write. The first write taken from edge 6 of the rise on is accepted.
+Software repeats its writes after a ring reset.
 
 5. Register ring
 ================
@@ -211,8 +223,9 @@ read status         counter                       none, words 2 and 3 of the
 --------------------
 
 The ring side holds one write at a time. After the frame of a taken write
-ends, the master leaves ``ring_in_frame`` low for at least 8 ``ring_clk``
-cycles before the header of the next write to the same block. The write
+ends, the master waits at least 8 ``ring_clk`` cycles, counting the word with
+the flag low that ends the frame, before the header of the next write to the
+same block. Other frames may pass in that time. The write
 request and its acknowledge each cross two synchronizer flops in both
 phases, at most six ring cycles, and the core's own work takes at most eight
 core cycles, so the handshake is idle again within 8 ring cycles while
@@ -254,7 +267,7 @@ reset alone leaves both counting.
 A read returns the ring side's shadow, a copy of all counters (six in
 release 1.0, seven from release 1.1) taken at one core cycle, so counter 0
 and counter 6 of one copy add up to the keys sampled out of reset up to
-that cycle. The shadow is held from a taken read header to the end of
+that cycle. The shadow is held from a taken read header through word 3 of
 its frame. The copy that a read returns was taken no more than 24
 ``ring_clk`` cycles before the read's header.
 

@@ -236,7 +236,9 @@ write code          2 - 5  code [15:0], [31:16], [47:32], [63:48]
 write action        1      [10:0] rule
 write action        2 - 4  action [15:0], [31:16], [38:32] in [6:0]
 read status         1      [2:0] counter
-read status         2, 3   replaced by the counter's [15:0] and [31:16]
+read status         2, 3   replaced by the counter's [15:0] and [31:16];
+                           in a read frame that ends before word 3, word 2
+                           is free
 ==================  =====  ===============================================
 
 Every block registers each word and forwards it one ``ring_clk`` cycle later.
@@ -293,22 +295,22 @@ That is a key that meets a held head key, a full store and no key leaving.
 Like the other events it is registered once before it is counted.
 
 A cycle in which a descriptor write holds the head key back is not counted
-by ``dispatch_stalls``. Counters wrap at 2^32 and clear on core reset.
+by ``dispatch_stalls``, unless no partition credit or no reorder slot is free
+in it as well. Counters wrap at 2^32 and clear on core reset.
 
 The ring side keeps a shadow copy of all counters (six in release 1.0,
 seven from release 1.1), taken at one core
 cycle and refreshed by the same kind of handshake as a write. The shadow is
-held from a read header that this block takes to the end of that frame, so
-the two halves of a counter, and all counters of one frame, come from one
-copy. Frames taken by other blocks do not hold it. The copy that a read
-returns was taken no more than 24 ``ring_clk`` cycles before the read's
-header, as the interface description (section 5.4) states. That bound
-assumes that the block's previous read frame carried no words beyond those
-of its command, because a longer frame holds the shadow for longer.
+held from a read header that this block takes through word 3 of that frame,
+so the two halves of a counter, and all counters of one frame, come from one
+copy. Later words of the frame, and frames taken by other blocks, do not
+hold it. The copy that a read returns was taken no more than 24 ``ring_clk``
+cycles before the read's header, as the interface description (section 5.4)
+states, whatever the length of the block's earlier read frames.
 
-The shadow has no reset. After a ring reset, a read that arrives before the
-first refresh returns the copy taken before the reset, and after power-up
-that copy is unknown.
+The shadow has no reset. After a ring reset, a read whose header comes
+before edge 30 of the rise may return the copy taken before the reset, which
+after power-up is unknown. From edge 30 the bound of 24 cycles holds again.
 
 5. Resets
 =========
@@ -858,23 +860,24 @@ at TT, against sign-off's limit of 60 ps.
 11. Partition port budgets
 ==========================
 
-Every partition pin except ``clk`` is budgeted against the partition clock,
-counted from the mean clock arrival at the partition's registers, which is
-the clock edge itself while clocks are ideal. The budgets must be met in all
-four placed instances. ``rst_n`` is budgeted like the other inputs, because
-it comes from a register at the top, and so are ``scan_en`` and
-``test_mode``, which are static within a mode. The budgets are as follows.
+Every partition pin except ``clk``, ``scan_en`` and ``test_mode`` is
+budgeted against the partition clock, counted from the mean clock arrival
+at the partition's registers, which is the clock edge itself while clocks
+are ideal. The budgets must be met in all four placed instances. ``rst_n``
+is budgeted like the other inputs, because it comes from a register at the
+top. ``scan_en`` and ``test_mode`` have no budget: they are static within a
+mode, and no run times their change. The budgets are as follows.
 
 ===================================================  =====  =========  ==========================
 Ports                                                Mode   Latest     Earliest change
 ===================================================  =====  =========  ==========================
-inputs but ``scan_in``                               func   550 ps     30 ps after the mean
+``req_*``, ``cfg_*``, ``rst_n``                      func   550 ps     30 ps after the mean
 ``scan_in``                                          func   550 ps     10 ps after the mean
 ``rsp_*``, ``scan_out``                              func   550 ps     10 ps before the mean
-``req_*``, ``cfg_*``, ``rst_n``, ``scan_en``,        shift  5.0 ns     30 ps after the mean
-``test_mode``
+``req_*``, ``cfg_*``, ``rst_n``                      shift  5.0 ns     30 ps after the mean
 ``rsp_*``                                            shift  4.5 ns     30 ps before the mean
 ``scan_in``, ``scan_out``                            shift  4.5 ns     30 ps after, before
+``scan_en``, ``test_mode``                           both   none       none: static within a mode
 ===================================================  =====  =========  ==========================
 
 For an input, the latest figure is when it may arrive at the pin. For an
