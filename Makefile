@@ -246,7 +246,15 @@ build/acl_top/stamps/route.sha: build/acl_top/stamps/grt.sha FORCE
 # (flow/common/eco_hold.tcl): misses left after the route, to 12 ps above
 # the flow's extraction and only where setup keeps 40 ps. At 6 ps the
 # build of commit ed82b9d left five result paths at +6.1 ps at FF in
-# sign-off. Each ECO's swaps
+# sign-off. Between the clock and slew ECOs, the clock of u_part3 comes
+# earlier (flow/common/eco_partition_clock.tcl): its own clock buffer and
+# the one above it, which clocks the four partitions alone, one flavour
+# faster. In the build of commit 39cddfe flat timing had u_part3's scan
+# inputs change 28.1 ps after its mean register clock in the shift mode at
+# FF, against the budget of 30 ps, on a path from scan_in[16] through one
+# buffer already of the slowest flavour; with both swaps made by hand on
+# that build's netlist, flat timing read 30.4 ps and passed
+# (runs/release-2.2-build-2026-12-26.rst). Each ECO's swaps
 # are chosen in one session and made in another that extracts nothing
 # (flow/common/eco_apply.tcl), so the router's patches stay.
 build/acl_top/stamps/final.sha: build/acl_top/stamps/route.sha FORCE
@@ -254,6 +262,7 @@ build/acl_top/stamps/final.sha: build/acl_top/stamps/route.sha FORCE
 	  --inputs $< $(acl_top_SCRIPTS) flow/common/report_final.tcl flow/acl_top/final_rc.tcl \
 	  flow/common/eco_leaves.tcl flow/common/eco_window.tcl flow/common/eco_clock.tcl \
 	  flow/common/eco_slew.tcl flow/common/eco_setup.tcl flow/common/eco_hold.tcl flow/common/eco_apply.tcl \
+	  flow/common/eco_partition_clock.tcl \
 	  -- sh -c '$(acl_top_LATE) do-6_1_fill do-6_1_fill.sdc && \
 	            rm -f $(CURDIR)/build/acl_top/reports/asap7/acl_top/base/6_eco_leaves.rpt && \
 	            for session in 1 2 3 4; do \
@@ -262,6 +271,8 @@ build/acl_top/stamps/final.sha: build/acl_top/stamps/route.sha FORCE
 	            done; \
 	            $(acl_top_RUN)/eco_clock.tcl CORNERS=slow ECO_MEMORY_WINDOW="-35.0 -5.0" ECO_CLOCK_LATE=40 ECO_CLOCK_EARLY=40 ECO_PORT_LATE=28 RUN_LOG_NAME_STEM=6_eco_clock run && \
 	            $(acl_top_RUN)/eco_apply.tcl ECO_SWAPS=6_eco_clock_swaps.txt RUN_LOG_NAME_STEM=6_eco_clock_apply run && \
+	            $(acl_top_RUN)/eco_partition_clock.tcl ECO_PARTITION_FASTER=u_part3 RUN_LOG_NAME_STEM=6_eco_partition run && \
+	            $(acl_top_RUN)/eco_apply.tcl ECO_SWAPS=6_eco_partition_swaps.txt RUN_LOG_NAME_STEM=6_eco_partition_apply run && \
 	            $(acl_top_RUN)/eco_slew.tcl ECO_SLEW_LIMIT=305 ECO_HOLD_MARGIN=6 RUN_LOG_NAME_STEM=6_eco_slew run && \
 	            $(acl_top_RUN)/eco_apply.tcl ECO_SWAPS=6_eco_slew_swaps.txt RUN_LOG_NAME_STEM=6_eco_slew_apply run && \
 	            $(acl_top_RUN)/eco_setup.tcl ECO_SETUP_MARGIN=40 ECO_HOLD_MARGIN=6 RUN_LOG_NAME_STEM=6_eco_setup run && \
