@@ -724,17 +724,17 @@ The partition's views give only what its own paths need, which is looser
 than the budgets. The top's flow therefore holds the budgets itself in a
 block of its constraints that sign-off, flat timing and the top's timing
 models leave out. It adds 20 ps of setup uncertainty and 47 ps of hold
-uncertainty at the partitions' clock pins, times the partitions' early arcs
-at 50%, and places a setup data check from each partition's clock pin to
-each of its inputs but the scan ports. That check lets an input arrive no
-later than 805 ps after the clock pin, less 48 ps of setup uncertainty,
-that is 757 ps. The 550 ps budget ends 756.2 ps after the clock pin at SS,
-since the partition's registers are clocked 206.2 ps after it, so the check
-is about 1 ps looser than the budget, which flat timing judges. A hold data check of 164 ps from
-each clock pin to each input stood in place of the 47 ps of hold
-uncertainty in the build of commit 0848448; it drew no repair there, and
-flat timing had the inputs change from 7.8 ps before the mean, so the
-uncertainty is back. Flat timing judges the budgets in all four instances.
+uncertainty at the partitions' clock pins (48 and 55 ps in all), times the
+partitions' early arcs at 50%, and places a setup data check of -805 ps
+from each partition's clock pin to each of its inputs but ``scan_en`` and
+the scan ports. The check counts from the clock pin's early arrival, which
+carries the early derate of 0.95, less the 48 ps of uncertainty, with the
+common clock path's pessimism given back. At SS in the build of commit
+39cddfe that let an input arrive 3.4 ps later than the 550 ps budget,
+counted from the mean of the pin's early and late arrivals as flat timing
+counts it (``u_part0``: required 953.3 ps, early and late arrivals at the
+pin 181.4 and 206.1 ps, budget's end 193.8 + 206.2 + 550 = 950.0 ps).
+Flat timing judges the budgets in all four instances.
 
 9.3 Partition views
 -------------------

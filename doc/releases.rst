@@ -865,3 +865,77 @@ The items below are known and not yet fixed in release 2.1.
   245.6 mW.
 - Every other item of section 5.11 stands, except the top's configuration
   comment on the leaf ECO's reach, which release 2.1 corrected.
+
+7. After release 2.1
+====================
+
+The head of main changes the design since release 2.1 as below. Its layout
+does not sign off at the top, so it is not a release; release 2.1 stays the
+latest, and its views are the ones to use.
+
+7.1 Change
+----------
+
+- Status copy (``rtl/acl_ring.sv``): a taken read frame holds the shadow
+  from its header through word 3, the last word that carries the counter.
+  Release 2.1 held it through every extra word of the frame, so a minimal
+  read after a long one could return a copy older than 24 ring cycles
+  (31.2 ring cycles for the read one low word after a minimal read that
+  followed 20 extra words). The datasheet (section 4.3) now states the bound
+  for every read, without the exception for a long previous frame. The own
+  bench ``tests/status/acl_status_age_tb.sv`` (``make check-status-age``, in
+  CI and ``make signoff``) judges 51 reads, and ``make
+  check-status-age-bad`` shows it failing on a copy of the ring stop with
+  the old hold (runs/status-age-2026-12-26.rst). The locked bench passes
+  unchanged.
+- ``scan_en`` and ``test_mode``: both levels' constraints keep sign-off's
+  case analysis and the flow's setup cut, now with a true reason: the pins
+  are static within a mode, no run times their change, and they have no
+  budget. The integration notes (sections 5 and 9.2), the datasheet
+  (section 11) and the generated partition budgets in ``doc/handoff`` say
+  so in place of the withdrawn rows. The partition's constraints give the
+  two pins the data inputs' arrivals in a group of their own, so its
+  timing, and its layout, are release 2.1's.
+- Documents: the datasheet (section 11) and the integration notes (section
+  9.2) state the top's flow-only block of partition budgets as it is, with
+  one figure for its setup data check; the README marks timing figures as
+  estimates; the interface description (sections 1.2, 2, 4, 4.2 and 5.3)
+  and the datasheet (sections 4.1 and 4.3) close port behaviour that they
+  left open.
+- Top final stage (commit 53e8eb2): ``flow/common/eco_partition_clock.tcl``
+  brings ``u_part3``'s clock earlier by threshold swaps, for the flat item
+  of section 7.2.
+
+7.2 Layout
+----------
+
+The build of commit 39cddfe (runs/top-layout-2026-12-26.rst) ran as one
+``make signoff`` from an empty build folder and ended ``10 passed, 2
+failed``:
+
+- The partition's layout is release 2.1's (DEF checksum 3ef87949...), and
+  it signs off (SIGNOFF PASS).
+- The top's layout is new, since its netlist changed in the ring stop. Its
+  sign-off failed only port skew: 48.8 ps at TT and 53.3 ps at FF against
+  47.05, on the ingress key registers at the west edge, whose leaves hang
+  on a 60 um wire from x = 64 um. Top setup was +32.7 ps at SS and hold
+  +12.1 ps at FF (release 2.1's targets +30 and +9.6 ps), the first pass
+  8,543 markers (target 8,600) and the detailed route 85.2 minutes (target
+  85).
+- Flat timing failed one item: ``u_part3``'s scan inputs changed 28.1 ps
+  after its mean register clock in the shift mode at FF, against 30 ps.
+  Commit 53e8eb2 adds the ECO of section 7.1 for it. Its final stage, run
+  again on the same route in the same build folder, gave 30.4 ps there,
+  and flat timing passed, with setup at SS +16.6 ps (+15.4 before).
+
+7.3 Open items
+--------------
+
+- Port skew at the top's west key registers (``signoff/pending``: the
+  ``acl_top:clocks`` rows). The tree stage must bring those registers onto
+  a short branch, or an ECO must move them to earlier leaves and route
+  their clock nets again. Another way to the change, which the request for
+  it allowed, is a logic ECO on release 2.1's routed top, whose tree kept
+  port skew at 44.4 ps; release 2.1's databases were not on the machine of
+  this work and take about three hours to rebuild.
+- Release 2.1's rows and release 2.0's respin rows stay as in section 6.5.

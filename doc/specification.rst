@@ -925,22 +925,19 @@ suffice.
 
 The partition's timing views give only what its own paths need, which is
 looser than these budgets, so the top's flow holds the budgets itself, in a
-block of its constraints that sign-off and flat timing leave out: 20 ps more
-setup uncertainty at the partitions' clock pins, the partitions' early arcs
-timed at 50%, a setup data check from each partition's clock pin to each of
-its inputs but the scan ports, which keeps every input some 10 ps inside the
-550 ps budget at the slow corner, and a hold data check to every input,
-which asks for a change no earlier than 164 ps after the clock pin (154 ps
-on the scan inputs). The hold data check took the place of 47 ps more hold
-uncertainty at the clock pins, which held the scan inputs 47 ps above their
-need as well; in the build of commit 0848448 it did not hold the other
-inputs, which changed from 7.8 ps before the mean against the 30 ps
-budget. Without the data
-check, hold repair may push an input past the late budget: on the first
-end-to-end layout three hold buffers took ``u_part0/req_start[9]`` 17.3 ps
-over the budget of then, where the view left that pin 386 ps of setup slack.
-At eda1d17 the hold uncertainty and the early arcs cost the top 205 and
-110 hold buffers. Flat timing judges the budgets in all four instances.
+block of its constraints that sign-off, flat timing and the top's timing
+models leave out. At the partitions' clock pins it sets 48 ps of setup
+uncertainty (20 ps above sign-off's) and 55 ps of hold uncertainty (47 ps
+above), it times the partitions' early arcs at 50%, and it places a setup
+data check of -805 ps from each partition's clock pin to each of its
+inputs but ``scan_en`` and the scan ports. The check counts from the clock
+pin's early arrival, which carries the early derate of 0.95, less the
+48 ps of uncertainty, with the common clock path's pessimism given back. At
+SS in the build of commit 39cddfe that let an input arrive 3.4 ps later
+than the 550 ps budget, counted from the mean of the pin's early and late
+arrivals as flat timing counts it (``u_part0`` and ``u_part2``). The check
+keeps hold repair from carrying an input far past the budget. Flat timing
+judges the budgets in all four instances.
 
 The partition's timing views give every input a slew limit of 320 ps, the
 kit's limit on the cells behind the pins. Without it neither level judged

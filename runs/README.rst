@@ -76,6 +76,7 @@ spares-2026-12-26, 508d08a         sign-off       +26.2 / +200.7       0        
 top-clock-model-2026-12-26, M6     global route   -5.3 (grt)           -5.3          +12.1 (grt)        0         --       973 hold buf.
 release-2.1-build, 6ac44af         sign-off       +26.2 / +200.7       0             +4.4 / +6.9        0         9,166    15,903 cells
 top-clock-ndr-2026-12-26, 40 um    first pass     +0.1 (grt)           0             +12.1 (grt)        0         9,060    1,098 hold buf.
+top-layout-2026-12-26, 39cddfe     sign-off       +32.7 / +198.6       0             +23.4 / +12.1      0         8,543    16,428 cells
 =================================  =============  ===================  ============  =================  ========  =======  ===============
 
 The region rows (top-regions-2026-12-25) give setup and hold at SS and FF
@@ -113,6 +114,17 @@ stage's hold repair with the clock wires estimated as M6, on the top
 placement of the spares development build, judged after global route's
 repair on that stage's estimate (the development build read +0.2 ps of
 setup there, with 905 hold buffers). It was not routed.
+
+The layout row (top-layout-2026-12-26) is the layout of the status copy
+change, one ``make signoff`` from an empty folder at commit 39cddfe:
+sign-off's figures of the top (SS / FF) and the first pass of its route.
+Its partition is release 2.1's and signed off; its top failed sign-off on
+port skew alone (53.3 ps at FF against 47.05), and flat timing on one
+budget item, which the final stage of commit 53e8eb2, run again on the
+same route, mended (flat timing PASS).
+
+The status copy record (status-age-2026-12-26) gives the bench runs of the
+ring stop before and after the change.
 
 The partition margins row (top-partition-margins-2026-12-26) is no run of
 its own. It records the margins that the top's flow alone keeps at the

@@ -29,6 +29,22 @@ that commit, ended `11 passed, 0 failed`, with SIGNOFF PASS for
 90b291c, which adds the build's sign-off record, gave SIGNOFF PASS for both
 levels, and `make handoff` wrote the release's views.
 
+**The head of main is not a release.** Since release 2.1 it changes the
+ring stop, so that a status read's copy is at most 24 ring cycles old after
+long read frames too (datasheet, section 4.3; `make check-status-age`), and
+gives `scan_en` and `test_mode` no budget, since they are static within a
+mode and no run times their change (integration notes, sections 5 and
+9.2). Its layout, the build of commit 39cddfe
+(runs/top-layout-2026-12-26.rst), signs off the partition, whose layout is
+release 2.1's, but not the top: port skew is 48.8 ps at TT and 53.3 ps at
+FF against 47.05, on the ingress key registers at the west edge. Flat
+timing also had `u_part3`'s scan inputs change 28.1 ps after its clock in
+the shift mode at FF, against 30; the final stage of commit 53e8eb2 brings
+`u_part3`'s clock earlier by two threshold swaps, and with it, run on the
+same route, flat timing passed (30.4 ps). Port skew is under Open items.
+Release 2.1's views remain the ones to use; its RTL differs from the head
+of main's in the ring stop alone (SWANSEA-ACL releases, section 7).
+
 ## Release 2.1
 
 Release 2.1 designs spare cell groups into the base layers of both levels,
@@ -63,7 +79,8 @@ Release 2.0 against release 2.1, both from their release builds:
 | Top hold buffers, final layout | 904 | 905 | (2.0's target 744) |
 | Sign-off, partition / top | PASS / PASS | PASS / PASS | PASS |
 
-The misses are listed under Open items.
+The timing figures in this table are estimates, as note 4 below says. The
+misses are listed under Open items.
 
 ## Targets and measured results
 
@@ -76,11 +93,11 @@ release build of commit 6ac44af (runs/release-2.1-build-2026-12-26.rst),
 |---|---|---|---|
 | Sustained throughput | at least 0.6 keys per cycle | 0.7722 | bench `test=workload`, partition sign-off, build |
 | Key-to-result latency, uncontended | at most 16 cycles | 13 | bench `test=latency`, partition sign-off, build |
-| Partition setup WNS, extracted, SS / TT / FF, 5% OCV | 0 or better | +34.3 / +194.0 / +235.3 ps (note 2) | partition sign-off, build |
-| Partition hold WNS, extracted, SS / TT / FF | 0 or better | +10.7 / +12.0 / +11.3 ps | partition sign-off, build |
-| Partition TNS, setup and hold | 0 | 0 | partition sign-off, build |
+| Partition setup WNS, extracted, SS / TT / FF, 5% OCV | 0 or better | +34.3 / +194.0 / +235.3 ps (notes 2, 4) | partition sign-off, build |
+| Partition hold WNS, extracted, SS / TT / FF | 0 or better | +10.7 / +12.0 / +11.3 ps (note 4) | partition sign-off, build |
+| Partition TNS, setup and hold | 0 | 0 (note 4) | partition sign-off, build |
 | Partition router violations, DRC, LVS | none | 0, 0 (beyond stock rules), clean | partition sign-off, build |
-| Partition insertion delay and skew | share of 595 ps, 100 ps skew | 229.4 ps mean at SS, port skew 14.1 ps, clock slew 21.2 ps at TT | partition sign-off, build (note 3) |
+| Partition insertion delay and skew | share of 595 ps, 100 ps skew | 229.4 ps mean at SS, port skew 14.1 ps, clock slew 21.2 ps at TT (note 4) | partition sign-off, build (note 3) |
 | Partition power, IR drop | see the datasheet | 53.06 mW (memories an estimate from their Liberty), 0.21% VDD, 0.23% VSS | partition sign-off, build |
 | Partition outline | 14,230 to 14,240 um² | 14,234.8 um² (104.814 x 135.810 um) | partition sign-off (goals), build |
 | Partition cells (ceiling 21,000) | corrected by `CONTEXTS` | 10,382 after synthesis at `CONTEXTS` = 6, 11,382 placed with 208 spares | partition sign-off, build |
@@ -91,16 +108,16 @@ release build of commit 6ac44af (runs/release-2.1-build-2026-12-26.rst),
 | Mutants caught in the partition (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | partition sign-off, build |
 | RTL coverage, lines and branches | 90% | 100%, 100% | partition sign-off, build |
 | Scan chains flushed | every chain | 4 of 4 on the partition's final netlist; 20 of 20 on the top's final netlist | `check-scan-part`, `check-scan-top`, build |
-| Top setup WNS, extracted, SS / TT / FF, 5% OCV | 0 or better | +26.2 / +152.4 / +200.7 ps | top sign-off, build |
-| Top hold WNS, extracted, SS / TT / FF | 0 or better | +4.4 / +8.7 / +6.9 ps | top sign-off, build |
-| Flat setup and hold, func and shift, SS / FF | 0 or better | setup +15.6 / +183.9 ps, hold +14.4 / +9.0 ps in func; shift setup +587.7 / +743.6 ps, hold +14.4 / +9.0 ps | `check-flat`, build |
-| Insertion delay from `clk`, flat | at most 595 ps | 483.4 ps at SS, 321.7 ps at FF | `check-flat`, build |
-| Skew across the hierarchy, flat | at most 100 ps | 85.7 ps at SS, 73.9 ps at FF | `check-flat`, build |
-| Partition budgets in the four instances, flat, both modes | datasheet, section 11 | met: inputs late up to 497.9 ps (550), change from 58.1 ps at SS and 38.1 ps at FF (30); outputs' share up to 407.1 ps (550), hold to -54.9 ps (-10); shift scan ports up to 4,212.6 and 4,202.4 ps (4,500), from 30.6 ps (30) | `check-flat`, build |
+| Top setup WNS, extracted, SS / TT / FF, 5% OCV | 0 or better | +26.2 / +152.4 / +200.7 ps (note 4) | top sign-off, build |
+| Top hold WNS, extracted, SS / TT / FF | 0 or better | +4.4 / +8.7 / +6.9 ps (note 4) | top sign-off, build |
+| Flat setup and hold, func and shift, SS / FF | 0 or better | setup +15.6 / +183.9 ps, hold +14.4 / +9.0 ps in func; shift setup +587.7 / +743.6 ps, hold +14.4 / +9.0 ps (note 4) | `check-flat`, build |
+| Insertion delay from `clk`, flat | at most 595 ps | 483.4 ps at SS, 321.7 ps at FF (note 4) | `check-flat`, build |
+| Skew across the hierarchy, flat | at most 100 ps | 85.7 ps at SS, 73.9 ps at FF (note 4) | `check-flat`, build |
+| Partition budgets in the four instances, flat, both modes | datasheet, section 11 | met: inputs late up to 497.9 ps (550), change from 58.1 ps at SS and 38.1 ps at FF (30); outputs' share up to 407.1 ps (550), hold to -54.9 ps (-10); shift scan ports up to 4,212.6 and 4,202.4 ps (4,500), from 30.6 ps (30) (note 4) | `check-flat`, build |
 | Top router violations, DRC, LVS | none | 0, 0 (beyond stock rules), clean | top sign-off, build |
 | Top power, with the partitions | see the datasheet | 246.25 mW on the workload at TT | top sign-off, build |
 | Top IR drop with the partitions' power | 2% at the top | 1.48% (VDD), 1.30% (VSS) | top sign-off, build |
-| Top port skew, clock slew | 5% of the period (47.05 ps); clock slew 60 ps | port skew 44.4 ps at FF; clock slew 31.5 ps at TT | top sign-off, build |
+| Top port skew, clock slew | 5% of the period (47.05 ps); clock slew 60 ps | port skew 44.4 ps at FF; clock slew 31.5 ps at TT (note 4) | top sign-off, build |
 | Spare groups, final layouts | at least 24 / 12, 1 to 3% of cells, within 30 / 20 um | top 28 groups, 364 cells (2.29%), 28.1 um; partition 16 groups, 208 cells (1.83%), 17.3 um; every input tied | `check-floorplan-top`, `check-floorplan-part`, build |
 
 Notes:
@@ -113,8 +130,26 @@ Notes:
    func mode, and the shift mode's worst hold is the same at both levels.
 3. Figures of sign-off's clocks check. The partition's clock arrives at its
    registers 206.2 ps after its clock pin at SS (doc/handoff).
+4. Estimates: every timing figure of both levels (setup, hold, flat timing,
+   insertion delay, skew and the budgets) rests on the memories' single
+   typical timing view, derated by 10% each way in place of corner views
+   (integration notes, section 8).
 
 ## Open items
+
+At the head of main (not released; SWANSEA-ACL releases, section 7.3):
+
+| Row of `signoff/pending` | Build of commit 39cddfe | Limit |
+|---|---|---|
+| `acl_top:clocks:port_skew/func/TT/clk` | 48.8 ps, 11 of 124 port registers over | 47.05 ps |
+| `acl_top:clocks:port_skew/func/FF/clk` | 53.3 ps, 28 of 124 port registers over | 47.05 ps |
+
+The late registers are the ingress key registers at the west edge, whose
+six leaves hang on a 60 um wire from x = 64 um; every buffer from their
+leaves up to the register tree's third level is already of the fastest
+flavour. The tree stage must give them a short branch, or an ECO must move
+them to earlier leaves and route their clock nets again. The build's
+detailed route took 85.2 min (release 2.1's target at most 85).
 
 Release 2.1's build misses these targets, each a row of `signoff/pending`
 (SWANSEA-ACL releases, section 6, gives each in full):
@@ -161,7 +196,7 @@ must be installed too). Release 2.1's build ran at one commit; those of
 | Folder | Contents |
 |---|---|
 | `rtl/`, `tb/`, `model/` | SystemVerilog of both levels, one module per file (the partition as released in 1.0, the top with release 1.1's key drop counter and release 2.0's reorder buffer), the locked bench of release 1.1, and the reference model, workload and vector generator |
-| `tests/` | generated vectors, the flat SPEF merge pair, the four-state and scan shift benches, and the formal proofs with their clock gate models |
+| `tests/` | generated vectors, the flat SPEF merge pair, the four-state, status copy and scan shift benches, and the formal proofs with their clock gate models |
 | `flow/` | constraints, ORFS settings and hooks of each level, the ECO and first-pass scripts in `flow/common/`, and the hand-off in `flow/handoff/` |
 | `scripts/`, `signoff/` | the project's own checks beside sign-off, and sign-off's configurations, locked limits and pending list |
 | `doc/`, `runs/` | datasheet, interface description, integration notes, design review and releases, with the generated pin order and partition budgets in `doc/handoff/`, and run records with report excerpts |
@@ -186,13 +221,15 @@ status counter, ring bit and SPEF merge checks also run on bad inputs,
 where they must fail (`make check-reorder-equiv-bad`,
 `check-status-counters-bad`, `check-ring-unused-bad`,
 `check-spef-merge-bad`), as do the floorplan check's spare items
-(`check-spares-bad`). It closes with a line `N passed, N failed`.
+(`check-spares-bad`) and the status copy bench (`check-status-age-bad`,
+on a copy of the ring stop that holds the shadow to the end of a read
+frame). It closes with a line `N passed, N failed`.
 
 `make signoff` rebuilds both levels to GDS, writes the pin order and the
 partition budgets into `build/handoff/` for sign-off's rebuilt check
 against `doc/handoff/`, runs sign-off of both levels and the own flat
-timing, scan shift, SLVT, floorplan, four-state and partition layout
-checks (the last against the DEF checksum of the partition's reference
+timing, scan shift, SLVT, floorplan, four-state, status copy and
+partition layout checks (the last against the DEF checksum of the partition's reference
 build), and closes with the
 same line. Results go under `build/`, and a stage is redone when the
 content of its inputs changes. Other targets are listed below.
@@ -200,7 +237,7 @@ content of its inputs changes. Other targets are listed below.
 | Targets | Purpose |
 |---|---|
 | `place-part`, `abstract-part`, `cts-part`, `route-part`, `final-part`, `signoff-part`, `place-top`, `final-top`, `signoff-top`, `early` | stages and sign-off of each level, early sign-off of both |
-| `check-floorplan-top`, `check-slvt-top`, `check-scan-top`, `check-flat`, `check-reorder-equiv`, `check-status-counters`, `check-ring-unused` | own checks alone |
+| `check-floorplan-top`, `check-slvt-top`, `check-scan-top`, `check-flat`, `check-reorder-equiv`, `check-status-counters`, `check-ring-unused`, `check-status-age` | own checks alone |
 | `report-flat`, `report-response` | full flat report; response registers' flat slack against the top's own (`RESPONSE_REGISTERS`, one pattern a run: `u_reorder.response_*` by default, `u_reorder.slot_*` for the predecoded write select) |
 | `first-pass-top`, `first-pass-markers`, `density-top` | the top's first router pass alone, its markers and the cell density (SWANSEA-ACL releases, section 5.6) |
 | `handoff`, `handoff-docs` | views for chip integration in `build/handoff/`, and their pin order and budgets copied into `doc/handoff/` (SWANSEA-ACL releases, section 5.6) |
