@@ -937,5 +937,7 @@ failed``:
   their clock nets again. Another way to the change, which the request for
   it allowed, is a logic ECO on release 2.1's routed top, whose tree kept
   port skew at 44.4 ps; release 2.1's databases were not on the machine of
-  this work and take about three hours to rebuild.
+  this work and take about three hours to rebuild. Threshold swaps alone
+  fall short: with the two buffers above the late branch made SLVT on a
+  copy of the final database, sign-off still read 51.0 ps at FF.
 - Release 2.1's rows and release 2.0's respin rows stay as in section 6.5.

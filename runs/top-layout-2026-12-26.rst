@@ -99,7 +99,12 @@ latest port register at +43.2 ps there (limit of the ECO 28 ps), with
 every buffer from the leaf to ``clkbuf_3_1_0`` already of the fastest
 flavour. Run again at FF on the final database it found no swap for
 ``port_key[30]`` (+53.5 ps). The registers under ``wire3871``'s leaves
-(y = 129 to 135 um) are 12 to 40 um from the late ones. A fix needs the
+(y = 129 to 135 um) are 12 to 40 um from the late ones. With the two
+buffers above ``clkbuf_3_1_0_clk_regs`` (``clkbuf_2_0_0_clk_regs`` and
+``clkbuf_1_0_0_clk_regs``) made SLVT in a copy of the final database of
+commit 53e8eb2, ``signoff run --only clocks`` passed port skew at TT and
+read 51.0 ps at FF (27 of 124 over), so threshold swaps alone do not reach
+the limit. A fix needs the
 tree stage to bring the west port registers onto a short branch, or an ECO
 that moves them to earlier leaves and routes those clock nets again; neither
 was made in this session.
