@@ -253,8 +253,9 @@ build/acl_top/stamps/route.sha: build/acl_top/stamps/grt.sha FORCE
 # inputs change 28.1 ps after its mean register clock in the shift mode at
 # FF, against the budget of 30 ps, on a path from scan_in[16] through one
 # buffer already of the slowest flavour; with both swaps made by hand on
-# that build's netlist, flat timing read 30.4 ps and passed
-# (runs/release-2.2-build-2026-12-26.rst). Each ECO's swaps
+# that build's netlist, flat timing read 30.4 ps and passed, as it did
+# after this stage ran again with the ECO at commit 53e8eb2
+# (runs/top-layout-2026-12-26.rst). Each ECO's swaps
 # are chosen in one session and made in another that extracts nothing
 # (flow/common/eco_apply.tcl), so the router's patches stay.
 build/acl_top/stamps/final.sha: build/acl_top/stamps/route.sha FORCE
