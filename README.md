@@ -183,6 +183,7 @@ and the abstract's M8 and M9 obstructions.
 - Release 1.1 is the ECO build of commit b52752e, recorded at b4083b4, released at 679ecb0 (section 4).
 - Release 2.0 is the build of commit ed82b9d, recorded at f423f78 (section 5).
 - Release 2.1 is the build of commit 6ac44af, recorded at 90b291c (section 6).
+- The head of main, with the ring stop's change since 2.1, is no release: its top fails port skew (section 7).
 
 Each rebuilds in a clean clone with an empty build folder: check out the
 commit and run `make signoff` and then `make handoff`. Releases 2.1 and 2.0
