@@ -230,7 +230,17 @@ build/acl_top/stamps/route.sha: build/acl_top/stamps/grt.sha FORCE
 # buffer, 8 um from another leaf of the same gate, and saw 69.1 ps of clock
 # slew at TT in sign-off (limit 60), where the tree stage's split by spread
 # (30 um) had not reached it; every register nearer its leaf stayed under
-# 60 ps. Then four ECOs by threshold swaps, which
+# 60 ps. Then a clock branch moves to a sibling net
+# (flow/common/eco_branch.tcl): wire3872, the buffer above six leaves of the
+# ingress key registers at the west edge, shared its input net with
+# clkbuf_leaf_split_2, 110 um away, and in the build of commit 39cddfe
+# sign-off read those registers 53.3 ps after the registers' mean clock at
+# FF (port skew, limit 47.05 ps), 22 ps after the key registers on the
+# leaves of wire3871, its twin beside it, whose input net is short. Hung on
+# that net (clkbuf_3_0_0's), and with its two nets routed again on that
+# build's final database, the probe of runs/top-layout-2026-12-26 read
+# 40.0 ps at FF and 31.1 at SS (runs/top-branch-2026-12-26.rst). Then four
+# ECOs by threshold swaps, which
 # need no new wire. First the clock (flow/common/eco_clock.tcl, slow corner): memories
 # clocked outside 35 to 5 ps before the flops' mean get slower or faster
 # buffers, leaves whose registers come over 40 ps after the flops' mean
@@ -261,7 +271,7 @@ build/acl_top/stamps/route.sha: build/acl_top/stamps/grt.sha FORCE
 build/acl_top/stamps/final.sha: build/acl_top/stamps/route.sha FORCE
 	$(STAGE) $@ --outputs $(acl_top_RESULTS)/6_final.odb $(acl_top_RESULTS)/6_final.gds \
 	  --inputs $< $(acl_top_SCRIPTS) flow/common/report_final.tcl flow/acl_top/final_rc.tcl \
-	  flow/common/eco_leaves.tcl flow/common/eco_window.tcl flow/common/eco_clock.tcl \
+	  flow/common/eco_leaves.tcl flow/common/eco_window.tcl flow/common/eco_branch.tcl flow/common/eco_clock.tcl \
 	  flow/common/eco_slew.tcl flow/common/eco_setup.tcl flow/common/eco_hold.tcl flow/common/eco_apply.tcl \
 	  flow/common/eco_partition_clock.tcl \
 	  -- sh -c '$(acl_top_LATE) do-6_1_fill do-6_1_fill.sdc && \
@@ -270,6 +280,7 @@ build/acl_top/stamps/final.sha: build/acl_top/stamps/route.sha FORCE
 	              $(acl_top_RUN)/eco_leaves.tcl ECO_LEAF_REACH=25.5 ECO_LEAF_MARGIN=6 RUN_LOG_NAME_STEM=6_eco_leaves_$$session run || exit 1; \
 	              grep "moves left" $(CURDIR)/build/acl_top/reports/asap7/acl_top/base/6_eco_leaves.rpt | tail -n 1 | grep -q " 0 moves left" && break; \
 	            done; \
+	            $(acl_top_RUN)/eco_branch.tcl ECO_BRANCH_MOVES=wire3872:clkbuf_3_0_0_clk_regs ECO_BRANCH_MARGIN=6 RUN_LOG_NAME_STEM=6_eco_branch run && \
 	            $(acl_top_RUN)/eco_clock.tcl CORNERS=slow ECO_MEMORY_WINDOW="-35.0 -5.0" ECO_CLOCK_LATE=40 ECO_CLOCK_EARLY=40 ECO_PORT_LATE=28 RUN_LOG_NAME_STEM=6_eco_clock run && \
 	            $(acl_top_RUN)/eco_apply.tcl ECO_SWAPS=6_eco_clock_swaps.txt RUN_LOG_NAME_STEM=6_eco_clock_apply run && \
 	            $(acl_top_RUN)/eco_partition_clock.tcl ECO_PARTITION_FASTER=u_part3 RUN_LOG_NAME_STEM=6_eco_partition run && \
