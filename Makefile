@@ -268,12 +268,15 @@ build/acl_top/stamps/route.sha: build/acl_top/stamps/grt.sha FORCE
 # (runs/top-layout-2026-12-26.rst). Each ECO's swaps
 # are chosen in one session and made in another that extracts nothing
 # (flow/common/eco_apply.tcl), so the router's patches stay.
+# The slew, setup and hold ECOs read the parasitics before the top's SDC,
+# as sign-off does (flow/acl_top/eco_constraints.tcl)
+acl_top_ECO_SDC = PROJECT_SDC=$(CURDIR)/flow/acl_top/eco_constraints.tcl
 build/acl_top/stamps/final.sha: build/acl_top/stamps/route.sha FORCE
 	$(STAGE) $@ --outputs $(acl_top_RESULTS)/6_final.odb $(acl_top_RESULTS)/6_final.gds \
 	  --inputs $< $(acl_top_SCRIPTS) flow/common/report_final.tcl flow/acl_top/final_rc.tcl \
 	  flow/common/eco_leaves.tcl flow/common/eco_window.tcl flow/common/eco_branch.tcl flow/common/eco_clock.tcl \
 	  flow/common/eco_slew.tcl flow/common/eco_setup.tcl flow/common/eco_hold.tcl flow/common/eco_apply.tcl \
-	  flow/common/eco_partition_clock.tcl \
+	  flow/common/eco_partition_clock.tcl flow/acl_top/eco_constraints.tcl \
 	  -- sh -c '$(acl_top_LATE) do-6_1_fill do-6_1_fill.sdc && \
 	            rm -f $(CURDIR)/build/acl_top/reports/asap7/acl_top/base/6_eco_leaves.rpt && \
 	            for session in 1 2 3 4; do \
@@ -285,11 +288,11 @@ build/acl_top/stamps/final.sha: build/acl_top/stamps/route.sha FORCE
 	            $(acl_top_RUN)/eco_apply.tcl ECO_SWAPS=6_eco_clock_swaps.txt RUN_LOG_NAME_STEM=6_eco_clock_apply run && \
 	            $(acl_top_RUN)/eco_partition_clock.tcl ECO_PARTITION_FASTER=u_part3 RUN_LOG_NAME_STEM=6_eco_partition run && \
 	            $(acl_top_RUN)/eco_apply.tcl ECO_SWAPS=6_eco_partition_swaps.txt RUN_LOG_NAME_STEM=6_eco_partition_apply run && \
-	            $(acl_top_RUN)/eco_slew.tcl ECO_SLEW_LIMIT=305 ECO_HOLD_MARGIN=6 RUN_LOG_NAME_STEM=6_eco_slew run && \
+	            $(acl_top_RUN)/eco_slew.tcl ECO_SLEW_LIMIT=305 ECO_HOLD_MARGIN=6 $(acl_top_ECO_SDC) RUN_LOG_NAME_STEM=6_eco_slew run && \
 	            $(acl_top_RUN)/eco_apply.tcl ECO_SWAPS=6_eco_slew_swaps.txt RUN_LOG_NAME_STEM=6_eco_slew_apply run && \
-	            $(acl_top_RUN)/eco_setup.tcl ECO_SETUP_MARGIN=40 ECO_HOLD_MARGIN=6 RUN_LOG_NAME_STEM=6_eco_setup run && \
+	            $(acl_top_RUN)/eco_setup.tcl ECO_SETUP_MARGIN=40 ECO_HOLD_MARGIN=6 $(acl_top_ECO_SDC) RUN_LOG_NAME_STEM=6_eco_setup run && \
 	            $(acl_top_RUN)/eco_apply.tcl ECO_SWAPS=6_eco_setup_swaps.txt RUN_LOG_NAME_STEM=6_eco_setup_apply run && \
-	            $(acl_top_RUN)/eco_hold.tcl ECO_HOLD_MARGIN=12 ECO_SETUP_FLOOR=40 RUN_LOG_NAME_STEM=6_eco run && \
+	            $(acl_top_RUN)/eco_hold.tcl ECO_HOLD_MARGIN=12 ECO_SETUP_FLOOR=40 $(acl_top_ECO_SDC) RUN_LOG_NAME_STEM=6_eco run && \
 	            $(acl_top_RUN)/eco_apply.tcl ECO_SWAPS=6_eco_swaps.txt RUN_LOG_NAME_STEM=6_eco_apply run && \
 	            $(acl_top_LATE) do-6_final.sdc do-6_report && \
 	            $(acl_top_RUN)/report_final.tcl NUM_CORES=$(TOP_ROUTE_CORES) RUN_LOG_NAME_STEM=6_timing run && \
