@@ -269,14 +269,15 @@ build/acl_top/stamps/route.sha: build/acl_top/stamps/grt.sha FORCE
 # are chosen in one session and made in another that extracts nothing
 # (flow/common/eco_apply.tcl), so the router's patches stay.
 # The slew, setup and hold ECOs read the parasitics before the top's SDC,
-# as sign-off does (flow/acl_top/eco_constraints.tcl)
-acl_top_ECO_SDC = PROJECT_SDC=$(CURDIR)/flow/acl_top/eco_constraints.tcl
+# as sign-off does (flow/common/eco_constraints.tcl). The file is not in
+# flow/acl_top/, whose every .tcl is an input of the top's floorplan stage.
+acl_top_ECO_SDC = PROJECT_SDC=$(CURDIR)/flow/common/eco_constraints.tcl ECO_BASE_SDC=$(CURDIR)/flow/acl_top/acl_top.sdc
 build/acl_top/stamps/final.sha: build/acl_top/stamps/route.sha FORCE
 	$(STAGE) $@ --outputs $(acl_top_RESULTS)/6_final.odb $(acl_top_RESULTS)/6_final.gds \
 	  --inputs $< $(acl_top_SCRIPTS) flow/common/report_final.tcl flow/acl_top/final_rc.tcl \
 	  flow/common/eco_leaves.tcl flow/common/eco_window.tcl flow/common/eco_branch.tcl flow/common/eco_clock.tcl \
 	  flow/common/eco_slew.tcl flow/common/eco_setup.tcl flow/common/eco_hold.tcl flow/common/eco_apply.tcl \
-	  flow/common/eco_partition_clock.tcl flow/acl_top/eco_constraints.tcl \
+	  flow/common/eco_partition_clock.tcl flow/common/eco_constraints.tcl \
 	  -- sh -c '$(acl_top_LATE) do-6_1_fill do-6_1_fill.sdc && \
 	            rm -f $(CURDIR)/build/acl_top/reports/asap7/acl_top/base/6_eco_leaves.rpt && \
 	            for session in 1 2 3 4; do \

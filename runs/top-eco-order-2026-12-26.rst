@@ -42,11 +42,12 @@ first, the session is within 3 ps of sign-off on both.
 Change
 ------
 
-The top's final stage names ``flow/acl_top/eco_constraints.tcl`` as
-``PROJECT_SDC`` for the slew, setup and hold ECO sessions. It extracts the
+The top's final stage names ``flow/common/eco_constraints.tcl`` as
+``PROJECT_SDC`` for the slew, setup and hold ECO sessions, with
+``ECO_BASE_SDC`` set to ``flow/acl_top/acl_top.sdc``. It extracts the
 parasitics, reads them for each loaded corner and then reads
-``flow/acl_top/acl_top.sdc``; each ECO script then extracts and reads its
-own parasitics as before. A session run this way on the same database
+``ECO_BASE_SDC``; each ECO script then extracts and reads its own
+parasitics as before. A session run this way on the same database
 (``PROJECT_SDC`` set to that file, 4 threads) read +24.5 ps and +58.4 ps,
 the figures of the second row.
 

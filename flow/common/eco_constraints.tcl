@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_constraints.tcl    The top's constraints for the final stage's timing ECOs
+# eco_constraints.tcl    A level's constraints for the final stage's timing ECOs
 # ----------------------------------------------------------------------------
 # The slew, setup and hold ECOs (flow/common/eco_slew.tcl, eco_setup.tcl,
 # eco_hold.tcl) source PROJECT_SDC before they extract the routed
@@ -11,10 +11,11 @@
 # read the parasitics first, and its hold at FF 26 ps below, where the
 # second read both within 3 ps of sign-off (runs/top-eco-order-2026-12-26.rst).
 # So the top's final stage names this file as PROJECT_SDC for those three
-# sessions: it extracts the parasitics, reads them at each loaded corner,
-# as sign-off does, and then reads the top's constraints. The ECO scripts
-# then extract and read their own parasitics as before. The partition's
-# final stage reads its SDC as before.
+# sessions, and its own SDC as ECO_BASE_SDC: this file extracts the
+# parasitics, reads them at each loaded corner, as sign-off does, and then
+# reads ECO_BASE_SDC. The ECO scripts then extract and read their own
+# parasitics as before. The partition's final stage reads its SDC as
+# before.
 
 set eco_constraints_spef $::env(RESULTS_DIR)/6_eco_constraints.spef
 define_process_corner -ext_model_index 0 X
@@ -23,4 +24,4 @@ write_spef $eco_constraints_spef
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $eco_constraints_spef
 }
-source $::env(FLOW_DIR)/acl_top/acl_top.sdc
+source $::env(ECO_BASE_SDC)
