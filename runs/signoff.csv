@@ -15,19 +15,19 @@ acl_part,timed_endpoints,8084
 acl_part,wire_length_um,119512
 acl_top,bench_keys_per_cycle,0.7722
 acl_top,bench_uncontended_latency_cycles,13
-acl_top,cell_area_um2,2944.43
+acl_top,cell_area_um2,3022.71
 acl_top,core_area_um2,89244.9
 acl_top,die_area_um2,90540.2
 acl_top,excepted_endpoints,1244
 acl_top,exceptions,8
-acl_top,hold_slack_ns,0.004394
+acl_top,hold_slack_ns,0.012124
 acl_top,max_delays_ns,0.941
 acl_top,period_ns,0.941
-acl_top,power_mw,246.252
-acl_top,setup_slack_ns,0.026198
-acl_top,synth_cells,12969
+acl_top,power_mw,246.24
+acl_top,setup_slack_ns,0.038268
+acl_top,synth_cells,12948
 acl_top,timed_endpoints,19210
-acl_top,wire_length_um,292752
+acl_top,wire_length_um,303526
 acl_top_eco1,bench_keys_per_cycle,0.7722
 acl_top_eco1,bench_uncontended_latency_cycles,13
 acl_top_eco1,cell_area_um2,2775.46
