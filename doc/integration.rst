@@ -13,16 +13,25 @@ on M2 to M7 and carries its supply mesh on M8 and M9, whose straps are its
 supply pins. Its function, ports and protocols are those of the SWANSEA-ACL
 datasheet and the interface description.
 
-Release 2.1 adds spare cell groups to the base layers of both levels
+Release 2.2 changes the ring stop so that a status copy is at most 24 ring
+cycles old after long read frames too (datasheet, section 4.3), and lays
+out the top again with it. ``scan_en`` and ``test_mode`` have no budget,
+since they are static within a mode (sections 5 and 9.2). The top keeps
+the outline, pins and their order, supplies, bump feed points, partition
+positions and channels of release 2.1, and the partition is release 2.1's
+layout, so its figures are unchanged (section 10). The top's final stage
+moves a clock branch at the west key registers for port skew and makes the
+two clock buffers above ``u_part3``'s clock pin faster, and its ECO
+sessions read the parasitics before the constraints.
+
+Release 2.1 added spare cell groups to the base layers of both levels
 (section 11) to release 2.0, a new layout of the top with the function of
 release 1.1, which added status counter 6 (``key_drops``) by an ECO on the
-layout of release 1.0. Both levels are laid out again with their spares,
-and the top keeps its outline, pins, supplies and partition positions, and
-the partition its outline and pins (section 10). The limits, budgets and
-rules below are those of the committed constraints and flow scripts.
+layout of release 1.0. The limits, budgets and rules below are those of
+the committed constraints and flow scripts.
 
 The measured figures below are those of the release build of release
-2.1, the build of commit 6ac44af. Both levels ended SIGNOFF PASS in that
+2.2, the build of commit 2214bf2. Both levels ended SIGNOFF PASS in that
 build, and ``make handoff`` ran on it after sign-off. Each table
 of measured figures names that build. ``flow/handoff/integration_figures.py``
 prints most of them from a build folder, each with its source. The GDS and
@@ -36,7 +45,7 @@ port comparison come from the hand-off's own logs and check files.
 -----------
 
 The outline is as follows in the final layout of the build of commit
-6ac44af. Coordinates are in um from the die's south-west corner in the
+2214bf2. Coordinates are in um from the die's south-west corner in the
 block's own R0 orientation.
 
 ==========================  ==================================================
@@ -80,7 +89,7 @@ order with bit 0 nearest the south-west corner.
 
 =====  =====  ==========================  =====  ============================
 Edge   Layer  Pins, in order of offset    Count  Offset, um, build of commit
-                                                 6ac44af
+                                                 2214bf2
 =====  =====  ==========================  =====  ============================
 west   M4     ``key_valid``               1      132.300
 west   M4     ``key_data`` [47:0]         48     133.068 to 170.700
@@ -148,7 +157,7 @@ and the 1.25 um between pairs. A wire across the straps on the same layer
 would short them, and a stub shorter than 1.8 um in a gap reaches nothing,
 since M7 below is obstructed. The abstract thus obstructs every gap from the
 first strap to the last and the strips beyond the straps' ends, in 193
-rectangles on M8 and 95 on M9 in the build of commit 6ac44af. The script
+rectangles on M8 and 95 on M9 in the build of commit 2214bf2. The script
 fails if any gap between neighbouring straps is wide enough for a wire by
 the kit's spacing table, and it reads the written LEF back and compares its
 obstructions and supply pins with those intended.
@@ -169,7 +178,7 @@ beyond the edge. No chip route over the block has been tried.
 
 The block has one supply, ``VDD`` and ``VSS``. M8 and M9 each carry pairs
 of straps at the layer's greatest width, VDD and then VSS. They stand as
-follows in the final layout of the build of commit 6ac44af.
+follows in the final layout of the build of commit 2214bf2.
 
 =========================  ===================================================
 Item                       Value
@@ -221,12 +230,12 @@ shared between the partition and the top. The shares and the measured drop
 are as follows.
 
 ===========  ======  =======  ==================================
-Level        Share   Drop     Measured, build of commit 6ac44af
+Level        Share   Drop     Measured, build of commit 2214bf2
 ===========  ======  =======  ==================================
 partition    1%      6.3 mV   0.23%
-top          2%      12.6 mV  1.48%, with the partitions' power
-total        3%      18.9 mV  at most 1.71%
-unused                        at least 1.29% (8.1 mV)
+top          2%      12.6 mV  1.55%, with the partitions' power
+total        3%      18.9 mV  at most 1.78%
+unused                        at least 1.22% (7.7 mV)
 ===========  ======  =======  ==================================
 
 The analysis holds every feed point at the supply, so the whole 3% lies
@@ -239,9 +248,9 @@ its own analysis of the block on the chip's bump array.
 The power of one copy is as follows.
 
 ==========================================  ==================================
-Item                                        Build of commit 6ac44af
+Item                                        Build of commit 2214bf2
 ==========================================  ==================================
-block with its partitions, at TT            246.3 mW
+block with its partitions, at TT            246.2 mW
 one partition, at TT                        53.1 mW, of which 51.9 mW memories
 ==========================================  ==================================
 
@@ -280,11 +289,11 @@ and late arrival with the 5% derates. Flat timing runs at the slow and fast
 corners only, and the typical Liberty model carries the typical figures.
 
 =================================================  ==============  =========  ==============
-Figure, build of commit 6ac44af                    SS, ps          TT, ps     FF, ps
+Figure, build of commit 2214bf2                    SS, ps          TT, ps     FF, ps
 =================================================  ==============  =========  ==============
-mean arrival at the top's registers                407.4           not timed  256.1
-mean arrival at the partitions' registers          418.4 to 437.2  not timed  255.3 to 269.0
-earliest and latest mean arrival                   366.1 to 451.8  not timed  226.9 to 300.8
+mean arrival at the top's registers                370.8           not timed  233.8
+mean arrival at the partitions' registers          387.4 to 398.0  not timed  240.4 to 247.4
+earliest and latest mean arrival                   331.2 to 422.3  not timed  204.1 to 276.8
 =================================================  ==============  =========  ==============
 
 The partitions' figures are the means of each of the four instances. The
@@ -293,13 +302,13 @@ against them are as follows. Port skew is the distance of the registers at
 the ports from the mean arrival.
 
 ==================================  ==================  ==================================
-Item                                Limit               Build of commit 6ac44af
+Item                                Limit               Build of commit 2214bf2
 ==================================  ==================  ==================================
-insertion, latest arrival, flat     595 ps              483.4 ps at SS, 321.7 ps at FF
-skew across both levels, flat       100 ps              85.7 ps at SS, 73.9 ps at FF
-port skew                           47.05 ps, 5% of     44.40 ps at FF
+insertion, latest arrival, flat     595 ps              450.4 ps at SS, 295.1 ps at FF
+skew across both levels, flat       100 ps              91.1 ps at SS, 72.7 ps at FF
+port skew                           47.05 ps, 5% of     37.86 ps at FF
                                     the period
-clock slew at the registers         60 ps               31.5 ps at TT
+clock slew at the registers         60 ps               40.5 ps at TT
 ==================================  ==================  ==================================
 
 The limits on insertion and skew are those of the datasheet (section 10).
@@ -321,10 +330,10 @@ clock's latency to its earliest and latest register in the flow's final
 report, with the derates, is as follows.
 
 ==========  ==================================
-Corner      Build of commit 6ac44af
+Corner      Build of commit 2214bf2
 ==========  ==================================
-SS          288.7 to 356.8 ps
-FF          176.9 to 220.6 ps
+SS          289.0 to 372.7 ps
+FF          178.0 to 228.9 ps
 ==========  ==================================
 
 4.4 Resets
@@ -390,7 +399,7 @@ as the interface description (sections 2 and 3) states.
 Every functional flop is a scan flop, and no chain crosses a clock domain.
 The four flops of the two reset synchronizers that clear asynchronously are
 on no chain. The chains are on ``scan_in`` and ``scan_out`` [19:0] as
-follows, as stitched in the build of commit 6ac44af (``scan_chains.txt`` of
+follows, as stitched in the build of commit 2214bf2 (``scan_chains.txt`` of
 both levels). The reorder buffer's 64 write select flops, two one-hot
 groups of eight for each partition, join chains 1 to 3, which stay within
 one flop of each other. Chains 1 to 3 now hold an even number of flops and
@@ -463,33 +472,33 @@ partition's GDS, LEF, Liberty, netlist and SPEF are handed off beside the
 top's (section 9.3), with the pin order of both levels and the partition
 budgets. The top's func SDC is read back alone on the routed top at SS, and
 its worst slack is printed beside sign-off's. In the build of commit
-6ac44af the written SDC read setup 1.4 ps and hold 3.0 ps above sign-off,
-so sign-off's figure is the one to use. The shift SDC is not read back, because the kit's clock
+2214bf2 the written SDC read setup 2.9 ps above sign-off and hold equal to
+it, so sign-off's figure is the one to use. The shift SDC is not read back, because the kit's clock
 gates pass no rising clock edge to the registers behind them under the
 shift mode's constants in that session.
 
 The flow's merge reads the partition's GDS into a layout that holds the
 kit's cells already, and adds the partition's copy of each such cell to the
-kit's. In the final GDS of the build of commit 6ac44af, 154 cells hold every
-shape twice in this way, and 33 cells repeat shapes within one copy (kit
+kit's. In the final GDS of the build of commit 2214bf2, 154 cells hold every
+shape twice in this way, and 37 cells repeat shapes within one copy (kit
 cells and the routed cells ``acl_top`` and ``acl_part``). The hand-off's
-GDS holds each distinct shape once, 404,175 shapes against 421,554, and
+GDS holds each distinct shape once, 406,451 shapes against 423,861, and
 ``gds_unique.py`` fails rather than write it where a shared cell holds
 anything but one or two copies of the partition's. Every removed shape lies
 exactly on a kept one, so each layer's merged geometry is unchanged. Sign-off
 reads the final GDS, not this one. The partition's own GDS is handed off as
 the flow wrote it, repeats included.
 
-The figures of the hand-off run of the build of commit 6ac44af are as
+The figures of the hand-off run of the build of commit 2214bf2 are as
 follows.
 
 =====================================================  ==================================
-Figure                                                 Build of commit 6ac44af
+Figure                                                 Build of commit 2214bf2
 =====================================================  ==================================
 files in the manifest                                  114
 cells under ``acl_part`` compared in the top's GDS     157, in four instances
-func SDC read alone, setup and hold at SS              +27.6 and +7.4 ps, sign-off
-                                                       +26.2 and +4.4 ps
+func SDC read alone, setup and hold at SS              +41.2 and +23.4 ps, sign-off
+                                                       +38.3 and +23.4 ps
 =====================================================  ==================================
 
 7.2 Timing models and sign-off
@@ -505,8 +514,8 @@ budgets of section 5 count from the registers' mean clock arrival, and
 sign-off times them from the late arrival for the latest change and from
 the early arrival for the earliest. The chip does the same with the early
 and late arrivals of ``LEVEL_CORNER_clocks.tsv``, which for the top at SS
-in the build of commit 6ac44af are 371.3 and 427.0 ps after ``clk`` and
-275.1 and 317.5 ps after ``ring_clk``.
+in the build of commit 2214bf2 are 337.1 and 388.6 ps after ``clk`` and
+278.9 and 321.6 ps after ``ring_clk``.
 
 ``write_timing_model`` leaves the derates out, so the models are made in
 three steps. ``flow/handoff/timing_model.tcl`` writes the model as
@@ -583,29 +592,29 @@ register's arrival after the pin, and the clock pin and every input are
 reached after the driver's delay, both from the figures' session, so that
 the check judges the models' arcs. Sign-off's report gives an output a
 figure of its own and an input one where some endpoint's worst path starts
-at it, which in the build of commit 6ac44af leaves out two of the
-partition's inputs for setup and one of the top's inputs for hold, as in
-release 2.0's build, where that input was ``ring_in_frame``.
+at it, which in the build of commit 2214bf2 leaves out two of the
+partition's inputs for setup and one of the top's inputs for hold
+(``ring_in_frame``), as in release 2.0's build.
 
 The check was first run on the databases and sign-off of release 1.1
 (build of commit b52752e). There the models of release 1.1, one per corner
 for both checks, fail in all 48 rows (two levels, two modes, three corners,
 four kinds), and the models written by the present scripts from the same
-databases pass in all 48. In the build of commit 6ac44af the models pass in
+databases pass in all 48. In the build of commit 2214bf2 the models pass in
 all 48 rows as well, equal to sign-off's slack at every port within
-0.01 ps but for ``rst_n``, whose sign-off figure in the func mode covers
-only its recovery checks. The largest and most pessimistic figure of each
-kind, model less sign-off, are as follows.
+0.01 ps but for ``rst_n`` and ``ring_rst_n``, whose sign-off figures in
+the func mode cover only their recovery checks. The largest and most
+pessimistic figure of each kind, model less sign-off, are as follows.
 
-=============  ==========================  ======================================
-Check          Release 1.1 models, build   Build of commit 6ac44af
+=============  ==========================  ===========================================
+Check          Release 1.1 models, build   Build of commit 2214bf2
                of commit b52752e
-=============  ==========================  ======================================
-input setup    +5.4 to +357.5 ps           -68.5 to 0.0 ps (``rst_n``, func, SS)
+=============  ==========================  ===========================================
+input setup    +5.4 to +357.5 ps           -71.4 to 0.0 ps (``ring_rst_n``, func, SS)
 input hold     +6.5 to +30.0 ps            0.0 ps
 output setup   +6.8 to +45.7 ps            0.0 ps
 output hold    +15.1 to +50.5 ps           0.0 ps
-=============  ==========================  ======================================
+=============  ==========================  ===========================================
 
 8. Estimates
 ============
@@ -651,7 +660,7 @@ partitions or on the M4 track pitch (0.048 um) for the memories
 ============================  ======================  ===========  ========================
 Instance                      Lower-left corner, um,  Orientation  Pins facing
                               build of commit
-                              6ac44af
+                              2214bf2
 ============================  ======================  ===========  ========================
 ``u_part0``                   (29.088, 166.860)       R0           south, onto the spine
 ``u_part1``                   (145.872, 166.860)      R0           south, onto the spine
@@ -667,7 +676,7 @@ Instance                      Lower-left corner, um,  Orientation  Pins facing
 The space that these positions leave between the partitions is as follows.
 
 ========================================  ==================================
-Space                                     Build of commit 6ac44af
+Space                                     Build of commit 2214bf2
 ========================================  ==================================
 channel between west and east partitions  11.970 um (at most 12 um)
 spine between south and north partitions  29.970 um
@@ -707,13 +716,13 @@ budgets of each mode by port group, and as an SDC for each instance in the
 top's terms, relative to its clock pin. ``make handoff-docs`` copies them
 into ``doc/handoff``, and sign-off compares the committed copies with those
 of the build. The committed copies hold the budgets above and equal those of
-the build of commit 6ac44af.
+the build of commit 2214bf2.
 
 The mean clock arrival at the partition's registers after its clock pin is
 as follows. The top drives each partition's clock pin early by it.
 
 ==========  ==================================
-Corner      Build of commit 6ac44af
+Corner      Build of commit 2214bf2
 ==========  ==================================
 SS          206.2 ps
 TT          152.8 ps
@@ -730,11 +739,14 @@ from each partition's clock pin to each of its inputs but ``scan_en`` and
 the scan ports. The check counts from the clock pin's early arrival, which
 carries the early derate of 0.95, less the 48 ps of uncertainty, with the
 common clock path's pessimism given back. At SS in the build of commit
-39cddfe that let an input arrive 3.4 ps later than the 550 ps budget,
+2214bf2 that let an input arrive 3.7 ps later than the 550 ps budget,
 counted from the mean of the pin's early and late arrivals as flat timing
-counts it (``u_part0``: required 953.3 ps, early and late arrivals at the
-pin 181.4 and 206.1 ps, budget's end 193.8 + 206.2 + 550 = 950.0 ps).
-Flat timing judges the budgets in all four instances.
+counts it (``u_part0``: required 947.8 ps, early and late arrivals at the
+pin 175.9 and 199.9 ps, budget's end 187.9 + 206.2 + 550 = 944.1 ps).
+``u_part2`` gives the same 3.7 ps (required 946.7 ps, arrivals 174.9 and
+198.6 ps, budget's end 943.0 ps). These figures were measured on that
+build by ``runs/top-layout-2026-12-26/data_check.tcl``. Flat timing judges
+the budgets in all four instances.
 
 9.3 Partition views
 -------------------
@@ -777,7 +789,7 @@ stand as follows, in x from the partition's south-west corner.
 
 ==============================================================  =====  ============================
 Pins, in order of offset                                        Count  Offset, um, build of commit
-                                                                       6ac44af
+                                                                       2214bf2
 ==============================================================  =====  ============================
 ``req_valid``, ``req_slot``, ``req_start``, ``req_count``       83     2.268 to 33.372
 ``cfg_valid``, ``cfg_field``, ``cfg_addr``                      12     33.708 to 37.500
@@ -797,14 +809,14 @@ of 0.048 um from its south-west corner, which the MX copies keep.
 10. What is unchanged for the chip
 ==================================
 
-Release 2.0 places and routes the top's own logic anew, and release 2.1
-lays out both levels again with their spares, but a chip that has placed
-release 1.1 keeps its floorplan, its supply connection and its wiring to
-the pins. The items below are the same in all three releases, each held by
-the check given.
+Release 2.0 places and routes the top's own logic anew, release 2.1 lays
+out both levels again with their spares, and release 2.2 lays out the top
+again, but a chip that has placed release 1.1 keeps its floorplan, its
+supply connection and its wiring to the pins. The items below are the same
+in all four releases, each held by the check given.
 
 ============================  ============================  ============================  ==================================
-Item                          Release 1.1                   Releases 2.0 and 2.1          Check that holds it
+Item                          Release 1.1                   Releases 2.0 to 2.2           Check that holds it
 ============================  ============================  ============================  ==================================
 outline                       die 297.810 x 304.020 um      the same                      sign-off's goal on
                               (90,540.2 um²)                                              ``die_area_um2`` in the top's
@@ -832,7 +844,8 @@ channels between partitions   11.970 um                     the same            
 partition                     ``acl_part`` of release 1.0,  in 2.0 the same layout; in    the partition's own sign-off, with
                               die 104.814 x 135.810 um      2.1 laid out again with its   its goal on the die area and its
                                                             spares, with the same die,    rebuilt checks of the pin order
-                                                            pins and pin order            and budgets
+                                                            pins and pin order; in 2.2    and budgets
+                                                            2.1's layout
 ============================  ============================  ============================  ==================================
 
 The floorplan check judges the placed top. It runs beside sign-off in
@@ -897,19 +910,18 @@ A logic cell is a cell of the synthesized function. Buffers, ties, taps,
 fill and clock gates are left out, since the tree stage moves each clock
 gate to its registers.
 
-11.2 Groups of release 2.1
+11.2 Groups of release 2.2
 --------------------------
 
-The groups of release 2.1 are listed below, the top's from its final
+The groups of release 2.2 are listed below, the top's from its final
 database in the top's coordinates, then the partition's in the
-partition's own, from the release build of commit 6ac44af. The last column
+partition's own, from the release build of commit 2214bf2. The last column
 names the units whose named cells have the group as their nearest; ``--``
 marks a group whose nearest cells are all numbered gates or port buffers.
 The tables are written by ``flow/handoff/spare_table.py``, which ``make
 handoff`` runs on each level's final database (``spares/acl_top_spares.tsv``
-and ``spares/acl_part_spares.tsv`` of the hand-off); those of the release
-build equal the tables below, which were first taken from the development
-build, whose layouts the release build reproduced.
+and ``spares/acl_part_spares.tsv`` of the hand-off). The tables below are
+those of the build of commit 2214bf2.
 
 .. list-table::
    :header-rows: 1
@@ -921,145 +933,160 @@ build, whose layouts the release build reproduced.
      - Cells
      - Nearest logic of
    * - ``spare_0``
-     - 230.9
-     - 154.2
+     - 232.0
+     - 153.4
      - 13
      - u_reorder
    * - ``spare_1``
-     - 12.4
-     - 231.8
+     - 12.5
+     - 233.6
      - 13
      - u_status, u_ring
    * - ``spare_2``
-     - 172.3
-     - 153.4
-     - 13
-     - u_reorder, u_dispatch
-   * - ``spare_3``
-     - 286.2
-     - 141.2
+     - 178.1
+     - 155.0
      - 13
      - u_reorder
-   * - ``spare_4``
-     - 10.5
-     - 148.9
-     - 13
-     - u_ingress, u_descriptor, u_dispatch
-   * - ``spare_5``
-     - 10.0
-     - 105.6
-     - 13
-     - u_ingress, u_descriptor
-   * - ``spare_6``
-     - 286.2
-     - 178.2
+   * - ``spare_3``
+     - 286.4
+     - 159.5
      - 13
      - u_reorder, u_result
+   * - ``spare_4``
+     - 9.9
+     - 148.1
+     - 13
+     - u_ingress
+   * - ``spare_5``
+     - 11.4
+     - 106.1
+     - 13
+     - u_ingress, u_descriptor, u_dispatch
+   * - ``spare_6``
+     - 139.0
+     - 155.3
+     - 13
+     - u_ring, u_config, u_dispatch
    * - ``spare_7``
-     - 202.1
-     - 147.6
+     - 286.4
+     - 130.2
      - 13
-     - u_reorder
+     - u_reorder, u_result
    * - ``spare_8``
-     - 138.2
-     - 156.5
+     - 208.3
+     - 148.4
      - 13
-     - u_config, u_dispatch, u_reorder
+     - u_reorder, u_result
    * - ``spare_9``
-     - 22.3
-     - 256.6
+     - 25.4
+     - 177.7
      - 13
-     - u_status, u_ring
+     - u_descriptor
    * - ``spare_10``
-     - 254.6
-     - 124.2
+     - 254.3
+     - 124.7
      - 13
      - u_reorder
    * - ``spare_11``
-     - 25.8
-     - 178.0
+     - 16.1
+     - 255.8
      - 13
-     - u_dispatch, u_descriptor, u_status
+     - u_status, u_ring
    * - ``spare_12``
      - 254.6
-     - 183.4
+     - 183.5
      - 13
      - u_reorder
    * - ``spare_13``
-     - 292.4
-     - 111.3
+     - 280.3
+     - 183.9
      - 13
-     - u_result, u_reorder
+     - u_reorder, u_result
    * - ``spare_14``
-     - 25.7
-     - 128.3
-     - 13
-     - u_ingress, u_dispatch, u_descriptor
-   * - ``spare_15``
-     - 12.3
-     - 207.7
+     - 10.0
+     - 214.3
      - 13
      - --
+   * - ``spare_15``
+     - 32.3
+     - 138.6
+     - 13
+     - u_dispatch, u_descriptor, u_ingress
    * - ``spare_16``
-     - 142.1
-     - 247.6
-     - 13
-     - u_ring
-   * - ``spare_17``
-     - 4.1
-     - 94.1
-     - 13
-     - u_ingress
-   * - ``spare_18``
-     - 52.4
-     - 157.2
-     - 13
-     - u_dispatch, u_status
-   * - ``spare_19``
-     - 12.5
-     - 166.2
-     - 13
-     - u_ingress
-   * - ``spare_20``
-     - 141.2
+     - 141.1
      - 141.8
      - 13
-     - u_reorder, u_dispatch, u_core_reset_sync
+     - u_dispatch, u_reorder, u_core_reset_sync
+   * - ``spare_17``
+     - 141.4
+     - 213.6
+     - 13
+     - u_ring
+   * - ``spare_18``
+     - 5.3
+     - 106.7
+     - 13
+     - u_ingress
+   * - ``spare_19``
+     - 254.4
+     - 113.0
+     - 13
+     - u_reorder
+   * - ``spare_20``
+     - 25.4
+     - 166.8
+     - 13
+     - u_dispatch, u_descriptor, u_status
    * - ``spare_21``
-     - 143.8
-     - 290.3
+     - 57.8
+     - 139.0
      - 13
      - --
    * - ``spare_22``
-     - 58.3
-     - 138.9
+     - 142.1
+     - 286.2
      - 13
      - --
    * - ``spare_23``
-     - 208.1
-     - 164.7
+     - 12.4
+     - 179.1
      - 13
-     - u_reorder, u_result
+     - u_ingress
    * - ``spare_24``
-     - 109.3
-     - 164.5
-     - 13
-     - u_config
-   * - ``spare_25``
-     - 295.7
-     - 135.5
-     - 13
-     - u_reorder, u_result
-   * - ``spare_26``
-     - 137.0
-     - 172.6
-     - 13
-     - u_ring, u_config, u_ring_reset_sync
-   * - ``spare_27``
-     - 254.5
-     - 111.3
+     - 254.4
+     - 207.5
      - 13
      - u_reorder
+   * - ``spare_25``
+     - 4.3
+     - 99.5
+     - 13
+     - u_ingress
+   * - ``spare_26``
+     - 109.1
+     - 165.1
+     - 13
+     - u_config
+   * - ``spare_27``
+     - 182.9
+     - 163.7
+     - 13
+     - u_reorder
+   * - ``spare_28``
+     - 147.8
+     - 142.3
+     - 13
+     - u_reorder, u_dispatch
+   * - ``spare_29``
+     - 293.4
+     - 118.2
+     - 13
+     - u_result, u_reorder
+   * - ``spare_30``
+     - 43.3
+     - 138.9
+     - 13
+     - --
 
 .. list-table::
    :header-rows: 1
@@ -1172,7 +1199,7 @@ changes wires, vias and the tie connections only.
 
 The fix's sign-off configuration keeps ``base_layers``, ``pins``,
 ``pin_order`` and ``outline`` in its ``[frozen]`` table against release
-2.1's final database, with no exception for spares, since a used spare
+2.2's final database, with no exception for spares, since a used spare
 keeps its cell, master and place. ``spare*`` may be excepted only under a
 keep that compares connections. The scan check, the scan shift count, the
 floorplan check's scan items and the CI gate's endpoint report leave out by

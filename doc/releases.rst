@@ -45,6 +45,13 @@ The releases made so far are listed below.
      - SIGNOFF PASS at 90b291c, ``acl_part`` 30 checks, ``acl_top`` 31
        checks
      - commit 6ac44af
+   * - 2.2
+     - Status copy mend and new top layout, build of commit 2214bf2,
+       sign-off record at commit f186b92
+       (runs/release-2.2-build-2026-12-26.rst)
+     - SIGNOFF PASS at ed97354, ``acl_part`` 30 checks, ``acl_top`` 31
+       checks
+     - commit 2214bf2
 
 2. Release 1.0
 ==============
@@ -866,78 +873,222 @@ The items below are known and not yet fixed in release 2.1.
 - Every other item of section 5.11 stands, except the top's configuration
   comment on the leaf ECO's reach, which release 2.1 corrected.
 
-7. After release 2.1
-====================
-
-The head of main changes the design since release 2.1 as below. Its layout
-does not sign off at the top, so it is not a release; release 2.1 stays the
-latest, and its views are the ones to use.
+7. Release 2.2
+==============
 
 7.1 Change
 ----------
+
+Release 2.2 mends the status copy's age after long read frames, withdraws
+the budgets of ``scan_en`` and ``test_mode``, and lays out the top again
+with the changed ring stop. Everything that the chip sees stays as in
+release 2.1: die, pins and their order, straps and bump feed points,
+partition positions and orientations, channels, and the partition's
+layout (DEF checksum 3ef87949...).
 
 - Status copy (``rtl/acl_ring.sv``): a taken read frame holds the shadow
   from its header through word 3, the last word that carries the counter.
   Release 2.1 held it through every extra word of the frame, so a minimal
   read after a long one could return a copy older than 24 ring cycles
   (31.2 ring cycles for the read one low word after a minimal read that
-  followed 20 extra words). The datasheet (section 4.3) now states the bound
+  followed 20 extra words). The datasheet (section 4.3) states the bound
   for every read, without the exception for a long previous frame. The own
-  bench ``tests/status/acl_status_age_tb.sv`` (``make check-status-age``, in
-  CI and ``make signoff``) judges 51 reads, and ``make
+  bench ``tests/status/acl_status_age_tb.sv`` (``make check-status-age``,
+  in CI and ``make signoff``) judges 51 reads, and ``make
   check-status-age-bad`` shows it failing on a copy of the ring stop with
   the old hold (runs/status-age-2026-12-26.rst). The locked bench passes
   unchanged.
 - ``scan_en`` and ``test_mode``: both levels' constraints keep sign-off's
-  case analysis and the flow's setup cut, now with a true reason: the pins
+  case analysis and the flow's setup cut, with the reason that the pins
   are static within a mode, no run times their change, and they have no
   budget. The integration notes (sections 5 and 9.2), the datasheet
   (section 11) and the generated partition budgets in ``doc/handoff`` say
   so in place of the withdrawn rows. The partition's constraints give the
   two pins the data inputs' arrivals in a group of their own, so its
-  timing, and its layout, are release 2.1's.
+  timing and its layout are release 2.1's.
+- The top's final stage gains three steps:
+
+  - ``flow/common/eco_branch.tcl`` hangs ``wire3872``, the buffer above six
+    leaves of the ingress key registers at the west edge, on the short
+    output net of ``clkbuf_3_0_0_clk_regs`` beside its twin ``wire3871``,
+    and routes the two nets again in a window. Its old input net also ran
+    110 um to another leaf, and the new layout of the top clocked those
+    registers up to 53.3 ps after the registers' mean at FF, over the port
+    skew limit of 47.05 ps (runs/top-branch-2026-12-26.rst).
+  - ``flow/common/eco_partition_clock.tcl`` makes the two buffers above
+    ``u_part3``'s clock pin one flavour faster, so that its scan inputs
+    change at least 30 ps after its clock in the shift mode at FF (flat
+    timing; runs/top-layout-2026-12-26.rst).
+  - The slew, setup and hold ECO sessions read the extracted parasitics
+    before the top's SDC (``flow/common/eco_constraints.tcl``), so that the
+    port budgets count from the reference pin that sign-off uses. Read the
+    other way, the sessions read the key inputs' setup at SS 29 ps above
+    sign-off and their hold at FF 26 ps below it
+    (runs/top-eco-order-2026-12-26.rst).
+
 - Documents: the datasheet (section 11) and the integration notes (section
   9.2) state the top's flow-only block of partition budgets as it is, with
   one figure for its setup data check; the README marks timing figures as
   estimates; the interface description (sections 1.2, 2, 4, 4.2 and 5.3)
   and the datasheet (sections 4.1 and 4.3) close port behaviour that they
   left open.
-- Top final stage (commit 53e8eb2): ``flow/common/eco_partition_clock.tcl``
-  brings ``u_part3``'s clock earlier by threshold swaps, for the flat item
-  of section 7.2.
 
-7.2 Layout
-----------
+7.2 Port skew and the key inputs
+--------------------------------
 
-The build of commit 39cddfe (runs/top-layout-2026-12-26.rst) ran as one
-``make signoff`` from an empty build folder and ended ``10 passed, 2
-failed``:
+The top's new layout clocked the ingress key registers at the west edge
+too late for the port skew limit. Their six leaves hang on ``wire3872``,
+whose input net also ran 110 um to another leaf, and the registers stood
+up to 53.3 ps after the registers' mean at FF, 22 ps after the key
+registers on the leaves of its twin ``wire3871``. Every buffer from the
+leaves up to the tree's third level was already SLVT, so threshold swaps
+could not close it. Hung on its twin's short net in the final stage, the
+branch brings them to 37.9 ps at FF in the release build
+(runs/top-branch-2026-12-26.rst).
 
-- The partition's layout is release 2.1's (DEF checksum 3ef87949...), and
-  it signs off (SIGNOFF PASS).
-- The top's layout is new, since its netlist changed in the ring stop. Its
-  sign-off failed only port skew: 48.8 ps at TT and 53.3 ps at FF against
-  47.05, on the ingress key registers at the west edge, whose leaves hang
-  on a 60 um wire from x = 64 um. Top setup was +32.7 ps at SS and hold
-  +12.1 ps at FF (release 2.1's targets +30 and +9.6 ps), the first pass
-  8,543 markers (target 8,600) and the detailed route 85.2 minutes (target
-  85).
-- Flat timing failed one item: ``u_part3``'s scan inputs changed 28.1 ps
-  after its mean register clock in the shift mode at FF, against 30 ps.
-  Commit 53e8eb2 adds the ECO of section 7.1 for it. Its final stage, run
-  again on the same route in the same build folder, gave 30.4 ps there,
-  and flat timing passed, with setup at SS +16.6 ps (+15.4 before).
+The earlier key registers take setup margin from the key inputs, which
+carry three or four hold buffers a bit from the tree stage. The final
+stage's setup ECO now reaches them, since its session reads the key
+inputs' budget from the same reference pin as sign-off
+(runs/top-eco-order-2026-12-26.rst). It made their hold buffers one flavour
+faster where hold at FF keeps 6 ps, and top setup at SS is +38.3 ps, where
+the same layout without that change read +21.6 ps. The tree stage still
+adds the buffers against an estimate of the key registers' clock, so the
+top's final layout holds 1,103 hold buffers (release 2.1: 905).
 
-7.3 Open items
+7.3 Figures
+-----------
+
+The release build's figures are compared below with release 2.1's and
+with release 2.1's targets (runs/release-2.2-build-2026-12-26.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 2.1
+     - Release 2.2
+     - Target of 2.1
+   * - first-pass router violations, top
+     - 9,166
+     - 8,543
+     - at most 8,600
+   * - top detailed route, 12 threads
+     - 96.3 min
+     - 90.4 min, 0 at the end, no overflow
+     - at most 85 min
+   * - top setup WNS at SS
+     - +26.2 ps
+     - +38.3 ps
+     - at least +30 ps
+   * - flat setup WNS at SS, func
+     - +15.6 ps
+     - +21.0 ps
+     - at least +25 ps
+   * - top hold WNS at FF
+     - +6.9 ps
+     - +12.1 ps
+     - at least +9.6 ps
+   * - power at TT, workload, with the partitions
+     - 246.25 mW
+     - 246.24 mW
+     - at most 246.5 mW
+   * - flat hold WNS, SS / FF
+     - +14.4 / +9.0 ps
+     - +23.4 / +11.3 ps
+     - 0 or better
+   * - flat insertion, skew at SS
+     - 483.4 ps, 85.7 ps
+     - 450.4 ps, 91.1 ps
+     - at most 595 ps, 100 ps
+   * - port skew, worst corner; clock slew at TT
+     - 44.4 ps at FF; 31.5 ps
+     - 37.9 ps at FF; 40.5 ps
+     - at most 47.05 ps; 60 ps
+   * - IR drop at the top, VDD / VSS
+     - 1.48 / 1.30%
+     - 1.55 / 1.49%
+     - at most 2%
+   * - hold buffers in the top's final layout
+     - 905
+     - 1,103
+     - at most 744 (release 2.0's target)
+   * - placed cells, top
+     - 15,903
+     - 16,428
+     - --
+   * - partition setup / hold at SS
+     - +34.3 / +10.7 ps
+     - +34.3 / +10.7 ps (release 2.1's layout)
+     - 0 or better
+   * - sign-off, partition / top
+     - PASS / PASS
+     - PASS / PASS, every own check passing
+     - PASS at both levels
+
+Release 2.2 meets every target of the requirements and release 2.1's
+targets of first pass, top setup, top hold and power. It misses the
+route's time and flat setup. The route took 90.4 minutes while another
+build of the top used the machine for about 50 of them; the same route,
+with the same markers, took 85.2 minutes in the build of commit 39cddfe. Flat setup at SS
+is set by the key input ``key_data[27]``, whose budget in flat timing
+counts from the mean clock of both levels' registers, later at SS than the
+top's own mean (370.8 ps against 387.4 to 398.0 ps at the partitions).
+The earliest change at a partition's scan inputs in the shift mode at FF
+is 30.2 ps after its clock, against at least 30 ps (``u_part3``).
+
+7.4 Build and rebuild
+---------------------
+
+Release 2.2 is the build of commit 2214bf2, made in a clean clone with an
+empty build folder (runs/release-2.2-build-2026-12-26.rst). It ran as two
+invocations of ``make signoff``. The first, at commit 28ad713, built both
+levels through the top's detailed route, and was stopped as the top's
+final stage began. The second, at commit 2214bf2, whose changes since
+28ad713 are the final stage's and ``runs/``, found every earlier stage up
+to date by its digest of inputs and command, ran the final stage, the
+views and every check, and ended ``12 passed, 0 failed`` with SIGNOFF PASS
+for ``acl_part`` and ``acl_top``. Commit f186b92 adds the build's sign-off
+record. ``make handoff`` then wrote the 114 files of the views with their
+manifest, the port check passing on 48 rows, and ``signoff run
+--release`` at commit ed97354, which adds the pending list with release
+2.2's figures, gave SIGNOFF PASS for ``acl_part`` (30 checks) and ``acl_top`` (31
+checks) with the lock and the record compared, each with its own
+``--out``.
+
+Release 2.2 rebuilds from commit 2214bf2: in a clean clone with an empty
+build folder, ``git checkout 2214bf2``, ``make signoff`` and then ``make
+handoff``. That single run at 2214bf2 was not made. The release build's
+two invocations stand for it, since every stage that the first one ran has
+the same inputs and command at both commits, as the second one's digests
+showed. The scripts of earlier ECOs stay in ``flow/common/`` as section 5.6
+says; release 2.2's layout needs none of them beyond the final stage's.
+
+7.5 Open items
 --------------
 
-- Port skew at the top's west key registers (``signoff/pending``: the
-  ``acl_top:clocks`` rows). The tree stage must bring those registers onto
-  a short branch, or an ECO must move them to earlier leaves and route
-  their clock nets again. Another way to the change, which the request for
-  it allowed, is a logic ECO on release 2.1's routed top, whose tree kept
-  port skew at 44.4 ps; release 2.1's databases were not on the machine of
-  this work and take about three hours to rebuild. Threshold swaps alone
-  fall short: with the two buffers above the late branch made SLVT on a
-  copy of the final database, sign-off still read 51.0 ps at FF.
-- Release 2.1's rows and release 2.0's respin rows stay as in section 6.5.
+The items below are known and not yet fixed in release 2.2.
+
+- Release 2.1's targets that release 2.2 misses, kept in
+  ``signoff/pending`` with release 2.2's figures: the top's detailed route
+  (90.4 minutes on a shared machine, 85.2 in the build of commit 39cddfe,
+  target 85;
+  ``spares_route_minutes``) and flat setup (+21.0 ps, target +25;
+  ``spares_key_setup``).
+- Release 2.0's respin targets that release 2.2 misses stay listed
+  (``respin_*`` rows, with release 2.2's figures): first pass at most 4,500
+  (8,543), route at most 45 minutes, flat setup at least +25 ps (+21.0),
+  hold buffers at most 744 (1,103) and power at most 245.6 mW (246.24).
+  Top setup and top hold at FF now meet them, and their rows are gone, as
+  is release 2.1's first-pass row.
+- The partition's final-stage ECO sessions still read their SDC before
+  the parasitics, so their port budgets count from a reference pin chosen
+  without wires. The partition signs off with release 2.1's layout, and
+  changing its scripts would lay out both levels again.
+- The final stage's clock branch move and partition clock swaps name their
+  buffers. A new tree names them anew, and the moves must then be chosen
+  again from sign-off's port skew and flat timing.
+- The earliest change at ``u_part3``'s scan inputs in the shift mode at FF
+  leaves 0.2 ps above its 30 ps budget.
+- Every other item of section 5.11 stands.

@@ -933,9 +933,9 @@ data check of -805 ps from each partition's clock pin to each of its
 inputs but ``scan_en`` and the scan ports. The check counts from the clock
 pin's early arrival, which carries the early derate of 0.95, less the
 48 ps of uncertainty, with the common clock path's pessimism given back. At
-SS in the build of commit 39cddfe that let an input arrive 3.4 ps later
-than the 550 ps budget, counted from the mean of the pin's early and late
-arrivals as flat timing counts it (``u_part0`` and ``u_part2``). The check
+SS in release 2.2's build (commit 2214bf2) that let an input arrive 3.7 ps
+later than the 550 ps budget, counted from the mean of the pin's early and
+late arrivals as flat timing counts it (``u_part0`` and ``u_part2``). The check
 keeps hold repair from carrying an input far past the budget. Flat timing
 judges the budgets in all four instances.
 

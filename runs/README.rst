@@ -77,6 +77,8 @@ top-clock-model-2026-12-26, M6     global route   -5.3 (grt)           -5.3     
 release-2.1-build, 6ac44af         sign-off       +26.2 / +200.7       0             +4.4 / +6.9        0         9,166    15,903 cells
 top-clock-ndr-2026-12-26, 40 um    first pass     +0.1 (grt)           0             +12.1 (grt)        0         9,060    1,098 hold buf.
 top-layout-2026-12-26, 39cddfe     sign-off       +32.7 / +198.6       0             +23.4 / +12.1      0         8,543    16,428 cells
+top-eco-order-2026-12-26, 28ad713  sign-off       +21.6 / +199.4       0             +23.4 / +12.1      0         8,543    16,428 cells
+release-2.2-build, 2214bf2         sign-off       +38.3 / +199.4       0             +23.4 / +12.1      0         8,543    16,428 cells
 =================================  =============  ===================  ============  =================  ========  =======  ===============
 
 The region rows (top-regions-2026-12-25) give setup and hold at SS and FF
@@ -122,6 +124,21 @@ Its partition is release 2.1's and signed off; its top failed sign-off on
 port skew alone (53.3 ps at FF against 47.05), and flat timing on one
 budget item, which the final stage of commit 53e8eb2, run again on the
 same route, mended (flat timing PASS).
+
+The branch record (top-branch-2026-12-26) is a probe of the clock branch
+move on a copy of the final database of the build of commit 39cddfe: the
+port registers' arrivals at FF and SS before and after, with no table row.
+The order row (top-eco-order-2026-12-26) is the build of commit 28ad713,
+in the build folder of commit 39cddfe with the same stages up to the
+route, whose final stage had the branch move and the ECO sessions' old
+order: sign-off's figures of the top (SS / FF), both levels SIGNOFF PASS.
+Its record gives the probe that found the ECO sessions' reference pin.
+
+The release 2.2 row (release-2.2-build-2026-12-26) is the release build of
+release 2.2 from an empty folder, stages through the route at commit
+28ad713 and the final stage and checks at 2214bf2: sign-off's figures of
+the top (SS / FF) and the first pass of its route, which reproduced the
+39cddfe build's route.
 
 The status copy record (status-age-2026-12-26) gives the bench runs of the
 ring stop before and after the change.
