@@ -238,8 +238,9 @@ build/acl_top/stamps/route.sha: build/acl_top/stamps/grt.sha FORCE
 # FF (port skew, limit 47.05 ps), 22 ps after the key registers on the
 # leaves of wire3871, its twin beside it, whose input net is short. Hung on
 # that net (clkbuf_3_0_0's), and with its two nets routed again on that
-# build's final database, the probe of runs/top-layout-2026-12-26 read
-# 40.0 ps at FF and 31.1 at SS (runs/top-branch-2026-12-26.rst). Then four
+# build's final database, the probe of runs/top-branch-2026-12-26 read
+# 40.0 ps at FF and 33.8 at SS for the latest port register
+# (runs/top-branch-2026-12-26.rst). Then four
 # ECOs by threshold swaps, which
 # need no new wire. First the clock (flow/common/eco_clock.tcl, slow corner): memories
 # clocked outside 35 to 5 ps before the flops' mean get slower or faster
